@@ -1,0 +1,72 @@
+# Layout flow settings for tme
+
+# Design and platform
+export DESIGN_NAME     = tme
+export DESIGN_NICKNAME = tme
+export PLATFORM        = asap7
+ifeq ($(TME_ROOT),)
+  TME_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
+export TME_ROOT
+export WORK_HOME       = $(TME_ROOT)/build/flow/orfs
+export FLOW_VARIANT    = base
+export NUM_CORES       = 8
+
+# Netlist and constraints from synthesis
+export SYNTH_NETLIST_FILES   = $(TME_ROOT)/build/flow/synth/tme.v
+export SDC_FILE              = $(TME_ROOT)/constraints/tme_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1041.6
+
+# Cells: LVT first, so flops and clock buffers are LVT
+export ASAP7_USE_VT = LVT RVT
+export CORNER       = WC
+
+# SRAM views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# Corners: slow for setup, fast for hold
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Cells kept out; the Makefile passes this list on the command line, because the platform overwrites DONT_USE_CELLS
+export TME_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* DHLx* DLLx*
+
+# Floorplan: outline from the utilization, macros, pins, taps and grid by script
+export TME_UTILIZATION     = 0.48
+export TME_ASPECT          = 1.3
+export TME_GROWTH          = 0.20
+export PRE_FLOORPLAN_TCL   = $(TME_ROOT)/flow/floorplan.tcl
+export FOOTPRINT_TCL       = $(TME_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(TME_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TME_ROOT)/flow/macros.tcl
+export TAPCELL_TCL         = $(TME_ROOT)/flow/tapcell.tcl
+export PDN_TCL             = $(TME_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL        = $(TME_ROOT)/flow/pdn_straps.tcl
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 1.08
+export MACRO_PLACE_HALO    = 2.16 1.08
+
+# Routing layers: signals on M1 to M7, the grid on M8 and M9
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(TME_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(TME_ROOT)/flow/repair.tcl
+
+# Repair margins in ps; the setup margin leaves room for the 1000 ps revision
+export SETUP_SLACK_MARGIN = 42
+export HOLD_SLACK_MARGIN  = 15
+export TME_SETUP_MARGIN   = $(SETUP_SLACK_MARGIN)
+export TNS_END_PERCENT    = 100
+
+# Reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,3 @@
+# Layout database to DEF
+read_db $::env(LAYOUT_ODB)
+write_def $::env(LAYOUT_DEF)
