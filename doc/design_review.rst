@@ -1,0 +1,190 @@
+Design review
+=============
+
+Every fault found in the reviews of the plan is kept in the table below. The
+first review was held on the architecture plan against the statement of work
+(DR-1 to DR-14). The second was held on this specification (R2-1 to R2-4).
+Each row gives the failing case, its severity, the fix now in the
+specification or the reason for none, and the bench run or flow run that
+covers it. The bench runs are described in *Tag-matching engine
+specification*, section Bench runs. A row is closed when its run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - State
+   * - DR-1
+     - Four headers accepted in cycles 0 to 3 on two-row bins share one PRQ
+       port, and the fourth result comes in cycle 13 against a limit of 8. A
+       post searching a four-row UMQ bin holds back a same-bin header past
+       its limit.
+     - high
+     - A header is accepted only when its reads can start two cycles later,
+       so headers come at most every second cycle. A header is ordered before
+       the same-bin commands that have not finished their row reads.
+     - bench run ``test=latency``, ``hdr_latency_excess_cycles`` at most 0
+       in every run
+     - open
+   * - DR-2
+     - A header misses and is queued for the UMQ. A matching post takes the
+       forwarded entry, the header's write still lands, and the message is
+       matched twice.
+     - high
+     - Taking an insert that is not yet written is an ordinary removal. The
+       mask bit is cleared and the pending entry is marked taken, so the late
+       write lands in a free slot.
+     - bench run ``test=races``
+     - open
+   * - DR-3
+     - A post decides to store its receive, and a header reads the row before
+       the write reaches the SRAM. The header misses and both are stored. A
+       cancel right after ``POST_POSTED`` finds nothing.
+     - high
+     - Pending inserts are preloaded into searches issued while they wait,
+       broadcast to searches in flight, and excluded from read hits until
+       they are written.
+     - bench run ``test=races``, with other-bin headers on the PRQ port
+     - open
+   * - DR-4
+     - Two inserts choose one free slot, or an insert's read-modify-write
+       brings back an entry that a removal had cleared.
+     - high
+     - Slot masks in registers are updated in the decision cycle, so two
+       inserts never take one slot and removals write nothing. One write
+       engine per list writes inserts in order.
+     - bench run ``test=rows``
+     - open
+   * - DR-5
+     - After an earlier removal a search takes its second hit, whose bank row
+       was not kept. A post that hits the UMQ must return message fields that
+       the search did not keep.
+     - high
+     - Each kept candidate carries the fields of its result, and a removal
+       needs no write.
+     - bench run ``test=fallback``
+     - open
+   * - DR-6
+     - A post with any source and every tag bit ignored, on communicator 0,
+       matches a zeroed free slot and reports message 0.
+     - high
+     - A hit counts only at a slot whose mask bit is set. Preloaded and
+       forwarded candidates come only from live inserts.
+     - bench run ``test=match_rule``
+     - open
+   * - DR-7
+     - In a gate-level run started from all ones, gated counters and valid
+       bits keep their power-up values through reset.
+     - high
+     - The synchronized reset is ORed into every clock-gate enable, and valid
+       and state bits are in ungated registers.
+     - sign-off bench on the netlist from random and all-ones starts, and the
+       four-state reset run
+     - open
+   * - DR-8
+     - With ``res_ready`` low, a header-first egress sends a match on
+       sequence number s before the ``POST_POSTED`` that reported s.
+     - high
+     - Results of one bin leave in decision order. Header results go first
+       only across bins.
+     - bench run ``test=egress_order``
+     - open
+   * - DR-9
+     - If A0 closes at zero slack, B0 takes 40 ps from every register path,
+       and about 4,800 cells of the read stage alone would need changes, far
+       over the 4% limit.
+     - high
+     - A0 is synthesized and repaired with a 42 ps setup margin at SS and
+       signed off at 1041.6 ps.
+     - every A0 flow run, worst slack at 1000 ps and endpoints under 42 ps
+     - open
+   * - DR-10
+     - With the handle table full a matched probe removes its message and
+       gets no handle. A matched receive of a free handle returns stale SRAM
+       data.
+     - medium
+     - A handle is reserved at issue. A free or out-of-range handle gives
+       ``MRECV_BAD_HANDLE`` without an SRAM read.
+     - bench run ``test=mpt``
+     - open
+   * - DR-11
+     - With the read-data pins toward the middle band, the SRAM clock pins sit
+       at the die edges, about 300 um from the root, and the insertion delay
+       reaches 380 to 440 ps against 350.
+     - high
+     - The SRAMs are oriented so that every clock and address pin faces the
+       middle band, and every bank register sits at the middle-band end of
+       its channel.
+     - flow run, insertion and skew script after clock tree synthesis and
+       after routing, every corner, SRAM clock pins included
+     - open
+   * - DR-12
+     - Keeping a partner copy for every kept hit in every bank gives about
+       77,000 cells, and the forwarding compares were not counted.
+     - medium
+     - No bank rows are kept. Candidates carry only result fields, and the
+       compares are counted in the hazard unit. The plan is about 49,000
+       cells before clock tree and repair, and the first synthesis sets
+       ``N_SEARCH``.
+     - first synthesis, cell count by unit in the specification
+     - open
+   * - DR-13
+     - Rows of one search are read in different cycles while an insert moves
+       the counter, two entries get equal ages, and the younger can win.
+     - high
+     - Ages are taken against one counter snapshot per search. Forwarded
+       entries rank after all others in arrival order.
+     - bench run ``test=sequence``
+     - open
+   * - DR-14
+     - A header is dropped on a full UMQ bin while later headers on that
+       communicator still match in hardware, which breaks MPI order.
+     - high
+     - A refused insert puts the bin into overflow. Later headers and posts
+       of the bin are refused until the host has drained it in software and
+       cleared the bit.
+     - bench run ``test=full_bins``
+     - open
+   * - R2-1
+     - A matched probe waits for a free handle and blocks command issue, so
+       the matched receive that would free a handle is never accepted and
+       ``cmd_ready`` stays low.
+     - high
+     - A matched probe waits only while another matched probe holds a
+       reservation. When all 64 handles are in use and none is reserved it
+       completes with ``MPROBE_NO_HANDLE``.
+     - bench run ``test=mpt``, all handles in use
+     - open
+   * - R2-2
+     - Headers of one bin arrive steadily and each is ordered before a post of
+       that bin, so the post is never decided.
+     - high
+     - A header issued after a command of its bin has finished its row reads
+       is ordered after that command.
+     - bench run ``test=order``
+     - open
+   * - R2-3
+     - After removals sixteen live entries can stay spread over eight rows.
+       Every search of that bin then reads eight rows, and the 5-cycle rate
+       is lost for that bin.
+     - medium
+     - No fix. No entry move operation is built. The rate holds for bins that
+       stay within two rows, and the row choice fills occupied rows first.
+     - bench run ``test=workload`` for the rate, ``test=scattered_rows``
+       reports the interval of a spread bin
+     - open
+   * - R2-4
+     - Command results of one bin queued in the egress must leave before a
+       header result of that bin, and push it past its latency limit.
+     - high
+     - A command credit keeps queued plus in-flight command results at most
+       3, and command results of bins with a waiting header go first among
+       command results.
+     - bench runs ``test=latency`` and ``test=egress_order``,
+       ``hdr_latency_excess_cycles`` at most 0
+     - open

@@ -1,0 +1,224 @@
+Integration notes
+=================
+
+The tag-matching engine ``tme`` is delivered as one flat hard block, once for
+each revision (A0 at 960 MHz, B0 at 1.0 GHz). It has one clock, one
+asynchronous reset, three valid/ready interfaces on three edges and full scan
+on the fourth. The ports and their behaviour are specified in *Interface of the
+tag-matching engine*. These notes give what you need to place the block in the
+chip and to connect it.
+
+Outline and edges
+-----------------
+
+The planned core is about 296 x 228 um, and the die adds 2.16 um on every side.
+The final size is fixed by the first synthesis and placement, and the LEF
+abstract gives it. The block uses every metal layer up to M9 (signals on M1 to
+M7, the power grid on M8 and M9), so chip wires cannot cross it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Neighbour
+     - Pins
+     - Placement
+   * - West
+     - ``hdr_``
+     - Receive parser
+     - 102
+     - Middle of the edge, on M4
+   * - North
+     - ``cmd_``
+     - Host interface, across the die
+     - 150
+     - Middle of the edge, on M5
+   * - East
+     - ``res_``
+     - Completion engine
+     - 142
+     - Middle of the edge, on M4
+   * - South
+     - ``clk``, ``rst_n``, ``scan_en``
+     - Clock, reset and test control
+     - 3
+     - Within 3 um of the edge centre, on M5
+   * - South
+     - ``scan_in``, ``scan_out``
+     - Test control
+     - 32
+     - Pair i in the i-th sixteenth of the edge, on M5
+
+Place the receive parser to the west, the host interface to the north and the
+completion engine to the east. Their ports meet the block without retiming
+registers.
+
+Clock
+-----
+
+``clk`` enters at the centre of the south edge. The block's own tree reaches
+every register and SRAM with an insertion delay of at most 350 ps and a skew of
+at most 80 ps at every corner. The project's script reports the mean arrival at
+the registers for each corner, and you should balance the clocks of the three
+neighbours to that figure. The port budgets below count from that mean arrival.
+
+The timing models assume a ``BUFx4_ASAP7_75t_R`` driving ``clk``. In the scan
+shift mode the same port carries the 100 MHz shift clock.
+
+Reset
+-----
+
+``rst_n`` is active low and may be asserted and released at any time. It
+passes through a two-register synchronizer inside the block, and every register
+uses the synchronized reset synchronously, so ``clk`` must run during reset.
+Hold ``rst_n`` low for at least 4 cycles of ``clk``.
+
+While the synchronized reset is asserted, ``hdr_ready``, ``cmd_ready`` and
+``res_valid`` are low. The synchronized reset follows ``rst_n`` by two or three
+cycles, so a transfer in those cycles is accepted and then lost in the reset.
+After the release, ``hdr_ready`` and ``cmd_ready`` rise within 4 cycles, and a
+transfer in their first high cycle is served normally. The block has no reset
+of a part of itself.
+
+I/O budgets
+-----------
+
+Each interface has a share of the period outside the block, and keeps the same
+percentage at B0. For an input, the share is the time that the neighbour uses
+before the pin. For an output, it is the time that the neighbour needs after
+the pin. The ready signals travel with their interface and take its share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Mode
+     - Outside share
+     - A0 (1041.6 ps)
+     - B0 (1000 ps)
+   * - ``hdr_`` inputs and ``hdr_ready``
+     - functional
+     - 40%
+     - 416.6 ps
+     - 400.0 ps
+   * - ``cmd_`` inputs and ``cmd_ready``
+     - functional
+     - 50%
+     - 520.8 ps
+     - 500.0 ps
+   * - ``res_`` outputs and ``res_ready``
+     - functional
+     - 45%
+     - 468.7 ps
+     - 450.0 ps
+   * - ``scan_in``, ``rst_n``
+     - functional
+     - 50%
+     - 520.8 ps
+     - 500.0 ps
+   * - ``scan_out``
+     - functional
+     - 45%
+     - 468.7 ps
+     - 450.0 ps
+   * - every port
+     - scan shift (10 ns)
+     - 40%
+     - 4000 ps
+     - 4000 ps
+
+The models assume a ``BUFx2_ASAP7_75t_R`` driving every input and a 5 fF load
+on every output. ``rst_n`` is timed only to the synchronizer, within one
+period. ``scan_en`` is a constant in each mode (low in functional operation,
+high in scan shift) and is not timed.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, and no other power pins.
+Its grid ends in straps on M9, vertical, 1.6 um wide, one strap of each rail
+every 10 um, with VDD and VSS 5 um apart. Straps on M8 run horizontally below
+them. The LEF abstract shows the M9 straps as the supply pins.
+
+The static IR drop of the block is held within 3% per rail, which is 18.9 mV
+at the 0.63 V of the SS corner, with 6 mW in each of the eight 256x256 SRAMs
+and 0.5 mW in the 64x28 SRAM. This figure rests on one assumption about the
+chip.
+
+* Each rail is fed from bump sites on a 50 um grid over the block, and each
+  site lands on an M9 strap of its rail.
+
+Any 50 um grid lands on straps of both rails, since each rail has a strap every
+10 um. The 3% is the block's share, measured from the bump sites down to the
+cells. The drop above the bump sites (package and chip grid) adds to it, and
+the chip's IR budget must leave room for both. A sparser bump grid raises the
+block's drop, and the figure must then be measured again.
+
+Scan
+----
+
+The block has 16 scan chains. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``, and every register of the block is on a chain. Connect the
+chains to the chip's test controller on the south side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Chains
+     - 16, stitched by location
+   * - Length
+     - about 1,150 registers each, fixed by the stitching
+   * - Shift clock
+     - 100 MHz on ``clk``
+   * - Shift enable
+     - ``scan_en`` high. It is buffered inside the block as a tree.
+   * - SRAMs in shift
+     - Disabled while ``scan_en`` is high, so shifting writes no SRAM
+   * - Functional operation
+     - ``scan_en`` low. ``scan_in`` is ignored and ``scan_out`` carries no
+       functional meaning.
+
+The clock gates inside the block are transparent while ``scan_en`` is high, so
+every register shifts.
+
+Hand-off views
+--------------
+
+The views below are built by the Makefile for each revision. So far the
+Makefile builds the layout through placement only, so none of them is built
+yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - Corners or modes
+     - State
+   * - GDS
+     - Full layout with the SRAM layouts merged
+     - one
+     - not built yet
+   * - LEF abstract
+     - Outline, pins, obstructions, M9 supply straps
+     - one
+     - not built yet
+   * - Liberty
+     - Timing model of the ports, with the clock insertion delay
+     - SS 0.63 V 100 C, TT, FF
+     - not built yet
+   * - Netlist
+     - Routed Verilog netlist with the scan chains stitched
+     - one
+     - not built yet
+   * - SPEF
+     - Extracted parasitics of the routed block
+     - SS, TT, FF
+     - not built yet
+   * - SDC
+     - Constraints of the block's ports with the budgets above
+     - functional, scan shift
+     - not built yet

@@ -1,0 +1,1211 @@
+Tag-matching engine specification
+=================================
+
+The engine ``tme`` matches MPI message headers against the receives that the
+host has posted, and keeps the messages that arrive before their receive. It
+holds two ordered lists, the posted receives (PRQ) and the unexpected messages
+(UMQ). Each list lives in four single-port 256x256 SRAM banks that are read
+together at one row address, so a search looks at eight entries per cycle.
+Every operation works on one bin of a list, a group of at most 64 entries
+selected by a hash of the communicator. Operations on different bins never
+affect each other, and operations on one bin are decided one at a time in a
+fixed order.
+
+Headers from the receive parser enter on the west edge, host commands on the
+north edge, and results leave on the east edge. The ports, the outcomes of
+every operation, the order rules, the registers and the reset behaviour are
+given in *Interface of the tag-matching engine*. This specification describes
+how the engine produces them, and how it is laid out and clocked. Read the
+interface first, because its tables are not repeated here.
+
+The block runs at 960 MHz in revision A0 (period 1041.6 ps) and at 1.0 GHz in
+revision B0, which is reached by timing ECO rounds on the routed A0 database.
+It has one clock, one reset and full scan.
+
+Units
+-----
+
+::
+
+   hdr_ (west) --+
+                 +--> ingress --> issue --> PRQ search <-- PRQ banks 0..3
+   cmd_ (north) -+                  |       UMQ search <-- UMQ banks 0..3
+                                    |           |
+                          list managers <--> hazard (order, decisions,
+                                                |       pending inserts)
+                                                v
+                   matched-probe table, configuration --> egress --> res_ (east)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Contents
+   * - ``tme``
+     - top
+     - Ports and instances only.
+   * - ``tme_sync``
+     - ``u_reset_sync``
+     - Two-register reset synchronizer.
+   * - ``tme_ingress``
+     - ``u_ingress``
+     - Header and command skid registers, command decode.
+   * - ``tme_issue``
+     - ``u_issue``
+     - Bin hash, same-bin issue check, header admission, port booking.
+   * - ``tme_list_mgr``
+     - ``u_prq_list``, ``u_umq_list``
+     - Slot masks, per-bin live counts and sequence counters, row and slot
+       choice for inserts.
+   * - ``tme_search``
+     - ``u_prq_search``, ``u_umq_search``
+     - ``N_SEARCH`` search contexts with their keys and kept candidates, the
+       four-bank reduction.
+   * - ``tme_bank``
+     - ``u_prq_bank0`` to ``3``, ``u_umq_bank0`` to ``3``
+     - One SRAM wrapper, two match units, the read data register and the
+       bank write word.
+   * - ``tme_match``
+     - 16, two in each bank
+     - Masked compare of one slot against a key.
+   * - ``tme_hazard``
+     - ``u_hazard``
+     - Order matrix, decision arbiter, update broadcast, pending insert
+       tables, preload and snoop compares.
+   * - ``tme_mpt``
+     - ``u_mpt``
+     - Matched-probe table of 64 handles in one 64x28 SRAM.
+   * - ``tme_cfg``
+     - ``u_cfg``
+     - Configuration and status registers, event counters.
+   * - ``tme_egress``
+     - ``u_egress``
+     - Result queues, arbiter, command credit, output register.
+
+SRAMs, clock gates and the synchronizer are reached only through their
+wrappers (``tme_sram_256x256``, ``tme_sram_64x28``, ``tme_clock_gate``,
+``tme_sync``).
+
+Storage
+-------
+
+Each list has four banks read at one row address. The row address is
+``{bin[4:0], row[2:0]}``, so every bin owns eight fixed rows of eight slots.
+Bank ``k`` holds slot ``2k`` in bits 127:0 and slot ``2k+1`` in bits 255:128.
+A list therefore holds 256 rows x 8 slots = 2,048 entries.
+
+An entry in the SRAM carries no valid bit. Validity is kept in registers, in
+the list manager's slot mask (one bit per slot). A slot is live exactly when
+its mask bit is set. A free slot may hold any data, including the random
+contents of the SRAM after power-up, and is never read as an entry.
+
+.. list-table:: PRQ entry (posted receive)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127:112
+     - ``comm``
+   * - 111:88
+     - ``src``
+   * - 87
+     - ``src_any``
+   * - 86:55
+     - ``tag``
+   * - 54:23
+     - ``tag_ign``
+   * - 22:1
+     - ``seq``
+   * - 0
+     - zero
+
+.. list-table:: UMQ entry (unexpected message)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127:112
+     - ``comm``
+   * - 111:88
+     - ``src``
+   * - 87:56
+     - ``tag``
+   * - 55:28
+     - ``msg_id``
+   * - 27:6
+     - ``seq``
+   * - 5:0
+     - zero
+
+Each list manager keeps the following state in registers. All of it is
+cleared by reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Size per list
+     - Use
+   * - Slot mask
+     - 256 rows x 8 bits
+     - Live slots. Set by an insert and cleared by a removal, both in the
+       decision cycle.
+   * - Live count
+     - 32 bins x 7 bits
+     - Full check (64 entries).
+   * - Sequence counter
+     - 32 bins x 22 bits
+     - Sequence number of the next insert.
+   * - Half live counts
+     - 32 bins x 2 x 7 bits
+     - Live entries whose ``seq[21]`` is 0 and 1, for the lap rule.
+   * - Occupied rows
+     - 32 bins x 8 bits
+     - Derived from the slot mask (a row is occupied when any of its bits
+       is set). It sets the rows that a search reads.
+
+Removing an entry only clears its mask bit. It needs no SRAM access at all.
+Inserting an entry sets its mask bit in the decision cycle and queues the SRAM
+write in the list's pending insert table.
+
+Operations
+----------
+
+The outcomes and result fields of every operation are in *Interface of the
+tag-matching engine*, sections Headers, Commands and Results. Inside the
+engine each operation does the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - List searched
+     - On the oldest hit
+     - Without a hit
+   * - header
+     - PRQ
+     - The receive is removed from the PRQ.
+     - The header is inserted into the UMQ.
+   * - post
+     - UMQ
+     - The message is removed from the UMQ.
+     - The post is inserted into the PRQ.
+   * - probe
+     - UMQ
+     - Nothing changes.
+     - Nothing changes.
+   * - matched probe
+     - UMQ
+     - The message is removed and its ``msg_id`` is written under the
+       reserved handle.
+     - The reservation is released.
+   * - cancel
+     - PRQ, cancel mode (``comm`` and ``seq`` equal)
+     - The receive is removed.
+     - Nothing changes.
+   * - matched receive, configuration, reserved code
+     - none
+     - Handled by the matched-probe table, the configuration registers or
+       the ingress.
+     -
+
+Headers, posts, probes, matched probes and cancels are *searches*. Each takes
+a search context in the list that it searches. The other commands are *side
+commands*. They are passed to the matched-probe table or the configuration
+unit one at a time, and their results belong to no bin.
+
+A search of a bin in overflow, and an insert refused by the full check or the
+lap rule, end as described in `Full bins and overflow`_ and `Sequence numbers
+and the lap rule`_.
+
+Pipeline
+--------
+
+Header pipeline
+~~~~~~~~~~~~~~~
+
+Cycle 0 is the cycle in which the header is accepted. R is the number of
+occupied rows of the header's PRQ bin at issue, at least 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - ingress
+     - Handshake. The header enters the skid register.
+   * - 1
+     - issue, list manager, hazard
+     - Bin hash, occupancy lookup (R), context allocation, order positions
+       against every undecided operation of the bin, counter snapshot,
+       preload from the PRQ pending table, booking of the read cycles 2 to
+       R+1, which admission has kept free.
+   * - 2
+     - PRQ banks
+     - The row address register drives the four banks. Rows are read in
+       consecutive cycles 2 to R+1, lowest row first.
+   * - 3
+     - banks, match units
+     - SRAM data (218 ps, 240 ps with the 10% derate) reaches the eight
+       match units. Hits are qualified by the slot mask and by the pending
+       exclusion, then registered with the read data.
+   * - 4
+     - search
+     - Ages are formed, the hits are reduced to the ``N_SEARCH`` oldest and
+       merged into the context's kept candidates. Snooped updates are
+       applied.
+   * - 5
+     - hazard, list managers
+     - Decision. The result enters the egress queue.
+   * - 6
+     - egress
+     - ``res_valid`` is high.
+
+Each further row adds one cycle to cycles 3 to 6, so the result is offered in
+cycle R + 5. The interface allows cycle R + 6, which leaves one cycle of
+margin. That cycle is spent only when the header waits for an earlier
+operation of its bin (see `Result order, credit and urgency`_).
+
+Command pipeline
+~~~~~~~~~~~~~~~~
+
+A command is accepted in cycle 0 and issued in acceptance order, at most one
+per cycle. It is held at issue while the command credit is low, while its
+list has no free context, and in the cases below.
+
+* A matched probe asks the matched-probe table for a handle at issue. If one
+  is free it is reserved and the search starts. If none is free but another
+  matched probe holds a reservation, the command waits. If all 64 handles are
+  in use and none is reserved, the command completes at once as a side
+  command with ``MPROBE_NO_HANDLE``.
+* A configuration command waits until every earlier command has been
+  decided. Later commands wait for its result.
+* A side command waits until the previous side command has handed its result
+  to the egress.
+
+A search command reads its rows in the free cycles of its list's port (see
+`SRAM port schedule`_), not always in consecutive cycles. From its data cycle
+on it follows the header pipeline. Commands have no latency limit.
+
+Decision cycle
+~~~~~~~~~~~~~~
+
+Exactly one operation is decided per cycle in the whole engine. A context is
+ready when its last row's hits have been merged and every operation ordered
+before it has been decided. Among ready contexts a header goes first, then the
+oldest command. The reads of two headers never overlap, so two headers are
+rarely ready in the same cycle.
+
+In the decision cycle the hazard unit and the two list managers do the
+following, all in one cycle.
+
+1. Apply the update broadcast of the previous cycle (bypass) to the deciding
+   context's candidates, and take the oldest one left.
+2. Check the bin's overflow bit, the live count of the list to be inserted
+   into, and the lap rule.
+3. For a hit, clear the slot's mask bit (nothing for a probe). For a miss,
+   choose the row and slot in the other list, set the mask bit, push the
+   entry into that list's pending insert table, and advance the bin's
+   sequence counter.
+4. Update the live counts and the half live counts.
+5. Load the update broadcast register and pass the result and the event
+   pulses to the egress, the configuration unit and the matched-probe table.
+
+The row for an insert is the first occupied row of the bin with a free slot,
+else the first empty row. The slot is the first free slot of that row. Both
+come from the slot mask as updated by the previous cycle, so two inserts never
+take one slot.
+
+The update broadcast holds ``{list, kind (insert or remove), bin, row, slot,
+entry, seq}``. It is visible in the cycle after the decision. Because there is
+one decision per cycle, it carries at most one removal and one insert.
+
+SRAM port schedule
+------------------
+
+Each list has one port, shared by the search reads and the list's write
+engine. The port does one row access per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - PRQ port
+     - UMQ port
+   * - 1
+     - Header reads, booked at admission
+     - Write engine
+   * - 2
+     - Write engine
+     - Command reads (post, probe, matched probe)
+   * - 3
+     - Cancel reads
+     -
+
+The write engine takes inserts from the pending insert table (depth 4) in
+order. Because the banks have no write mask, each insert is a read-modify-write
+of the one bank that holds its slot. The engine reads the bank row in one port
+cycle, keeps the 256-bit word, and in a later port cycle writes the word back
+with the new entry in place of its slot and the partner slot unchanged. It may
+skip the read when the partner slot is free and not pending. Only the write
+engine writes, one insert at a time, so the partner half it writes back is
+never stale.
+
+An insert stays in the pending table until the end of its write cycle. Until
+then its slot is *pending*.
+
+Rate budget
+~~~~~~~~~~~
+
+The statement of work asks for one header and one post every 5 cycles with
+bins of up to 16 live entries. Sixteen entries fill two rows when the rows are
+packed, and the row choice fills occupied rows first. Per header-post pair
+each list then needs at most the following port cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - PRQ port
+     - UMQ port
+   * - Search reads
+     - 2 (header)
+     - 2 (post)
+   * - Insert read and write
+     - 2 (post that missed)
+     - 2 (header that missed)
+   * - Removal
+     - 0
+     - 0
+   * - Total of 5
+     - 4
+     - 4
+
+Removals cost no port cycle because validity is in registers. The spare cycle
+takes cancel reads and probe reads. The decision path needs 2 of the 5 cycles
+and the output port 2 of 5.
+
+Writes go first on the UMQ port. A stream of headers that all miss, at the full
+admission rate of one every second cycle, can fill that port with inserts, and
+command reads then wait for gaps until the bins fill. In the rate workload
+every bin holds at most 16 live entries, which bounds how far headers can run
+ahead of posts.
+
+When a bin's entries are spread over more than two rows after removals, every
+search of that bin reads more rows and the rate is not held for that bin. No
+operation moves entries between rows.
+
+Header admission
+----------------
+
+A header's latency counts from its acceptance, so its reads must start two
+cycles later without waiting (DR-1). ``hdr_ready`` is a register. It is high
+in cycle t only when all of these hold:
+
+* The engine is out of reset.
+* No header was accepted in cycle t-1.
+* No header read is booked for cycle t+2 or later.
+* A PRQ search context is free.
+* The PRQ pending insert table holds at most one insert.
+* The egress can take the result of every header in flight plus one more.
+* No cancel is waiting to start its reads.
+
+Headers are therefore accepted at most every second cycle, and a header
+accepted in cycle t reads its rows in cycles t+2 to t+R+1. The pending-table
+condition keeps three places free, one for each command that can be decided
+ahead of the header, so a header never waits for room in the table. It also
+holds headers back while PRQ inserts are waiting, which gives the write engine
+port cycles. A waiting cancel drops ``hdr_ready`` for one cycle, so that its
+reads can be booked without meeting a header's.
+
+The UMQ pending table needs no such condition. UMQ inserts come only from
+headers, at most one every second cycle, and the write engine goes first on
+the UMQ port and retires one insert in at most two cycles.
+
+Order of decisions
+------------------
+
+Every search context has a position in the decision order of its bin. The
+hazard unit keeps a dependency matrix over all ``2 x N_SEARCH`` contexts,
+where an entry (i, j) says that context j must be decided before context i.
+Column j is cleared when j decides.
+
+At the issue of a header H of bin b:
+
+* H waits for every undecided header of b.
+* For every undecided command C of b, H waits for C when C has finished
+  reading its rows, and otherwise C waits for H.
+
+At the issue of a command, the command waits for every undecided operation of
+its bin, which are the earlier commands and the headers.
+
+This gives the order of *Interface of the tag-matching engine*, section Order
+of operations. A header overtakes a command that is still searching, since in
+MPI terms its message was already on the wire. A header issued after a command
+has finished its row reads is ordered after that command, so a steady stream
+of same-bin headers cannot keep a command from deciding (R2-2).
+
+Hazards and why they are handled
+--------------------------------
+
+Several searches of one bin and list run at once, and inserts reach the SRAM
+some cycles after their decision. The following rules make every decision
+equal to that of the operations applied one by one in decision order. You
+need all of them together.
+
+Candidates
+   Each context keeps up to ``N_SEARCH`` candidates. A candidate holds
+   ``{row, slot, seq, forwarded, payload}``. The payload holds the fields that
+   the result needs. In the UMQ these are ``src``, ``tag``, ``msg_id`` and
+   ``seq``. In the PRQ a header needs ``seq``, and a cancel also needs
+   ``src`` and ``tag``. A result never needs another SRAM read (DR-5).
+
+Preload
+   At issue, every pending insert of the context's list and bin that matches
+   the key, and that has not been taken, becomes a candidate. An entry in the
+   pending table is marked *taken* when a removal names its row and slot, so a
+   taken insert whose write is still queued is never found again.
+
+Exclusion
+   A read hit counts only when the slot's mask bit is set and the slot is not
+   pending, both in the cycle in which the data returns. A pending slot holds
+   stale data in the SRAM, and its entry is already a candidate through the
+   preload or the snoop. A read hit at a row and slot already held as a
+   candidate is dropped.
+
+Snoop
+   Every update broadcast of the context's list and bin, from the cycle after
+   its issue until its decision, is applied. A removal kills the candidate at
+   its row and slot, and any hit at that place still in the match and
+   reduction stages. An insert whose entry matches the key is added as a
+   forwarded candidate. The deciding context also applies the broadcast that
+   is visible in its decision cycle, so that operations of one bin can decide
+   in consecutive cycles.
+
+Ranking
+   The age of an entry is ``(snapshot - seq) mod 2^22``, where the snapshot is
+   the bin's counter at issue, and the larger age is older (DR-13). Forwarded
+   candidates rank after every other candidate and among themselves in
+   arrival order, which is their sequence order. The context keeps the
+   ``N_SEARCH`` oldest.
+
+Taking a pending insert
+   A hit on an insert that has not been written is an ordinary removal. The
+   mask bit is cleared and the pending entry is marked taken. Its write still
+   lands, into a slot that stays free (DR-2).
+
+Why this is complete
+~~~~~~~~~~~~~~~~~~~~
+
+Take a context X issued in cycle i. A decision in cycle d changes the slot
+masks and the pending tables at the end of cycle d, and its broadcast is seen
+in cycle d+1.
+
+* An entry inserted by a decision before cycle i is either written before X
+  reads its row, so the read finds it, or still pending when the data returns,
+  so the read excludes it and the preload holds it.
+* An entry inserted by a decision in cycle i or later reaches X through the
+  snoop.
+* An entry removed before cycle i has its mask bit clear when X's data
+  returns, and is marked taken if it was still pending.
+* An entry removed in cycle i or later is killed by the snoop, whether it is a
+  candidate or a hit in flight.
+* X reads every row that is occupied at issue. A row can become occupied later
+  only through inserts, which X sees through the snoop.
+
+So at its decision X has seen every live entry of its bin that matches its
+key, less those that earlier decisions removed.
+
+Ages are exact because the lap rule keeps every live entry of a bin within
+2^22 - 1 numbers behind the counter. Forwarded entries are younger than every
+entry that existed at issue, and arrive in sequence order, so they need no age.
+
+The bound on kept candidates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between the issue and the decision of X, entries of X's list and bin are
+removed only by searches of that list that are ordered before X.
+
+* For a header, those are the earlier headers and the commands ordered before
+  it, all issued before it and undecided at its issue. Each holds a PRQ
+  context, so there are at most ``N_SEARCH - 1``.
+* For a UMQ search, those are earlier commands, each holding a UMQ context,
+  so there are at most ``N_SEARCH - 1``. The command credit limits them
+  further, to 2.
+* A cancel matches on communicator and sequence number. Sequence numbers
+  are unique among the live entries of a bin, so it has at most one hit.
+
+A candidate is dropped from the kept set only when ``N_SEARCH`` older
+candidates are held. At most ``N_SEARCH - 1`` of those can be removed, so a
+dropped candidate is never the oldest survivor. The oldest surviving match is
+therefore always among the kept candidates. ``N_SEARCH`` is planned at 4 and
+may be set from 3 to 6 after the first synthesis. It changes only throughput,
+never a result.
+
+Write engine order
+~~~~~~~~~~~~~~~~~~
+
+Inserts of one list are written in decision order by one engine. A slot that
+is freed and chosen again while an older write for it is queued is safe,
+because the newer write lands later. The read-modify-write reads the partner
+slot after every earlier insert into it has been written, and nothing else
+writes that bank row between the read and the write.
+
+Result order, credit and urgency
+--------------------------------
+
+The egress holds a header queue of ``N_SEARCH + 1`` entries and a command
+queue of 3 entries. Results of one bin leave in decision order (DR-8). Across
+bins a header result goes before a command result. Side results leave in any
+order.
+
+Command issue is held by a credit. Queued command results plus commands issued
+and not yet resulted are at most 3 (``CMD_LIMIT``). Among command results, those
+of a bin with an issued, undecided header go first (urgent bins). A decision
+therefore never waits for queue space, and a header can wait in the egress
+only behind command results of its own bin (R2-4).
+
+The latency bound rests on three facts. At most three command results can be
+ahead of a header. Header results of other bins take at most every second
+output cycle. Between a header's issue and its decision there are R + 3 output
+cycles, and at least two of them are open to urgent command results. The
+cycle of margin in the header pipeline takes the third. The bench measures the
+bound in every run (``hdr_latency_excess_cycles``).
+
+Sequence numbers and the lap rule
+---------------------------------
+
+Each bin of each list has a 22-bit counter. An insert takes the counter's value
+as its sequence number, and the counter advances by one. The external rule is
+in *Interface of the tag-matching engine*, section Sequence numbers.
+
+The list manager applies the lap rule in the decision cycle. An insert whose
+sequence number has bits 20:0 zero is refused when the half live count for
+``seq[21]`` of that number is not zero. The counter then does not advance, the
+operation ends as ``HDR_DROPPED`` or ``POST_FULL``, the bin enters overflow and
+``STATUS.lap`` is set. When the counter enters a half, that half therefore
+holds no live entry, and every live entry is less than 2^22 numbers behind the
+counter. An entry keeps its place for at least 2^21 later inserts in its bin.
+
+The bench tests the wrap by writing ``BIN_SEQ`` close to 2^21 and to 2^22 on
+an empty bin.
+
+Full bins and overflow
+----------------------
+
+A bin is full at 64 live entries. An insert into a full bin is refused, and
+the bin enters overflow. The overflow bits live in the configuration unit
+(``OVERFLOW``) and are read by the decision logic. The bit is tested in the
+decision cycle, including a bit set by the decision of the previous cycle.
+A header or post of a bin in overflow at issue takes a context without reading
+any row and is decided in its turn as ``HDR_DROPPED`` or ``POST_FULL``. One that
+searched and is decided after its bin entered overflow ends the same way.
+Probes, matched probes and cancels work as usual. The host's duty is in
+*Interface of the tag-matching engine*, section Full bins.
+
+Matched-probe table
+-------------------
+
+The table has 64 handles. Each handle has an in-use bit and a reserved bit in
+registers, and its ``msg_id`` in the 64x28 SRAM. A matched probe reserves the
+lowest free handle at issue. A found message sets the in-use bit and writes the
+SRAM in the decision that removes it. A matched probe that finds nothing clears
+the reservation. A matched receive reads the SRAM only for a handle that is in
+use and at most 63, and frees it. Any other handle gives ``MRECV_BAD_HANDLE``
+without an SRAM read (DR-10). A write and a read that meet in one cycle name
+different handles, so the table serves them one after the other and their
+order is free.
+
+A matched probe never waits for a matched receive, because it waits only while
+another matched probe is searching, and that search completes on its own
+(R2-1).
+
+Configuration
+-------------
+
+The registers are listed in *Interface of the tag-matching engine*, section
+Configuration registers. A configuration command reaches the configuration
+unit only when no command is in flight, and its result enters the egress one or
+two cycles later. Event counters count decisions. ``BIN_COUNT`` and
+``BIN_SEQ`` read the list manager of the selected list. A ``BIN_SEQ`` write
+sets that counter.
+
+A ``BIN_SEQ`` write is not checked by the lap rule, which acts only when the
+counter crosses into a half. Written on a bin that holds entries, it can give
+two live entries one number, or put a live entry out of range of the age
+compare. The bench therefore writes ``BIN_SEQ`` only on empty bins.
+
+Reset
+-----
+
+``rst_n`` is synchronized by two registers (``tme_sync``). The synchronized
+reset is active high and is used synchronously by every register that needs a
+reset. No register has an asynchronous reset.
+
+Reset clears the slot masks, live counts, sequence counters, contexts, order
+matrix, pending tables, the matched-probe bits, the configuration registers and
+the egress. The SRAMs are not written. Every slot is then free, and a free slot
+is never read as an entry, for these reasons:
+
+* A read hit counts only where the mask bit is set.
+* The preload takes only entries of the pending table, which is empty after
+  reset.
+* A read-modify-write may copy a free partner slot's random data back, which
+  is harmless because the mask still marks it free.
+* The matched-probe SRAM is read only for a handle in use.
+
+So no initialisation sweep is needed, and ``hdr_ready`` and ``cmd_ready`` rise
+within 4 cycles of the release of ``rst_n``, as the interface states. The SRAM
+models start unknown in simulation, so the four-state reset run checks that no
+control output is unknown after reset. Qualified hits must be forced to zero
+where the mask is clear, and unqualified data must not reach a control signal.
+
+The engine has one clock and one reset, so there is no reset of a part of it.
+
+Clocking
+--------
+
+There is one clock, ``clk``, from the centre of the south edge to every
+register and to the nine SRAM clock pins. The statement of work limits the
+insertion delay to 350 ps and the skew to 80 ps, with the SRAM clock pins
+included, at every corner. The receive parser and the host interface meet this
+block's ports without retiming, so these limits are part of the interface.
+
+Tree structure
+~~~~~~~~~~~~~~
+
+The top of the tree is designed, and the clock tree synthesis builds only the
+leaf trees below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Length
+   * - Root
+     - ``clk`` pin at the south edge centre, root buffer inside the edge
+     - about 5 um
+   * - Trunk
+     - North along the centre column to the core centre, on M7 with double
+       width and double spacing
+     - 114 um
+   * - PRQ tap
+     - West along the middle band to the mouth of the PRQ channel
+     - 91 um
+   * - UMQ tap
+     - East along the middle band to the mouth of the UMQ channel
+     - 91 um
+   * - Centre tap
+     - At the core centre, for the centre column and its ends
+     - 0 um
+
+Each register and SRAM clock pin is assigned to the nearest tap, and clock
+tree synthesis runs on the three tap nets. The SRAM clock pins hang on the
+register tree, not on a tree of their own, so one balancing covers both. The
+wire parasitics of the clock are estimated with the values of the layers that
+the clock nets use.
+
+The longest paths are balanced by construction. From the core centre, a
+channel tap reaches its farthest sink in about 91 + 55 = 146 um, and the centre
+tap reaches the ends of the centre column in about 34 + 114 = 148 um. Every
+sink is thus within about 114 + 148 = 262 um of the root. Every SRAM's clock
+pin faces the middle band, within about 55 um of its tap (DR-11), and every
+register of a bank sits at the middle-band end of its channel. With about eight
+buffer and gate stages at SS, the estimated insertion delay is about 280 ps,
+which leaves about 70 ps of margin. The skew target given to clock tree
+synthesis is 50 ps, which leaves 30 ps for routing and derates.
+
+The project's insertion and skew script measures both figures after clock tree
+synthesis and after routing, at every corner.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The port budgets are in *Integration notes*, section I/O budgets. Inside the
+block, a register-to-register path at A0 has 1041.6 ps less 31.3 ps of setup
+uncertainty, less the 42 ps repair margin of `Revision B0`_, which is 968 ps.
+The SRAM read is the fixed part. Its clock-to-data delay of 240 ps (derated)
+leaves 728 ps for the wire along the channel, the masked compare and the hit
+qualification of cycle 3. An address or write-data path into an SRAM has
+968 ps less the 55 ps setup of the SRAM (derated), which is 913 ps.
+
+Scan and clock gating
+---------------------
+
+Scan
+~~~~
+
+Every register is a scan register with no asynchronous reset. The flops are
+replaced by scan flops after the floorplan, and the chains are stitched by
+location after the first global placement. The flops are cut into 16 strips of
+equal count from west to east. Chain i runs through strip i from
+``scan_in[i]`` to ``scan_out[i]``, and its pins lie in the i-th sixteenth of the
+south edge. The two synchronizer registers stay together and in order in one
+chain.
+
+With about 18,000 registers a chain is about 1,150 registers long, and one load
+takes about 11.5 us at the 100 MHz shift clock. ``scan_en`` is buffered as a
+tree from its south-edge pin. The RTL forces the chip enables of all nine SRAMs
+low while ``scan_en`` is high, so that shifting never writes an SRAM.
+
+A scan shift simulation drives a pattern through every chain.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are used only through ``tme_clock_gate``, which holds one
+``ICGx1_ASAP7_75t_R`` with its test enable tied to ``scan_en``. They gate the
+wide register groups that have a load enable: context keys and candidates,
+pending table entries, kept write words, read data registers and configuration
+registers.
+
+The synchronized reset is ORed into every gate's enable, and valid and state
+bits (slot masks, context valid bits, counters, handle bits) are in ungated
+registers. A gated register therefore receives its reset clock edge (DR-7). The
+sign-off bench runs on the netlist from random and all-ones start states to
+check it.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The PRQ banks sit in the west half, the
+UMQ banks in the east half, and each list's four banks face a vertical channel
+that holds its bank logic. Headers come in from the west, next to the PRQ
+search, and results leave on the east, next to the UMQ search and the egress.
+
+::
+
+                 north edge: cmd_ pins over the centre column
+  +------+--------+------+-----------+------+--------+------+
+  |  P0 >|  PRQ   |< P1  |  centre   |  U0 >|  UMQ   |< U1  |
+  |      | channel|      |  column   |      | channel|      |
+  +------+        +------+           +------+        +------+
+  hdr_ ->  ingress, PRQ search   issue, hazard,   UMQ search, egress -> res_
+  (west)   (middle band)         list managers,   (middle band)         (east)
+                                 cfg, MPT
+  +------+        +------+           +------+        +------+
+  |  P2 >|        |< P3  |           |  U2 >|        |< U3  |
+  +------+--------+------+-----------+------+--------+------+
+          south edge: clk, rst_n, scan_en at the centre, scan pins
+  ">" and "<" mark the side of each SRAM that carries its pins.
+
+Outline
+~~~~~~~
+
+Utilization is (standard-cell area + SRAM area) / core area, and the target is
+48% at an aspect ratio (width to height) near 1.3.
+
+* SRAM area is 8 x 33.25 x 84.0 + 14.63 x 6.0 = 22,344 + 88 = 22,432 um2.
+* Standard-cell area is estimated at 10,000 um2. About 18,000 scan flops at
+  0.365 um2 take 6,570 um2, about 31,000 other cells at 0.09 um2 take
+  2,800 um2, and the clock tree, repair and hold buffers take about 600 um2.
+* The core is (10,000 + 22,432) / 0.48 = 67,570 um2, which is
+  sqrt(67,570 x 1.3) = 296.4 um wide and 296.4 / 1.3 = 228.0 um high.
+
+The core size is to be fixed by the first synthesis and placement. The
+floorplan script computes it from the synthesized netlist (cell area, plus the
+scan flop growth, plus 20% for taps, clock tree, scan enable tree and repair),
+and keeps it no smaller than the macro arrangement needs, which is
+4 x 33.25 + 2 x 48 + 58 = 287 um across and 2 x 84 + 53 = 221 um up. The die
+adds a margin of eight rows (2.16 um) on every side.
+
+Columns and rows
+~~~~~~~~~~~~~~~~
+
+For the 296.4 x 228.0 um core the arrangement is as follows (x from the west
+core edge, y from the south core edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - PRQ banks P0, P2
+     - 0 to 33.25
+     - north and south rows
+     - SRAMs of ``u_prq_bank0`` and ``u_prq_bank2``
+   * - PRQ channel
+     - 33.25 to 81.25
+     - 0 to 228
+     - ``u_prq_bank0`` to ``3`` logic, match units, ``u_prq_search`` at the
+       middle band
+   * - PRQ banks P1, P3
+     - 81.25 to 114.5
+     - north and south rows
+     - SRAMs of ``u_prq_bank1`` and ``u_prq_bank3``
+   * - Centre column
+     - 114.5 to 181.9
+     - 0 to 228
+     - Issue, hazard, list managers, configuration, matched-probe table
+   * - UMQ banks U0, U2
+     - 181.9 to 215.15
+     - north and south rows
+     - SRAMs of ``u_umq_bank0`` and ``u_umq_bank2``
+   * - UMQ channel
+     - 215.15 to 263.15
+     - 0 to 228
+     - ``u_umq_bank0`` to ``3`` logic, match units, ``u_umq_search`` at the
+       middle band
+   * - UMQ banks U1, U3
+     - 263.15 to 296.4
+     - north and south rows
+     - SRAMs of ``u_umq_bank1`` and ``u_umq_bank3``
+   * - Middle band
+     - 0 to 296.4
+     - 84 to 144
+     - Ingress (west), both searches, egress (east)
+
+The north row lies from 144 to 228 and the south row from 0 to 84, flush with
+the core edges. The outer SRAMs are flush with the west and east core edges,
+because a strip narrower than about 14 um beside a macro would get no well
+taps. That puts the 9 um left over in the centre column, which at 67.4 um
+holds the densest logic (the slot masks of both lists). Each SRAM has a halo of
+2.16 um (x) and 1.08 um (y).
+
+Orientation
+~~~~~~~~~~~
+
+The SRAM as drawn has all its pins on its west edge, with the read data at the
+bottom (0 to 37 um), the write data above it (40 to 76 um) and the address,
+enables and clock at the top (79 to 84 um). The orientations turn every SRAM's
+pins toward its channel and its clock and address pins toward the middle band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Position
+     - Orientation
+   * - P0, U0
+     - north row, west of the channel
+     - R180
+   * - P1, U1
+     - north row, east of the channel
+     - MX
+   * - P2, U2
+     - south row, west of the channel
+     - MY
+   * - P3, U3
+     - south row, east of the channel
+     - R0
+   * - matched-probe table
+     - centre column, middle band, 6 um west of U0's column
+     - R0
+
+With the pins the other way round, the clock pins would sit at the die edges
+about 300 um of clock path from the root, and the insertion delay would reach
+380 to 440 ps (DR-11). With these orientations the read data pins lie 47 to
+84 um out along the channel from the middle band. The read data runs along the
+channel into the match units and the read data register, both at the
+middle-band end.
+
+Channels
+~~~~~~~~
+
+The worst cross-section of a channel is at the middle band, where the wires of
+the two SRAMs of one row pass. Each SRAM has 256 read, 256 write, 8 address and
+2 enable pins, so 2 x 522 = 1,044 wires pass there, on the vertical layers. A
+48 um channel has 48 / 0.048 = 1,000 tracks on M5 and 48 / 0.064 = 750 tracks
+on M7, 1,750 in all, so the demand is 60% of the channel's own tracks. The
+SRAMs block only M1 to M4, so M5 and M7 over the SRAMs add about 2,400 tracks
+more. M3 is left to the local wiring of the cells.
+
+With the halos the placeable widths are about 44 um in a channel, 63 um in the
+centre column and 58 um in the middle band.
+
+Pins
+~~~~
+
+The pin script places every port by a query on its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span
+     - Layer
+   * - West
+     - ``hdr_``
+     - 102
+     - middle band, 88 to 140 um
+     - M4
+   * - North
+     - ``cmd_``
+     - 150
+     - centre column, 118.5 to 177.9 um
+     - M5
+   * - East
+     - ``res_``
+     - 142
+     - middle band, 88 to 140 um
+     - M4
+   * - South
+     - ``clk``, ``rst_n``, ``scan_en``
+     - 3
+     - within 3 um of the centre
+     - M5
+   * - South
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 32
+     - pair i in the i-th sixteenth of the edge
+     - M5
+
+The densest edge is the north one, with 150 pins in 59 um, one pin per 0.4 um,
+which is one in eight M5 tracks.
+
+Power grid
+----------
+
+The grid has standard-cell rails on M1 and M2 and straps on M8 (horizontal)
+and M9 (vertical) over the whole core, SRAMs included. Signals use M1 to M7
+only.
+
+* Rails on M1 and M2 follow every row, 0.018 um wide at a 0.54 um pitch.
+* Straps on M8 and M9 are 1.6 um wide. Each rail has one strap every 10 um on
+  each layer, and the VDD and VSS straps are 5 um apart.
+* Narrow via stacks, at most two cut columns wide, join the M2 rails to the M9
+  straps, and leave the signal layers between them open.
+* M8 and M9 join at every crossing, with the cut pitch that the kit's rules
+  need.
+* Each SRAM's supply pins are horizontal M4 stripes across its full width, 110
+  per rail at a 0.768 um pitch. Via stacks join them to every M9 strap that
+  crosses the SRAM, about 3 straps per rail, which is about 330 stacks per rail
+  per SRAM.
+
+The supply is assumed to come from the chip's bump sites, each rail on a 50 um
+grid landing on the M9 straps of that rail, not along every strap. With a
+strap of each rail every 10 um, any 50 um grid lands on straps. The
+integration notes state this assumption.
+
+Static IR budget
+~~~~~~~~~~~~~~~~
+
+The limit is 3% per rail, which is 18.9 mV at the 0.63 V of the SS corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - SRAMs, 8 x 6 mW + 0.5 mW
+     - 48.5 mW
+   * - Standard cells (estimate, replaced by the figure from the workload
+       run's activity)
+     - about 10 mW
+   * - Current per rail at 0.63 V
+     - about 93 mA
+   * - Bump sites per rail on a 50 um grid over 296 x 228 um
+     - 20 to 30, about 3 to 5 mA each
+   * - One SRAM, 6 mW
+     - 9.5 mA through about 330 stacks, about 29 uA per stack
+   * - Drop in the M4 to M9 stacks of one SRAM (V4 to V8 in series, about
+       46 ohm per single-cut stack)
+     - about 1.3 mV
+   * - Drop along a rail between straps (10 um, fed at both ends, at three
+       times the mean cell current density)
+     - below 0.5 mV
+   * - Left for the M8 and M9 mesh from the bump sites
+     - about 17 mV
+
+The figures above are estimates. The sign-off's IR analysis measures the drop
+with the sources at the assumed bump sites.
+
+Threshold voltages
+------------------
+
+Synthesis and repair use RVT and LVT cells without limit. SLVT cells are
+limited to 25% of the cells by the statement of work. A0 aims at 10% or less,
+so that B0 has room to swap cells. Every A0 run reports the SLVT share.
+
+Revision B0
+-----------
+
+B0 runs at 1000 ps on the routed A0 database, by timing ECO rounds and with no
+RTL change. The floorplan, macros, pins, power grid and clock-tree topology
+stay frozen and no flop is added. I/O delays keep their percentages of the
+period. Across all rounds at most 4% of the standard-cell instances of the
+routed A0 netlist (tap and filler cells excluded) are resized, swapped to
+another Vt, added or moved. At about 53,000 instances that is about 2,100.
+
+Each round is a script on the routed A0 database. It is proved equivalent to
+the frozen netlist and signed off again, and a project script counts the
+changed instances of all rounds together against the 4%. The schedule allows
+three rounds.
+
+Why A0 keeps 42 ps
+~~~~~~~~~~~~~~~~~~
+
+Going from 1041.6 ps to 1000 ps removes 41.6 ps from every register-to-register
+path, and the setup uncertainty falls from 31.25 ps to 30.0 ps, so each path
+loses 40.35 ps. The SRAM's 240 ps does not shrink. If A0 closed at zero slack,
+every path within 40 ps of critical would need a change at B0, several
+thousand cells in the read stage alone, far beyond the 4% (DR-9). A0 is
+therefore synthesized and repaired with a setup margin of 42 ps at SS, which
+covers the 40.35 ps with 1.6 ps for the small placement changes of the ECO
+rounds. It is still signed off at 1041.6 ps, since the margin is a repair
+setting and not a change of the clock.
+
+Port paths lose less, because their budgets scale with the period. The
+internal share of a header input shrinks by 60% of 41.6 ps (25 ps), of a
+command input by 50% (21 ps) and of a result output by 55% (23 ps).
+
+Every A0 timing run reports the worst slack at 1000 ps and the number of
+endpoints with less than 42 ps of slack. The ECO rounds then fix what the
+margin did not cover, by sizing, Vt swaps and buffers.
+
+Cell count by unit
+------------------
+
+The statement of work's 50,000 cells is an estimate. The planned counts below
+are before clock tree and repair, at ``N_SEARCH`` = 4. The first synthesis
+sets ``N_SEARCH`` within 3 to 6 to bring the count nearest the estimate, and
+the measured column replaces the plan. If the measured count is still off,
+the planned size is corrected, and the design is never padded or cut to meet
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Basis of the plan
+     - Planned cells
+     - Measured cells
+   * - ``tme_ingress``
+     - 1
+     - two skid registers per port, command decode
+     - 1,200
+     - pending, measured at the first synthesis
+   * - ``tme_issue``
+     - 1
+     - hash, bin compares against 8 contexts, booking
+     - 1,500
+     - pending, measured at the first synthesis
+   * - ``tme_list_mgr``
+     - 2
+     - 2,048 mask bits, 1,376 bits of bin state, row choice
+     - 5,500 each
+     - pending, measured at the first synthesis
+   * - ``tme_search`` (PRQ)
+     - 1
+     - 4 contexts, 16 candidates with ``seq``, ``src``, ``tag``, reduction
+     - 5,000
+     - pending, measured at the first synthesis
+   * - ``tme_search`` (UMQ)
+     - 1
+     - 4 contexts, 16 candidates with 106-bit payloads, reduction
+     - 6,000
+     - pending, measured at the first synthesis
+   * - ``tme_bank``
+     - 8
+     - 256-bit read data register, 128-bit kept partner, write word
+     - 1,000 each
+     - pending, measured at the first synthesis
+   * - ``tme_match``
+     - 16
+     - 72-bit masked compare
+     - 300 each
+     - pending, measured at the first synthesis
+   * - ``tme_hazard``
+     - 1
+     - order matrix, two pending tables of 4, 16 preload and snoop compares
+     - 6,500
+     - pending, measured at the first synthesis
+   * - ``tme_mpt``
+     - 1
+     - 128 handle bits, handle choice
+     - 900
+     - pending, measured at the first synthesis
+   * - ``tme_cfg``
+     - 1
+     - registers, four 32-bit counters
+     - 1,500
+     - pending, measured at the first synthesis
+   * - ``tme_egress``
+     - 1
+     - 5 header and 3 command queue entries, arbiter
+     - 2,500
+     - pending, measured at the first synthesis
+   * - wrappers
+     - about 150
+     - clock gates, synchronizer
+     - 200
+     - pending, measured at the first synthesis
+   * - Total
+     -
+     -
+     - about 49,100
+     - pending, measured at the first synthesis
+
+The units that grow with ``N_SEARCH`` are the two searches (contexts and
+candidates), the hazard unit (order matrix and snoop compares) and the egress
+header queue. Since the command credit allows at most three commands in
+flight, a UMQ context beyond the third is never used.
+
+Bench runs
+----------
+
+The self-checking testbench compares every result with a reference model. The
+runs named below cover the hazards of this specification and the findings of
+the design review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+     - Checks
+   * - ``test=workload``
+     - Headers and posts offered every cycle, all bins, at most 16 live
+       entries per bin
+     - ``pair_interval_cycles`` at most 5, activity for power
+   * - ``test=latency``
+     - Header bursts with every context busy, headers behind same-bin
+       posts and probes of 3 and 8 rows, same-bin command results queued
+     - ``hdr_latency_excess_cycles`` at most 0
+   * - ``test=races``
+     - Header and matching post 0 to 8 cycles apart in both orders, other-bin
+       headers on the PRQ port, cancel right after ``POST_POSTED``
+     - A second matching operation misses
+   * - ``test=rows``
+     - Same-bin bursts into a row with one free slot, insert and removal on
+       the two slots of one bank row 1 to 3 cycles apart
+     - List contents equal the model's
+   * - ``test=fallback``
+     - Eight wildcard receives in one row, four same-communicator headers back
+       to back, the same on the UMQ with posts and probes
+     - Every result field
+   * - ``test=match_rule``
+     - A post with any source and every tag bit ignored on communicator 0,
+       against a bin with one live entry
+     - Only the live entry matches
+   * - ``test=order``
+     - Steady same-bin headers with posts and cancels of that bin
+     - Every command is decided
+   * - ``test=egress_order``
+     - Random traffic with ``res_ready`` toggling
+     - Every match refers to a number or message already reported
+   * - ``test=mpt``
+     - Full handle table, matched receives of free and out-of-range handles
+     - Outcomes of the interface, no stall
+   * - ``test=sequence``
+     - Multi-row searches interleaved with same-bin inserts, ``BIN_SEQ`` near
+       the wrap
+     - Oldest match, lap rule
+   * - ``test=full_bins``
+     - Fill a bin of each list, then go on with that communicator
+     - Overflow outcomes
+   * - ``test=scattered_rows``
+     - A bin of 16 entries spread over eight rows
+     - Reports the pair interval
+   * - ``test=reset``
+     - Reset in mid-traffic, a transfer in the first cycle after reset
+     - Ready timing, empty lists
