@@ -247,8 +247,9 @@ Commands
      - none
      - ``CMD_ERROR``
 
-Matched probes use a table of 64 handles. A handle is *in use* from its
-``MPROBE_FOUND`` result until the matched receive that names it. A matched
+Matched probes use a table of 64 handles. A handle is *in use* from the
+decision of the matched probe that reports it in ``MPROBE_FOUND`` until the
+matched receive that names it. A matched
 probe reserves a free handle when it is issued. If no handle is free it waits
 while another matched probe is still searching, since that one can free its
 reservation; when all 64 handles are in use it completes at once with
@@ -410,7 +411,8 @@ Configuration registers
 
 A configuration command names a register in ``cmd_tag[7:0]``. A read returns
 the register in ``res_tag``; a write sets it from ``cmd_arg`` and returns the
-new value. Any other address gives ``CMD_ERROR``.
+new value. Any other address, and a write to a read-only register (``ID``,
+``BIN_COUNT``), gives ``CMD_ERROR``.
 
 .. list-table::
    :header-rows: 1
