@@ -1,0 +1,1997 @@
+// Tag-matching engine testbench
+`timescale 1ns / 1ps
+import tme_model_pkg::*;
+
+typedef struct {
+  header_t h;
+  longint not_before;
+  int serial;
+} header_item_t;
+
+typedef struct {
+  command_t c;
+  longint not_before;
+  int serial;
+} command_item_t;
+
+// Stimulus, expectations and tests
+class tme_bench;
+  tme_scoreboard sb;
+  tme_random rng;
+  event tick_event;
+  longint cycle;
+
+  // Operations waiting for the ports
+  header_item_t header_fifo[$];
+  command_item_t command_fifo[$];
+  bit header_offered;
+  bit command_offered;
+  int header_ids[int];
+  int command_ids[int];
+  int next_serial;
+  bit [27:0] next_msg_id;
+
+  // Port behaviour
+  bit traffic_on;
+  int header_gap_percent;
+  int command_gap_percent;
+  int result_stall_percent;
+  int result_long_stall_percent;
+  bit result_force_stall;
+
+  // BIN_SELECT once every queued command is taken
+  bit [5:0] queued_select;
+
+  // Reset requests, served by the module
+  bit reset_request;
+  int reset_low_cycles;
+  bit reset_first_access;
+
+  // Race coverage: acceptance gap of header minus post, -8..8, by decision order
+  int race_header_first[17];
+  int race_post_first[17];
+
+  // Cycles with a header or command offered
+  longint header_valid_cycles;
+  longint command_valid_cycles;
+
+  function new(int seed, string name);
+    sb = new();
+    cycle = 0;
+    header_offered = 0;
+    command_offered = 0;
+    queued_select = 0;
+    reset_low_cycles = 0;
+    reset_first_access = 0;
+    header_valid_cycles = 0;
+    command_valid_cycles = 0;
+    for (int g = 0; g < 17; g++) begin
+      race_header_first[g] = 0;
+      race_post_first[g] = 0;
+    end
+    rng = new(64'(seed) * 64'd1000003 + 64'(name.len()));
+    next_serial = 0;
+    next_msg_id = 28'd1;
+    traffic_on = 0;
+    header_gap_percent = 0;
+    command_gap_percent = 0;
+    result_stall_percent = 0;
+    result_long_stall_percent = 0;
+    result_force_stall = 0;
+    reset_request = 0;
+    traffic_defaults();
+  endfunction
+
+  // Forget everything in flight at a reset
+  function void clear();
+    header_fifo.delete();
+    command_fifo.delete();
+    header_ids.delete();
+    command_ids.delete();
+    header_offered = 0;
+    command_offered = 0;
+    queued_select = 0;
+    sb.reset();
+  endfunction
+
+  task reset_engine(int low_cycles, bit first_access);
+    reset_low_cycles = low_cycles;
+    reset_first_access = first_access;
+    reset_request = 1;
+    while (reset_request) tick();
+  endtask
+
+  // Stimulus helpers
+  task tick(int n = 1);
+    repeat (n) @(tick_event);
+  endtask
+
+  function header_t header_of(bit [15:0] comm, bit [23:0] src, bit [31:0] tag);
+    header_t h;
+    h.comm = comm;
+    h.src = src;
+    h.tag = tag;
+    h.msg_id = next_msg_id;
+    next_msg_id = next_msg_id + 28'd1;
+    if (next_msg_id == 0) next_msg_id = 1;
+    return h;
+  endfunction
+
+  function command_t command_of(bit [2:0] op, bit [15:0] comm, bit [23:0] src, bit src_any,
+                               bit [31:0] tag, bit [31:0] tag_ign, bit [31:0] arg);
+    command_t c;
+    c.op = op;
+    c.rid = 0;
+    c.comm = comm;
+    c.src = src;
+    c.src_any = src_any;
+    c.tag = tag;
+    c.tag_ign = tag_ign;
+    c.arg = arg;
+    return c;
+  endfunction
+
+  function int send_header(header_t h, int delay = 0);
+    header_item_t item;
+    item.h = h;
+    item.not_before = cycle + 1 + delay;
+    item.serial = next_serial++;
+    header_fifo.push_back(item);
+    return item.serial;
+  endfunction
+
+  function int header(bit [15:0] comm, bit [23:0] src, bit [31:0] tag, int delay = 0);
+    return send_header(header_of(comm, src, tag), delay);
+  endfunction
+
+  function int send_command(command_t c, int delay = 0);
+    command_item_t item;
+    item.c = c;
+    item.not_before = cycle + 1 + delay;
+    item.serial = next_serial++;
+    command_fifo.push_back(item);
+    return item.serial;
+  endfunction
+
+  function int post(bit [15:0] comm, bit [23:0] src, bit [31:0] tag, bit src_any = 0, bit [31:0] tag_ign = 0, int delay = 0);
+    return send_command(command_of(OP_POST, comm, src, src_any, tag, tag_ign, rng.next()), delay);
+  endfunction
+
+  function int probe(bit [15:0] comm, bit [23:0] src, bit [31:0] tag, bit src_any = 0, bit [31:0] tag_ign = 0, int delay = 0);
+    return send_command(command_of(OP_PROBE, comm, src, src_any, tag, tag_ign, rng.next()), delay);
+  endfunction
+
+  function int mprobe(bit [15:0] comm, bit [23:0] src, bit [31:0] tag, bit src_any = 0, bit [31:0] tag_ign = 0, int delay = 0);
+    return send_command(command_of(OP_MPROBE, comm, src, src_any, tag, tag_ign, rng.next()), delay);
+  endfunction
+
+  function int mrecv(bit [31:0] handle, int delay = 0);
+    return send_command(command_of(OP_MRECV, rng.next(), rng.next(), 1'(rng.next()), rng.next(), rng.next(), handle), delay);
+  endfunction
+
+  function int cancel(bit [15:0] comm, bit [21:0] seq, int delay = 0);
+    bit [31:0] arg;
+    arg = rng.next();
+    arg[21:0] = seq;
+    return send_command(command_of(OP_CANCEL, comm, rng.next(), 1'(rng.next()), rng.next(), rng.next(), arg), delay);
+  endfunction
+
+  function int config_read(bit [7:0] address);
+    bit [31:0] tag;
+    tag = rng.next();
+    tag[7:0] = address;
+    return send_command(command_of(OP_CONFIG_READ, rng.next(), rng.next(), 1'(rng.next()), tag, rng.next(), rng.next()));
+  endfunction
+
+  function int config_write(bit [7:0] address, bit [31:0] data);
+    bit [31:0] tag;
+    if (address == REG_BIN_SELECT) queued_select = data[5:0];
+    tag = rng.next();
+    tag[7:0] = address;
+    return send_command(command_of(OP_CONFIG_WRITE, rng.next(), rng.next(), 1'(rng.next()), tag, rng.next(), data));
+  endfunction
+
+  function int reserved_command();
+    return send_command(command_of(OP_RESERVED, rng.next(), rng.next(), 1'(rng.next()), rng.next(), rng.next(), rng.next()));
+  endfunction
+
+  // Wait for one operation's result
+  task wait_header(int serial, output result_t r);
+    while (!(header_ids.exists(serial) && sb.headers[header_ids[serial]].done)) tick();
+    r = sb.headers[header_ids[serial]].seen;
+  endtask
+
+  task wait_command(int serial, output result_t r);
+    while (!(command_ids.exists(serial) && sb.commands[command_ids[serial]].done)) tick();
+    r = sb.commands[command_ids[serial]].seen;
+  endtask
+
+  task expect_header(int serial, bit [3:0] kind, string what);
+    result_t r;
+    wait_header(serial, r);
+    if (r.kind != kind) sb.fail($sformatf("%s: expected %s, seen %s", what, kind_name(kind), result_text(r)));
+  endtask
+
+  task expect_command(int serial, bit [3:0] kind, string what);
+    result_t r;
+    wait_command(serial, r);
+    if (r.kind != kind) sb.fail($sformatf("%s: expected %s, seen %s", what, kind_name(kind), result_text(r)));
+  endtask
+
+  task read_register(bit [7:0] address, output bit [31:0] value);
+    result_t r;
+    int serial;
+    serial = config_read(address);
+    wait_command(serial, r);
+    value = r.tag;
+  endtask
+
+  task write_register(bit [7:0] address, bit [31:0] data);
+    result_t r;
+    int serial;
+    serial = config_write(address, data);
+    wait_command(serial, r);
+  endtask
+
+  task select_bin(int l, int bin);
+    write_register(REG_BIN_SELECT, {26'd0, 1'(l), 5'(bin)});
+  endtask
+
+  task wait_idle();
+    while (header_fifo.size() > 0 || command_fifo.size() > 0 || header_offered || command_offered || sb.outstanding() > 0) tick();
+    tick();
+  endtask
+
+  // Communicator of a bin, distinct from other picks with high probability
+  function bit [15:0] comm_of_bin(int bin);
+    bit [31:0] upper;
+    upper = rng.next();
+    return comm_in_bin(bin, upper[15:0]);
+  endfunction
+
+  // Empty one bin of both lists through cancels and wildcard posts
+  task drain_bin(int bin);
+    entry_t e;
+    wait_idle();
+    foreach (sb.model.list[PRQ][bin][i]) begin
+      e = sb.model.list[PRQ][bin][i];
+      void'(cancel(e.comm, e.seq));
+    end
+    foreach (sb.model.list[UMQ][bin][i]) begin
+      e = sb.model.list[UMQ][bin][i];
+      if (sb.model.overflow[bin]) begin
+        void'(mprobe(e.comm, 0, 0, 1, 32'hFFFF_FFFF));
+        if (sb.model.handles_in_use() + sb.mprobes_outstanding > 48) begin
+          wait_idle();
+          while (sb.reported_handles.size() > 0) void'(mrecv(sb.reported_handles.pop_front()));
+        end
+      end else begin
+        void'(post(e.comm, 0, 0, 1, 32'hFFFF_FFFF));
+      end
+    end
+    wait_idle();
+    while (sb.reported_handles.size() > 0) void'(mrecv(sb.reported_handles.pop_front()));
+    wait_idle();
+    if (sb.model.live(PRQ, bin) != 0 || sb.model.live(UMQ, bin) != 0) sb.fail($sformatf("bin %0d not empty after draining", bin));
+  endtask
+
+  // Free every handle that has been reported
+  task release_handles();
+    wait_idle();
+    while (sb.reported_handles.size() > 0) begin
+      void'(mrecv(sb.reported_handles.pop_front()));
+    end
+    wait_idle();
+  endtask
+
+  // Random traffic
+  bit [15:0] traffic_comms[$];
+  int traffic_sources;
+  int traffic_tags;
+  int traffic_wildcard_percent;
+  int traffic_cap;
+  int traffic_header_percent;
+  int traffic_command_percent;
+  int weight_post;
+  int weight_probe;
+  int weight_mprobe;
+  int weight_mrecv;
+  int weight_cancel;
+  int weight_config_read;
+  int weight_config_write;
+  int weight_state_write;
+  int weight_reserved;
+  bit traffic_stop;
+  bit traffic_done;
+
+  function void traffic_defaults();
+    traffic_comms.delete();
+    traffic_sources = 4;
+    traffic_tags = 8;
+    traffic_wildcard_percent = 15;
+    traffic_cap = 36;
+    traffic_header_percent = 60;
+    traffic_command_percent = 70;
+    weight_post = 40;
+    weight_probe = 10;
+    weight_mprobe = 10;
+    weight_mrecv = 10;
+    weight_cancel = 12;
+    weight_config_read = 6;
+    weight_config_write = 3;
+    weight_state_write = 1;
+    weight_reserved = 1;
+    traffic_stop = 0;
+  endfunction
+
+  // Entries of a bin and list, counting what may still be stored
+  function int bin_load(int l, int bin);
+    int n;
+    n = sb.model.live(l, bin) + sb.header_queue[bin].size() + sb.command_queue[bin].size();
+    foreach (header_fifo[i]) n += int'(bin_of(header_fifo[i].h.comm) == bin);
+    foreach (command_fifo[i]) n += int'(bin_of(command_fifo[i].c.comm) == bin);
+    return n;
+  endfunction
+
+  // A counter write queued or in flight: the next one would start from a stale counter
+  function bit bin_seq_write_pending();
+    foreach (command_fifo[i]) begin
+      if (command_fifo[i].c.op == OP_CONFIG_WRITE && command_fifo[i].c.tag[7:0] == REG_BIN_SEQ) return 1;
+    end
+    if (command_offered) return 1;
+    for (int j = sb.done_prefix; j < sb.commands.size(); j++) begin
+      if (!sb.commands[j].done && sb.commands[j].c.op == OP_CONFIG_WRITE && sb.commands[j].c.tag[7:0] == REG_BIN_SEQ) return 1;
+    end
+    return 0;
+  endfunction
+
+  function bit mprobe_queued();
+    foreach (command_fifo[i]) begin
+      if (command_fifo[i].c.op == OP_MPROBE) return 1;
+    end
+    return 0;
+  endfunction
+
+  function bit [31:0] tag_mask();
+    bit [31:0] mask;
+    case (rng.range(0, 3))
+      0: mask = 32'hFFFF_FFFF;
+      1: mask = 32'h0000_0007;
+      2: mask = 32'h0000_0001 << rng.range(0, 2);
+      default: mask = rng.next() & 32'h0000_0006;
+    endcase
+    return mask;
+  endfunction
+
+  function void random_command();
+    bit [15:0] comm;
+    int bin;
+    int pick;
+    int total;
+    bit any;
+    bit [31:0] ign;
+    bit [23:0] src;
+    bit [31:0] tag;
+    entry_t e;
+    comm = traffic_comms[rng.range(0, traffic_comms.size() - 1)];
+    bin = bin_of(comm);
+    src = 24'(rng.range(0, traffic_sources - 1));
+    tag = 32'(rng.range(0, traffic_tags - 1));
+    any = rng.chance(traffic_wildcard_percent);
+    ign = rng.chance(traffic_wildcard_percent) ? tag_mask() : 32'd0;
+    total = weight_post + weight_probe + weight_mprobe + weight_mrecv + weight_cancel + weight_config_read
+            + weight_config_write + weight_state_write + weight_reserved;
+    pick = rng.range(0, total - 1);
+
+    // post
+    if (pick < weight_post) begin
+      if (bin_load(PRQ, bin) < traffic_cap) void'(post(comm, src, tag, any, ign));
+      return;
+    end
+    pick -= weight_post;
+
+    // probe
+    if (pick < weight_probe) begin
+      void'(probe(comm, src, tag, any, ign));
+      return;
+    end
+    pick -= weight_probe;
+
+    // matched probe, keeping handles below the table size
+    if (pick < weight_mprobe) begin
+      if (sb.model.handles_in_use() + sb.mprobes_outstanding < 48) void'(mprobe(comm, src, tag, any, ign));
+      return;
+    end
+    pick -= weight_mprobe;
+
+    // matched receive: a reported handle, or a bad one
+    if (pick < weight_mrecv) begin
+      if (sb.reported_handles.size() > 0 && rng.chance(85)) begin
+        void'(mrecv(sb.reported_handles.pop_front()));
+      end else if (rng.chance(50)) begin
+        void'(mrecv(32'd64 + (rng.next() % 32'hFFFF_FFC0)));
+      end else if (sb.mprobes_outstanding == 0 && !mprobe_queued() && !command_offered) begin
+        int handle;
+        handle = rng.range(0, 63);
+        if (!sb.model.handle_used[handle]) void'(mrecv(handle));
+      end
+      return;
+    end
+    pick -= weight_mrecv;
+
+    // cancel a live receive, or a number that may be stale
+    if (pick < weight_cancel) begin
+      if (sb.model.live(PRQ, bin) > 0 && rng.chance(75)) begin
+        e = sb.model.list[PRQ][bin][rng.range(0, sb.model.live(PRQ, bin) - 1)];
+        void'(cancel(e.comm, e.seq));
+      end else begin
+        void'(cancel(comm, 22'(rng.range(0, 40)) + sb.model.counter[PRQ][bin] - 22'd20));
+      end
+      return;
+    end
+    pick -= weight_cancel;
+
+    // configuration read, sometimes of an address with no register
+    if (pick < weight_config_read) begin
+      if (rng.chance(8)) void'(config_read(8'(rng.range(11, 255))));
+      else void'(config_read(8'(rng.range(0, 10))));
+      return;
+    end
+    pick -= weight_config_read;
+
+    // configuration write of a register without bin state
+    if (pick < weight_config_write) begin
+      case (rng.range(0, 6))
+        0: void'(config_write(REG_SCRATCH, rng.next()));
+        1: void'(config_write(REG_BIN_SELECT, {26'd0, 1'(rng.next()), 5'(bin_of(traffic_comms[rng.range(0, traffic_comms.size() - 1)]))}));
+        2: void'(config_write(REG_HEADERS, rng.chance(50) ? 32'hFFFF_FFF0 : rng.next()));
+        3: void'(config_write(REG_POSTS, rng.next()));
+        4: void'(config_write(REG_MATCHES, rng.chance(50) ? 32'hFFFF_FFFE : rng.next()));
+        5: void'(config_write(REG_DROPS, rng.next()));
+        default: void'(config_write(REG_STATUS, rng.next()));
+      endcase
+      return;
+    end
+    pick -= weight_config_write;
+
+    // configuration write of bin state: counter moved ahead, or overflow cleared
+    if (pick < weight_state_write) begin
+      if (rng.chance(60)) begin
+        int l;
+        int b;
+        if (bin_seq_write_pending()) return;
+        l = int'(queued_select[5]);
+        b = int'(queued_select[4:0]);
+        void'(config_write(REG_BIN_SEQ, {10'd0, sb.model.counter[l][b] + 22'(rng.range(1000, 3000))}));
+      end else begin
+        void'(config_write(REG_OVERFLOW, sb.model.overflow_bits() | (rng.chance(30) ? (32'd1 << bin) : 32'd0)));
+      end
+      return;
+    end
+
+    // reserved operation
+    void'(reserved_command());
+  endfunction
+
+  task random_traffic(int operations);
+    int made;
+    bit [15:0] comm;
+    made = 0;
+    while (made < operations && !traffic_stop) begin
+      tick();
+      if (header_fifo.size() < 2 && rng.chance(traffic_header_percent)) begin
+        comm = traffic_comms[rng.range(0, traffic_comms.size() - 1)];
+        if (bin_load(UMQ, bin_of(comm)) < traffic_cap) begin
+          void'(header(comm, 24'(rng.range(0, traffic_sources - 1)), 32'(rng.range(0, traffic_tags - 1))));
+          made++;
+        end
+      end
+      if (command_fifo.size() < 2 && rng.chance(traffic_command_percent)) begin
+        random_command();
+        made++;
+      end
+    end
+  endtask
+
+  // Check every register that a reset clears
+  task check_cleared_registers();
+    bit [31:0] value;
+    wait_idle();
+    for (int a = 0; a <= 10; a++) begin
+      read_register(8'(a), value);
+    end
+    for (int l = 0; l < 2; l++) begin
+      for (int b = 0; b < BINS; b += 7) begin
+        select_bin(l, b);
+        read_register(REG_BIN_SEQ, value);
+        read_register(REG_BIN_COUNT, value);
+      end
+    end
+  endtask
+
+  // Workload: pairs of header and post on every bin, each bin at most 16 live entries
+  task test_workload();
+    typedef struct packed {
+      bit [15:0] comm;
+      bit [23:0] src;
+      bit [31:0] tag;
+    } key_t;
+    key_t receive_waiting[BINS][$];
+    key_t message_waiting[$];
+    longint message_time[$];
+    int started[BINS];
+    bit [15:0] comms[BINS][4];
+    int warm;
+    int pairs;
+    int cap;
+    int bin;
+    int tries;
+    bit [31:0] next_tag;
+    key_t key;
+    longint first;
+    longint last;
+    real interval;
+    bit [31:0] value;
+
+    warm = 400;
+    pairs = 2000;
+    cap = 16;
+    next_tag = 32'h100;
+    for (int b = 0; b < BINS; b++) begin
+      started[b] = 0;
+      for (int i = 0; i < 4; i++) comms[b][i] = comm_of_bin(b);
+    end
+    $display("workload: headers and posts offered every cycle over %0d bins, at most %0d live entries a bin", BINS, cap);
+    while (sb.match_count < warm + pairs) begin
+      tick();
+
+      // headers: mostly for posted receives, else messages that arrive first
+      while (header_fifo.size() < 2) begin
+        bin = -1;
+        if (rng.chance(80)) begin
+          for (tries = 0; tries < 8 && bin < 0; tries++) begin
+            int b;
+            b = rng.range(0, BINS - 1);
+            if (receive_waiting[b].size() > 0) bin = b;
+          end
+        end
+        if (bin >= 0) begin
+          key = receive_waiting[bin].pop_front();
+          void'(header(key.comm, key.src, key.tag));
+        end else begin
+          for (tries = 0; tries < 8 && bin < 0; tries++) begin
+            int b;
+            b = rng.range(0, BINS - 1);
+            if (started[b] - sb.bin_matches[b] < cap) bin = b;
+          end
+          if (bin < 0) break;
+          key.comm = comms[bin][rng.range(0, 3)];
+          key.src = 24'(rng.range(0, 255));
+          key.tag = next_tag++;
+          started[bin]++;
+          void'(header(key.comm, key.src, key.tag));
+          message_waiting.push_back(key);
+          message_time.push_back(cycle + rng.range(0, 10));
+        end
+      end
+
+      // posts: late receives for waiting messages first, else new receives
+      while (command_fifo.size() < 2) begin
+        if (message_waiting.size() > 0 && message_time[0] <= cycle) begin
+          key = message_waiting.pop_front();
+          void'(message_time.pop_front());
+          void'(post(key.comm, key.src, key.tag));
+        end else begin
+          bin = -1;
+          for (tries = 0; tries < 8 && bin < 0; tries++) begin
+            int b;
+            b = rng.range(0, BINS - 1);
+            if (started[b] - sb.bin_matches[b] < cap) bin = b;
+          end
+          if (bin < 0) break;
+          key.comm = comms[bin][rng.range(0, 3)];
+          key.src = 24'(rng.range(0, 255));
+          key.tag = next_tag++;
+          started[bin]++;
+          void'(post(key.comm, key.src, key.tag));
+          receive_waiting[bin].push_back(key);
+        end
+      end
+    end
+    first = sb.match_cycles[warm - 1];
+    last = sb.match_cycles[warm + pairs - 1];
+    interval = real'(last - first) / real'(pairs);
+    $display("workload: hdr_valid high %0d and cmd_valid high %0d of %0d cycles", header_valid_cycles, command_valid_cycles, cycle);
+    wait_idle();
+
+    // bins stayed within the workload's limit
+    for (int b = 0; b < BINS; b++) begin
+      foreach (sb.history[b][p]) begin
+        if (sb.history[b][p].prq_live > cap || sb.history[b][p].umq_live > cap) begin
+          sb.fail($sformatf("workload bin %0d held more than %0d entries", b, cap));
+          break;
+        end
+      end
+    end
+    for (int a = REG_HEADERS; a <= REG_DROPS; a++) read_register(8'(a), value);
+    $display("workload: %0d pairs from cycle %0d to %0d, %0d header and %0d post matches in all",
+             pairs, first, last, sb.kind_count[HDR_MATCHED], sb.kind_count[POST_MATCHED]);
+    $display("FIGURE pair_interval_cycles %0.3f", interval);
+  endtask
+
+  // Header and matching post at a given acceptance gap, on one bin; background headers of
+  // other bins keep the PRQ port busy around the pair
+  task race_pair(int bin, int gap, bit background);
+    bit [15:0] comm;
+    bit [23:0] src;
+    bit [31:0] tag;
+    int h_serial;
+    int p_serial;
+    int h2_serial;
+    int p2_serial;
+    result_t hr;
+    result_t pr;
+    int seen_gap;
+    int lead;
+    comm = comm_of_bin(bin);
+    src = 24'(rng.range(0, 16));
+    tag = rng.next();
+    lead = 0;
+    if (background) begin
+      lead = 8;
+      for (int i = 0; i < lead; i++) void'(header(comm_of_bin((bin + 1 + i % 3) % BINS), 24'(i), 32'(i)));
+    end
+    if (gap >= 0) begin
+      p_serial = post(comm, src, tag, 0, 0, lead);
+      h_serial = header(comm, src, tag, lead + gap);
+    end else begin
+      h_serial = header(comm, src, tag, lead);
+      p_serial = post(comm, src, tag, 0, 0, lead - gap);
+    end
+    if (background) begin
+      for (int i = 0; i < 12; i++) void'(header(comm_of_bin((bin + 1 + i % 3) % BINS), 24'(i), 32'(i)));
+    end
+    wait_header(h_serial, hr);
+    wait_command(p_serial, pr);
+    seen_gap = int'(sb.headers[header_ids[h_serial]].accepted - sb.commands[command_ids[p_serial]].accepted);
+    if (seen_gap >= -8 && seen_gap <= 8) begin
+      if (hr.kind == HDR_UNEXPECTED) race_header_first[seen_gap + 8]++;
+      else race_post_first[seen_gap + 8]++;
+    end
+    if (!((hr.kind == HDR_MATCHED && pr.kind == POST_POSTED) || (hr.kind == HDR_UNEXPECTED && pr.kind == POST_MATCHED))) begin
+      sb.fail($sformatf("race at gap %0d: header %s, post %s", seen_gap, kind_name(hr.kind), kind_name(pr.kind)));
+    end
+
+    // a second post and header must pair with each other, not with the first
+    p2_serial = post(comm, src, tag);
+    h2_serial = header(comm, src, tag, 12);
+    wait_header(h2_serial, hr);
+    wait_command(p2_serial, pr);
+    if (!((hr.kind == HDR_MATCHED && pr.kind == POST_POSTED) || (hr.kind == HDR_UNEXPECTED && pr.kind == POST_MATCHED))) begin
+      sb.fail($sformatf("second pair after a race: header %s, post %s", kind_name(hr.kind), kind_name(pr.kind)));
+    end
+  endtask
+
+  // DR-1 to DR-5, DR-13: races and bursts on one bin
+  task test_races();
+    bit [15:0] comm;
+    bit [15:0] burst_comms[4];
+    int bin;
+    int s;
+
+    // header and matching post 0 to 8 cycles apart, both orders: quiet, under load, and with
+    // posts that search five UMQ rows
+    $display("races: header and matching post at gaps -8..8");
+    for (int pass = 0; pass < 3; pass++) begin
+      bin = rng.range(0, BINS - 1);
+      if (pass == 2) begin
+        drain_bin(bin);
+        comm = comm_of_bin(bin);
+        for (int i = 0; i < 40; i++) void'(header(comm, 24'hFFFF, 32'(i)));
+        wait_idle();
+      end
+      for (int gap = -9; gap <= 9; gap++) begin
+        race_pair(pass == 2 ? bin : rng.range(0, BINS - 1), gap, pass == 1);
+      end
+      if (pass == 2) drain_bin(bin);
+    end
+    wait_idle();
+    for (int g = 0; g < 17; g++) begin
+      $display("races: gap %0d header first %0d post first %0d", g - 8, race_header_first[g], race_post_first[g]);
+    end
+
+    // cancel right after posted, and cancel against a matching header
+    $display("races: cancels after posts and against headers");
+    for (int gap = 0; gap <= 8; gap++) begin
+      bin = rng.range(0, BINS - 1);
+      comm = comm_of_bin(bin);
+      wait_idle();
+      s = post(comm, 24'h7, 32'h77);
+      void'(cancel(comm, sb.model.counter[PRQ][bin], gap));
+      void'(post(comm, 24'h7, 32'h78));
+      void'(header(comm, 24'h7, 32'h78, gap));
+      void'(cancel(comm, sb.model.counter[PRQ][bin] + 22'd1, gap));
+    end
+    wait_idle();
+
+    // rows with one free slot: bursts of inserts, and an insert beside a removal
+    $display("races: bursts into a row with one free slot");
+    for (int l = 0; l < 2; l++) begin
+      bin = rng.range(0, BINS - 1);
+      comm = comm_of_bin(bin);
+      drain_bin(bin);
+      for (int i = 0; i < 7; i++) begin
+        if (l == PRQ) void'(post(comm, 24'(i), 32'h100 + i));
+        else void'(header(comm, 24'(i), 32'h100 + i));
+      end
+      wait_idle();
+      for (int i = 7; i < 10; i++) begin
+        if (l == PRQ) void'(post(comm, 24'(i), 32'h100 + i));
+        else void'(header(comm, 24'(i), 32'h100 + i));
+      end
+      wait_idle();
+      for (int i = 9; i >= 0; i--) begin
+        if (l == PRQ) void'(header(comm, 24'(i), 32'h100 + i));
+        else void'(post(comm, 24'(i), 32'h100 + i));
+      end
+      wait_idle();
+    end
+    for (int gap = -3; gap <= 3; gap++) begin
+      bin = rng.range(0, BINS - 1);
+      comm = comm_of_bin(bin);
+      drain_bin(bin);
+
+      // message in slot 0; insert into slot 1 against removal of slot 0
+      void'(header(comm, 24'h1, 32'h10));
+      wait_idle();
+      if (gap >= 0) begin
+        void'(header(comm, 24'h2, 32'h20));
+        void'(post(comm, 24'h1, 32'h10, 0, 0, gap));
+      end else begin
+        void'(post(comm, 24'h1, 32'h10));
+        void'(header(comm, 24'h2, 32'h20, -gap));
+      end
+      wait_idle();
+      void'(probe(comm, 0, 0, 1, 32'hFFFF_FFFF));
+      void'(probe(comm, 24'h1, 32'h10));
+
+      // receive in slot 0; insert into slot 1 against removal of slot 0
+      void'(post(comm, 24'h3, 32'h30));
+      wait_idle();
+      if (gap >= 0) begin
+        void'(post(comm, 24'h4, 32'h40));
+        void'(header(comm, 24'h3, 32'h30, gap));
+      end else begin
+        void'(header(comm, 24'h3, 32'h30));
+        void'(post(comm, 24'h4, 32'h40, 0, 0, -gap));
+      end
+      wait_idle();
+      void'(header(comm, 24'h4, 32'h40));
+      void'(header(comm, 24'h3, 32'h30));
+      drain_bin(bin);
+    end
+
+    // eight wildcard receives in one row, headers back to back
+    $display("races: eight wildcard receives and headers back to back");
+    for (int round = 0; round < 4; round++) begin
+      bin = rng.range(0, BINS - 1);
+      comm = comm_of_bin(bin);
+      drain_bin(bin);
+      for (int i = 0; i < 8; i++) begin
+        if (round == 0) void'(post(comm, 0, 0, 1, 32'hFFFF_FFFF));
+        else void'(post(comm, 24'(rng.range(0, 2)), 32'(rng.range(0, 3)), rng.chance(60), rng.chance(50) ? 32'hFFFF_FFFF : 32'h1));
+      end
+      wait_idle();
+      for (int i = 0; i < 4; i++) void'(header(comm, 24'(rng.range(0, 2)), 32'(rng.range(0, 3))));
+      wait_idle();
+      for (int i = 0; i < 6; i++) void'(header(comm, 24'(rng.range(0, 2)), 32'(rng.range(0, 3))));
+      drain_bin(bin);
+
+      // the same on the UMQ with posts and probes
+      for (int i = 0; i < 8; i++) void'(header(comm, 24'(rng.range(0, 2)), 32'(rng.range(0, 3))));
+      wait_idle();
+      for (int i = 0; i < 4; i++) begin
+        if (i % 2 == 0) void'(probe(comm, 24'(rng.range(0, 2)), 32'(rng.range(0, 3)), rng.chance(60), rng.chance(50) ? 32'hFFFF_FFFF : 32'h1));
+        void'(post(comm, 24'(rng.range(0, 2)), 32'(rng.range(0, 3)), rng.chance(60), rng.chance(50) ? 32'hFFFF_FFFF : 32'h1));
+      end
+      void'(mprobe(comm, 0, 0, 1, 32'hFFFF_FFFF));
+      void'(probe(comm, 0, 0, 1, 32'hFFFF_FFFF));
+      release_handles();
+      drain_bin(bin);
+    end
+
+    // multi-row searches interleaved with inserts into the same bin
+    $display("races: multi-row searches interleaved with inserts");
+    for (int l = 0; l < 2; l++) begin
+      bin = rng.range(0, BINS - 1);
+      comm = comm_of_bin(bin);
+      drain_bin(bin);
+      for (int i = 0; i < 30; i++) begin
+        if (l == PRQ) void'(post(comm, 24'(i % 3), 32'h55));
+        else void'(header(comm, 24'(i % 3), 32'h55));
+      end
+      wait_idle();
+      for (int i = 0; i < 40; i++) begin
+        if (l == PRQ) begin
+          void'(header(comm, 24'(i % 3), 32'h55));
+          void'(post(comm, 24'(i % 3), 32'h55));
+        end else begin
+          void'(post(comm, 24'(i % 3), 32'h55));
+          void'(header(comm, 24'(i % 3), 32'h55));
+          if (i % 4 == 0) void'(probe(comm, 24'(i % 3), 32'h55));
+        end
+        tick();
+      end
+      drain_bin(bin);
+    end
+
+    // headers behind same-bin posts and probes that search 3 and 8 rows
+    $display("races: headers behind posts and probes of 3 and 8 rows");
+    for (int n = 0; n < 2; n++) begin
+      int entries;
+      entries = n == 0 ? 20 : 60;
+      bin = rng.range(0, BINS - 1);
+      comm = comm_of_bin(bin);
+      drain_bin(bin);
+      for (int i = 0; i < entries; i++) void'(header(comm, 24'h9, 32'(i)));
+      for (int i = 0; i < 12; i++) void'(post(comm, 24'h5, 32'(i)));
+      wait_idle();
+      for (int i = 0; i < 12; i++) begin
+        if (i % 2 == 0) void'(post(comm, 24'h6, 32'hFFFF + i));
+        else void'(probe(comm, 24'h6, 32'hFFFF));
+        void'(header(comm, 24'h5, 32'(i), 1));
+        tick(3);
+      end
+      wait_idle();
+      drain_bin(bin);
+    end
+
+    // a header just behind a same-bin post whose search has finished, on small bins
+    $display("races: headers one to four cycles behind same-bin posts on small bins");
+    for (int entries = 0; entries < 3; entries++) begin
+      for (int gap = 1; gap <= 4; gap++) begin
+        bit [31:0] value;
+        bin = rng.range(0, BINS - 1);
+        comm = comm_of_bin(bin);
+        drain_bin(bin);
+        for (int i = 0; i < entries; i++) begin
+          void'(post(comm, 24'h3, 32'(i)));
+          void'(header(comm, 24'h4, 32'(i)));
+        end
+        wait_idle();
+        for (int i = 0; i < 6; i++) begin
+          void'(header(comm_of_bin((bin + 1 + i) % BINS), 24'h7, 32'(i)));
+          void'(probe(comm_of_bin((bin + 9 + i) % BINS), 24'h7, 32'(i)));
+        end
+        void'(post(comm, 24'h1, 32'h0, 0, 32'hFFFF_FFFF, 3));
+        void'(header(comm, 24'h0, 32'h0, 3 + gap));
+        for (int i = 0; i < 6; i++) begin
+          void'(header(comm_of_bin((bin + 1 + i) % BINS), 24'h7, 32'(i)));
+          void'(probe(comm_of_bin((bin + 9 + i) % BINS), 24'h7, 32'(i)));
+        end
+        wait_idle();
+        select_bin(PRQ, bin);
+        read_register(REG_BIN_COUNT, value);
+        drain_bin(bin);
+      end
+    end
+
+    // headers one cycle behind a same-bin command while other results fill the result port
+    $display("races: headers behind same-bin commands with the result port busy");
+    for (int b = 0; b < 4; b++) burst_comms[b] = comm_of_bin(rng.range(0, BINS - 1));
+    for (int i = 0; i < 300; i++) begin
+      bin = rng.range(0, 3);
+      if (rng.chance(50)) void'(probe(burst_comms[bin], 24'(rng.range(0, 3)), 32'(rng.range(0, 7))));
+      else void'(post(burst_comms[bin], 24'(rng.range(0, 3)), 32'(rng.range(0, 7))));
+      void'(header(burst_comms[bin], 24'(rng.range(0, 3)), 32'(rng.range(0, 7)), 1));
+      void'(header(burst_comms[rng.range(0, 3)], 24'(rng.range(0, 3)), 32'(rng.range(0, 7)), 1));
+      while (header_fifo.size() > 2 || command_fifo.size() > 1) tick();
+      if (sb.model.live(PRQ, bin_of(burst_comms[bin])) > 24 || sb.model.live(UMQ, bin_of(burst_comms[bin])) > 24) begin
+        for (int d = 0; d < 4; d++) drain_bin(bin_of(burst_comms[d]));
+      end
+    end
+    wait_idle();
+    for (int d = 0; d < 4; d++) drain_bin(bin_of(burst_comms[d]));
+
+    // header bursts on bins of two rows
+    $display("races: header bursts on two-row bins");
+    for (int b = 0; b < 4; b++) begin
+      drain_bin(b);
+      burst_comms[b] = comm_of_bin(b);
+      for (int i = 0; i < 12; i++) void'(post(burst_comms[b], 24'h1, 32'(i)));
+    end
+    wait_idle();
+    for (int i = 0; i < 48; i++) void'(header(burst_comms[i % 4], 24'h2, 32'(i)));
+    wait_idle();
+    for (int i = 0; i < 40; i++) void'(header(burst_comms[i % 2], 24'h1, 32'(i % 12)));
+    wait_idle();
+  endtask
+
+  // DR-14: full bins of each list, then continued traffic
+  task test_full_bins();
+    bit [15:0] comm;
+    bit [15:0] other;
+    int bin;
+    bit [31:0] value;
+    entry_t e;
+    int s;
+
+    // UMQ bin filled by headers
+    bin = 3;
+    comm = comm_of_bin(bin);
+    other = comm_of_bin(7);
+    $display("full_bins: 64 messages in UMQ bin %0d", bin);
+    for (int i = 0; i < 64; i++) void'(header(comm, 24'(i % 5), 32'(i)));
+    wait_idle();
+    if (sb.model.live(UMQ, bin) != 64) sb.fail("UMQ bin not full after 64 headers");
+    s = header(comm, 24'h1, 32'h999);
+    expect_header(s, HDR_DROPPED, "header into a full UMQ bin");
+    read_register(REG_OVERFLOW, value);
+    if (!value[bin]) sb.fail("overflow bit not set after a dropped header");
+    s = post(comm, 24'h0, 32'h0);
+    expect_command(s, POST_FULL, "post in an overflowed bin, with a matching message stored");
+    s = header(comm, 24'h2, 32'h2);
+    expect_header(s, HDR_DROPPED, "header in an overflowed bin");
+    s = probe(comm, 24'h2, 32'h7);
+    expect_command(s, PROBE_FOUND, "probe in an overflowed bin");
+    s = mprobe(comm, 24'h3, 32'h8);
+    expect_command(s, MPROBE_FOUND, "matched probe in an overflowed bin");
+    release_handles();
+    s = cancel(comm, 22'h0);
+    expect_command(s, CANCEL_NOT_FOUND, "cancel in an overflowed bin with an empty PRQ");
+
+    // other bins unaffected
+    for (int i = 0; i < 20; i++) begin
+      void'(post(other, 24'(i), 32'h44));
+      void'(header(other, 24'(i), 32'h44, 2));
+    end
+    for (int i = 0; i < 6; i++) void'(header(comm, 24'h3, 32'(100 + i)));
+    wait_idle();
+    read_register(REG_DROPS, value);
+
+    // host drains the bin, clears overflow, and matching resumes
+    while (sb.model.live(UMQ, bin) > 0) begin
+      void'(mprobe(comm, 0, 0, 1, 32'hFFFF_FFFF));
+      wait_idle();
+      release_handles();
+    end
+    select_bin(UMQ, bin);
+    read_register(REG_BIN_COUNT, value);
+    write_register(REG_OVERFLOW, 32'd1 << bin);
+    read_register(REG_OVERFLOW, value);
+    s = header(comm, 24'h1, 32'h1);
+    expect_header(s, HDR_UNEXPECTED, "header after overflow cleared");
+    s = post(comm, 24'h1, 32'h1);
+    expect_command(s, POST_MATCHED, "post after overflow cleared");
+    wait_idle();
+
+    // PRQ bin filled by posts
+    bin = 9;
+    comm = comm_of_bin(bin);
+    $display("full_bins: 64 receives in PRQ bin %0d", bin);
+    for (int i = 0; i < 64; i++) void'(post(comm, 24'(i % 7), 32'(i), i % 9 == 0, i % 11 == 0 ? 32'hF : 32'h0));
+    wait_idle();
+    s = post(comm, 24'h1, 32'h999);
+    expect_command(s, POST_FULL, "post into a full PRQ bin");
+    s = header(comm, 24'h0, 32'h0);
+    expect_header(s, HDR_DROPPED, "header with a matching receive in an overflowed bin");
+    read_register(REG_OVERFLOW, value);
+    select_bin(PRQ, bin);
+    read_register(REG_BIN_COUNT, value);
+    read_register(REG_BIN_SEQ, value);
+    e = sb.model.list[PRQ][bin][5];
+    s = cancel(e.comm, e.seq);
+    expect_command(s, CANCEL_DONE, "cancel in an overflowed bin");
+    s = probe(comm, 0, 0, 1, 32'hFFFF_FFFF);
+    expect_command(s, PROBE_EMPTY, "probe of an empty UMQ in an overflowed bin");
+    for (int i = 0; i < 5; i++) void'(header(comm, 24'(i), 32'(i), 1));
+    wait_idle();
+    drain_bin(bin);
+    write_register(REG_OVERFLOW, 32'd1 << bin);
+    for (int i = 0; i < 10; i++) begin
+      void'(post(comm, 24'(i), 32'(i)));
+      void'(header(comm, 24'(i), 32'(i), 3));
+    end
+    wait_idle();
+
+    // both lists of one bin full at once
+    bin = 20;
+    comm = comm_of_bin(bin);
+    $display("full_bins: both lists of bin %0d", bin);
+    for (int i = 0; i < 64; i++) void'(post(comm, 24'h1, 32'(i)));
+    for (int i = 0; i < 64; i++) void'(header(comm, 24'h2, 32'(i)));
+    wait_idle();
+    s = header(comm, 24'h2, 32'h1000);
+    expect_header(s, HDR_DROPPED, "header into a full UMQ bin with a full PRQ bin");
+    s = post(comm, 24'h3, 32'h1000);
+    expect_command(s, POST_FULL, "post in an overflowed bin with both lists full");
+    read_register(REG_STATUS, value);
+    drain_bin(bin);
+    read_register(REG_OVERFLOW, value);
+    write_register(REG_OVERFLOW, 32'hFFFF_FFFF);
+    s = header(comm, 24'h2, 32'h1);
+    expect_header(s, HDR_UNEXPECTED, "header after both lists drained");
+    read_register(REG_OVERFLOW, value);
+    for (int a = REG_HEADERS; a <= REG_DROPS; a++) read_register(8'(a), value);
+  endtask
+
+  // DR-10: handle table full and bad handles
+  task test_handles();
+    bit [15:0] comms[$];
+    int serials[$];
+    bit [31:0] value;
+    result_t r;
+    int s;
+    int t;
+    int found;
+    int none;
+    int free_handle;
+    bit [15:0] comm;
+    bit [15:0] big;
+    bit [15:0] first_comm;
+    bit [15:0] second_comm;
+    bit [31:0] bad_handles[6];
+
+    // 70 messages spread over the bins
+    for (int i = 0; i < 70; i++) begin
+      comms.push_back(comm_of_bin(i % BINS));
+      void'(header(comms[i], 24'(i), 32'(i)));
+    end
+    wait_idle();
+
+    // 64 matched probes take every handle
+    $display("handles: 64 matched probes");
+    for (int i = 0; i < 64; i++) serials.push_back(mprobe(comms[i], 24'(i), 32'(i)));
+    foreach (serials[i]) expect_command(serials[i], MPROBE_FOUND, "matched probe while handles are free");
+    read_register(REG_STATUS, value);
+    if (value[14:8] != 64) sb.fail($sformatf("STATUS shows %0d handles in use, expected 64", value[14:8]));
+
+    // the 65th completes at once and removes nothing
+    s = mprobe(comms[64], 24'd64, 32'd64);
+    expect_command(s, MPROBE_NO_HANDLE, "65th matched probe");
+    s = probe(comms[64], 24'd64, 32'd64);
+    expect_command(s, PROBE_FOUND, "message after a matched probe without handle");
+
+    // bad handles: out of range and free
+    bad_handles = '{32'd64, 32'd65, 32'd127, 32'h8000_0000, 32'hFFFF_FFFF, 32'h0000_0100};
+    foreach (bad_handles[i]) begin
+      s = mrecv(bad_handles[i]);
+      expect_command(s, MRECV_BAD_HANDLE, "matched receive above 63");
+    end
+
+    // free them all, then free ones again
+    serials.delete();
+    while (sb.reported_handles.size() > 0) serials.push_back(mrecv(sb.reported_handles.pop_front()));
+    foreach (serials[i]) expect_command(serials[i], MRECV_DONE, "matched receive of a handle in use");
+    read_register(REG_STATUS, value);
+    for (int h = 0; h < 64; h += 9) begin
+      s = mrecv(h);
+      expect_command(s, MRECV_BAD_HANDLE, "matched receive of a free handle");
+    end
+
+    // refill 63 handles
+    $display("handles: 63 in use, two matched probes that hit");
+    for (int i = 0; i < 63; i++) void'(header(comms[i], 24'(i), 32'h1000 + i));
+    wait_idle();
+    serials.delete();
+    for (int i = 0; i < 63; i++) serials.push_back(mprobe(comms[i], 24'(i), 32'h1000 + i));
+    wait_idle();
+
+    // two hits on one bin: the first takes the last handle
+    comm = comm_of_bin(5);
+    void'(header(comm, 24'hA, 32'hA));
+    void'(header(comm, 24'hB, 32'hB));
+    wait_idle();
+    s = mprobe(comm, 24'hA, 32'hA);
+    t = mprobe(comm, 24'hB, 32'hB);
+    expect_command(s, MPROBE_FOUND, "first of two matched probes for the last handle");
+    expect_command(t, MPROBE_NO_HANDLE, "second of two matched probes for the last handle");
+    s = probe(comm, 24'hB, 32'hB);
+    expect_command(s, PROBE_FOUND, "message left by the matched probe without handle");
+
+    // two hits on different bins
+    r.handle = sb.reported_handles.pop_back();
+    s = mrecv(r.handle);
+    expect_command(s, MRECV_DONE, "free one handle");
+    first_comm = comm_of_bin(11);
+    second_comm = comm_of_bin(12);
+    void'(header(first_comm, 24'hC, 32'hC));
+    void'(header(second_comm, 24'hD, 32'hD));
+    wait_idle();
+    s = mprobe(first_comm, 24'hC, 32'hC);
+    t = mprobe(second_comm, 24'hD, 32'hD);
+    wait_command(s, r);
+    found = int'(r.kind == MPROBE_FOUND);
+    none = int'(r.kind == MPROBE_NO_HANDLE);
+    wait_command(t, r);
+    found += int'(r.kind == MPROBE_FOUND);
+    none += int'(r.kind == MPROBE_NO_HANDLE);
+    if (found != 1 || none != 1) sb.fail($sformatf("two matched probes for one handle: %0d found, %0d without handle", found, none));
+    wait_idle();
+
+    // a reserved handle that is not yet reported is bad, and a probe that misses frees it
+    $display("handles: reserved handle and a matched probe that misses");
+    r.handle = sb.reported_handles.pop_back();
+    s = mrecv(r.handle);
+    expect_command(s, MRECV_DONE, "free one handle");
+    free_handle = -1;
+    for (int h = 0; h < 64; h++) begin
+      if (!sb.model.handle_used[h]) free_handle = h;
+    end
+    big = comm_of_bin(25);
+    for (int i = 0; i < 60; i++) void'(header(big, 24'h7, 32'(i)));
+    wait_idle();
+    sb.reserved_receive_allowed = 1;
+    s = mprobe(big, 24'h8, 32'h8);
+    t = mrecv(free_handle);
+    expect_command(s, PROBE_EMPTY, "matched probe that misses");
+    expect_command(t, MRECV_BAD_HANDLE, "matched receive of a reserved handle");
+    sb.reserved_receive_allowed = 0;
+
+    // the last handle waits for a search that frees it
+    s = mprobe(big, 24'h8, 32'h8);
+    t = mprobe(big, 24'h7, 32'h3);
+    expect_command(s, PROBE_EMPTY, "matched probe that misses");
+    expect_command(t, MPROBE_FOUND, "matched probe after a freed reservation");
+    read_register(REG_STATUS, value);
+    release_handles();
+    read_register(REG_STATUS, value);
+    if (value[14:8] != 0) sb.fail($sformatf("STATUS shows %0d handles in use after freeing all", value[14:8]));
+
+    // matched probes and receives mixed with traffic
+    traffic_defaults();
+    for (int b = 0; b < 6; b++) traffic_comms.push_back(comm_of_bin(b * 5));
+    weight_mprobe = 30;
+    weight_mrecv = 30;
+    random_traffic(1500);
+    release_handles();
+  endtask
+
+  // Configuration reads and writes during traffic
+  task test_config();
+    bit [31:0] value;
+    bit [15:0] comm;
+    int s;
+
+    // registers after reset, and each address
+    $display("config: registers after reset");
+    check_cleared_registers();
+    read_register(REG_ID, value);
+    if (value != ID_VALUE) sb.fail($sformatf("ID %h", value));
+    write_register(REG_SCRATCH, 32'hA5A5_0F0F);
+    read_register(REG_SCRATCH, value);
+    for (int a = 11; a < 256; a += 17) begin
+      s = config_read(8'(a));
+      expect_command(s, CMD_ERROR, "read of an address with no register");
+      s = config_write(8'(a), rng.next());
+      expect_command(s, CMD_ERROR, "write of an address with no register");
+    end
+    s = reserved_command();
+    expect_command(s, CMD_ERROR, "reserved operation");
+
+    // counters near their wrap
+    write_register(REG_HEADERS, 32'hFFFF_FFFE);
+    write_register(REG_MATCHES, 32'hFFFF_FFFF);
+    write_register(REG_POSTS, 32'hFFFF_FFFD);
+    write_register(REG_DROPS, 32'hFFFF_FFFF);
+    comm = comm_of_bin(1);
+    for (int i = 0; i < 5; i++) begin
+      void'(post(comm, 24'(i), 32'h1));
+      void'(header(comm, 24'(i), 32'h1, 2));
+    end
+    wait_idle();
+    for (int a = REG_HEADERS; a <= REG_DROPS; a++) read_register(8'(a), value);
+
+    // bin counts of a bin of several rows
+    comm = comm_of_bin(17);
+    for (int i = 0; i < 27; i++) void'(header(comm, 24'h1, 32'(i)));
+    for (int i = 0; i < 19; i++) void'(post(comm, 24'h2, 32'(i)));
+    wait_idle();
+    select_bin(UMQ, 17);
+    read_register(REG_BIN_COUNT, value);
+    read_register(REG_BIN_SEQ, value);
+    select_bin(PRQ, 17);
+    read_register(REG_BIN_COUNT, value);
+    read_register(REG_BIN_SEQ, value);
+    read_register(REG_BIN_SELECT, value);
+
+    // traffic with configuration commands among it
+    $display("config: reads and writes during traffic");
+    traffic_defaults();
+    for (int b = 0; b < 5; b++) begin
+      traffic_comms.push_back(comm_of_bin(b * 3 + 1));
+      traffic_comms.push_back(comm_of_bin(b * 3 + 1));
+    end
+    traffic_comms.push_back(comm_of_bin(17));
+    weight_config_read = 30;
+    weight_config_write = 10;
+    weight_state_write = 4;
+    random_traffic(5000);
+    wait_idle();
+    for (int a = 0; a <= 10; a++) read_register(8'(a), value);
+  endtask
+
+  // Sequence numbers: wrap, age order across it, and the lap rule
+  task test_seq_wrap();
+    bit [15:0] comm;
+    bit [31:0] value;
+    int bin;
+    int s;
+
+    // UMQ numbers across the wrap, taken oldest first
+    bin = 4;
+    comm = comm_of_bin(bin);
+    $display("seq_wrap: UMQ bin %0d across the wrap", bin);
+    select_bin(UMQ, bin);
+    write_register(REG_BIN_SEQ, 32'h003F_FFFD);
+    for (int i = 0; i < 7; i++) void'(header(comm, 24'h1, 32'h5));
+    wait_idle();
+    read_register(REG_BIN_SEQ, value);
+    for (int i = 0; i < 3; i++) void'(probe(comm, 24'h1, 32'h5));
+    for (int i = 0; i < 7; i++) void'(post(comm, 24'h1, 32'h5));
+    wait_idle();
+
+    // PRQ numbers across the wrap with multi-row searches and inserts
+    bin = 13;
+    comm = comm_of_bin(bin);
+    $display("seq_wrap: PRQ bin %0d across the wrap, 30 receives", bin);
+    select_bin(PRQ, bin);
+    write_register(REG_BIN_SEQ, 32'h003F_FFF0);
+    for (int i = 0; i < 30; i++) void'(post(comm, 24'(i % 2), 32'h9, i % 5 == 0));
+    wait_idle();
+    for (int i = 0; i < 30; i++) begin
+      void'(header(comm, 24'(i % 3), 32'h9));
+      void'(post(comm, 24'(i % 2), 32'h9));
+    end
+    wait_idle();
+    read_register(REG_BIN_SEQ, value);
+    drain_bin(bin);
+
+    // lap rule in the UMQ: a store at the start of half 0 with entry 5 still stored
+    bin = 22;
+    comm = comm_of_bin(bin);
+    $display("seq_wrap: lap rule in UMQ bin %0d", bin);
+    select_bin(UMQ, bin);
+    write_register(REG_BIN_SEQ, 32'h0000_0005);
+    void'(header(comm, 24'h1, 32'h1));
+    wait_idle();
+    write_register(REG_BIN_SEQ, 32'h003F_FFFE);
+    void'(header(comm, 24'h2, 32'h2));
+    void'(header(comm, 24'h3, 32'h3));
+    wait_idle();
+    s = header(comm, 24'h4, 32'h4);
+    expect_header(s, HDR_DROPPED, "store at number 0 with entry 5 stored");
+    read_register(REG_STATUS, value);
+    if (!value[0]) sb.fail("STATUS.lap not set after a refused store");
+    read_register(REG_BIN_SEQ, value);
+    if (value[21:0] != 0) sb.fail($sformatf("counter moved to %h after a refused store", value[21:0]));
+    read_register(REG_OVERFLOW, value);
+    s = post(comm, 24'h1, 32'h1);
+    expect_command(s, POST_FULL, "post in a bin put in overflow by the lap rule");
+    s = mprobe(comm, 0, 0, 1, 32'hFFFF_FFFF);
+    expect_command(s, MPROBE_FOUND, "oldest entry across the wrap");
+    release_handles();
+    drain_bin(bin);
+    write_register(REG_OVERFLOW, 32'd1 << bin);
+    write_register(REG_STATUS, 32'h1);
+    s = header(comm, 24'h5, 32'h5);
+    expect_header(s, HDR_UNEXPECTED, "store at number 0 after the bin drained");
+    wait_idle();
+
+    // lap rule in the PRQ at the start of half 1
+    bin = 30;
+    comm = comm_of_bin(bin);
+    $display("seq_wrap: lap rule in PRQ bin %0d", bin);
+    select_bin(PRQ, bin);
+    write_register(REG_BIN_SEQ, 32'h0020_0005);
+    void'(post(comm, 24'h1, 32'h1));
+    wait_idle();
+    write_register(REG_BIN_SEQ, 32'h001F_FFFF);
+    void'(post(comm, 24'h2, 32'h2));
+    wait_idle();
+    s = post(comm, 24'h3, 32'h3);
+    expect_command(s, POST_FULL, "store at number 200000 with entry 200005 stored");
+    read_register(REG_STATUS, value);
+    read_register(REG_BIN_SEQ, value);
+    s = header(comm, 24'h1, 32'h1);
+    expect_header(s, HDR_DROPPED, "header in a bin put in overflow by the lap rule");
+    drain_bin(bin);
+    write_register(REG_OVERFLOW, 32'd1 << bin);
+    write_register(REG_STATUS, 32'h1);
+    read_register(REG_STATUS, value);
+    s = post(comm, 24'h3, 32'h3);
+    expect_command(s, POST_POSTED, "store at number 200000 after the bin drained");
+    s = header(comm, 24'h3, 32'h3);
+    expect_header(s, HDR_MATCHED, "header for that receive");
+
+    // no refusal at the half boundary when the half is empty
+    bin = 6;
+    comm = comm_of_bin(bin);
+    select_bin(UMQ, bin);
+    write_register(REG_BIN_SEQ, 32'h001F_FFFE);
+    for (int i = 0; i < 4; i++) void'(header(comm, 24'h1, 32'(i)));
+    wait_idle();
+    read_register(REG_STATUS, value);
+    drain_bin(bin);
+
+    // counter moved ahead while entries are stored: the older entry still wins
+    $display("seq_wrap: counters moved ahead with entries stored");
+    bin = 11;
+    comm = comm_of_bin(bin);
+    void'(header(comm, 24'h2, 32'h5));
+    wait_idle();
+    select_bin(UMQ, bin);
+    write_register(REG_BIN_SEQ, {10'd0, sb.model.counter[UMQ][bin] + 22'h1000});
+    void'(header(comm, 24'h2, 32'h5));
+    wait_idle();
+    s = post(comm, 24'h2, 32'h5);
+    expect_command(s, POST_MATCHED, "post after the UMQ counter moved ahead");
+    void'(probe(comm, 24'h2, 32'h5));
+    wait_idle();
+    drain_bin(bin);
+    bin = 12;
+    comm = comm_of_bin(bin);
+    void'(post(comm, 24'h2, 32'h5));
+    wait_idle();
+    select_bin(PRQ, bin);
+    write_register(REG_BIN_SEQ, {10'd0, sb.model.counter[PRQ][bin] + 22'h1000});
+    void'(post(comm, 24'h2, 32'h5));
+    wait_idle();
+    s = header(comm, 24'h2, 32'h5);
+    expect_header(s, HDR_MATCHED, "header after the PRQ counter moved ahead");
+    wait_idle();
+    drain_bin(bin);
+
+    // DR-6: the valid bit on communicator 0
+    $display("seq_wrap: wildcard key on communicator 0");
+    s = header(16'h0000, 24'h0, 32'h0);
+    expect_header(s, HDR_UNEXPECTED, "message on communicator 0");
+    s = post(16'h0000, 24'h0, 32'h0, 1, 32'hFFFF_FFFF);
+    expect_command(s, POST_MATCHED, "wildcard post against one live entry");
+    s = probe(16'h0000, 24'h0, 32'h0, 1, 32'hFFFF_FFFF);
+    expect_command(s, PROBE_EMPTY, "wildcard probe of an empty bin 0");
+    s = mprobe(16'h0000, 24'h0, 32'h0, 1, 32'hFFFF_FFFF);
+    expect_command(s, PROBE_EMPTY, "wildcard matched probe of an empty bin 0");
+    s = post(16'h0000, 24'h0, 32'h0, 1, 32'hFFFF_FFFF);
+    expect_command(s, POST_POSTED, "wildcard post against an empty bin 0");
+    s = header(16'h0000, 24'h0, 32'h0);
+    expect_header(s, HDR_MATCHED, "header against the wildcard receive");
+    s = header(16'h0000, 24'h0, 32'h0);
+    expect_header(s, HDR_UNEXPECTED, "header against an empty PRQ bin 0");
+    for (int i = 0; i < 9; i++) void'(header(16'h0000, 24'(i), 32'(i)));
+    wait_idle();
+    for (int i = 0; i < 10; i++) void'(post(16'h0000, 24'h0, 32'h0, 1, 32'hFFFF_FFFF));
+    wait_idle();
+    s = post(16'h0000, 24'h0, 32'h0, 1, 32'hFFFF_FFFF);
+    expect_command(s, POST_POSTED, "wildcard post after the bin emptied");
+    s = cancel(16'h0000, 22'h0);
+    wait_idle();
+    drain_bin(0);
+  endtask
+
+  // Reset in mid-traffic, and an access in the first ready cycle
+  task test_reset();
+    bit [15:0] comm;
+    int bin;
+
+    for (int round = 0; round < 3; round++) begin
+      $display("reset: round %0d, traffic then reset", round);
+      traffic_defaults();
+      for (int b = 0; b < 8; b++) traffic_comms.push_back(comm_of_bin(rng.range(0, BINS - 1)));
+
+      // state that reset must clear: handles, counters, overflow, lap, registers
+      bin = rng.range(0, BINS - 1);
+      comm = comm_of_bin(bin);
+      for (int i = 0; i < 65; i++) void'(header(comm, 24'h1, 32'(i)));
+      for (int i = 0; i < 5; i++) void'(mprobe(comm, 24'h1, 32'(i)));
+      void'(config_write(REG_SCRATCH, rng.next()));
+      void'(config_write(REG_BIN_SELECT, 32'h25));
+      wait_idle();
+      select_bin(PRQ, bin);
+      void'(config_write(REG_BIN_SEQ, 32'h003F_FFFE));
+      void'(post(comm_of_bin((bin + 1) % BINS), 24'h1, 32'h1));
+
+      // reset with operations in flight
+      traffic_done = 0;
+      fork
+        begin
+          random_traffic(100000);
+          traffic_done = 1;
+        end
+      join_none
+      tick(rng.range(200, 600));
+      traffic_stop = 1;
+      reset_engine(rng.range(4, 12), 1);
+      while (!traffic_done) tick();
+      check_cleared_registers();
+      foreach (traffic_comms[i]) void'(probe(traffic_comms[i], 0, 0, 1, 32'hFFFF_FFFF));
+      void'(probe(comm, 0, 0, 1, 32'hFFFF_FFFF));
+      void'(mrecv(0));
+      void'(header(comm, 24'h1, 32'h1));
+      wait_idle();
+    end
+  endtask
+
+  // Back-pressure on results, DR-8
+  task test_backpressure();
+    bit [15:0] comm;
+    int p;
+    int h;
+
+    // post reported posted, header matched, results held for 30 cycles
+    $display("backpressure: post and matching header behind a stalled result port");
+    for (int round = 0; round < 6; round++) begin
+      comm = comm_of_bin(rng.range(0, BINS - 1));
+      result_force_stall = 1;
+      p = post(comm, 24'h1, 32'h1);
+      h = header(comm, 24'h1, 32'h1, 12 + round);
+      void'(header(comm_of_bin(rng.range(0, BINS - 1)), 24'h1, 32'h1, 14));
+      void'(probe(comm, 0, 0, 1, 32'hFFFF_FFFF, 15));
+      tick(30);
+      result_force_stall = 0;
+      expect_command(p, POST_POSTED, "post before a matching header under back-pressure");
+      expect_header(h, HDR_MATCHED, "header after its post under back-pressure");
+      wait_idle();
+    end
+
+    // random traffic with res_ready toggling and long stalls
+    $display("backpressure: random traffic, res_ready toggling");
+    sb.check_latency = 0;
+    traffic_defaults();
+    for (int b = 0; b < 4; b++) begin
+      traffic_comms.push_back(comm_of_bin(b * 8));
+      traffic_comms.push_back(comm_of_bin(b * 8 + 1));
+    end
+    traffic_comms.push_back(comm_of_bin(0));
+    result_stall_percent = 50;
+    result_long_stall_percent = 1;
+    header_gap_percent = 10;
+    random_traffic(6000);
+    wait_idle();
+  endtask
+
+  // Random mix on a few bins
+  task test_random();
+    $display("random: mixed traffic on shared bins");
+    traffic_defaults();
+    for (int b = 0; b < 3; b++) begin
+      traffic_comms.push_back(comm_of_bin(b * 10));
+      traffic_comms.push_back(comm_of_bin(b * 10));
+      traffic_comms.push_back(comm_of_bin(b * 10));
+    end
+    for (int b = 0; b < 4; b++) traffic_comms.push_back(comm_of_bin(rng.range(0, BINS - 1)));
+    header_gap_percent = 5;
+    command_gap_percent = 5;
+    random_traffic(8000);
+    wait_idle();
+  endtask
+
+  // All traffic on one communicator
+  task test_one_comm();
+    bit [31:0] value;
+    $display("one_comm: every operation on one communicator");
+    traffic_defaults();
+    traffic_comms.push_back(comm_of_bin(rng.range(0, BINS - 1)));
+    traffic_cap = 40;
+    traffic_header_percent = 80;
+    traffic_command_percent = 90;
+    weight_config_read = 4;
+    random_traffic(6000);
+    wait_idle();
+    select_bin(UMQ, bin_of(traffic_comms[0]));
+    read_register(REG_BIN_COUNT, value);
+    select_bin(PRQ, bin_of(traffic_comms[0]));
+    read_register(REG_BIN_COUNT, value);
+  endtask
+
+
+  // Run one test by name
+  task run(string name);
+    case (name)
+      "workload": test_workload();
+      "races": test_races();
+      "one_comm": test_one_comm();
+      "random": test_random();
+      "backpressure": test_backpressure();
+      "full_bins": test_full_bins();
+      "handles": test_handles();
+      "config": test_config();
+      "seq_wrap": test_seq_wrap();
+      "reset": test_reset();
+      default: sb.fail($sformatf("no test named %s", name));
+    endcase
+    wait_idle();
+  endtask
+endclass
+
+module tme_tb;
+
+  // Clock, reset and cycle count
+  real period_ns;
+  logic clk;
+  logic rst_n;
+  longint cycle;
+
+  // Header port
+  logic hdr_valid;
+  wire hdr_ready;
+  logic [15:0] hdr_comm;
+  logic [23:0] hdr_src;
+  logic [31:0] hdr_tag;
+  logic [27:0] hdr_msg_id;
+
+  // Command port
+  logic cmd_valid;
+  wire cmd_ready;
+  logic [2:0] cmd_op;
+  logic [7:0] cmd_rid;
+  logic [15:0] cmd_comm;
+  logic [23:0] cmd_src;
+  logic cmd_src_any;
+  logic [31:0] cmd_tag;
+  logic [31:0] cmd_tag_ign;
+  logic [31:0] cmd_arg;
+
+  // Result port
+  wire res_valid;
+  logic res_ready;
+  wire [3:0] res_kind;
+  wire [7:0] res_rid;
+  wire [15:0] res_comm;
+  wire [23:0] res_src;
+  wire [31:0] res_tag;
+  wire [27:0] res_msg_id;
+  wire [21:0] res_seq;
+  wire [5:0] res_handle;
+
+  // Scan, held off
+  logic scan_en;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  tme dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hdr_valid(hdr_valid),
+    .hdr_ready(hdr_ready),
+    .hdr_comm(hdr_comm),
+    .hdr_src(hdr_src),
+    .hdr_tag(hdr_tag),
+    .hdr_msg_id(hdr_msg_id),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_op(cmd_op),
+    .cmd_rid(cmd_rid),
+    .cmd_comm(cmd_comm),
+    .cmd_src(cmd_src),
+    .cmd_src_any(cmd_src_any),
+    .cmd_tag(cmd_tag),
+    .cmd_tag_ign(cmd_tag_ign),
+    .cmd_arg(cmd_arg),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_kind(res_kind),
+    .res_rid(res_rid),
+    .res_comm(res_comm),
+    .res_src(res_src),
+    .res_tag(res_tag),
+    .res_msg_id(res_msg_id),
+    .res_seq(res_seq),
+    .res_handle(res_handle),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Bench state
+  tme_bench bench;
+  tme_scoreboard sb;
+  tme_random rng;
+  string test_name;
+  int seed;
+  longint cycle_limit;
+  longint last_progress;
+  header_item_t offered_header;
+  command_item_t offered_command;
+  bit [7:0] next_rid;
+  int result_stall_left;
+  bit trace;
+
+  // Headers held back around writes to a bin's state
+  typedef struct {
+    int id;
+    bit [31:0] bin_mask;
+  } hold_t;
+  int hold_count[BINS];
+  hold_t holds[$];
+  bit command_armed;
+  bit [31:0] armed_bins;
+
+  // Reset checks
+  bit reset_quiet_check;
+  bit result_held;
+  result_t held_result;
+
+  // Clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0416;
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Test tasks run on the falling edge
+  always @(negedge clk) begin
+    if (bench != null) ->bench.tick_event;
+  end
+
+  // Result as seen on the port
+  function automatic result_t port_result();
+    result_t r;
+    r.kind = res_kind;
+    r.rid = res_rid;
+    r.comm = res_comm;
+    r.src = res_src;
+    r.tag = res_tag;
+    r.msg_id = res_msg_id;
+    r.seq = res_seq;
+    r.handle = res_handle;
+    return r;
+  endfunction
+
+  // Bins whose state a configuration write changes
+  function automatic bit [31:0] state_write_bins(command_t c);
+    bit [31:0] bin_mask;
+    bin_mask = 0;
+    if (c.op == OP_CONFIG_WRITE && c.tag[7:0] == REG_BIN_SEQ) bin_mask[sb.model.bin_select[4:0]] = 1;
+    if (c.op == OP_CONFIG_WRITE && c.tag[7:0] == REG_OVERFLOW) bin_mask = c.arg;
+    return bin_mask;
+  endfunction
+
+  // Next request identifier not in flight; a command waits while all are
+  function automatic bit free_rid(output bit [7:0] rid);
+    for (int i = 0; i < 256; i++) begin
+      next_rid = next_rid + 8'd1;
+      if (!sb.rid_busy(next_rid)) begin
+        rid = next_rid;
+        return 1;
+      end
+    end
+    rid = 0;
+    return 0;
+  endfunction
+
+  function automatic void end_run();
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // Ports: sample at each rising edge, then drive the next values
+  always @(posedge clk) begin : port_process
+    int header_next_bin;
+    bit command_ok;
+    bit [31:0] bin_mask;
+    bit [7:0] rid;
+    result_t r;
+    cycle = cycle + 1;
+    if (bench != null) begin
+      bench.cycle = cycle;
+      sb.now = cycle;
+      if (hdr_valid) bench.header_valid_cycles++;
+      if (cmd_valid) bench.command_valid_cycles++;
+
+      // quiet ports while the engine is in reset
+      if (reset_quiet_check && (hdr_ready || cmd_ready || res_valid)) begin
+        sb.fail($sformatf("port active in reset: hdr_ready %b cmd_ready %b res_valid %b", hdr_ready, cmd_ready, res_valid));
+      end
+
+      // result port: an offered result stays until taken
+      r = port_result();
+      if (result_held && rst_n) begin
+        if (!res_valid) sb.fail("res_valid dropped before the result was taken");
+        else if (r != held_result) sb.fail($sformatf("result changed while offered: %s then %s", result_text(held_result), result_text(r)));
+      end
+      result_held = res_valid && !res_ready && rst_n;
+      held_result = r;
+      if (res_valid && res_ready) begin
+        if (trace) $display("trace %0d result %s", cycle, result_text(r));
+        sb.result_seen(cycle, r);
+        last_progress = cycle;
+      end
+
+      // acceptances
+      if (hdr_valid && hdr_ready) begin
+        if (trace) $display("trace %0d header bin %0d comm %h src %h tag %h msg_id %h", cycle, bin_of(offered_header.h.comm),
+                            offered_header.h.comm, offered_header.h.src, offered_header.h.tag, offered_header.h.msg_id);
+        sb.header_accepted(cycle, offered_header.h);
+        bench.header_ids[offered_header.serial] = sb.headers.size() - 1;
+        last_progress = cycle;
+      end
+      if (cmd_valid && cmd_ready) begin
+        if (trace) $display("trace %0d command op %0d rid %0d bin %0d comm %h src %h any %b tag %h ign %h arg %h", cycle, offered_command.c.op,
+                            offered_command.c.rid, bin_of(offered_command.c.comm), offered_command.c.comm, offered_command.c.src,
+                            offered_command.c.src_any, offered_command.c.tag, offered_command.c.tag_ign, offered_command.c.arg);
+        sb.command_accepted(cycle, offered_command.c);
+        bench.command_ids[offered_command.serial] = sb.commands.size() - 1;
+        if (command_armed) begin
+          holds.push_back('{sb.commands.size() - 1, armed_bins});
+          command_armed = 0;
+        end
+        last_progress = cycle;
+      end
+
+      // release held bins once their write has a result
+      for (int i = holds.size() - 1; i >= 0; i--) begin
+        if (sb.commands[holds[i].id].done) begin
+          for (int b = 0; b < BINS; b++) begin
+            if (holds[i].bin_mask[b]) hold_count[b]--;
+          end
+          holds.delete(i);
+        end
+      end
+
+      // arm a write to bin state: hold that bin's headers first
+      if (bench.traffic_on && !command_armed && !(cmd_valid && !cmd_ready) && bench.command_fifo.size() > 0) begin
+        bin_mask = state_write_bins(bench.command_fifo[0].c);
+        if (bin_mask != 0) begin
+          for (int b = 0; b < BINS; b++) begin
+            if (bin_mask[b]) hold_count[b]++;
+          end
+          command_armed = 1;
+          armed_bins = bin_mask;
+        end
+      end
+
+      // header port
+      header_next_bin = -1;
+      if (!bench.traffic_on) begin
+        hdr_valid <= 0;
+        bench.header_offered = 0;
+      end else if (hdr_valid && !hdr_ready) begin
+        header_next_bin = bin_of(offered_header.h.comm);
+      end else if (bench.header_fifo.size() > 0 && bench.header_fifo[0].not_before <= cycle + 1
+                   && hold_count[bin_of(bench.header_fifo[0].h.comm)] == 0 && !rng.chance(bench.header_gap_percent)) begin
+        offered_header = bench.header_fifo.pop_front();
+        header_next_bin = bin_of(offered_header.h.comm);
+        bench.header_offered = 1;
+        hdr_valid <= 1;
+        hdr_comm <= offered_header.h.comm;
+        hdr_src <= offered_header.h.src;
+        hdr_tag <= offered_header.h.tag;
+        hdr_msg_id <= offered_header.h.msg_id;
+      end else begin
+        bench.header_offered = 0;
+        hdr_valid <= 0;
+        hdr_comm <= 16'(rng.next());
+        hdr_src <= 24'(rng.next());
+        hdr_tag <= rng.next();
+        hdr_msg_id <= 28'(rng.next());
+      end
+
+      // command port
+      if (!bench.traffic_on) begin
+        cmd_valid <= 0;
+        bench.command_offered = 0;
+      end else if (!(cmd_valid && !cmd_ready)) begin
+        command_ok = bench.command_fifo.size() > 0 && bench.command_fifo[0].not_before <= cycle + 1;
+        if (command_ok && command_armed) begin
+          for (int b = 0; b < BINS; b++) begin
+            if (armed_bins[b] && (sb.headers_outstanding(b) > 0 || header_next_bin == b)) command_ok = 0;
+          end
+        end
+        if (command_ok && !command_armed && rng.chance(bench.command_gap_percent)) command_ok = 0;
+        if (command_ok && !free_rid(rid)) command_ok = 0;
+        if (command_ok) begin
+          offered_command = bench.command_fifo.pop_front();
+          offered_command.c.rid = rid;
+          bench.command_offered = 1;
+          cmd_valid <= 1;
+          cmd_op <= offered_command.c.op;
+          cmd_rid <= offered_command.c.rid;
+          cmd_comm <= offered_command.c.comm;
+          cmd_src <= offered_command.c.src;
+          cmd_src_any <= offered_command.c.src_any;
+          cmd_tag <= offered_command.c.tag;
+          cmd_tag_ign <= offered_command.c.tag_ign;
+          cmd_arg <= offered_command.c.arg;
+        end else begin
+          bench.command_offered = 0;
+          cmd_valid <= 0;
+          cmd_op <= 3'(rng.next());
+          cmd_rid <= 8'(rng.next());
+          cmd_comm <= 16'(rng.next());
+          cmd_src <= 24'(rng.next());
+          cmd_src_any <= 1'(rng.next());
+          cmd_tag <= rng.next();
+          cmd_tag_ign <= rng.next();
+          cmd_arg <= rng.next();
+        end
+      end
+
+      // result ready pattern
+      if (!bench.traffic_on || bench.result_force_stall) begin
+        res_ready <= 0;
+      end else if (result_stall_left > 0) begin
+        result_stall_left--;
+        res_ready <= 0;
+      end else if (rng.chance(bench.result_long_stall_percent)) begin
+        result_stall_left = rng.range(27, 60);
+        res_ready <= 0;
+      end else begin
+        res_ready <= !rng.chance(bench.result_stall_percent);
+      end
+
+      // watchdog and error limit
+      if (sb.errors >= sb.error_limit) begin
+        $display("stopping after %0d errors", sb.errors);
+        end_run();
+      end
+      if (cycle > cycle_limit) begin
+        $display("BENCH ERROR: watchdog, run passed %0d cycles", cycle_limit);
+        end_run();
+      end
+      if (bench.traffic_on && cycle - last_progress > 4000
+          && (sb.outstanding() > 0 || bench.header_fifo.size() > 0 || bench.command_fifo.size() > 0)) begin
+        $display("BENCH ERROR: watchdog, no transfer for 4000 cycles with %0d operations in flight, %0d headers and %0d commands waiting",
+                 sb.outstanding(), bench.header_fifo.size(), bench.command_fifo.size());
+        sb.finish_check();
+        end_run();
+      end
+    end
+  end
+
+  // Reset: ports idle, rst_n low for some cycles, then traffic from the first ready cycle
+  task automatic apply_reset(int low_cycles, bit first_access);
+    int edges;
+    int first_serial;
+    int post_serial;
+    bit [15:0] comm;
+    int header_edge;
+    int command_edge;
+    longint header_cycle;
+    longint command_cycle;
+
+    // stop offering and taking
+    bench.traffic_on = 0;
+    @(negedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    repeat (3) @(posedge clk);
+    #(period_ns * 0.1);
+    reset_quiet_check = 1;
+
+    // forget everything in flight
+    holds.delete();
+    for (int b = 0; b < BINS; b++) hold_count[b] = 0;
+    command_armed = 0;
+    result_held = 0;
+    result_stall_left = 0;
+    bench.clear();
+    repeat (low_cycles) @(posedge clk);
+
+    // traffic offered while the engine is still in reset
+    if (first_access) begin
+      comm = bench.comm_of_bin(rng.range(0, BINS - 1));
+      first_serial = bench.header(comm, 24'h00_0101, 32'h0000_0202);
+      post_serial = bench.post(comm, 24'h00_0101, 32'h0000_0202);
+      bench.traffic_on = 1;
+      repeat (2) @(posedge clk);
+    end
+    #(period_ns * 0.45);
+    rst_n = 1;
+    reset_quiet_check = 0;
+    bench.traffic_on = 1;
+    last_progress = cycle;
+
+    // each ready within four cycles of the release
+    header_edge = 0;
+    command_edge = 0;
+    for (edges = 1; edges <= 8; edges++) begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+      if (header_edge == 0 && hdr_ready) begin
+        header_edge = edges;
+        header_cycle = cycle + 1;
+      end
+      if (command_edge == 0 && cmd_ready) begin
+        command_edge = edges;
+        command_cycle = cycle + 1;
+      end
+    end
+    $display("reset: rst_n low %0d cycles; hdr_ready high after rising edge %0d and cmd_ready after edge %0d from the release",
+             low_cycles + 3, header_edge, command_edge);
+    if (header_edge == 0 || header_edge > 4) sb.fail($sformatf("hdr_ready not high within 4 cycles of reset release (edge %0d)", header_edge));
+    if (command_edge == 0 || command_edge > 4) sb.fail($sformatf("cmd_ready not high within 4 cycles of reset release (edge %0d)", command_edge));
+
+    // the first accesses: taken in the first ready cycle and served normally
+    if (first_access) begin
+      bench.wait_idle();
+      if (sb.headers.size() < 1 || sb.commands.size() < 1) begin
+        sb.fail("first accesses after reset not taken");
+      end else begin
+        if (sb.headers[0].accepted != header_cycle || sb.commands[0].accepted != command_cycle) begin
+          sb.fail($sformatf("header and post offered at release taken at cycles %0d and %0d, first ready cycles %0d and %0d",
+                            sb.headers[0].accepted, sb.commands[0].accepted, header_cycle, command_cycle));
+        end
+        $display("reset: first header taken at cycle %0d and post at cycle %0d, each in its first ready cycle", sb.headers[0].accepted, sb.commands[0].accepted);
+      end
+      bench.expect_header(first_serial, HDR_UNEXPECTED, "first header after reset");
+      bench.expect_command(post_serial, POST_MATCHED, "first post after reset");
+    end
+  endtask
+
+
+  // Resets that a test asks for
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (bench != null && bench.reset_request) begin
+        apply_reset(bench.reset_low_cycles, bench.reset_first_access);
+        bench.reset_request = 0;
+      end
+    end
+  end
+
+  // Run
+  initial begin : main
+    bit any_result_stall;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    cycle = 0;
+    cycle_limit = 400000;
+    last_progress = 0;
+    next_rid = 0;
+    result_stall_left = 0;
+    command_armed = 0;
+    reset_quiet_check = 0;
+    result_held = 0;
+    for (int b = 0; b < BINS; b++) hold_count[b] = 0;
+    rst_n = 0;
+    hdr_valid = 0;
+    cmd_valid = 0;
+    res_ready = 0;
+    scan_en = 0;
+    scan_in = 0;
+    hdr_comm = 0;
+    hdr_src = 0;
+    hdr_tag = 0;
+    hdr_msg_id = 0;
+    cmd_op = 0;
+    cmd_rid = 0;
+    cmd_comm = 0;
+    cmd_src = 0;
+    cmd_src_any = 0;
+    cmd_tag = 0;
+    cmd_tag_ign = 0;
+    cmd_arg = 0;
+    bench = new(seed, test_name);
+    sb = bench.sb;
+    rng = bench.rng;
+    $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
+
+    // power-on reset
+    repeat (5) @(posedge clk);
+    apply_reset(6, 0);
+
+    bench.run(test_name);
+    sb.finish_check();
+
+    // summary and figures
+    $display("summary: %0d cycles, %0d headers, %0d commands since the last reset, %0d errors",
+             cycle, sb.headers.size(), sb.commands.size(), sb.errors);
+    for (int k = 0; k < 16; k++) begin
+      if (sb.kind_count[k] > 0) $display("summary: %s %0d", kind_name(4'(k)), sb.kind_count[k]);
+    end
+    if (sb.rows_notes > 0) $display("summary: %0d BIN_COUNT reads above the bench's row bound", sb.rows_notes);
+    any_result_stall = bench.result_stall_percent > 0 || bench.result_long_stall_percent > 0 || test_name == "backpressure";
+    if (!any_result_stall) begin
+      $display("latency: worst %s", sb.worst_text);
+      if (sb.worst_excess > 0) $display("LATENCY above the specification's bound by %0d cycles", sb.worst_excess);
+      $display("FIGURE hdr_latency_excess_cycles %0d", sb.worst_excess);
+    end
+    if (sb.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
