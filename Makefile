@@ -3,8 +3,9 @@ include tools/tools.mk
 
 # Settings
 N_SEARCH ?= 4
+TME_CLOCK_TREE ?= stock
 FLOW_HOME ?= /opt/orfs/flow
-BUILD := build/flow
+BUILD ?= build/flow
 STAMPS := $(BUILD)/stamps
 RTL_LIST ?= $(BUILD)/rtl_files.txt
 SDC_FUNC := constraints/tme_func.sdc
@@ -18,9 +19,9 @@ EARLY_OUT ?= build/signoff-early
 # The layout flow, run on its own scripts and hooks
 DONT_USE := $(shell sed -n 's/^export TME_DONT_USE *= *//p' flow/config.mk)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-        TME_ROOT=$(CURDIR) OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="$(DONT_USE)"
+        TME_ROOT=$(CURDIR) TME_BUILD=$(BUILD) OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan place early picture report rtl-list design-json bumps clean-flow FORCE
+.PHONY: all synth floorplan place cts route final views measure test-checks signoff early picture report rtl-list design-json bumps clean-flow FORCE
 all: place
 
 # Inputs of each stage, hashed by content: a stage runs again only when its hash changes
@@ -77,6 +78,102 @@ $(PLACED_DEF): $(STAMPS)/place.hash
 	LAYOUT_ODB=$(RESULTS)/3_place.odb LAYOUT_DEF=$@ $(LAYPNR) -exit -no_init -threads 8 flow/write_def.tcl > $(BUILD)/write_place_def.log 2>&1
 
 place: $(PLACED_DEF)
+
+# Clock tree: trunk and taps, leaf trees, SRAM clocks, timing repair
+CTS_DEF := $(BUILD)/cts.def
+$(STAMPS)/cts.hash: FORCE | $(PLACED_DEF)
+	$(call stamp,$(RESULTS)/3_place.odb flow/config.mk flow/clock_trunk.tcl flow/post_cts.tcl $(SDC_FUNC),TME_CLOCK_TREE=$(TME_CLOCK_TREE))
+
+$(CTS_DEF): $(STAMPS)/cts.hash
+	@echo "cts: from $(RESULTS)/3_place.odb"
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-cts
+	LAYOUT_ODB=$(RESULTS)/4_cts.odb LAYOUT_DEF=$@ $(LAYPNR) -exit -no_init -threads 8 flow/write_def.tcl > $(BUILD)/write_cts_def.log 2>&1
+
+cts: $(CTS_DEF)
+
+# Routing: global route with repair, detailed route, fill cells
+ROUTED := $(RESULTS)/5_route.odb
+$(STAMPS)/route.hash: FORCE | $(CTS_DEF)
+	$(call stamp,$(RESULTS)/4_cts.odb flow/config.mk,)
+
+$(ROUTED): $(STAMPS)/route.hash
+	@echo "route: from $(RESULTS)/4_cts.odb"
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-route
+
+route: $(ROUTED)
+
+# Final stage: database, DEF, netlist, parasitics, GDS
+FINAL_DEF := $(BUILD)/final.def
+FINAL_GDS := $(BUILD)/final.gds
+$(STAMPS)/final.hash: FORCE | $(ROUTED)
+	$(call stamp,$(ROUTED) flow/config.mk flow/final_report.tcl,)
+
+$(FINAL_DEF): $(STAMPS)/final.hash
+	@echo "final: from $(ROUTED)"
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-final
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(RESULTS)/6_final.def $@
+
+final: $(FINAL_DEF)
+
+# Hand-off views: GDS, abstract, Liberty and parasitics for each corner, netlist, constraints for each mode
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_SDC := $(VIEWS)/tme_func_no_drivers.sdc
+HANDOFF = LAYOUT_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) $(LAYPNR) -exit -no_init -threads 8 flow/handoff.tcl
+$(STAMPS)/views.hash: FORCE | $(FINAL_DEF)
+	$(call stamp,$(FINAL_DEF) flow/handoff.tcl flow/liberty.tcl $(SDC_FUNC) $(SDC_SHIFT),)
+
+$(VIEWS)/tme.lef: $(STAMPS)/views.hash
+	@mkdir -p $(VIEWS)
+	@echo "views: from $(RESULTS)/6_final.odb"
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEW_SDC)
+	for corner in $(VIEW_CORNERS); do \
+	  echo "views: $$corner"; \
+	  TME_CORNER=$$corner SDC=$(VIEW_SDC) $(HANDOFF) > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	TME_MODE=func SDC=$(SDC_FUNC) $(HANDOFF) > $(VIEWS)/func.log 2>&1 || { tail -20 $(VIEWS)/func.log; exit 1; }
+	TME_MODE=shift SDC=$(SDC_SHIFT) $(HANDOFF) > $(VIEWS)/shift.log 2>&1 || { tail -20 $(VIEWS)/shift.log; exit 1; }
+	@if grep -l 'signoff\|^source' $(VIEWS)/tme_func.sdc $(VIEWS)/tme_shift.sdc; then echo "views: a mode's constraints do not stand alone"; exit 1; fi
+	cp $(FINAL_GDS) $(VIEWS)/tme.gds
+	@ls $(VIEWS)
+
+views: $(VIEWS)/tme.lef
+
+# The project's own measurements of the routed layout
+MEASURE = LAYOUT_DEF=$(FINAL_DEF) $(OPENROAD) -exit -no_init -threads 8
+measure: $(VIEWS)/tme.lef
+	@status=0; \
+	$(MEASURE) flow/utilization.tcl > $(BUILD)/utilization.log 2>&1 || status=1; \
+	$(MEASURE) flow/vt_share.tcl > $(BUILD)/vt_share.log 2>&1 || status=1; \
+	for corner in $(VIEW_CORNERS); do \
+	  TME_CORNER=$$corner SPEF=$(VIEWS)/tme_$$corner.spef SDC=$(SDC_FUNC) $(MEASURE) flow/clock_report.tcl > $(BUILD)/clock_$$corner.log 2>&1 || status=1; \
+	  TME_CORNER=$$corner SPEF=$(VIEWS)/tme_$$corner.spef SDC=$(SDC_FUNC) $(MEASURE) flow/slack_report.tcl > $(BUILD)/slack_$$corner.log 2>&1 || status=1; \
+	done; \
+	TME_PERIOD_PS=1000 SPEF=$(VIEWS)/tme_slow.spef SDC=$(SDC_FUNC) $(MEASURE) flow/slack_report.tcl > $(BUILD)/slack_slow_1000.log 2>&1 || status=1; \
+	LAYOUT_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk $(OPENROAD) -exit -no_init -threads 8 flow/conformance.tcl > $(BUILD)/conformance.log 2>&1 || status=1; \
+	grep -h "^PASS\|^FAIL\|^corner\|^insertion\|^setup\|^hold\|^endpoints\|^cells\|^standard" $(BUILD)/utilization.log $(BUILD)/vt_share.log \
+	  $(BUILD)/clock_*.log $(BUILD)/slack_*.log $(BUILD)/conformance.log | grep -v "^PASS: chain\|^PASS: u_" | tee $(BUILD)/measure.rpt; \
+	exit $$status
+
+# Each measurement must fail on a bad layout
+test-checks:
+	@for script in utilization vt_share conformance clock_report slack_report; do \
+	  if LAYOUT_DEF=tests/cases/tiny.def SDC=tests/cases/tiny.sdc FLOW_CONFIG=flow/config.mk \
+	     $(OPENROAD) -exit -no_init flow/$$script.tcl > $(BUILD)/test_$$script.log 2>&1; then \
+	    echo "test-checks: $$script passed a bad layout"; exit 1; \
+	  fi; \
+	  grep -m1 "^FAIL" $(BUILD)/test_$$script.log | sed "s/^/test-checks: $$script: /"; \
+	done
+
+# Sign-off of the routed layout
+SIGNOFF_OUT ?= build/signoff
+signoff: $(VIEWS)/tme.lef
+	signoff run signoff/tme_a0.toml -j 8 -D build=$(BUILD) --out $(SIGNOFF_OUT)
 
 # Early sign-off on the placed layout: constraints, exceptions and taps
 early: $(PLACED_DEF)

@@ -8,12 +8,14 @@ ifeq ($(TME_ROOT),)
   TME_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 endif
 export TME_ROOT
-export WORK_HOME       = $(TME_ROOT)/build/flow/orfs
+TME_BUILD ?= build/flow
+export TME_BUILD
+export WORK_HOME       = $(TME_ROOT)/$(TME_BUILD)/orfs
 export FLOW_VARIANT    = base
 export NUM_CORES       = 8
 
 # Netlist and constraints from synthesis
-export SYNTH_NETLIST_FILES   = $(TME_ROOT)/build/flow/synth/tme.v
+export SYNTH_NETLIST_FILES   = $(TME_ROOT)/$(TME_BUILD)/synth/tme.v
 export SDC_FILE              = $(TME_ROOT)/constraints/tme_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1041.6
 
@@ -67,6 +69,24 @@ export SETUP_SLACK_MARGIN = 42
 export HOLD_SLACK_MARGIN  = 15
 export TME_SETUP_MARGIN   = $(SETUP_SLACK_MARGIN)
 export TNS_END_PERCENT    = 100
+
+# Clock tree: the tree builder from the port (stock), or a trunk by script to three taps with leaf trees below them
+# (trunk); either way the SRAM clock pins are set aside before the tree and hung on the register tree after it
+export TME_CLOCK_TREE        ?= stock
+export TME_CLOCK_SKEW_TARGET = 50
+export TME_CLOCK_BUFFERS     = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export TME_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export TME_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL           = $(TME_ROOT)/flow/clock_trunk.tcl
+export POST_CTS_TCL          = $(TME_ROOT)/flow/post_cts.tcl
+
+# Repair after the tree is the hook's own, from the constraints read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export TME_SDC_FILE           = $(SDC_FILE)
+export TME_HOLD_MARGIN        = $(HOLD_SLACK_MARGIN)
+
+# Routing and the final stage
+export PRE_FINAL_REPORT_TCL = $(TME_ROOT)/flow/final_report.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -1,29 +1,55 @@
 # Horizontal M8 straps over the whole block
 
-# The grid generator can't stack the rail vias through a second strap layer, so the M8 straps are drawn here:
-# each rail every 10 um, the other rail's via stacks under a strap removed, and M8 joined to M9 at each crossing of one rail.
+# The grid generator stops with unrepaired channels (PDN-0179) once M8 straps are defined, so the M8 straps are drawn here.
+# Each strap is narrow and lies right over a rail of its own net, so the rail via stacks of the other net pass beside it and
+# the stacks of its own net join it to M1, M2 and M9 on their way up.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
+set m2 [$tech findLayer M2]
 set m8 [$tech findLayer M8]
-set m9 [$tech findLayer M9]
 set core [$block getCoreArea]
-set width [expr {round(1.6 * $dbu)}]
+set width [expr {round(0.288 * $dbu)}]
 set pitch [expr {round(10.0 * $dbu)}]
-set clearance [expr {round(0.1 * $dbu)}]
-set offsets [dict create VDD [expr {round(4.2 * $dbu)}] VSS [expr {round(9.2 * $dbu)}]]
+set spacing [expr {round(0.04 * $dbu)}]
 
-# Strap bands of each rail, centred 5 um (VDD) and 10 um (VSS) past multiples of 10 um from the die's origin, as on M9
+# Rail centres of each net, from its M2 follow-pin wires
+proc rail_centres {block layer net_name} {
+  set centres {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $layer && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
+        lappend centres [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      }
+    }
+  }
+  return [lsort -integer -unique $centres]
+}
+
+# Strap centres: the rail of the strap's own net nearest to each target, VDD 5 um and VSS 10 um past multiples of 10 um, as on M9
 set bands [dict create VDD {} VSS {}]
-dict for {net_name offset} $offsets {
-  for {set y $offset} {$y + $width <= [$core yMax]} {incr y $pitch} {
-    if {$y >= [$core yMin]} {
-      dict lappend bands $net_name [list $y [expr {$y + $width}]]
+foreach {net_name start} [list VDD [expr {round(5.0 * $dbu)}] VSS [expr {round(10.0 * $dbu)}]] {
+  set rails [rail_centres $block $m2 $net_name]
+  if {![llength $rails]} {
+    error "no M2 rails on $net_name"
+  }
+  for {set target $start} {$target < [$core yMax]} {incr target $pitch} {
+    set best [lindex $rails 0]
+    foreach rail $rails {
+      if {abs($rail - $target) < abs($best - $target)} {
+        set best $rail
+      }
+    }
+    set low [expr {$best - $width / 2}]
+    set high [expr {$low + $width}]
+    if {$low >= [$core yMin] && $high <= [$core yMax]} {
+      dict lappend bands $net_name [list $low $high]
     }
   }
 }
 
-# Remove the other rail's via stacks under each band
+# Via stacks that a strap would touch, taken out whole: those of the other net, and those of its own net that stick out of it
+# (a step in the strap's edge); only the SRAMs' own stacks can lie there
 proc in_band {bands low high clearance} {
   foreach band $bands {
     if {$high > [lindex $band 0] - $clearance && $low < [lindex $band 1] + $clearance} {
@@ -32,53 +58,60 @@ proc in_band {bands low high clearance} {
   }
   return 0
 }
+proc across_band {bands low high clearance} {
+  foreach band $bands {
+    if {$high > [lindex $band 0] - $clearance && $low < [lindex $band 1] + $clearance && ($low < [lindex $band 0] || $high > [lindex $band 1])} {
+      return 1
+    }
+  }
+  return 0
+}
 set removed 0
 foreach {net_name other} {VDD VSS VSS VDD} {
+  set vias {}
+  set struck {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
-      if {![$sbox isVia]} {
-        continue
+      set centre [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+      if {[$sbox isVia]} {
+        lappend vias [list $sbox {*}$centre]
+        if {[in_band [dict get $bands $other] [$sbox yMin] [$sbox yMax] $spacing]} {
+          lappend struck $centre
+        }
+      } elseif {[$sbox getDX] < 3 * $dbu && [$sbox getDY] < 3 * $dbu} {
+        # the short pads between the cuts of a stack go with it
+        lappend vias [list $sbox {*}$centre]
+        if {[$sbox getTechLayer] eq $m8 && [across_band [dict get $bands $net_name] [$sbox yMin] [$sbox yMax] $spacing]} {
+          lappend struck $centre
+        }
       }
-      if {[in_band [dict get $bands $other] [$sbox yMin] [$sbox yMax] $clearance]} {
+    }
+  }
+  foreach via $vias {
+    lassign $via sbox x y
+    foreach centre $struck {
+      if {abs($x - [lindex $centre 0]) < $dbu && abs($y - [lindex $centre 1]) < $dbu / 10} {
         odb::dbSBox_destroy $sbox
         incr removed
+        break
       }
     }
   }
 }
 
-# Draw the straps and join them to the M9 straps of their rail
-set via [$tech findVia VIA89]
-set cut_pitch [expr {round(0.114 * $dbu)}]
-set cut_count 4
-set joined 0
+# Draw the straps
+set count 0
 dict for {net_name net_bands} $bands {
   set swire [lindex [[$block findNet $net_name] getSWires] 0]
-  set verticals {}
-  foreach sbox [$swire getWires] {
-    if {![$sbox isVia] && [$sbox getTechLayer] eq $m9} {
-      lappend verticals [list [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax]]
-    }
-  }
   foreach band $net_bands {
     lassign $band low high
     odb::dbSBox_create $swire $m8 [$core xMin] $low [$core xMax] $high STRIPE
-    foreach vertical $verticals {
-      lassign $vertical left right bottom top
-      if {$bottom > $low || $top < $high} {
-        continue
-      }
-      set centre_x [expr {($left + $right) / 2}]
-      set centre_y [expr {($low + $high) / 2}]
-      for {set i 0} {$i < $cut_count} {incr i} {
-        for {set j 0} {$j < $cut_count} {incr j} {
-          set x [expr {$centre_x + round(($i - ($cut_count - 1) / 2.0) * $cut_pitch)}]
-          set y [expr {$centre_y + round(($j - ($cut_count - 1) / 2.0) * $cut_pitch)}]
-          odb::dbSBox_create $swire $via $x $y STRIPE
-        }
-      }
-      incr joined
-    }
+    incr count
   }
 }
-puts "TME: M8 straps drawn, $removed vias of the other rail removed under them, $joined crossings joined to M9"
+puts "TME: $count M8 straps drawn over rails of their own net, $removed via and pad shapes taken out under them"
+
+# Each supply net must be one piece
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name -floorplanning -dont_require_terminals
+}

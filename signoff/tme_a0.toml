@@ -2,10 +2,14 @@
 include = "signoff/tme_a0.limits.toml"
 design = "design.json"
 
+# Build folder of the layout flow; -D build=FOLDER for another
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/tme.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/tme.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # SRAMs: the kit's views; the 64x28 ships no model
 [[macro]]
