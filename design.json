@@ -43,14 +43,17 @@
       "+test=workload",
       "+test=races",
       "+test=one_comm",
-      "+test=random +seed=1",
+      "+test=random",
+      "+test=random +seed=2",
       "+test=backpressure",
+      "+test=backpressure +seed=2",
       "+test=full_bins",
       "+test=handles",
       "+test=config",
       "+test=seq_wrap",
-      "+test=reset"
-    ]
+      "+test=reset +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/tme_model.sv",

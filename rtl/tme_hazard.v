@@ -59,25 +59,43 @@ module tme_hazard #(
   output reg [4:0]             dec_bin,
   output reg [31:0]            dec_bin_select,
 
-  // Granted context and its oldest candidate
-  input      [2:0]             search_op,
-  input      [15:0]            search_comm,
-  input      [23:0]            search_src,
-  input                        search_src_any,
-  input      [31:0]            search_tag,
-  input      [31:0]            search_tag_ign,
-  input      [7:0]             search_rid,
-  input      [27:0]            search_msg_id,
-  input      [5:0]             search_handle,
-  input      [21:0]            search_cancel_seq,
-  input                        search_overflow,
-  input                        found,
-  input      [2:0]             found_row,
-  input      [2:0]             found_slot,
-  input      [21:0]            found_seq,
-  input      [23:0]            found_src,
-  input      [31:0]            found_tag,
-  input      [27:0]            found_msg_id,
+  // Granted context and its oldest candidate, from the list of the grant
+  input      [2:0]             prq_dec_op,
+  input      [15:0]            prq_dec_comm,
+  input      [23:0]            prq_dec_src,
+  input                        prq_dec_src_any,
+  input      [31:0]            prq_dec_tag,
+  input      [31:0]            prq_dec_tag_ign,
+  input      [7:0]             prq_dec_rid,
+  input      [27:0]            prq_dec_msg_id,
+  input      [5:0]             prq_dec_handle,
+  input      [21:0]            prq_dec_cancel_seq,
+  input                        prq_dec_overflow,
+  input                        prq_dec_found,
+  input      [2:0]             prq_dec_found_row,
+  input      [2:0]             prq_dec_found_slot,
+  input      [21:0]            prq_dec_found_seq,
+  input      [23:0]            prq_dec_found_src,
+  input      [31:0]            prq_dec_found_tag,
+  input      [27:0]            prq_dec_found_msg_id,
+  input      [2:0]             umq_dec_op,
+  input      [15:0]            umq_dec_comm,
+  input      [23:0]            umq_dec_src,
+  input                        umq_dec_src_any,
+  input      [31:0]            umq_dec_tag,
+  input      [31:0]            umq_dec_tag_ign,
+  input      [7:0]             umq_dec_rid,
+  input      [27:0]            umq_dec_msg_id,
+  input      [5:0]             umq_dec_handle,
+  input      [21:0]            umq_dec_cancel_seq,
+  input                        umq_dec_overflow,
+  input                        umq_dec_found,
+  input      [2:0]             umq_dec_found_row,
+  input      [2:0]             umq_dec_found_slot,
+  input      [21:0]            umq_dec_found_seq,
+  input      [23:0]            umq_dec_found_src,
+  input      [31:0]            umq_dec_found_tag,
+  input      [27:0]            umq_dec_found_msg_id,
 
   // Insert positions of the decided bin
   input      [2:0]             prq_insert_row,
@@ -168,7 +186,8 @@ module tme_hazard #(
   output reg                   ev_drop,
   output reg                   ev_lap,
   output reg                   ev_overflow_set,
-  output reg [4:0]             ev_overflow_bin
+  output reg [4:0]             ev_overflow_bin,
+  output                       events_pending
 );
 
   localparam N = N_SEARCH;
@@ -231,6 +250,26 @@ module tme_hazard #(
   reg            same_deadline;
   reg  [4:0]     next_bin;
   wire [1:0]     room;
+
+  // Decision fields of the granted list
+  wire [2:0]     search_op;
+  wire [15:0]    search_comm;
+  wire [23:0]    search_src;
+  wire           search_src_any;
+  wire [31:0]    search_tag;
+  wire [31:0]    search_tag_ign;
+  wire [7:0]     search_rid;
+  wire [27:0]    search_msg_id;
+  wire [5:0]     search_handle;
+  wire [21:0]    search_cancel_seq;
+  wire           search_overflow;
+  wire           found;
+  wire [2:0]     found_row;
+  wire [2:0]     found_slot;
+  wire [21:0]    found_seq;
+  wire [23:0]    found_src;
+  wire [31:0]    found_tag;
+  wire [27:0]    found_msg_id;
 
   // Decision terms
   wire           header;
@@ -310,9 +349,10 @@ module tme_hazard #(
     end
   end
 
-  // Order matrix. A header goes before every command of its bin that is
-  // still reading and after every command that has read all its rows; a
-  // command goes after every undecided operation of its bin.
+  // Order matrix. A header goes after every undecided header of its bin and
+  // after a command that has finished its search, and before every other
+  // command of its bin; a command goes after every undecided operation of
+  // its bin. A column clears when its operation is decided.
   always @(posedge clk) begin
     for (i = 0; i < M; i = i + 1) begin
       for (j = 0; j < M; j = j + 1) begin
@@ -431,6 +471,26 @@ module tme_hazard #(
     end
   end
 
+  // Only the granted list drives its decision fields
+  assign search_op = prq_dec_op | umq_dec_op;
+  assign search_comm = prq_dec_comm | umq_dec_comm;
+  assign search_src = prq_dec_src | umq_dec_src;
+  assign search_src_any = prq_dec_src_any | umq_dec_src_any;
+  assign search_tag = prq_dec_tag | umq_dec_tag;
+  assign search_tag_ign = prq_dec_tag_ign | umq_dec_tag_ign;
+  assign search_rid = prq_dec_rid | umq_dec_rid;
+  assign search_msg_id = prq_dec_msg_id | umq_dec_msg_id;
+  assign search_handle = prq_dec_handle | umq_dec_handle;
+  assign search_cancel_seq = prq_dec_cancel_seq | umq_dec_cancel_seq;
+  assign search_overflow = prq_dec_overflow | umq_dec_overflow;
+  assign found = prq_dec_found | umq_dec_found;
+  assign found_row = prq_dec_found_row | umq_dec_found_row;
+  assign found_slot = prq_dec_found_slot | umq_dec_found_slot;
+  assign found_seq = prq_dec_found_seq | umq_dec_found_seq;
+  assign found_src = prq_dec_found_src | umq_dec_found_src;
+  assign found_tag = prq_dec_found_tag | umq_dec_found_tag;
+  assign found_msg_id = prq_dec_found_msg_id | umq_dec_found_msg_id;
+
   // Decide the granted operation
   assign header = dec_active & (|prq_grant) & (search_op == OP_HEADER);
   assign cancel = dec_active & (|prq_grant) & (search_op == OP_CANCEL);
@@ -539,6 +599,9 @@ module tme_hazard #(
     release_handle <= search_handle;
     ev_overflow_bin <= dec_bin;
   end
+
+  // Counter and handle updates still to land in their registers
+  assign events_pending = ev_header | ev_post | ev_match | ev_drop | ev_lap | ev_overflow_set | commit_valid | release_valid;
 
   // Snoop the broadcast insert against the keys of the searches
   genvar g;

@@ -34,7 +34,12 @@ module tme_issue #(
   input      [21:0]         prq_cmd_seq,
   input      [7:0]          umq_cmd_occupancy,
   input      [21:0]         umq_cmd_seq,
-  input                     seq_write_busy,
+  input      [6:0]          prq_cmd_live,
+  input      [3:0]          prq_cmd_rows,
+  input      [6:0]          umq_cmd_live,
+  input      [3:0]          umq_cmd_rows,
+  input                     prq_seq_write_busy,
+  input                     umq_seq_write_busy,
 
   // Context state
   input      [N_SEARCH-1:0] prq_ctx_valid,
@@ -87,7 +92,11 @@ module tme_issue #(
   output                    recv_valid,
 
   // Configuration registers
+  input                     sel_list,
   input      [4:0]          sel_bin,
+  output     [6:0]          bin_live,
+  output     [3:0]          bin_rows,
+  output     [21:0]         bin_seq,
   output                    cfg_req_valid,
   output                    cfg_req_write,
 
@@ -177,7 +186,7 @@ module tme_issue #(
                    | (cmd_op == OP_MRECV)
                    | (is_config & ~(|umq_ctx_valid) & ~cancel_in_flight & ~events_pending)
                    | (cmd_op == 3'd7);
-  assign cmd_issue = cmd_pending & cmd_credit & ~side_busy & ~seq_write_busy & can_issue;
+  assign cmd_issue = cmd_pending & cmd_credit & ~side_busy & ~prq_seq_write_busy & ~umq_seq_write_busy & can_issue;
   assign cancel_issue = cmd_issue & is_cancel;
   assign umq_issue = cmd_issue & is_search & ~no_handle;
 
@@ -204,6 +213,9 @@ module tme_issue #(
 
   // The configuration registers read the selected bin through this lookup
   assign lookup_bin = is_config ? sel_bin : cmd_bin;
+  assign bin_live = sel_list ? umq_cmd_live : prq_cmd_live;
+  assign bin_rows = sel_list ? umq_cmd_rows : prq_cmd_rows;
+  assign bin_seq = sel_list ? umq_cmd_seq : prq_cmd_seq;
 
   // PRQ allocation: the header of the last cycle, else a cancel
   assign prq_alloc_valid = hdr_pending | cancel_issue;

@@ -1,5 +1,7 @@
 // List manager: slot masks, occupancy and sequence counters
-module tme_list_mgr (
+module tme_list_mgr #(
+  parameter LIST = 0
+) (
   input             clk,
   input             rst,
   input             scan_en,
@@ -39,6 +41,7 @@ module tme_list_mgr (
 
   // Counter write from the configuration registers
   input             seq_write_valid,
+  input             seq_write_list,
   input      [4:0]  seq_write_bin,
   input      [21:0] seq_write_value,
   output            seq_write_busy
@@ -165,7 +168,7 @@ module tme_list_mgr (
   always @(posedge clk) begin
     if (rst) begin
       pending_write <= 1'b0;
-    end else if (seq_write_valid) begin
+    end else if (seq_write_valid & (seq_write_list == LIST[0])) begin
       pending_write <= 1'b1;
     end else if (write_now) begin
       pending_write <= 1'b0;
@@ -183,7 +186,8 @@ module tme_list_mgr (
   assign state_half1 = rst ? 7'd0 : next_half1;
   assign state_counter = rst ? 22'd0 : next_counter;
 
-  // Per-bin state
+  // Per-bin state. A slot is live only by its mask bit, which the reset
+  // clears, so the SRAM contents need no clearing at reset.
   genvar b;
   generate
     for (b = 0; b < 32; b = b + 1) begin : g_bin

@@ -614,7 +614,9 @@ module tme_search #(
     merge_row <= data_addr[2:0];
   end
 
-  // Kill candidates at the broadcast slot and append forwarded inserts
+  // Kill candidates at the broadcast slot and append forwarded inserts. A
+  // forwarded insert that finds the last place taken is dropped: the
+  // candidates ahead of it outnumber the removals still to come.
   always @(*) begin
     for (c = 0; c < N; c = c + 1) begin
       forward[c] = update_here & update_insert & snoop_hit[c];
@@ -746,7 +748,9 @@ module tme_search #(
     cand_valid <= next_cand_valid;
   end
 
-  // Collect the merge elements: kept candidates first, then the row's hits
+  // Collect the merge elements: kept candidates first, then the row's hits.
+  // A hit already held as a candidate, a pending insert written since, is
+  // dropped.
   always @(*) begin
     duplicate = 8'd0;
     merge_kill = 8'd0;

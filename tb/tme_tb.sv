@@ -101,7 +101,7 @@ class tme_bench;
     while (reset_request) tick();
   endtask
 
-  // Stimulus helpers
+  // Stimulus functions
   task tick(int n = 1);
     repeat (n) @(tick_event);
   endtask
@@ -632,21 +632,21 @@ class tme_bench;
     result_t hr;
     result_t pr;
     int seen_gap;
-    int lead;
+    int offset;
     comm = comm_of_bin(bin);
     src = 24'(rng.range(0, 16));
     tag = rng.next();
-    lead = 0;
+    offset = 0;
     if (background) begin
-      lead = 8;
-      for (int i = 0; i < lead; i++) void'(header(comm_of_bin((bin + 1 + i % 3) % BINS), 24'(i), 32'(i)));
+      offset = 8;
+      for (int i = 0; i < offset; i++) void'(header(comm_of_bin((bin + 1 + i % 3) % BINS), 24'(i), 32'(i)));
     end
     if (gap >= 0) begin
-      p_serial = post(comm, src, tag, 0, 0, lead);
-      h_serial = header(comm, src, tag, lead + gap);
+      p_serial = post(comm, src, tag, 0, 0, offset);
+      h_serial = header(comm, src, tag, offset + gap);
     end else begin
-      h_serial = header(comm, src, tag, lead);
-      p_serial = post(comm, src, tag, 0, 0, lead - gap);
+      h_serial = header(comm, src, tag, offset);
+      p_serial = post(comm, src, tag, 0, 0, offset - gap);
     end
     if (background) begin
       for (int i = 0; i < 12; i++) void'(header(comm_of_bin((bin + 1 + i % 3) % BINS), 24'(i), 32'(i)));
