@@ -1064,148 +1064,76 @@ margin did not cover, by sizing, Vt swaps and buffers.
 Cell count by unit
 ------------------
 
-The statement of work's 50,000 cells is an estimate. The planned counts below
-are before clock tree and repair, at ``N_SEARCH`` = 4. The first synthesis
-sets ``N_SEARCH`` within 3 to 6 to bring the count nearest the estimate, and
-the measured column replaces the plan. If the measured count is still off,
-the planned size is corrected, and the design is never padded or cut to meet
-it.
+The statement of work's 50,000 cells is an estimate. The first synthesis of
+the full RTL gave 63,898 cells at ``N_SEARCH`` = 4, 60,476 at 3 and about
+71,500 at 6, before scan, clock tree and repair. ``N_SEARCH`` is therefore set
+to 3, the allowed value nearest the estimate, and the planned size of the
+block is corrected to about 60,500 cells. Nothing was added or removed to meet
+a count. The excess over the estimate comes mostly from the slot masks, which
+keep 2,048 validity bits per list in registers (with their read multiplexers),
+and from the candidate payloads of the searches, which return every result
+field without a second read.
 
-.. list-table::
-   :header-rows: 1
+The table below is from ``make cell-count``, a synthesis with the same script
+and settings that keeps every module, and counts cells under each instance of
+the top. Logic optimised across module borders is counted at the top level, so
+the per-unit figures are indicative; the total equals the flat synthesis.
 
-   * - Unit
-     - Instances
-     - Basis of the plan
-     - Planned cells
-     - Measured cells
-   * - ``tme_ingress``
-     - 1
-     - two skid registers per port, command decode
-     - 1,200
-     - pending, measured at the first synthesis
-   * - ``tme_issue``
-     - 1
-     - hash, bin compares against 8 contexts, booking
-     - 1,500
-     - pending, measured at the first synthesis
-   * - ``tme_list_mgr``
-     - 2
-     - 2,048 mask bits, 1,376 bits of bin state, row choice
-     - 5,500 each
-     - pending, measured at the first synthesis
-   * - ``tme_search`` (PRQ)
-     - 1
-     - 4 contexts, 16 candidates with ``seq``, ``src``, ``tag``, reduction
-     - 5,000
-     - pending, measured at the first synthesis
-   * - ``tme_search`` (UMQ)
-     - 1
-     - 4 contexts, 16 candidates with 106-bit payloads, reduction
-     - 6,000
-     - pending, measured at the first synthesis
-   * - ``tme_bank``
-     - 8
-     - 256-bit read data register, 128-bit kept partner, write word
-     - 1,000 each
-     - pending, measured at the first synthesis
-   * - ``tme_match``
-     - 16
-     - 72-bit masked compare
-     - 300 each
-     - pending, measured at the first synthesis
-   * - ``tme_hazard``
-     - 1
-     - order matrix, two pending tables of 4, 16 preload and snoop compares
-     - 6,500
-     - pending, measured at the first synthesis
-   * - ``tme_mpt``
-     - 1
-     - 128 handle bits, handle choice
-     - 900
-     - pending, measured at the first synthesis
-   * - ``tme_cfg``
-     - 1
-     - registers, four 32-bit counters
-     - 1,500
-     - pending, measured at the first synthesis
-   * - ``tme_egress``
-     - 1
-     - 5 header and 3 command queue entries, arbiter
-     - 2,500
-     - pending, measured at the first synthesis
-   * - wrappers
-     - about 150
-     - clock gates, synchronizer
-     - 200
-     - pending, measured at the first synthesis
-   * - Total
-     -
-     -
-     - about 49,100
-     - pending, measured at the first synthesis
+.. include:: cell_count.rst
 
-The units that grow with ``N_SEARCH`` are the two searches (contexts and
-candidates), the hazard unit (order matrix and snoop compares) and the egress
-header queue. Since the command credit allows at most three commands in
-flight, a UMQ context beyond the third is never used.
+The searches and the egress header queue grow with ``N_SEARCH``. The command
+credit allows at most three commands in flight, so the UMQ search keeps three
+contexts at any ``N_SEARCH``.
 
 Bench runs
 ----------
 
-The self-checking testbench compares every result with a reference model. The
-runs named below cover the hazards of this specification and the findings of
-the design review.
+The self-checking testbench compares every result with a reference model in
+the engine's decision order. Its runs are listed below; the test plan of each
+design review finding is in the review table.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Traffic
-     - Checks
+     - Findings
    * - ``test=workload``
-     - Headers and posts offered every cycle, all bins, at most 16 live
-       entries per bin
-     - ``pair_interval_cycles`` at most 5, activity for power
-   * - ``test=latency``
-     - Header bursts with every context busy, headers behind same-bin
-       posts and probes of 3 and 8 rows, same-bin command results queued
-     - ``hdr_latency_excess_cycles`` at most 0
+     - Headers and posts offered every cycle over all bins, at most 16 live
+       entries per bin, 2,000 pairs; prints ``pair_interval_cycles``
+     - rate, activity for power
    * - ``test=races``
-     - Header and matching post 0 to 8 cycles apart in both orders, other-bin
-       headers on the PRQ port, cancel right after ``POST_POSTED``
-     - A second matching operation misses
-   * - ``test=rows``
-     - Same-bin bursts into a row with one free slot, insert and removal on
-       the two slots of one bank row 1 to 3 cycles apart
-     - List contents equal the model's
-   * - ``test=fallback``
-     - Eight wildcard receives in one row, four same-communicator headers back
-       to back, the same on the UMQ with posts and probes
-     - Every result field
-   * - ``test=match_rule``
-     - A post with any source and every tag bit ignored on communicator 0,
-       against a bin with one live entry
-     - Only the live entry matches
-   * - ``test=order``
-     - Steady same-bin headers with posts and cancels of that bin
-     - Every command is decided
-   * - ``test=egress_order``
-     - Random traffic with ``res_ready`` toggling
-     - Every match refers to a number or message already reported
-   * - ``test=mpt``
-     - Full handle table, matched receives of free and out-of-range handles
-     - Outcomes of the interface, no stall
-   * - ``test=sequence``
-     - Multi-row searches interleaved with same-bin inserts, ``BIN_SEQ`` near
-       the wrap
-     - Oldest match, lap rule
+     - Header and matching post 8 cycles apart either way, cancels right after
+       ``POST_POSTED``, bursts into a row with one free slot, eight wildcard
+       receives in one row, multi-row searches interleaved with inserts,
+       headers behind same-bin posts and probes of 3 and 8 rows
+     - DR-1 to DR-5, DR-13
+   * - ``test=one_comm``
+     - Every operation on one communicator, bins up to 40 entries
+     - order rules
+   * - ``test=random`` (two seeds)
+     - Mixed operations on shared bins with configuration commands
+     - order rules
+   * - ``test=backpressure`` (two seeds)
+     - ``res_ready`` low for 30 cycles and toggling with long stalls
+     - DR-8
    * - ``test=full_bins``
-     - Fill a bin of each list, then go on with that communicator
-     - Overflow outcomes
-   * - ``test=scattered_rows``
-     - A bin of 16 entries spread over eight rows
-     - Reports the pair interval
+     - A full bin of each list and of both, then more traffic on it
+     - DR-14
+   * - ``test=handles``
+     - 64 handles held, a 65th matched probe, bad and reserved handles
+     - DR-10, R2-1
+   * - ``test=config``
+     - Every register, bad addresses, counters near the wrap, configuration
+       during traffic
+     - registers
+   * - ``test=seq_wrap``
+     - ``BIN_SEQ`` across the wrap, the lap rule in each half, the valid-bit
+       case on communicator 0
+     - DR-6, DR-13
    * - ``test=reset``
-     - Reset in mid-traffic, a transfer in the first cycle after reset
-     - Ready timing, empty lists
+     - Three resets in mid-traffic, a transfer in the first ready cycle
+     - reset
+
+Every run without result back-pressure prints
+``hdr_latency_excess_cycles``.

@@ -1,6 +1,6 @@
 // Tag-matching engine
 module tme #(
-  parameter N_SEARCH = 4
+  parameter N_SEARCH = 3
 ) (
   input          clk,
   input          rst_n,

@@ -38,6 +38,11 @@ foreach line [split [read $list_file] "\n"] {
 }
 close $list_file
 read_rtl -top tme -parameter N_SEARCH=$n_search {*}$sources
+
+# For the cell count by unit, keep every module and group the cells into them
+if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
+  set_keep_hierarchy -all -across
+}
 link_design tme
 
 # Constraints, with the repair margin added to the setup uncertainty
@@ -56,4 +61,8 @@ report_results > $report_dir/results.rpt
 report_cell_usage > $report_dir/cell_usage.rpt
 report_design_area > $report_dir/area.rpt
 report_checks -path_count 5 > $report_dir/checks.rpt
-write_netlist -flat $out_netlist
+if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
+  write_netlist $out_netlist
+} else {
+  write_netlist -flat $out_netlist
+}
