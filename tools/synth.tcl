@@ -56,7 +56,7 @@ if {[llength $gates]} {
 }
 
 # Build and write
-synthesize -effort high
+synthesize -effort high -stages $report_dir/stages
 report_results > $report_dir/results.rpt
 report_cell_usage > $report_dir/cell_usage.rpt
 report_design_area > $report_dir/area.rpt

@@ -14,3 +14,6 @@ OPENROAD ?= openroad
 
 # Synthesis command; the script reads its settings from the environment
 SYNTH_CMD = $(GATESYN) tools/synth.tcl
+
+# Equivalence check
+include tools/equiv.mk
