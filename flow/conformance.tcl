@@ -104,7 +104,7 @@ proc next_flop {net {depth 0}} {
       return [$iterm getInst]
     }
   }
-  if {$depth < 6} {
+  if {$depth < 24} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
@@ -137,7 +137,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   # The chain's last flop reaches its scan output through buffers or inverters
   set reached 0
   set frontier [expr {$net eq "NULL" ? {} : [list $net]}]
-  for {set depth 0} {$depth < 7 && !$reached} {incr depth} {
+  for {set depth 0} {$depth < 24 && !$reached} {incr depth} {
     set next {}
     foreach candidate $frontier {
       if {$candidate eq [$out getNet]} {

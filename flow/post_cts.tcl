@@ -45,7 +45,31 @@ if {[info exists ::tme_tap_sinks]} {
   set_dont_touch [get_nets clock_hub]
 }
 
-# Leaf drivers of the register tree: buffers and inverters with a flop clock pin among their loads
+# Whether a net is on the free-running tree: its drivers up to the clock port are buffers and inverters only.
+# An SRAM hung on a leaf behind a clock gate would lose every edge that the gate blocks.
+proc tme_ungated_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CLKBUF)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Leaf drivers of the free-running register tree: buffers and inverters with a flop clock pin among their loads
 set leaves {}
 foreach inst [$block getInsts] {
   if {![regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]} {
@@ -58,7 +82,9 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [[$output getNet] getITerms] {
     if {[regexp {^SDF} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend leaves $inst
+      if {[tme_ungated_net [$input getNet]]} {
+        lappend leaves $inst
+      }
       break
     }
   }

@@ -155,7 +155,9 @@ while {$removed} {
   }
 }
 
-# Scan enable tree: one buffer for each group of up to 40 flops in a 40 um tile
+# Scan enable tree: one buffer for each group of up to 40 loads in a 40 um tile.
+# The loads are every flop's SE pin and every pin that the netlist already had on scan_en (clock gates' test
+# enables, SRAM enable gating), so that the port drives only leaf buffers.
 set enable_net [port_net $block scan_en]
 set tile [expr {40 * $dbu}]
 set groups {}
@@ -164,12 +166,19 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  dict lappend groups "[expr {$x / $tile}],[expr {$y / $tile}]" $inst
+  dict lappend groups "[expr {$x / $tile}],[expr {$y / $tile}]" [$inst findITerm SE]
+}
+foreach iterm [$enable_net getITerms] {
+  if {![$iterm isInputSignal] || [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  dict lappend groups "[expr {$x / $tile}],[expr {$y / $tile}]" $iterm
 }
 set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
 set leaf 0
 dict for {key members} $groups {
-  set members [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $members]
+  set members [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $members]
   for {set start 0} {$start < [llength $members]} {incr start 40} {
     set group [lrange $members $start [expr {$start + 39}]]
     set net [odb::dbNet_create $block "scan_enable_$leaf"]
@@ -178,9 +187,9 @@ dict for {key members} $groups {
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0
-    foreach inst $group {
-      [$inst findITerm SE] connect $net
-      lassign [$inst getLocation] x y
+    foreach iterm $group {
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] x y
       incr sum_x $x
       incr sum_y $y
     }

@@ -34,19 +34,19 @@ sdc = ["constraints/tme_shift.sdc"]
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 25.000, 25.0], ["M9", 25.000, 75.0], ["M9", 25.000, 125.0], ["M9", 25.000, 175.0],
-  ["M9", 75.000, 25.0], ["M9", 75.000, 75.0], ["M9", 75.000, 125.0], ["M9", 75.000, 175.0],
-  ["M9", 125.000, 25.0], ["M9", 125.000, 75.0], ["M9", 125.000, 125.0], ["M9", 125.000, 175.0],
-  ["M9", 175.000, 25.0], ["M9", 175.000, 75.0], ["M9", 175.000, 125.0], ["M9", 175.000, 175.0],
-  ["M9", 225.000, 25.0], ["M9", 225.000, 75.0], ["M9", 225.000, 125.0], ["M9", 225.000, 175.0],
-  ["M9", 275.000, 25.0], ["M9", 275.000, 75.0], ["M9", 275.000, 125.0], ["M9", 275.000, 175.0],
+  ["M9", 25.000, 25.0], ["M9", 25.000, 75.0], ["M9", 25.000, 125.0], ["M9", 25.000, 175.0], ["M9", 25.000, 225.0],
+  ["M9", 75.000, 25.0], ["M9", 75.000, 75.0], ["M9", 75.000, 125.0], ["M9", 75.000, 175.0], ["M9", 75.000, 225.0],
+  ["M9", 125.000, 25.0], ["M9", 125.000, 75.0], ["M9", 125.000, 125.0], ["M9", 125.000, 175.0], ["M9", 125.000, 225.0],
+  ["M9", 175.000, 25.0], ["M9", 175.000, 75.0], ["M9", 175.000, 125.0], ["M9", 175.000, 175.0], ["M9", 175.000, 225.0],
+  ["M9", 225.000, 25.0], ["M9", 225.000, 75.0], ["M9", 225.000, 125.0], ["M9", 225.000, 175.0], ["M9", 225.000, 225.0],
+  ["M9", 275.000, 25.0], ["M9", 275.000, 75.0], ["M9", 275.000, 125.0], ["M9", 275.000, 175.0], ["M9", 275.000, 225.0],
 ]
 sources.VSS = [
-  ["M9", 50.000, 50.0], ["M9", 50.000, 100.0], ["M9", 50.000, 150.0], ["M9", 50.000, 200.0],
-  ["M9", 100.000, 50.0], ["M9", 100.000, 100.0], ["M9", 100.000, 150.0], ["M9", 100.000, 200.0],
-  ["M9", 150.000, 50.0], ["M9", 150.000, 100.0], ["M9", 150.000, 150.0], ["M9", 150.000, 200.0],
-  ["M9", 200.000, 50.0], ["M9", 200.000, 100.0], ["M9", 200.000, 150.0], ["M9", 200.000, 200.0],
-  ["M9", 250.000, 50.0], ["M9", 250.000, 100.0], ["M9", 250.000, 150.0], ["M9", 250.000, 200.0],
+  ["M9", 50.000, 50.0], ["M9", 50.000, 100.0], ["M9", 50.000, 150.0], ["M9", 50.000, 200.0], ["M9", 100.000, 50.0],
+  ["M9", 100.000, 100.0], ["M9", 100.000, 150.0], ["M9", 100.000, 200.0], ["M9", 150.000, 50.0], ["M9", 150.000, 100.0],
+  ["M9", 150.000, 150.0], ["M9", 150.000, 200.0], ["M9", 200.000, 50.0], ["M9", 200.000, 100.0], ["M9", 200.000, 150.0],
+  ["M9", 200.000, 200.0], ["M9", 250.000, 50.0], ["M9", 250.000, 100.0], ["M9", 250.000, 150.0], ["M9", 250.000, 200.0],
+  ["M9", 300.000, 50.0], ["M9", 300.000, 100.0], ["M9", 300.000, 150.0], ["M9", 300.000, 200.0],
 ]
 
 # Reset: asynchronous at the port, through the two-flop synchronizer in the functional mode
@@ -56,12 +56,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the reset is asynchronous at the port and u_reset_sync synchronizes it"
 
-# The tester holds the reset inactive while the chains shift
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "the reset is held inactive during scan shift"
 
 # Scan chains are stitched after global placement
 [[inserted]]
