@@ -905,6 +905,25 @@ class tme_bench;
     wait_idle();
     for (int i = 0; i < 40; i++) void'(header(burst_comms[i % 2], 24'h1, 32'(i % 12)));
     wait_idle();
+
+    // headers back to back over wildcard receives, the last on another communicator of the
+    // bin: the first ones take the oldest receives, the last finds none
+    $display("races: back-to-back headers over wildcard receives, the last on another communicator");
+    for (int round = 0; round < 12; round++) begin
+      bit [15:0] other;
+      bin = rng.range(0, BINS - 1);
+      comm = comm_of_bin(bin);
+      other = comm_of_bin(bin);
+      if (other == comm) other = comm ^ 16'h0021;
+      drain_bin(bin);
+      for (int i = 0; i < 3 + round % 4; i++) void'(post(comm, 0, 0, 1, 32'hFFFF_FFFF));
+      wait_idle();
+      for (int i = 0; i < 1 + round % 3; i++) void'(header(comm, 24'(i), 32'(i)));
+      void'(header(other, 24'h5, 32'h5));
+      void'(header(other, 24'h6, 32'h6));
+      wait_idle();
+      drain_bin(bin);
+    end
   endtask
 
   // DR-14: full bins of each list, then continued traffic
@@ -1031,6 +1050,9 @@ class tme_bench;
     bit [15:0] first_comm;
     bit [15:0] second_comm;
     bit [31:0] bad_handles[6];
+    bit [15:0] cycle_comms[$];
+    int full_table[$];
+    int handle;
 
     // 70 messages spread over the bins
     for (int i = 0; i < 70; i++) begin
@@ -1057,6 +1079,27 @@ class tme_bench;
     foreach (bad_handles[i]) begin
       s = mrecv(bad_handles[i]);
       expect_command(s, MRECV_BAD_HANDLE, "matched receive above 63");
+    end
+
+    // with the table full, each handle freed and taken again twice: the one free handle is
+    // always found, since every other handle is in use and no matched probe is in flight
+    $display("handles: each handle freed and taken again twice while the other 63 are in use");
+    for (int i = 0; i < 128; i++) begin
+      cycle_comms.push_back(comm_of_bin(i % BINS));
+      void'(header(cycle_comms[i], 24'h300 + 24'(i), 32'h3000 + i));
+    end
+    wait_idle();
+    full_table = sb.reported_handles;
+    foreach (full_table[k]) begin
+      handle = full_table[k];
+      for (int round = 0; round < 2; round++) begin
+        s = mrecv(handle);
+        expect_command(s, MRECV_DONE, "matched receive of a handle in use, table full");
+        s = mprobe(cycle_comms[2 * k + round], 24'h300 + 24'(2 * k + round), 32'h3000 + 2 * k + round);
+        wait_command(s, r);
+        if (r.kind != MPROBE_FOUND) sb.fail($sformatf("matched probe with handle %0d just freed: %s", handle, result_text(r)));
+        handle = r.handle;
+      end
     end
 
     // free them all, then free ones again
@@ -1367,6 +1410,29 @@ class tme_bench;
     s = cancel(16'h0000, 22'h0);
     wait_idle();
     drain_bin(0);
+
+    // each bin's counters set to a pattern, then to its complement: every stored number shows
+    // the counter of its own bin and list
+    $display("seq_wrap: counters of every bin set to a pattern and its complement");
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int b = 0; b < BINS; b++) drain_bin(b);
+      for (int b = 0; b < BINS; b++) begin
+        for (int l = 0; l < 2; l++) begin
+          bit [21:0] pattern;
+          pattern = 22'h2A_5A5A ^ (22'(b) * 22'h0_4211) ^ (l == UMQ ? 22'h1_5555 : 22'h0);
+          if (pass == 1) pattern = ~pattern;
+          select_bin(l, b);
+          write_register(REG_BIN_SEQ, {10'd0, pattern});
+        end
+      end
+      for (int b = 0; b < BINS; b++) begin
+        comm = comm_of_bin(b);
+        void'(post(comm, 24'h1, 32'hA));
+        void'(header(comm, 24'h2, 32'hB));
+      end
+      wait_idle();
+    end
+    for (int b = 0; b < BINS; b++) drain_bin(b);
   endtask
 
   // Reset in mid-traffic, and an access in the first ready cycle
@@ -1448,6 +1514,44 @@ class tme_bench;
     header_gap_percent = 10;
     random_traffic(6000);
     wait_idle();
+
+    // results of other bins wait behind a stalled port while a command of a bin with a header
+    // in flight is decided; res_ready rises at a swept cycle around that decision
+    $display("backpressure: waiting results and a command decided with a same-bin header in flight");
+    result_stall_percent = 0;
+    result_long_stall_percent = 0;
+    header_gap_percent = 0;
+    begin
+      bit [15:0] comm_c;
+      bit [15:0] comm_a[3];
+      int k_serial;
+      int iteration;
+      drain_bin(5);
+      comm_c = comm_of_bin(5);
+      for (int i = 0; i < 3; i++) begin
+        drain_bin(10 + i);
+        comm_a[i] = comm_of_bin(10 + i);
+      end
+      for (int i = 0; i < 10; i++) void'(header(comm_c, 24'h77, 32'(i)));
+      wait_idle();
+      iteration = 0;
+      for (int g = 0; g < 5; g++) begin
+        for (int d = 0; d < 10; d++) begin
+          iteration++;
+          void'(post(comm_c, 24'h88, 32'h100 + iteration));
+          wait_idle();
+          result_force_stall = 1;
+          for (int i = 0; i < 3; i++) void'(probe(comm_a[i], 24'h1, 32'h1));
+          k_serial = probe(comm_c, 24'h55, 32'h0);
+          while (!command_ids.exists(k_serial)) tick();
+          void'(header(comm_c, 24'h88, 32'h100 + iteration, g));
+          tick(d);
+          result_force_stall = 0;
+          wait_idle();
+        end
+      end
+      drain_bin(5);
+    end
   endtask
 
   // Random mix on a few bins
