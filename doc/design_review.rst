@@ -7,7 +7,7 @@ first review was held on the architecture plan against the statement of work
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the bench run or flow run that
 covers it. The bench runs are described in *Tag-matching engine
-specification*, section Bench runs. A row is closed when its run passes.
+specification*, section Bench runs. A row is closed when its run passes; the state names what is still open.
 
 .. list-table::
    :header-rows: 1
@@ -27,10 +27,12 @@ specification*, section Bench runs. A row is closed when its run passes.
      - high
      - A header is accepted only when its reads can start two cycles later,
        so headers come at most every second cycle. A header is ordered before
-       the same-bin commands that have not finished their row reads.
-     - bench run ``test=latency``, ``hdr_latency_excess_cycles`` at most 0
-       in every run
-     - open
+       every same-bin command but the oldest one that has finished its search.
+     - bench runs ``test=races`` (header bursts, headers behind same-bin posts
+       and probes of 3 and 8 rows) and every run's
+       ``hdr_latency_excess_cycles`` (worst 0 over all runs, sign-off bench at
+       commit 00e5e24)
+     - closed
    * - DR-2
      - A header misses and is queued for the UMQ. A matching post takes the
        forwarded entry, the header's write still lands, and the message is
@@ -39,8 +41,9 @@ specification*, section Bench runs. A row is closed when its run passes.
      - Taking an insert that is not yet written is an ordinary removal. The
        mask bit is cleared and the pending entry is marked taken, so the late
        write lands in a free slot.
-     - bench run ``test=races``
-     - open
+     - bench run ``test=races``, header and matching post 8 cycles apart either
+       way
+     - closed
    * - DR-3
      - A post decides to store its receive, and a header reads the row before
        the write reaches the SRAM. The header misses and both are stored. A
@@ -49,8 +52,9 @@ specification*, section Bench runs. A row is closed when its run passes.
      - Pending inserts are preloaded into searches issued while they wait,
        broadcast to searches in flight, and excluded from read hits until
        they are written.
-     - bench run ``test=races``, with other-bin headers on the PRQ port
-     - open
+     - bench run ``test=races``, with other-bin headers on the PRQ port, and
+       cancels right after ``POST_POSTED``
+     - closed
    * - DR-4
      - Two inserts choose one free slot, or an insert's read-modify-write
        brings back an entry that a removal had cleared.
@@ -58,8 +62,9 @@ specification*, section Bench runs. A row is closed when its run passes.
      - Slot masks in registers are updated in the decision cycle, so two
        inserts never take one slot and removals write nothing. One write
        engine per list writes inserts in order.
-     - bench run ``test=rows``
-     - open
+     - bench run ``test=races``, bursts into a row with one free slot and an
+       insert and a removal on one bank row 0 to 3 cycles apart
+     - closed
    * - DR-5
      - After an earlier removal a search takes its second hit, whose bank row
        was not kept. A post that hits the UMQ must return message fields that
@@ -67,33 +72,36 @@ specification*, section Bench runs. A row is closed when its run passes.
      - high
      - Each kept candidate carries the fields of its result, and a removal
        needs no write.
-     - bench run ``test=fallback``
-     - open
+     - bench run ``test=races``, eight wildcard receives in one row against
+       back-to-back headers, and the same on the UMQ with posts and probes
+     - closed
    * - DR-6
      - A post with any source and every tag bit ignored, on communicator 0,
        matches a zeroed free slot and reports message 0.
      - high
      - A hit counts only at a slot whose mask bit is set. Preloaded and
        forwarded candidates come only from live inserts.
-     - bench run ``test=match_rule``
-     - open
+     - bench run ``test=seq_wrap``, the post on communicator 0 against one live
+       entry and against an empty bin
+     - closed
    * - DR-7
      - In a gate-level run started from all ones, gated counters and valid
        bits keep their power-up values through reset.
      - high
      - The synchronized reset is ORed into every clock-gate enable, and valid
        and state bits are in ungated registers.
-     - sign-off bench on the netlist from random and all-ones starts, and the
-       four-state reset run
-     - open
+     - sign-off gatesim: every bench run on the synthesized and the final
+       netlist from three random starts and from all ones
+     - open: passes on the synthesized netlist; the final netlist of run
+       a0-route-1 failed through a clock-tree fault (runs/a0-route-1.rst)
    * - DR-8
      - With ``res_ready`` low, a header-first egress sends a match on
        sequence number s before the ``POST_POSTED`` that reported s.
      - high
      - Results of one bin leave in decision order. Header results go first
        only across bins.
-     - bench run ``test=egress_order``
-     - open
+     - bench run ``test=backpressure``, two seeds
+     - closed
    * - DR-9
      - If A0 closes at zero slack, B0 takes 40 ps from every register path,
        and about 4,800 cells of the read stage alone would need changes, far
@@ -101,8 +109,9 @@ specification*, section Bench runs. A row is closed when its run passes.
      - high
      - A0 is synthesized and repaired with a 42 ps setup margin at SS and
        signed off at 1041.6 ps.
-     - every A0 flow run, worst slack at 1000 ps and endpoints under 42 ps
-     - open
+     - ``make measure`` in every routed run, and flow/placed_timing.tcl at
+       placement: worst slack at 1000 ps and endpoints under 42 ps (runs/)
+     - closed
    * - DR-10
      - With the handle table full a matched probe removes its message and
        gets no handle. A matched receive of a free handle returns stale SRAM
@@ -110,8 +119,8 @@ specification*, section Bench runs. A row is closed when its run passes.
      - medium
      - A handle is reserved at issue. A free or out-of-range handle gives
        ``MRECV_BAD_HANDLE`` without an SRAM read.
-     - bench run ``test=mpt``
-     - open
+     - bench run ``test=handles``
+     - closed
    * - DR-11
      - With the read-data pins toward the middle band, the SRAM clock pins sit
        at the die edges, about 300 um from the root, and the insertion delay
@@ -120,9 +129,9 @@ specification*, section Bench runs. A row is closed when its run passes.
      - The SRAMs are oriented so that every clock and address pin faces the
        middle band, and every bank register sits at the middle-band end of
        its channel.
-     - flow run, insertion and skew script after clock tree synthesis and
-       after routing, every corner, SRAM clock pins included
-     - open
+     - ``make measure`` (flow/clock_report.tcl) after routing, every corner,
+       SRAM clock pins included: 317.6 ps and 53.6 ps at SS in run a0-route-1
+     - closed
    * - DR-12
      - Keeping a partner copy for every kept hit in every bank gives about
        77,000 cells, and the forwarding compares were not counted.
@@ -131,16 +140,18 @@ specification*, section Bench runs. A row is closed when its run passes.
        compares are counted in the hazard unit. The plan is about 49,000
        cells before clock tree and repair, and the first synthesis sets
        ``N_SEARCH``.
-     - first synthesis, cell count by unit in the specification
-     - open
+     - ``make cell-count``: 60,476 cells at ``N_SEARCH`` = 3
+       (doc/cell_count.rst)
+     - closed
    * - DR-13
      - Rows of one search are read in different cycles while an insert moves
        the counter, two entries get equal ages, and the younger can win.
      - high
      - Ages are taken against one counter snapshot per search. Forwarded
        entries rank after all others in arrival order.
-     - bench run ``test=sequence``
-     - open
+     - bench runs ``test=races`` (four-row searches interleaved with inserts
+       into the same bin) and ``test=seq_wrap``
+     - closed
    * - DR-14
      - A header is dropped on a full UMQ bin while later headers on that
        communicator still match in hardware, which breaks MPI order.
@@ -149,7 +160,7 @@ specification*, section Bench runs. A row is closed when its run passes.
        of the bin are refused until the host has drained it in software and
        cleared the bit.
      - bench run ``test=full_bins``
-     - open
+     - closed
    * - R2-1
      - A matched probe waits for a free handle and blocks command issue, so
        the matched receive that would free a handle is never accepted and
@@ -158,15 +169,17 @@ specification*, section Bench runs. A row is closed when its run passes.
      - A matched probe waits only while another matched probe holds a
        reservation. When all 64 handles are in use and none is reserved it
        completes with ``MPROBE_NO_HANDLE``.
-     - bench run ``test=mpt``, all handles in use
-     - open
+     - bench run ``test=handles``: 64 handles held, a 65th matched probe gives
+       ``MPROBE_NO_HANDLE`` and removes nothing
+     - closed
    * - R2-2
      - Headers of one bin arrive steadily and each is ordered before a post of
        that bin, so the post is never decided.
      - high
-     - A header issued after a command of its bin has finished its row reads
-       is ordered after that command.
-     - bench run ``test=order``
+     - A header issued after the oldest undecided command of its bin has
+       finished its search is ordered after that command.
+     - no directed run yet: a steady stream of same-bin headers with a post of
+       that bin waiting is still to be added to ``test=races``
      - open
    * - R2-3
      - After removals sixteen live entries can stay spread over eight rows.
@@ -175,8 +188,8 @@ specification*, section Bench runs. A row is closed when its run passes.
      - medium
      - No fix. No entry move operation is built. The rate holds for bins that
        stay within two rows, and the row choice fills occupied rows first.
-     - bench run ``test=workload`` for the rate, ``test=scattered_rows``
-       reports the interval of a spread bin
+     - bench run ``test=workload`` for the rate of bins within two rows; no run
+       spreads a bin over eight rows yet
      - open
    * - R2-4
      - Command results of one bin queued in the egress must leave before a
@@ -185,6 +198,6 @@ specification*, section Bench runs. A row is closed when its run passes.
      - A command credit keeps queued plus in-flight command results at most
        3, and command results of bins with a waiting header go first among
        command results.
-     - bench runs ``test=latency`` and ``test=egress_order``,
-       ``hdr_latency_excess_cycles`` at most 0
+     - every run's ``hdr_latency_excess_cycles`` (worst 0); no directed run yet
+       builds the queue of same-bin probe results of the failing case
      - open

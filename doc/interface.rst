@@ -330,11 +330,13 @@ order*:
 
 * headers of a bin are decided in the order of their acceptance, and so are
   commands of a bin;
-* a header is decided before every command of its bin that has not finished
-  reading its list rows when the header is issued (the cycle after its
-  acceptance), and after every command that has. So a command accepted after a
-  header is always decided after it, while a command accepted before a header
-  may be decided on either side of it.
+* a header is decided after the oldest undecided command of its bin if that
+  command has read and merged all its list rows when the header is issued (the
+  cycle after its acceptance), and before every other undecided command of its
+  bin. So a command accepted after a header is always decided after it, while a
+  command accepted before a header may be decided on either side of it. A
+  steady stream of headers cannot hold a command back, and a header waits for
+  at most one command.
 
 A header that arrives while an earlier post of its bin is still searching is
 therefore treated as the earlier message, as MPI requires of a message that was
@@ -357,7 +359,8 @@ The cases below follow from these rules.
        still searching when the header is issued
      - The header is decided first. It finds no receive and is stored
        (``HDR_UNEXPECTED``); the post then matches it (``POST_MATCHED``).
-   * - The same, the post's search finished
+   * - The same, the post's search finished and no older command of the bin
+       undecided
      - The post is decided first and is stored (``POST_POSTED``); the header
        matches it (``HDR_MATCHED``).
    * - Two headers and one matching receive

@@ -436,17 +436,20 @@ Column j is cleared when j decides.
 At the issue of a header H of bin b:
 
 * H waits for every undecided header of b.
-* For every undecided command C of b, H waits for C when C has finished
-  reading its rows, and otherwise C waits for H.
+* H waits for the oldest undecided command C0 of b when C0 has read and merged
+  all its rows. Every other undecided command of b waits for H.
 
 At the issue of a command, the command waits for every undecided operation of
 its bin, which are the earlier commands and the headers.
 
 This gives the order of *Interface of the tag-matching engine*, section Order
 of operations. A header overtakes a command that is still searching, since in
-MPI terms its message was already on the wire. A header issued after a command
-has finished its row reads is ordered after that command, so a steady stream
-of same-bin headers cannot keep a command from deciding (R2-2).
+MPI terms its message was already on the wire. A header issued after the oldest
+command of its bin has finished its search is ordered after that command, so a
+steady stream of same-bin headers cannot keep a command from deciding (R2-2).
+Only the oldest command counts: a header then waits for at most one command,
+which its one cycle of latency margin covers, and commands that finish their
+reads out of order cannot form a cycle in the order.
 
 Hazards and why they are handled
 --------------------------------

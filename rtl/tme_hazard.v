@@ -236,6 +236,7 @@ module tme_hazard #(
   reg  [M-1:0]   cmd_new;
   wire [4:0]     cmd_new_bin;
   reg  [M-1:0]   active;
+  reg  [M-1:0]   oldest_command;
   reg  [M-1:0]   search_done;
 
   reg  [M-1:0]   eligible;
@@ -339,18 +340,26 @@ module tme_hazard #(
     active = ctx_valid & ~grant;
   end
 
-  // A command has finished its search for the order of a new header only
-  // when it is merged and waits for nothing. A command that read all its
-  // rows but still waits for an earlier operation goes after the header, so
-  // a header never waits for more than one command and keeps its latency.
+  // A new header goes after the oldest undecided command of its bin once
+  // that command has read and merged all its rows, and before every other
+  // command. Steady headers then cannot hold a command back for ever, and a
+  // header waits for at most one command, which keeps its latency. Taking
+  // only the oldest command also keeps the order free of cycles when
+  // commands finish their reads out of order.
   always @(*) begin
     for (i = 0; i < M; i = i + 1) begin
-      search_done[i] = ctx_merged[i] & ~(|(waits_for[i*M +: M] & ~grant));
+      oldest_command[i] = active[i] & ~ctx_header[i];
+      for (k = 0; k < M; k = k + 1) begin
+        if (active[k] & ~ctx_header[k] & (ctx_bin[k*5 +: 5] == ctx_bin[i*5 +: 5]) & issued_before[k*M+i]) begin
+          oldest_command[i] = 1'b0;
+        end
+      end
+      search_done[i] = oldest_command[i] & ctx_merged[i];
     end
   end
 
   // Order matrix. A header goes after every undecided header of its bin and
-  // after a command that has finished its search, and before every other
+  // after the oldest command if it has finished its search, and before every other
   // command of its bin; a command goes after every undecided operation of
   // its bin. A column clears when its operation is decided.
   always @(posedge clk) begin

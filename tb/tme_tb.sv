@@ -55,6 +55,10 @@ class tme_bench;
   longint header_valid_cycles;
   longint command_valid_cycles;
 
+  // Longest run of cycles with a command offered and not taken
+  int command_wait_run;
+  int command_wait_worst;
+
   function new(int seed, string name);
     sb = new();
     cycle = 0;
@@ -65,6 +69,8 @@ class tme_bench;
     reset_first_access = 0;
     header_valid_cycles = 0;
     command_valid_cycles = 0;
+    command_wait_run = 0;
+    command_wait_worst = 0;
     for (int g = 0; g < 17; g++) begin
       race_header_first[g] = 0;
       race_post_first[g] = 0;
@@ -672,6 +678,251 @@ class tme_bench;
     end
   endtask
 
+  // R2-2: a post of a bin under a steady stream of that bin's headers
+  task post_under_header_stream();
+    int headers;
+    int gap;
+    int round;
+    int match_index;
+    int drain_lag;
+    int read_bound;
+    int result_bound;
+    int progress_bound;
+    int worst_post;
+    int worst_command;
+    int worst_live;
+    int late_posts;
+    int unchecked;
+    int late_commands;
+    int wrong_outcomes;
+    int early_headers;
+    int latency;
+    int bin;
+    bit [15:0] comm;
+    int post_serials[$];
+    int header_serials[$];
+    int command_serials[$];
+    longint start;
+    command_record p;
+    command_record c;
+    header_record m;
+    header_record h;
+
+    headers = 100;
+    gap = 3;
+    round = 25;
+    match_index = 20;
+    drain_lag = 10;
+
+    // Bound on the post's row reads, from its acceptance. The command credit keeps at most
+    // three commands in flight, and each reads at most eight UMQ rows (64 messages): 24
+    // command reads. UMQ inserts come only from headers, one every three cycles here, and each
+    // takes at most two port cycles; up to four inserts may already be queued. In W cycles the
+    // write engine therefore takes at most 2 * (4 + 1 + W / 3) port cycles, which leaves 24
+    // reads once W reaches 3 * (24 + 10). One more cycle covers the issue. A header accepted
+    // later than this is issued after the post has finished reading, and once the post is the
+    // oldest command of the bin the order rules put the header after it.
+    read_bound = 1 + 3 * (24 + 10);
+
+    // The post is decided once the headers ordered before it are, each within 7 cycles of its
+    // acceptance on a one-row PRQ bin, and its result is offered one cycle after its decision.
+    result_bound = read_bound + 8;
+
+    bin = rng.range(0, BINS - 1);
+    comm = comm_of_bin(bin);
+    drain_bin(bin);
+    $display("races: posts of bin %0d under %0d headers of that bin, one every %0d cycles", bin, headers, gap);
+
+    // one PRQ row that the stream never matches
+    for (int i = 0; i < 4; i++) void'(post(comm, 24'hFF_FFFF, 32'h6000 + i));
+    wait_idle();
+
+    // stream: a post every 50 headers, two headers with its key 30 headers later, and
+    // posts that take each stored message ten headers later
+    command_wait_worst = 0;
+    start = cycle;
+    for (int i = 0; i < headers + drain_lag; i++) begin
+      int k;
+      int j;
+      int n;
+      k = i / round;
+      if (i < headers && i % round == 0) begin
+        post_serials.push_back(post(comm, 24'h20 + 24'(k), 32'h7000 + k, 0, 0, gap * i));
+        command_serials.push_back(post_serials[k]);
+      end
+      if (i < headers && (i % round == match_index || i % round == match_index + 1)) begin
+        header_serials.push_back(header(comm, 24'h20 + 24'(k), 32'h7000 + k, gap * i + 1));
+      end else if (i < headers) begin
+        header_serials.push_back(header(comm, 24'h10, 32'h5000 + i, gap * i + 1));
+      end
+      j = i - drain_lag;
+      n = j / round;
+      if (j >= 0 && j % round == match_index + 1) begin
+        command_serials.push_back(post(comm, 24'h20 + 24'(n), 32'h7000 + n, 0, 0, gap * i));
+      end else if (j >= 0 && j % round != match_index) begin
+        command_serials.push_back(post(comm, 24'h10, 32'h5000 + j, 0, 0, gap * i));
+      end
+    end
+    wait_idle();
+
+    // the bound's assumption on the bin
+    worst_live = 0;
+    foreach (sb.history[bin][s]) begin
+      if (sb.history[bin][s].processed >= start && sb.history[bin][s].umq_live > worst_live) worst_live = sb.history[bin][s].umq_live;
+    end
+
+    // each post decided in time, and the headers after its bound ordered after it
+    worst_post = 0;
+    unchecked = 0;
+    late_posts = 0;
+    wrong_outcomes = 0;
+    early_headers = 0;
+    foreach (post_serials[k]) begin
+      p = sb.commands[command_ids[post_serials[k]]];
+      m = sb.headers[header_ids[header_serials[k * round + match_index]]];
+      h = sb.headers[header_ids[header_serials[k * round + match_index + 1]]];
+      latency = int'(p.finished - p.accepted);
+      if (latency > worst_post) worst_post = latency;
+      if (latency > result_bound) begin
+        if (late_posts == 0) begin
+          $display("races: R2-2 post rid %0d of bin %0d accepted at %0d gave %s at %0d", p.c.rid, bin, p.accepted, kind_name(p.seen.kind), p.finished);
+        end
+        late_posts++;
+      end
+      // a header accepted after the post's result is ordered after the post, whatever the bound
+      if (m.accepted <= p.accepted + read_bound && m.accepted <= p.finished) begin
+        unchecked++;
+        continue;
+      end
+      if (p.seen.kind != POST_POSTED || m.seen.kind != HDR_MATCHED || m.seen.seq != p.seen.seq || h.seen.kind != HDR_UNEXPECTED) begin
+        if (wrong_outcomes == 0) begin
+          $display("races: R2-2 post rid %0d accepted at %0d gave %s; header msg_id %h with its key accepted at %0d, %0d cycles later, gave %s; the next gave %s",
+                   p.c.rid, p.accepted, kind_name(p.seen.kind), m.h.msg_id, m.accepted, m.accepted - p.accepted, kind_name(m.seen.kind), kind_name(h.seen.kind));
+        end
+        wrong_outcomes++;
+      end
+      foreach (header_serials[i]) begin
+        h = sb.headers[header_ids[header_serials[i]]];
+        if (h.accepted > p.accepted + read_bound && h.finished < p.finished) begin
+          if (early_headers == 0) begin
+            $display("races: R2-2 header msg_id %h accepted at %0d, %0d cycles after post rid %0d, gave its result at %0d, before the post",
+                     h.h.msg_id, h.accepted, h.accepted - p.accepted, p.c.rid, h.finished);
+          end
+          early_headers++;
+        end
+      end
+    end
+    if (late_posts > 0) sb.fail($sformatf("R2-2: %0d of %0d posts gave their result later than %0d cycles after acceptance", late_posts, post_serials.size(), result_bound));
+    if (wrong_outcomes > 0) begin
+      sb.fail($sformatf("R2-2: %0d of %0d posts not taken by the first header with their key accepted %0d cycles or more later", wrong_outcomes,
+                        post_serials.size(), match_index * gap));
+    end
+    if (early_headers > 0) sb.fail($sformatf("R2-2: %0d headers decided before a post accepted more than %0d cycles earlier", early_headers, read_bound));
+
+    // Later commands of the bin not starved. The interface bounds no command latency, and a
+    // header every three cycles with a post for each stored message asks more of the UMQ port
+    // than its rate, so the bin grows towards 64 messages and eight-row searches. This is a
+    // progress check: with eight rows a search needs at most 8 reads, each waiting at most
+    // three cycles behind inserts, behind at most three commands in flight, which stays
+    // inside four times the post's bound.
+    progress_bound = 4 * result_bound;
+    worst_command = 0;
+    late_commands = 0;
+    foreach (command_serials[i]) begin
+      c = sb.commands[command_ids[command_serials[i]]];
+      latency = int'(c.finished - c.accepted);
+      if (latency > worst_command) worst_command = latency;
+      if (latency > progress_bound) late_commands++;
+    end
+    if (late_commands > 0) sb.fail($sformatf("R2-2: %0d of %0d commands of bin %0d gave their result later than %0d cycles after acceptance",
+                                             late_commands, command_serials.size(), bin, progress_bound));
+    if (command_wait_worst > progress_bound) begin
+      sb.fail($sformatf("R2-2: cmd_ready low for %0d cycles with a command offered, above the bound of %0d", command_wait_worst, progress_bound));
+    end
+
+    // the stimulus met the posts' assumptions, unless a failure above broke them
+    if (late_posts == 0 && late_commands == 0 && command_wait_worst <= progress_bound) begin
+      // a post delayed at the command port behind the stream's other posts may see its key's
+      // header first; that is allowed, but at least one post must be checked
+      if (unchecked == post_serials.size()) sb.fail($sformatf("R2-2: none of %0d posts accepted early enough for the header with its key", unchecked));
+    end
+    $display("races: R2-2 posts gave their results within %0d cycles (bound %0d) and every command of the bin within %0d (bound %0d);",
+             worst_post, result_bound, worst_command, progress_bound);
+    $display("races: R2-2 cmd_ready low at most %0d cycles with a command offered; at most %0d messages in the bin; %0d of %0d posts checked against their key's header",
+             command_wait_worst, worst_live, post_serials.size() - unchecked, post_serials.size());
+
+    // host duty after an overflow
+    drain_bin(bin);
+    if (sb.model.overflow[bin]) write_register(REG_OVERFLOW, 32'd1 << bin);
+  endtask
+
+  // R2-4: probe results of a bin queued ahead of a header of that bin, while headers of other
+  // one-row bins take every second cycle of the result port
+  task probe_results_ahead_of_header();
+    bit [15:0] comm;
+    bit [15:0] others[8];
+    int other_bins[8];
+    int bin;
+    int serial;
+    int excess;
+    int worst;
+    int worst_mixed;
+    int worst_lead;
+    int worst_offset;
+    longint worst_accepted;
+    header_record h;
+
+    bin = rng.range(0, BINS - 1);
+    comm = comm_of_bin(bin);
+    drain_bin(bin);
+    for (int k = 0; k < 8; k++) begin
+      other_bins[k] = (bin + 1 + 3 * k) % BINS;
+      others[k] = comm_of_bin(other_bins[k]);
+      drain_bin(other_bins[k]);
+    end
+    $display("races: probes of bin %0d back to back, headers of eight one-row bins every second cycle, then a header of bin %0d", bin, bin);
+
+    // the one message that the probes find
+    void'(header(comm, 24'h31, 32'h31));
+    wait_idle();
+
+    // sweep the header's place in the stream
+    worst = -100;
+    for (int mixed = 0; mixed < 2; mixed++) begin
+      for (int lead = 0; lead < 4; lead++) begin
+        for (int offset = 0; offset < 16; offset++) begin
+          for (int k = 0; k < 8; k++) begin
+            for (int j = 0; j < 5; j++) void'(post(others[k], 24'h40, 32'(j)));
+          end
+          void'(post(comm, 24'h32, 32'h100 + offset));
+          wait_idle();
+          for (int i = 0; i < 12; i++) begin
+            void'(probe(comm, 24'h31, 32'h31));
+            if (mixed == 1) void'(probe(others[i % 8], 24'h41, 32'h41));
+          end
+          for (int i = 0; i < 40; i++) begin
+            if (i == offset) serial = header(comm, 24'h32, 32'h100 + offset, lead);
+            void'(header(others[i % 8], 24'h40, 32'(i / 8), lead));
+          end
+          wait_idle();
+
+          // excess over the bound of a one-row PRQ bin
+          h = sb.headers[header_ids[serial]];
+          excess = int'(h.finished - h.accepted) - 7;
+          if (excess > worst) begin
+            worst = excess;
+            worst_mixed = mixed;
+            worst_lead = lead;
+            worst_offset = offset;
+            worst_accepted = h.accepted;
+          end
+        end
+      end
+    end
+    $display("races: R2-4 worst hdr latency excess %0d cycles, header accepted at %0d, %0d other headers ahead, headers %0d cycles behind the probes, %0d probes of other bins between",
+             worst, worst_accepted, worst_offset, worst_lead, worst_mixed * 12);
+  endtask
+
   // DR-1 to DR-5, DR-13: races and bursts on one bin
   task test_races();
     bit [15:0] comm;
@@ -924,6 +1175,97 @@ class tme_bench;
       wait_idle();
       drain_bin(bin);
     end
+
+    // R2-2 and R2-4
+    post_under_header_stream();
+    probe_results_ahead_of_header();
+  endtask
+
+  // A bin of both lists with eight live entries each, in one row or spread over eight rows
+  task fill_bin(int bin, bit spread);
+    bit [15:0] comm;
+    bit [21:0] seqs[$];
+    bit [31:0] value;
+    int entries;
+    entries = spread ? BIN_ENTRIES : ROW_ENTRIES;
+    comm = comm_of_bin(bin);
+    drain_bin(bin);
+    for (int i = 0; i < entries; i++) void'(post(comm, 24'h5, 32'h2000 + i));
+    for (int i = 0; i < entries; i++) void'(header(comm, 24'h6, 32'h3000 + i));
+    wait_idle();
+
+    // an empty bin fills its rows in order, so entry i is in row i / 8; keep one entry a row
+    if (spread) begin
+      foreach (sb.model.list[PRQ][bin][i]) begin
+        if (i % ROW_ENTRIES != 0) seqs.push_back(sb.model.list[PRQ][bin][i].seq);
+      end
+      foreach (seqs[i]) void'(cancel(comm, seqs[i]));
+      for (int i = 0; i < entries; i++) begin
+        if (i % ROW_ENTRIES != 0) void'(post(comm, 24'h6, 32'h3000 + i));
+      end
+      wait_idle();
+    end
+    for (int l = 0; l < 2; l++) begin
+      select_bin(l, bin);
+      read_register(REG_BIN_COUNT, value);
+      $display("full_bins: %s bin %0d holds %0d entries in %0d rows", l == PRQ ? "PRQ" : "UMQ", bin, value[6:0], value[11:8]);
+    end
+  endtask
+
+  // Mean cycles between matches of header and post pairs on one bin, at most four pairs in flight
+  task pair_interval(int bin, int pairs, output real interval);
+    bit [15:0] comm;
+    int base;
+    int started;
+    int done;
+    longint first;
+    longint start;
+    int worst;
+    comm = comm_of_bin(bin);
+    start = cycle;
+    base = sb.bin_matches[bin];
+    started = 0;
+    done = 0;
+    first = 0;
+    while (done < pairs) begin
+      if (started < pairs && started - done < 4 && header_fifo.size() < 2 && command_fifo.size() < 2) begin
+        void'(post(comm, 24'h7, 32'h4000 + started));
+        void'(header(comm, 24'h7, 32'h4000 + started));
+        started++;
+      end
+      tick();
+      done = sb.bin_matches[bin] - base;
+      if (first == 0 && done > 0) first = cycle;
+    end
+    interval = real'(cycle - first) / real'(pairs - 1);
+    wait_idle();
+
+    // header latency on this bin against the specification's bound
+    worst = 0;
+    foreach (sb.headers[i]) begin
+      if (sb.headers[i].bin == bin && sb.headers[i].accepted >= start && sb.headers[i].finished - sb.headers[i].accepted > worst) begin
+        worst = int'(sb.headers[i].finished - sb.headers[i].accepted);
+      end
+    end
+    $display("full_bins: bin %0d pairs: header latency at most %0d cycles, bound %0d with %0d PRQ rows", bin, worst,
+             7 + sb.model.rows_bound(PRQ, bin) - 1, sb.model.rows_bound(PRQ, bin));
+  endtask
+
+  // R2-3: pairs on a bin whose live entries are spread over eight rows. No operation moves
+  // entries between rows, so every search of that bin reads eight rows; the figure is
+  // information, with a bin of one row for comparison.
+  task spread_bin_pairs();
+    real packed_interval;
+    real spread_interval;
+    $display("full_bins: header and post pairs on a bin of one row and on a bin spread over eight rows");
+    fill_bin(27, 0);
+    pair_interval(27, 100, packed_interval);
+    fill_bin(26, 1);
+    pair_interval(26, 100, spread_interval);
+    $display("full_bins: R2-3 pairs take %0.3f cycles on bin 27 of one row and %0.3f cycles on bin 26 of eight rows", packed_interval, spread_interval);
+    $display("FIGURE spread_bin_pair_interval_cycles %0.3f", spread_interval);
+    drain_bin(26);
+    drain_bin(27);
   endtask
 
   // DR-14: full bins of each list, then continued traffic
@@ -1031,6 +1373,9 @@ class tme_bench;
     s = header(comm, 24'h2, 32'h1);
     expect_header(s, HDR_UNEXPECTED, "header after both lists drained");
     read_register(REG_OVERFLOW, value);
+
+    // R2-3
+    spread_bin_pairs();
     for (int a = REG_HEADERS; a <= REG_DROPS; a++) read_register(8'(a), value);
   endtask
 
@@ -1782,6 +2127,9 @@ module tme_tb;
       sb.now = cycle;
       if (hdr_valid) bench.header_valid_cycles++;
       if (cmd_valid) bench.command_valid_cycles++;
+      if (cmd_valid && !cmd_ready) bench.command_wait_run++;
+      else bench.command_wait_run = 0;
+      if (bench.command_wait_run > bench.command_wait_worst) bench.command_wait_worst = bench.command_wait_run;
 
       // quiet ports while the engine is in reset
       if (reset_quiet_check && (hdr_ready || cmd_ready || res_valid)) begin
