@@ -178,9 +178,12 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
      - high
      - A header issued after the oldest undecided command of its bin has
        finished its search is ordered after that command.
-     - no directed run yet: a steady stream of same-bin headers with a post of
-       that bin waiting is still to be added to ``test=races``
-     - open
+     - bench run ``test=races``: 100 same-bin headers, one every three cycles,
+       with posts of the bin; each post must be decided within its bound and
+       a later header with its key must match it. The run failed before the
+       fix (a post held back 203 cycles until the bin overflowed) and passes
+       at commit 4a3ff82
+     - closed
    * - R2-3
      - After removals sixteen live entries can stay spread over eight rows.
        Every search of that bin then reads eight rows, and the 5-cycle rate
@@ -188,9 +191,10 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
      - medium
      - No fix. No entry move operation is built. The rate holds for bins that
        stay within two rows, and the row choice fills occupied rows first.
-     - bench run ``test=workload`` for the rate of bins within two rows; no run
-       spreads a bin over eight rows yet
-     - open
+     - bench run ``test=full_bins`` prints ``spread_bin_pair_interval_cycles``
+       for eight entries over eight rows: 10.9 cycles per pair, against 4.3
+       on one row (commit 4a3ff82)
+     - open: the rate is lost for such a bin
    * - R2-4
      - Command results of one bin queued in the egress must leave before a
        header result of that bin, and push it past its latency limit.
@@ -198,6 +202,7 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
      - A command credit keeps queued plus in-flight command results at most
        3, and command results of bins with a waiting header go first among
        command results.
-     - every run's ``hdr_latency_excess_cycles`` (worst 0); no directed run yet
-       builds the queue of same-bin probe results of the failing case
-     - open
+     - bench run ``test=races``: 12 back-to-back probes of a one-row bin while
+       eight other bins send headers every second cycle, with a header of the
+       bin placed at 16 points in 128 cases; worst excess -1 cycle
+     - closed

@@ -70,6 +70,11 @@ export HOLD_SLACK_MARGIN  = 15
 export TME_SETUP_MARGIN   = $(SETUP_SLACK_MARGIN)
 export TNS_END_PERCENT    = 100
 
+# Slew and capacitance margins in percent: repair sees placement-estimated wires, and the
+# extracted ones left clock-gate test enables 7% over the slew limit at SS without them
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 10
+
 # Clock tree: the tree builder from the port (stock), or a trunk by script to three taps with leaf trees below them
 # (trunk); either way the SRAM clock pins are set aside before the tree and hung on the register tree after it
 export TME_CLOCK_TREE        ?= stock
