@@ -92,8 +92,8 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        and state bits are in ungated registers.
      - sign-off gatesim: every bench run on the synthesized and the final
        netlist from three random starts and from all ones
-     - open: passes on the synthesized netlist; the final netlist of run
-       a0-route-1 failed through a clock-tree fault (runs/a0-route-1.rst)
+     - closed: 24 of 24 gate-level items pass in run route 3; run route 1
+       had failed through a clock-tree fault (runs/a0-route-1.rst)
    * - DR-8
      - With ``res_ready`` low, a header-first egress sends a match on
        sequence number s before the ``POST_POSTED`` that reported s.
@@ -130,7 +130,7 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        middle band, and every bank register sits at the middle-band end of
        its channel.
      - ``make measure`` (flow/clock_report.tcl) after routing, every corner,
-       SRAM clock pins included: 317.6 ps and 53.6 ps at SS in run a0-route-1
+       SRAM clock pins included: 315.3 ps and 50.4 ps at SS in run route 3
      - closed
    * - DR-12
      - Keeping a partner copy for every kept hit in every bank gives about

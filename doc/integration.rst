@@ -11,9 +11,8 @@ chip and to connect it.
 Outline and edges
 -----------------
 
-The planned core is about 296 x 228 um, and the die adds 2.16 um on every side.
-The final size is fixed by the first synthesis and placement, and the LEF
-abstract gives it. The block uses every metal layer up to M9 (signals on M1 to
+The core is 312.12 x 240.30 um and the die 316.44 x 244.62 um, with 2.16 um
+between them on every side; the LEF abstract gives the same outline. The block uses every metal layer up to M9 (signals on M1 to
 M7, the power grid on M8 and M9), so chip wires cannot cross it.
 
 .. list-table::

@@ -809,8 +809,12 @@ Utilization is (standard-cell area + SRAM area) / core area, and the target is
 * The core is (10,000 + 22,432) / 0.48 = 67,570 um2, which is
   sqrt(67,570 x 1.3) = 296.4 um wide and 296.4 / 1.3 = 228.0 um high.
 
-The core size is to be fixed by the first synthesis and placement. The
-floorplan script computes it from the synthesized netlist (cell area, plus the
+The first synthesis fixed the size. Its netlist has 10,100.7 um2 of standard
+cells with 16,194 flops; scan adds 1,180.5 um2 and the allowance 20%, for a
+planned 13,537.5 um2. The core is then (13,537.5 + 22,431.8) / 0.48 =
+75,002 um2, or 312.12 x 240.30 um, and the die 316.44 x 244.62 um (the flow's
+log of the floorplan step). The routed layout reached 47.9% by the same
+definition (run a0-route-2 in runs/). The floorplan script computes the size from the synthesized netlist (cell area, plus the
 scan flop growth, plus 20% for taps, clock tree, scan enable tree and repair),
 and keeps it no smaller than the macro arrangement needs, which is
 4 x 33.25 + 2 x 48 + 58 = 287 um across and 2 x 84 + 53 = 221 um up. The die

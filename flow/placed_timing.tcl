@@ -23,6 +23,11 @@ foreach group {clk input_to_register register_to_output input_to_output} {
 }
 puts [format "worst slack %-20s %8.1f ps" all [sta::worst_slack -max]]
 
+# Worst path of each group, when asked for
+if {[info exists ::env(TME_PATHS)] && $::env(TME_PATHS)} {
+  report_checks -path_delay max -group_path_count 1 -digits 1
+}
+
 # Endpoints under the repair margin
 set margin 42.0
 set under 0

@@ -1,0 +1,90 @@
+Runs
+====
+
+Each row is a run that decided something; its record is in the file named in
+the last column. Slack and hold are the worst at SS and FF from the project's
+measurements on extracted parasitics (``make measure``) unless the stage is
+placement, where they are the placed estimate at SS with ideal clocks. The
+overflow is the global router's, in tracks, after its repair passes; the
+routing count is the sign-off routing check's. Area is standard cells only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Routing markers
+     - Area (um2)
+     - Record
+   * - place 1
+     - 5880b60, ``N_SEARCH`` 4
+     - placement
+     - 72.2
+     - 0
+     - -
+     - -
+     - -
+     - 12,624.5
+     - a0-place-1.rst
+   * - route 1
+     - 795ebda
+     - GDS, sign-off stopped at 38 min
+     - 65.9
+     - 0
+     - 5.0
+     - 728 (283 after repair)
+     - 0
+     - 13,475.2
+     - a0-route-1.rst
+   * - route 2
+     - 00e5e24
+     - GDS, sign-off stopped during the timing audit
+     - 68.7
+     - 0
+     - 7.2
+     - 780 (92 after repair)
+     - 0
+     - 13,397.7
+     - a0-route-2.rst
+   * - trunk
+     - 00e5e24, ``TME_CLOCK_TREE=trunk``
+     - clock tree (after-tree figures)
+     - 35.9
+     - -
+     - -33.4
+     - -
+     - -
+     - -
+     - a0-route-2.rst
+   * - grid 1
+     - not committed (reverted)
+     - GDS, power and ir only
+     - -
+     - -
+     - -
+     - 735 (141 after repair)
+     - 0
+     - -
+     - a0-grid-1.rst
+   * - route 3
+     - d4ac59d
+     - GDS, whole sign-off
+     - 73.6
+     - 0
+     - 7.3
+     - 525
+     - 0
+     - 13,567.8
+     - a0-route-3.rst
+
+Bench runs that decided something are in ``bench-r2-2.rst``. The cell count
+by unit is in ``doc/cell_count.rst`` (``make cell-count``). Pictures:
+``placed.png`` and ``congestion.png`` (placement of run route 3) and
+``layout.png`` (routed, run route 3). Sign-off excerpts are in
+``signoff-excerpt.txt`` and ``early-excerpt.txt``, and the recorded figures in
+``signoff.csv``.
