@@ -21,7 +21,7 @@ DONT_USE := $(shell sed -n 's/^export TME_DONT_USE *= *//p' flow/config.mk)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         TME_ROOT=$(CURDIR) TME_BUILD=$(BUILD) OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: ci ci-function ci-layout conformance cell-count all synth floorplan place cts route final views measure test-checks signoff early picture report rtl-list design-json bumps clean-flow FORCE
+.PHONY: signoff-all ci ci-function ci-layout conformance cell-count all synth floorplan place cts route final views measure test-checks signoff early picture report rtl-list design-json bumps clean-flow FORCE
 all: place
 
 # Inputs of each stage, hashed by content: a stage runs again only when its hash changes
@@ -174,6 +174,15 @@ test-checks:
 SIGNOFF_OUT ?= build/signoff
 signoff: $(VIEWS)/tme.lef
 	signoff run signoff/tme_a0.toml -j 8 -D build=$(BUILD) --out $(SIGNOFF_OUT)
+
+# The whole sign-off and the project's own checks of what it does not measure
+signoff-all:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff || status=1; \
+	$(MAKE) --no-print-directory measure || status=1; \
+	$(MAKE) --no-print-directory scan-test || status=1; \
+	python3 scripts/ir_report.py $(SIGNOFF_OUT) || status=1; \
+	exit $$status
 
 # Early sign-off on the placed layout: constraints, exceptions and taps
 early: $(PLACED_DEF)

@@ -69,6 +69,7 @@ when they change.
 | `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make measure` | The project's own measurements: utilization, SLVT share, insertion and skew, slack at 1000 ps, conformance |
 | `make signoff` | The whole sign-off run on the routed layout |
+| `make signoff-all` | The sign-off run, then the measurements, the scan test and the IR report per rail |
 | `make early` | Early sign-off of the placed layout: constraints, exceptions, taps |
 | `make cell-count` | Cell count by unit into `doc/cell_count.rst` |
 | `make ci` | What CI runs (below) |
