@@ -17,3 +17,6 @@ SYNTH_CMD = $(GATESYN) tools/synth.tcl
 
 # Equivalence check
 include tools/equiv.mk
+
+# Line of the synthesis log that gives its cell count and timing estimate
+SYNTH_SUMMARY = FLOW-040
