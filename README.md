@@ -49,7 +49,7 @@ another run. "Sign-off" means `signoff run signoff/tme_a0.toml -j 8 --record
 | Header result within 7 + rows - 1 cycles | worst excess 0 over all runs (-1 in most) | bench, every run | met |
 | Port budgets 40/50/45% of the period, drivers and loads | sdc, constrained and exceptions pass at placement | `make early` | met at placement |
 | Bench, coverage, mutants | 12 runs pass; coverage passes; mutants 26 of 30 and 17 of 20 (CI run of commit d4ac59d) | sign-off function checks | met |
-| Equivalence of the netlist with the RTL | placed netlist equivalent (eqcheck); sign-off equiv and rtl pass | `make equiv`, sign-off | met |
+| Equivalence of the netlist with the RTL | placed netlist equivalent (the equivalence checker); sign-off equiv and rtl pass | `make equiv`, sign-off | met |
 | B0 at 1.0 GHz by ECO rounds | not started | - | **open** |
 
 ## Building
