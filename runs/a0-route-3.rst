@@ -28,6 +28,13 @@ Sign-off, as far as it had reported when this record was written (excerpt in
    PASS  coverage, equiv (6 of 6), slack (36 of 36), corners, lvs, power, rtl (7 of 7), gatesim (24 of 24)
    FAIL  electrical   fail slew/func/SS: 70 pins over; worst u_prq_list.g_bin[6].u_state_gate.u_cell/SE 0.471 ns (at most 0.32)
    OPEN  ir           fail drop/VDD: 7.777 % (at most 3); fail drop/VSS: 12.223 % (at most 3)
+   PASS  gatesim (24 of 24), routing (6 of 6)
+   FAIL  drc          fail rule/M7.W.2: 299 of 'Max. horizontal width of M7 : 640nm' at (85.00, 78.62) in tme, ...
+
+The M7 width markers lie 0.768 um apart along the SRAM pin stripes (for
+example 84.243 to 85.757 um across, 0.054 um tall): they are the M7 pads of
+the via stacks from the SRAMs' M4 supply pins to M9, 14 cuts wide. The rail
+stacks of the grid carry a column limit of two; the SRAM connection has none.
 
 The repair margins did not mend the test-enable slew: against route 2 the
 misses grew from 9 to 70 pins, all on clock-gate SE pins fed by the scan-enable

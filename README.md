@@ -40,6 +40,7 @@ another run. "Sign-off" means `signoff run signoff/tme_a0.toml -j 8 --record
 | Rectangle near 1.3:1 at 48% utilization | core 312.12 x 240.30 um (1.299:1), 48.0% routed | measure | met |
 | SLVT at most 25% of cells | 0 of 86,183 cells | measure | met |
 | Signals on M1 to M7, grid on M8 and M9 | routing check passes with top layers M7 and M9 | sign-off | met |
+| DRC (kit deck, no class beyond a stock block's) | 299 markers of M7.W.2 on the SRAM supply via stacks | sign-off drc | **open** |
 | Static IR drop within 3% per rail | VDD 7.8%, VSS 12.0% (route 2) | sign-off ir | **open** |
 | Slew, capacitance, fanout limits | 70 clock-gate test-enable pins over the 320 ps slew limit at SS | sign-off electrical | **open** |
 | Full scan, 16 chains | 16 chains of 1,012 or 1,013 flops shift a pattern through | `make scan-test` | met |
@@ -95,6 +96,10 @@ reason:
 - **Slew on clock-gate test enables**: 70 pins over the limit at SS after the
   repair margins were added; the scan-enable leaf buffers drive up to 40 loads
   in a 40 um tile. Listed in `signoff/pending`.
+- **DRC, M7 maximum width**: 299 markers in the checked windows, all on the
+  M7 pads of the via stacks that join the SRAMs' M4 supply pins to M9, which
+  are 14 cuts wide. The rail stacks already have a column limit; the SRAM
+  connection needs one too. Listed in `signoff/pending`.
 - **Global routing overflow**: the global router ends with an overflow (525
   tracks on 481 edges in route 3) that detailed routing then clears; the flow
   starts detailed routing without waiting for zero overflow.
