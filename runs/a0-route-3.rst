@@ -19,8 +19,11 @@ build/signoff``. The flow took about 7 minutes from synthesis to GDS on
    corner slow, period 1000.0 ps: setup worst 32.0 ps, endpoints under 42 ps: 56
    PASS: floorplan and scan
 
-Sign-off, as far as it had reported when this record was written (excerpt in
-``signoff-excerpt.txt``):
+Sign-off took 70 min 33 s and ended ``SIGNOFF FAIL tme_a0 (not signed off): 25
+passed; failed: drc, electrical; open: ir``, with a worst setup slack of
+81.2 ps and hold of 6.2 ps; its figures are in ``signoff.csv`` and its lines in
+``signoff-excerpt.txt``. The slew and DRC items were added to the pending list
+after this run had read it, so the next run will report them as open:
 
 .. code-block:: text
 
@@ -28,7 +31,8 @@ Sign-off, as far as it had reported when this record was written (excerpt in
    PASS  coverage, equiv (6 of 6), slack (36 of 36), corners, lvs, power, rtl (7 of 7), gatesim (24 of 24)
    FAIL  electrical   fail slew/func/SS: 70 pins over; worst u_prq_list.g_bin[6].u_state_gate.u_cell/SE 0.471 ns (at most 0.32)
    OPEN  ir           fail drop/VDD: 7.777 % (at most 3); fail drop/VSS: 12.223 % (at most 3)
-   PASS  gatesim (24 of 24), routing (6 of 6)
+   PASS  gatesim (24 of 24), routing (6 of 6), mutants, exceptions, constrained (19 of 19),
+         clocks (10 of 10), sdc (20 of 20), goals (2 of 2)
    FAIL  drc          fail rule/M7.W.2: 299 of 'Max. horizontal width of M7 : 640nm' at (85.00, 78.62) in tme, ...
 
 The M7 width markers lie 0.768 um apart along the SRAM pin stripes (for

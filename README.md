@@ -11,8 +11,11 @@ on the routed A0 database.
 
 ![Routed A0 layout](runs/layout.png)
 
-The block is **not signed off**. The figures below come from the runs named in
-each row; what is open is listed under *Open items* and in `signoff/pending`.
+The block is **not signed off**. The last whole sign-off run (commit d4ac59d,
+`runs/signoff-excerpt.txt`) ended SIGNOFF FAIL with 25 checks passed, drc and
+electrical failed and ir open; all three now stand in `signoff/pending`. The
+figures below come from the runs named in each row; what is open is listed
+under *Open items*.
 
 ## Documents
 
@@ -33,8 +36,8 @@ another run. "Sign-off" means `signoff run signoff/tme_a0.toml -j 8 --record
 
 | Target (statement of work) | Measured | Run | State |
 |---|---|---|---|
-| 960 MHz (1041.6 ps) at SS 0.63 V 100 C with OCV, setup | worst setup slack +73.6 ps at SS, 0 ps TNS; sign-off slack 36 of 36 items pass | measure, sign-off | met |
-| Hold at FF (and every corner) | worst hold +7.3 ps at FF, +18.6 ps at SS | measure, sign-off | met |
+| 960 MHz (1041.6 ps) at SS 0.63 V 100 C with OCV, setup | sign-off worst setup slack +81.2 ps, slack 36 of 36 items pass; measure +73.6 ps at SS | sign-off, measure | met |
+| Hold at FF (and every corner) | sign-off worst hold +6.2 ps; measure +7.3 ps at FF, +18.6 ps at SS | sign-off, measure | met |
 | B0 margin: worst slack at 1000 ps, endpoints under 42 ps | +32.0 ps, 56 endpoints under 42 ps | measure | reported |
 | Insertion delay <= 350 ps, skew <= 80 ps, SRAM clock pins included | 315.3 / 50.4 ps at SS, 235.6 / 38.7 at TT, 191.2 / 32.9 at FF | measure | met |
 | Rectangle near 1.3:1 at 48% utilization | core 312.12 x 240.30 um (1.299:1), 48.0% routed | measure | met |
