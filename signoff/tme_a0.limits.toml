@@ -96,3 +96,18 @@ max = 5.0
 [[goal]]
 figure = "bench_max_hdr_latency_excess_cycles"
 max = 0.0
+
+# Throughput with the entries of a bin spread over its rows: the same rate for
+# any bin of up to 16 live entries, measured by the bench's spread-bin run
+# over the steady window that the specification defines.
+[[goal]]
+figure = "bench_max_spread_bin_pair_interval_cycles"
+max = 5.0
+
+# Outline at 48% utilization: (standard cells, about 13,600 um2 at netlist
+# freeze, plus the SRAMs' 22,430 um2) / 0.48 gives about 75,000 um2 of core
+# and 77,400 um2 of die with its margins; the ceiling leaves 2% for the
+# entry-move logic.
+[[goal]]
+figure = "die_area_um2"
+max = 79000
