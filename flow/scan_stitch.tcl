@@ -155,48 +155,97 @@ while {$removed} {
   }
 }
 
-# Scan enable tree: one buffer for each group of up to 40 loads in a 40 um tile.
-# The loads are every flop's SE pin and every pin that the netlist already had on scan_en (clock gates' test
-# enables, SRAM enable gating), so that the port drives only leaf buffers.
+# Scan enable tree: the flops' SE pins in groups of up to 40 loads in a 40 um tile, each group behind a BUFx4.
+# The other pins that the netlist already had on scan_en (clock gates' test enables, SRAM enable gating) get leaf
+# buffers of their own, BUFx6f for up to 8 loads in a 40 um tile: behind the flops' buffers their slew missed the limit.
 set enable_net [port_net $block scan_en]
 set tile [expr {40 * $dbu}]
-set groups {}
+
+# Timing-driven placement has already buffered scan_en (the clock gates' test enables sat 65 to a BUFx2 there):
+# take out those buffers, so that every load hangs on the port's net again
+proc enable_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      lappend found [list $inst $output]
+      if {$output ne "NULL"} {
+        lappend found {*}[enable_buffers $output]
+      }
+    }
+  }
+  return $found
+}
+set enable_buffers [enable_buffers $enable_net]
+foreach pair $enable_buffers {
+  lassign $pair inst output
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $enable_net
+      }
+    }
+  }
+}
+foreach pair $enable_buffers {
+  lassign $pair inst output
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
+}
+puts "TME: [llength $enable_buffers] buffers taken out of scan_en"
+set flop_groups {}
+set gate_groups {}
 foreach inst [$block getInsts] {
   if {![regexp {^SDF} [[$inst getMaster] getName]]} {
     continue
   }
   lassign [$inst getLocation] x y
-  dict lappend groups "[expr {$x / $tile}],[expr {$y / $tile}]" [$inst findITerm SE]
+  dict lappend flop_groups "[expr {$x / $tile}],[expr {$y / $tile}]" [$inst findITerm SE]
 }
 foreach iterm [$enable_net getITerms] {
   if {![$iterm isInputSignal] || [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
     continue
   }
   lassign [[$iterm getInst] getLocation] x y
-  dict lappend groups "[expr {$x / $tile}],[expr {$y / $tile}]" $iterm
+  dict lappend gate_groups "[expr {$x / $tile}],[expr {$y / $tile}]" $iterm
 }
-set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
-set leaf 0
-dict for {key members} $groups {
-  set members [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $members]
-  for {set start 0} {$start < [llength $members]} {incr start 40} {
-    set group [lrange $members $start [expr {$start + 39}]]
-    set net [odb::dbNet_create $block "scan_enable_$leaf"]
-    set buffer [odb::dbInst_create $block $leaf_master "scan_enable_buffer_$leaf"]
-    [$buffer findITerm A] connect $enable_net
-    [$buffer findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
-      $iterm connect $net
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+
+# One leaf buffer for each group, placed at the centre of its loads
+proc add_leaf_buffers {block enable_net groups master_name group_size leaf_name} {
+  upvar $leaf_name leaf
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no cell $master_name"
+  }
+  dict for {key members} $groups {
+    set members [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $members]
+    for {set start 0} {$start < [llength $members]} {incr start $group_size} {
+      set group [lrange $members $start [expr {$start + $group_size - 1}]]
+      set net [odb::dbNet_create $block "scan_enable_$leaf"]
+      set buffer [odb::dbInst_create $block $master "scan_enable_buffer_$leaf"]
+      [$buffer findITerm A] connect $enable_net
+      [$buffer findITerm Y] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        $iterm connect $net
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr leaf
     }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    incr leaf
   }
 }
+set leaf 0
+add_leaf_buffers $block $enable_net $flop_groups BUFx4_ASAP7_75t_L 40 leaf
+set flop_leaves $leaf
+add_leaf_buffers $block $enable_net $gate_groups BUFx6f_ASAP7_75t_L 8 leaf
+puts "TME: scan enable leaf buffers: $flop_leaves for flops, [expr {$leaf - $flop_leaves}] for other loads"
 global_connect
 puts "TME: $flop_count flops in $chain_count chains, scan enable through $leaf leaf buffers"
