@@ -95,7 +95,7 @@ cts: $(CTS_DEF)
 # Routing: global route with repair, detailed route, fill cells
 ROUTED := $(RESULTS)/5_route.odb
 $(STAMPS)/route.hash: FORCE | $(CTS_DEF)
-	$(call stamp,$(RESULTS)/4_cts.odb flow/config.mk,)
+	$(call stamp,$(RESULTS)/4_cts.odb flow/config.mk flow/grt_check.tcl,)
 
 $(ROUTED): $(STAMPS)/route.hash
 	@echo "route: from $(RESULTS)/4_cts.odb"

@@ -12,7 +12,7 @@ TME_BUILD ?= build/flow
 export TME_BUILD
 export WORK_HOME       = $(TME_ROOT)/$(TME_BUILD)/orfs
 export FLOW_VARIANT    = base
-export NUM_CORES       = 8
+export NUM_CORES      ?= 8
 
 # Netlist and constraints from synthesis
 export SYNTH_NETLIST_FILES   = $(TME_ROOT)/$(TME_BUILD)/synth/tme.v
@@ -90,7 +90,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TME_SDC_FILE           = $(SDC_FILE)
 export TME_HOLD_MARGIN        = $(HOLD_SLACK_MARGIN)
 
-# Routing and the final stage
+# Routing: the flow stops after global routing unless it ends without overflow
+export POST_GLOBAL_ROUTE_TCL = $(TME_ROOT)/flow/grt_check.tcl
+
+# The final stage
 export PRE_FINAL_REPORT_TCL = $(TME_ROOT)/flow/final_report.tcl
 
 # Reports
