@@ -1,8 +1,11 @@
 # Supply feed points at the bump sites
 
-# Each rail has bumps on a 50 um grid, the two grids offset by 25 um: VDD at (25 + 50i, 25 + 50j) um and
-# VSS at (50 + 50i, 50 + 50j) um from the die's origin. Each point moves across to the centre of the nearest M9 strap of its rail
-# that reaches its height; a site beyond the straps' ends feeds nothing.
+# The chip's bump array over the block is staggered: rows 25 um apart, sites 50 um apart in each row, every second row
+# shifted by 25 um, so the sites lie at (x0 + 25k, y0 + 25m) with k + m even. The two rails alternate along every row
+# and every column (VDD where (k - m) / 2 is even, VSS where it is odd), which gives each supply pair the shortest
+# loop and puts both rails at the same distance from every die edge. Each rail keeps one site per 2,500 um2. The array is
+# centred on the die. Each point moves across to the centre of the nearest M9 strap of its rail that reaches its
+# height; a site beyond the straps' ends feeds nothing.
 source [file dirname [info script]]/views.tcl
 read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
@@ -10,8 +13,17 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
+set pitch 25.0
 
-foreach {net_name start} {VDD 25.0 VSS 50.0} {
+# Sites that fit on the die at the pitch, the array centred
+proc array_start {extent pitch} {
+  set count [expr {int(floor($extent / $pitch))}]
+  return [list [expr {($extent - ($count - 1) * $pitch) / 2.0}] $count]
+}
+lassign [array_start $die_width $pitch] x0 columns
+lassign [array_start $die_height $pitch] y0 rows
+
+foreach net_name {VDD VSS} {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
@@ -21,8 +33,17 @@ foreach {net_name start} {VDD 25.0 VSS 50.0} {
     }
   }
   set points {}
-  for {set x $start} {$x < $die_width} {set x [expr {$x + 50.0}]} {
-    for {set y $start} {$y < $die_height} {set y [expr {$y + 50.0}]} {
+  for {set k 0} {$k < $columns} {incr k} {
+    for {set m 0} {$m < $rows} {incr m} {
+      if {($k + $m) % 2 != 0} {
+        continue
+      }
+      set rail [expr {(($k - $m) / 2) % 2 == 0 ? "VDD" : "VSS"}]
+      if {$rail ne $net_name} {
+        continue
+      }
+      set x [expr {$x0 + $k * $pitch}]
+      set y [expr {$y0 + $m * $pitch}]
       set best ""
       foreach strap $straps {
         lassign $strap centre bottom top
@@ -31,7 +52,7 @@ foreach {net_name start} {VDD 25.0 VSS 50.0} {
         }
       }
       if {$best ne ""} {
-        lappend points [format {["M9", %.3f, %.1f]} $best $y]
+        lappend points [format {["M9", %.3f, %.2f]} $best $y]
       }
     }
   }
