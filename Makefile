@@ -181,6 +181,7 @@ signoff-all:
 	$(MAKE) --no-print-directory signoff || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory scan-test || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
 	python3 scripts/ir_report.py $(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
@@ -235,3 +236,6 @@ ci-layout: place early conformance test-checks equiv
 
 # Scan chain shift test of the layout netlist
 include tests/scan.mk
+
+# Four-state reset simulation of the RTL and of the final netlist
+include tools/reset_sim.mk

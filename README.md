@@ -47,6 +47,7 @@ another run. "Sign-off" means `signoff run signoff/tme_a0.toml -j 8 --record
 | Static IR drop within 3% per rail | VDD 7.8%, VSS 12.0% (route 2) | sign-off ir | **open** |
 | Slew, capacitance, fanout limits | 70 clock-gate test-enable pins over the 320 ps slew limit at SS | sign-off electrical | **open** |
 | Full scan, 16 chains | 16 chains of 1,012 or 1,013 flops shift a pattern through | `make scan-test` | met |
+| No control output unknown after reset (four-state simulation) | `hdr_ready`, `cmd_ready` and `res_valid` 0 or 1 in all 38 checks after reset, on the RTL and on the final netlist; both mutants caught (`runs/reset-sim-route-3.txt`) | `make reset-sim`, `make reset-sim-fault` | met |
 | Clock gating | 201 gates through the ICG wrapper, reset in every enable | synthesis | met |
 | About 50,000 cells | 60,476 after synthesis at `N_SEARCH` = 3 (nearest allowed value); plan corrected | `make cell-count` | corrected |
 | One header and one post every 5 cycles (bins up to 16 entries) | 4.34 cycles per pair | bench `test=workload` | met |
@@ -73,7 +74,8 @@ when they change.
 | `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make measure` | The project's own measurements: utilization, SLVT share, insertion and skew, slack at 1000 ps, conformance |
 | `make signoff` | The whole sign-off run on the routed layout |
-| `make signoff-all` | The sign-off run, then the measurements, the scan test and the IR report per rail |
+| `make signoff-all` | The sign-off run, then the measurements, the scan test, the reset simulation and the IR report per rail |
+| `make reset-sim` | Four-state reset simulation of the RTL and of the final netlist |
 | `make early` | Early sign-off of the placed layout: constraints, exceptions, taps |
 | `make cell-count` | Cell count by unit into `doc/cell_count.rst` |
 | `make ci` | What CI runs (below) |
@@ -119,6 +121,8 @@ reason:
 Sign-off is the machine's `signoff` command; only SIGNOFF PASS counts as signed
 off. The project's own scripts cover what it does not measure: utilization,
 SLVT share, insertion delay and skew, slack at 1000 ps, floorplan and scan
-conformance (`make measure`), the scan shift simulation (`make scan-test`) and
-the IR drop per rail (`scripts/ir_report.py`). Each of them is seen to fail on a
-bad input (`make test-checks`, `make scan-test-fault`, `tests/cases/ir_over`).
+conformance (`make measure`), the scan shift simulation (`make scan-test`), the
+four-state reset simulation (`make reset-sim`) and the IR drop per rail
+(`scripts/ir_report.py`). Each of them is seen to fail on a bad input (`make
+test-checks`, `make scan-test-fault`, `make reset-sim-fault`,
+`tests/cases/ir_over`).
