@@ -140,8 +140,8 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        compares are counted in the hazard unit. The plan is about 49,000
        cells before clock tree and repair, and the first synthesis sets
        ``N_SEARCH``.
-     - ``make cell-count``: 60,476 cells at ``N_SEARCH`` = 3
-       (doc/cell_count.rst)
+     - ``make cell-count``: 61,776 cells in the flat synthesis at
+       ``N_SEARCH`` = 3 (doc/cell_count.rst)
      - closed
    * - DR-13
      - Rows of one search are read in different cycles while an insert moves

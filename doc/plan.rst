@@ -1081,10 +1081,8 @@ keep 2,048 validity bits per list in registers (with their read multiplexers),
 and from the candidate payloads of the searches, which return every result
 field without a second read.
 
-The table below is from ``make cell-count``, a synthesis with the same script
-and settings that keeps every module, and counts cells under each instance of
-the top. Logic optimised across module borders is counted at the top level, so
-the per-unit figures are indicative; the total equals the flat synthesis.
+The count below is from ``make cell-count``. It gives each unit's own logic,
+so its total is above that of the flat synthesis that the layout uses.
 
 .. include:: cell_count.rst
 

@@ -39,9 +39,9 @@ foreach line [split [read $list_file] "\n"] {
 close $list_file
 read_rtl -top tme -parameter N_SEARCH=$n_search {*}$sources
 
-# For the cell count by unit, keep every module and group the cells into them
+# For the cell count by unit, keep every module with the ports of its text, so no logic crosses a border
 if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
-  set_keep_hierarchy -all -across
+  set_keep_hierarchy -all -in_place
 }
 link_design tme
 

@@ -49,7 +49,7 @@ another run. "Sign-off" means `signoff run signoff/tme_a0.toml -j 8 --record
 | Full scan, 16 chains | 16 chains of 1,012 or 1,013 flops shift a pattern through | `make scan-test` | met |
 | No control output unknown after reset (four-state simulation) | `hdr_ready`, `cmd_ready` and `res_valid` 0 or 1 in all 38 checks after reset, on the RTL and on the final netlist; both mutants caught (`runs/reset-sim-route-3.txt`) | `make reset-sim`, `make reset-sim-fault` | met |
 | Clock gating | 201 gates through the ICG wrapper, reset in every enable | synthesis | met |
-| About 50,000 cells | 60,476 after synthesis at `N_SEARCH` = 3 (nearest allowed value); plan corrected | `make cell-count` | corrected |
+| About 50,000 cells | 61,776 after the flat synthesis at `N_SEARCH` = 3 (nearest allowed value); plan corrected; by unit in `doc/cell_count.rst` | `make cell-count` | corrected |
 | One header and one post every 5 cycles (bins up to 16 entries) | 4.34 cycles per pair | bench `test=workload` | met |
 | Header result within 7 + rows - 1 cycles | worst excess 0 over all runs (-1 in most) | bench, every run | met |
 | Port budgets 40/50/45% of the period, drivers and loads | sdc, constrained and exceptions pass at placement | `make early` | met at placement |
