@@ -232,6 +232,7 @@ ci: ci-function ci-layout
 
 ci-function:
 	signoff run signoff/tme_a0.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)
+	$(MAKE) --no-print-directory reset-sim-rtl reset-sim-fault-rtl
 
 ci-layout: place early conformance test-checks equiv
 
