@@ -21,7 +21,7 @@ DONT_USE := $(shell sed -n 's/^export TME_DONT_USE *= *//p' flow/config.mk)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         TME_ROOT=$(CURDIR) TME_BUILD=$(BUILD) OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: signoff-all ci ci-function ci-layout conformance cell-count all synth floorplan place cts route final views measure test-checks signoff early picture report rtl-list design-json bumps clean-flow FORCE
+.PHONY: grt-check-fault signoff-all ci ci-function ci-layout conformance cell-count all synth floorplan place cts route final views measure test-checks signoff early picture report rtl-list design-json bumps clean-flow FORCE
 all: place
 
 # Inputs of each stage, hashed by content: a stage runs again only when its hash changes
@@ -95,7 +95,7 @@ cts: $(CTS_DEF)
 # Routing: global route with repair, detailed route, fill cells
 ROUTED := $(RESULTS)/5_route.odb
 $(STAMPS)/route.hash: FORCE | $(CTS_DEF)
-	$(call stamp,$(RESULTS)/4_cts.odb flow/config.mk flow/grt_check.tcl,)
+	$(call stamp,$(RESULTS)/4_cts.odb flow/config.mk flow/grt_layers.tcl flow/grt_check.tcl,)
 
 $(ROUTED): $(STAMPS)/route.hash
 	@echo "route: from $(RESULTS)/4_cts.odb"
@@ -103,6 +103,14 @@ $(ROUTED): $(STAMPS)/route.hash
 	$(ORFS) do-route
 
 route: $(ROUTED)
+
+# Fault case of the check after global routing: with half of each layer held back it must stop
+grt-check-fault:
+	@mkdir -p $(BUILD)/grt-check-fault
+	LAYOUT_ODB=$(RESULTS)/5_1_grt.odb TME_ROOT=$(CURDIR) REPORTS_DIR=$(BUILD)/grt-check-fault RESULTS_DIR=$(BUILD)/grt-check-fault \
+	  $(LAYPNR) -exit -no_init -threads 8 tests/grt_check_fault.tcl > $(BUILD)/grt-check-fault/run.log 2>&1 || true
+	@grep -h "^grt-check-fault:" $(BUILD)/grt-check-fault/run.log || { echo "grt-check-fault: FAIL: no verdict"; exit 1; }
+	@grep -q "^grt-check-fault: PASS" $(BUILD)/grt-check-fault/run.log
 
 # Final stage: database, DEF, netlist, parasitics, GDS
 FINAL_DEF := $(BUILD)/final.def

@@ -91,6 +91,7 @@ export TME_SDC_FILE           = $(SDC_FILE)
 export TME_HOLD_MARGIN        = $(HOLD_SLACK_MARGIN)
 
 # Routing: the flow stops after global routing unless it ends without overflow
+export PRE_GLOBAL_ROUTE_TCL  = $(TME_ROOT)/flow/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TME_ROOT)/flow/grt_check.tcl
 
 # The final stage
