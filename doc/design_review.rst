@@ -4,6 +4,8 @@ Design review
 Every fault found in the reviews of the plan is kept in the table below. The
 first review was held on the architecture plan against the statement of work
 (DR-1 to DR-14). The second was held on this specification (R2-1 to R2-4).
+The third was held on the entry move that the specification added for R2-3
+(R3-1 to R3-9), before its RTL was written.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the bench run or flow run that
 covers it. The bench runs are described in *Tag-matching engine
@@ -189,12 +191,14 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        Every search of that bin then reads eight rows, and the 5-cycle rate
        is lost for that bin.
      - medium
-     - No fix. No entry move operation is built. The rate holds for bins that
-       stay within two rows, and the row choice fills occupied rows first.
-     - bench run ``test=full_bins`` prints ``spread_bin_pair_interval_cycles``
-       for eight entries over eight rows: 10.9 cycles per pair, against 4.3
-       on one row (commit 4a3ff82)
-     - open: the rate is lost for such a bin
+     - The entry move packs a spread bin back into two rows, one entry at a
+       time, in port cycles that searches leave free (specification, section
+       Entry move). Before it the figure was 10.9 cycles per pair for eight
+       entries over eight rows, against 4.3 on one row (commit 4a3ff82).
+     - bench run ``test=full_bins``: 16 entries of each list two to a row over
+       eight rows, ``spread_bin_settle_pairs`` at most 100 and
+       ``spread_bin_pair_interval_cycles`` at most 5.0 over the steady window
+     - open: specified, RTL to follow
    * - R2-4
      - Command results of one bin queued in the egress must leave before a
        header result of that bin, and push it past its latency limit.
@@ -206,3 +210,100 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        eight other bins send headers every second cycle, with a header of the
        bin placed at 16 points in 128 cases; worst excess -1 cycle
      - closed
+   * - R3-1
+     - A header reads row 1 of its bin before an entry is switched there from
+       row 6, and row 6 after: it misses the receive. In the other order it
+       holds the receive twice, and its removal at row 6 leaves the receive
+       live in row 1, to be matched again.
+     - high
+     - The switch waits until no search of the list and bin is in flight, and new
+       searches of that list and bin wait at issue (for a PRQ move,
+       ``hdr_ready`` is low). A search issued in the switch cycle reads after
+       it.
+     - bench run ``test=full_bins``: pairs on the spread bin during all its
+       moves, and a header that takes an entry while it moves
+     - open: specified, RTL to follow
+   * - R3-2
+     - The copy in the pending table is preloaded into a post issued while the
+       source is still live; the post holds the message at two places, and
+       with the source taken first the copy's slot is removed as well.
+     - high
+     - The copy is pushed as not live, so it is never preloaded, and its slot
+       stays free in the mask until the switch.
+     - bench run ``test=full_bins``: posts of the bin issued during UMQ moves
+     - open: specified, RTL to follow
+   * - R3-3
+     - A post decided during a PRQ move stores its receive in the target slot,
+       which is free in the mask; the switch then takes it over and the
+       moving receive is lost. A receive stored in the target's partner slot
+       writes its bank row without reading the target, over the copy.
+     - high
+     - An insert into the target slot or its partner between choice and switch
+       abandons the move.
+     - bench run ``test=full_bins``: posts into the bin during a move, with the
+       lowest free slots in the target row
+     - open: specified, RTL to follow
+   * - R3-4
+     - A cancel removes the moving receive and a post reuses its source slot
+       before the switch; the switch clears the new receive, or makes the
+       cancelled one live again at the target.
+     - high
+     - A removal at the source between choice and switch abandons the move.
+     - bench run ``test=full_bins``: a cancel of the moving entry and a header
+       that takes it, each followed by a post into the bin
+     - open: specified, RTL to follow
+   * - R3-5
+     - The copy read finds the source slot still pending, and copies stale SRAM
+       data. A partner read of an insert in flight and the copy read use the
+       same bank's partner register.
+     - high
+     - The copy read runs only while the list's pending table is empty. The
+       copy is pushed three cycles later, before a partner read that starts
+       after the copy read can capture into that register.
+     - bench run ``test=full_bins``: the spread pairs, which store an entry in
+       each pair, on both lists
+     - open: specified, RTL to follow
+   * - R3-6
+     - A PRQ copy pushed after a header's admission takes one of the three
+       places that admission keeps, so a post ordered before the header waits
+       for room and the header misses its bound. A copy push and a decision's
+       insert in one cycle would both need the table's one write port.
+     - high
+     - ``hdr_ready`` is low from a PRQ copy read to its push. The next
+       decision's room counts the copy push, and a copy push that meets a
+       decision's insert abandons the move.
+     - every bench run's ``hdr_latency_excess_cycles`` (goal 0), and
+       ``test=full_bins`` spread pairs
+     - open: specified, RTL to follow
+   * - R3-7
+     - A reset during a move leaves the switch step set, and the first cycle
+       without a decision after the reset sets the target's mask bit: an
+       entry appears in an empty list with the copy's data.
+     - high
+     - The move state is cleared by the reset like every other control
+       register. A written copy then lies in a free slot.
+     - bench run ``test=reset``: a reset in the middle of a move, a header and a
+       post of the moving bin in the first ready cycle, and probes that would
+       find the copy
+     - open: specified, RTL to follow
+   * - R3-8
+     - A bin of 24 entries in three full rows has no free slot outside any row.
+       A move triggered by three rows alone would choose a live target slot and
+       overwrite it.
+     - medium
+     - A bin is spread only when its entries fit into one row fewer (L at most
+       8 x (R - 1)), so a target slot exists. A full bin is never spread.
+     - bench run ``test=full_bins``: a full bin keeps its eight rows and its 64
+       entries, and a bin filled to 64 during a move
+     - open: specified, RTL to follow
+   * - R3-9
+     - The move presents its bin on the decision bin select. A switch in a
+       decision cycle would write the decision bin's state, and counting the
+       move as an insert and a removal would advance the sequence counter and
+       move the half live counts of the lap rule.
+     - high
+     - Choice and switch take only cycles without a decision, with the move's
+       bin on the select, and the switch changes only the two mask bits.
+     - bench runs ``test=full_bins`` (other bins decided during the moves) and
+       ``test=seq_wrap``
+     - open: specified, RTL to follow

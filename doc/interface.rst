@@ -199,8 +199,10 @@ A header searches the PRQ bin of its communicator.
 
 Header latency: when ``res_ready`` is high, the result of a header accepted in
 cycle 0 is offered (``res_valid`` high) no later than cycle 7 + R - 1, where R
-is the number of occupied rows of its PRQ bin (at least 1). A row holds eight
-entries, and a bin with L live entries occupies at least ceil(L/8) rows.
+is the number of occupied rows of its PRQ bin in cycle 1 (at least 1). A row
+holds eight entries, and a bin with L live entries occupies at least
+ceil(L/8) rows. The entry move (see `Entry move`_) keeps a bin of up to 16
+live entries in at most two rows once it has settled.
 
 Commands
 --------
@@ -382,6 +384,9 @@ The cases below follow from these rules.
        later commands wait for it. Its order against headers is free.
    * - A full bin, a full matched-probe table
      - See `Full bins`_ and `Commands`_.
+   * - A header, post, cancel or matched probe on an entry that the engine is
+       moving between rows
+     - The same outcome as without the move (see `Entry move`_).
 
 Full bins
 ---------
@@ -408,6 +413,40 @@ in that half: the header gives ``HDR_DROPPED``, the post ``POST_FULL``, the bin
 goes into overflow, and the counter does not advance. ``STATUS.lap`` is set. An
 entry therefore keeps its place in the order for at least 2^21 later stores in
 its bin.
+
+Entry move
+----------
+
+Removals can leave the live entries of a bin in more rows than they need. A
+bin of one list is *spread* when it occupies R rows, R is at least 3, and its
+L live entries number at most 8 x (R - 1). The engine then moves entries of
+that bin, one at a time, from its emptiest occupied row into free slots of its
+other occupied rows, until the bin is no longer spread. A bin of up to 16 live
+entries then occupies at most two rows. A moved entry keeps its sequence
+number and its fields.
+
+A move is not an operation and gives no result. What it changes at the ports:
+
+* No result changes. Every header, post, probe, matched probe and cancel has
+  the outcome, fields and sequence number that the order rules give without
+  moves. No entry is lost, found twice or taken out of sequence order.
+* ``hdr_ready`` can be low for some cycles while a move of a PRQ bin is under
+  way, and ``cmd_ready`` can fall when a command that searches the moving list
+  and bin waits at issue. The header latency bound counts from acceptance, with
+  R taken in cycle 1, and a move never adds a row.
+* The occupied rows of ``BIN_COUNT`` can fall between two reads with no
+  operation on the bin. The live count never changes by a move.
+* A move uses the list's SRAM port in cycles that searches leave free and at
+  the priority of inserts. It takes at most three of any nine port cycles, and
+  only while a bin is spread.
+* Reset stops a move. No entry survives a reset, and a command or header in
+  the first ready cycle after it is served normally.
+
+Settling: with header and post pairs on one bin, at most four in flight, and
+both lists of that bin holding 16 live entries two to a row over eight rows,
+both lists are back at two rows within 100 pairs. Over the 100 pairs that
+follow, the pairs complete at the rate of the statement of work, one every 5
+cycles or faster.
 
 Configuration registers
 -----------------------
@@ -457,7 +496,8 @@ new value. Any other address, and a write to a read-only register (``ID``,
    * - 0x07
      - ``BIN_COUNT``
      - read
-     - Bits 6:0: live entries of the selected bin; bits 11:8: occupied rows.
+     - Bits 6:0: live entries of the selected bin; bits 11:8: occupied rows,
+       which an entry move can lower.
    * - 0x08
      - ``BIN_SEQ``
      - read, write

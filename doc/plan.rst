@@ -57,7 +57,8 @@ Units
    * - ``tme_list_mgr``
      - ``u_prq_list``, ``u_umq_list``
      - Slot masks, per-bin live counts and sequence counters, row and slot
-       choice for inserts.
+       choice for inserts, source and target choice and switch of an entry
+       move.
    * - ``tme_search``
      - ``u_prq_search``, ``u_umq_search``
      - ``N_SEARCH`` search contexts with their keys and kept candidates, the
@@ -72,7 +73,7 @@ Units
    * - ``tme_hazard``
      - ``u_hazard``
      - Order matrix, decision arbiter, update broadcast, pending insert
-       tables, preload and snoop compares.
+       tables, preload and snoop compares, entry move unit.
    * - ``tme_mpt``
      - ``u_mpt``
      - Matched-probe table of 64 handles in one 64x28 SRAM.
@@ -394,9 +395,10 @@ command reads then wait for gaps until the bins fill. In the rate workload
 every bin holds at most 16 live entries, which bounds how far headers can run
 ahead of posts.
 
-When a bin's entries are spread over more than two rows after removals, every
-search of that bin reads more rows and the rate is not held for that bin. No
-operation moves entries between rows.
+Removals can leave a bin's entries spread over more rows than they need, and
+every search of that bin then reads every one of those rows. The entry move
+(see `Entry move`_) packs such a bin back into two rows, after which the budget
+above holds again for it.
 
 Header admission
 ----------------
@@ -412,6 +414,8 @@ in cycle t only when all of these hold:
 * The PRQ pending insert table holds at most one insert.
 * The egress can take the result of every header in flight plus one more.
 * No cancel is waiting to start its reads.
+* No PRQ entry move is between its copy read and its copy push, or waiting to
+  switch.
 
 Headers are therefore accepted at most every second cycle, and a header
 accepted in cycle t reads its rows in cycles t+2 to t+R+1. The pending-table
@@ -419,7 +423,9 @@ condition keeps three places free, one for each command that can be decided
 ahead of the header, so a header never waits for room in the table. It also
 holds headers back while PRQ inserts are waiting, which gives the write engine
 port cycles. A waiting cancel drops ``hdr_ready`` for one cycle, so that its
-reads can be booked without meeting a header's.
+reads can be booked without meeting a header's. The PRQ move conditions keep
+the copy that a move pushes out of the three places, and let the searches of
+the moving bin drain before the switch.
 
 The UMQ pending table needs no such condition. UMQ inserts come only from
 headers, at most one every second cycle, and the write engine goes first on
@@ -557,6 +563,180 @@ because the newer write lands later. The read-modify-write reads the partner
 slot after every earlier insert into it has been written, and nothing else
 writes that bank row between the read and the write.
 
+Entry move
+----------
+
+Removals free slots anywhere in a bin, while inserts fill the first occupied
+row that has room. A bin can therefore keep a few entries in each of many rows,
+and every search of it reads all of them. The move unit in the hazard unit
+moves entries of such a bin, one at a time, into free slots of the bin's
+other rows until it holds no more rows than it needs. An entry keeps its
+sequence number, so a move changes no result. The unit's state is about 35
+registers: a bin pointer, the list and bin of the move, the source and target
+row and slot, the step, and whether the move is abandoned. Its data path is the
+banks' partner registers and the pending insert tables, which exist for
+inserts already.
+
+Spread bins
+~~~~~~~~~~~
+
+Let L be the live entries and R the occupied rows of one bin of one list. The
+bin is *spread* when R is at least 3 and L is at most 8 x (R - 1), which means
+that its entries fit into one row fewer. A spread bin always has a free slot
+outside any one of its rows, so a move is always possible. Moves stop when the
+bin is no longer spread: a bin of up to 16 live entries then occupies at most
+two rows, and a larger bin at most ceil(L / 8) rows. Two rows are left alone,
+because the rate budget already allows them and packing them further would
+spend port cycles on every small bin.
+
+Steps of a move
+~~~~~~~~~~~~~~~
+
+One move runs at a time in the whole engine. Its steps for a bin b of list X
+are the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - When
+     - Work
+   * - Scan
+     - Each cycle without a decision and without a move
+     - The hazard unit drives the bin pointer onto the decision bin select, so
+       both list managers present bin b. When neither list of b is spread the
+       pointer moves to the next bin.
+   * - Choice
+     - The same cycle, when list X of b is spread (PRQ first)
+     - Source: the occupied row with the fewest live entries, the highest such
+       row on a tie, and its highest live slot. Target: the lowest occupied row
+       other than the source row that has a free slot, and its lowest free
+       slot. Both are registered.
+   * - Copy read
+     - A port cycle of X that no search read and no write engine access
+       takes, while X's pending insert table is empty
+     - The source row is read, and the source slot's half is kept in its
+       bank's partner register.
+   * - Copy push
+     - Three cycles after the copy read
+     - The source entry is pushed into X's pending insert table for the
+       target row and slot. The copy is never preloaded into a search and
+       always reads its partner slot. If a decision pushes an insert into X's
+       table in the same cycle, the move is abandoned.
+   * - Write
+     - Write engine, in table order
+     - Read-modify-write of the target row like any insert.
+   * - Switch
+     - A cycle without a decision, when no search context of X and b is
+       valid and no pending insert of X names the target row
+     - The list manager sets the target slot's mask bit and clears the source
+       slot's, in one cycle. Live counts, half live counts and the sequence
+       counter do not change.
+
+While a move waits to switch, no new search of X and b issues. Commands that
+search X in bin b wait at issue, and for a PRQ move ``hdr_ready`` is low,
+because the bin of a header is not known at admission. The searches already
+in flight decide in their turn, and the switch follows.
+
+A move is abandoned, and nothing is switched, when between its choice and its
+switch a decision removes the source entry, or inserts into the target slot or
+into the target slot's partner. The copy then lies in a free slot. After a
+switch or an abandoned move the unit makes its next choice on the same bin,
+so a bin settles before the pointer moves on.
+
+SRAM port share
+~~~~~~~~~~~~~~~
+
+A move takes three port cycles of its list: the copy read, and the partner
+read and the write of the target row. The copy read takes only a cycle that
+no search read and no write wants. The partner read and the write have the
+write engine's priority, which is above command reads on the UMQ port and
+above cancel reads on the PRQ port. From one copy read to the next there are
+at least nine cycles (copy push 3 cycles after the read, partner read and
+write 1 and 3 cycles after the push, switch after the write, a choice after
+the switch), so moves take at most 3 of any 9 cycles of a port, and only
+while a bin is spread.
+
+What operations see
+~~~~~~~~~~~~~~~~~~~
+
+At every cycle the moving entry is live in exactly one slot. Before the switch
+it is live at the source, and the copy at the target is neither live nor
+preloaded. After the switch it is live at the target, where its data was
+written before the switch. The switch changes the slot masks of one bin of one
+list only, in a cycle without a decision, so it never meets an insert choice
+or a removal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation during a move of list X, bin b
+     - What it sees
+   * - Search of X and b issued before the switch waits
+     - Its rows are read before the switch, and it decides before the switch.
+       It finds the entry at the source.
+   * - Search of X and b issued in the switch cycle or later
+     - It reads its rows after the switch, with the mask after the switch. It
+       finds the entry at the target.
+   * - Header
+     - Admission pauses while a PRQ move is between copy read and copy push or
+       waits to switch. After acceptance nothing changes: R is taken at issue,
+       and a switch never adds a row.
+   * - Header or matched probe that takes the moving entry, cancel of it
+     - The entry is removed at the slot where it is live, and the move is
+       abandoned when that is the source.
+   * - Post to bin b during a PRQ move
+     - Its receive is stored by the usual row choice. If it takes the target
+       slot or its partner, the move is abandoned.
+   * - Probe
+     - As any search. Nothing is removed.
+   * - Matched receive, configuration
+     - No list access. ``BIN_COUNT`` shows the rows of the moment, which fall
+       at each switch, and the live count, which a move does not change.
+   * - Reset
+     - The move state is cleared with the rest. A copy written before the
+       reset lies in a slot that the reset marks free. The first access after
+       the reset finds an idle move unit.
+
+No match is lost, duplicated or taken out of sequence order, for these
+reasons:
+
+* A search reads each row once and qualifies hits by the mask when the data
+  returns. Its reads all lie on one side of a switch, so it sees the moving
+  entry exactly once, at the slot where it is live.
+* The copy read happens while X's pending table is empty, so the source slot's
+  write has landed and the SRAM holds the entry. The switch waits until no
+  pending insert names the target row, so the copy has been written, and no
+  write that was queued before the switch can later overwrite that bank row
+  half. A write queued after the copy into the target slot or its partner
+  abandons the move.
+* The entry keeps its sequence number, so its age against any snapshot, the
+  exclusion of fresh entries and the lap rule's half counts are unchanged.
+* A removal of the entry clears the mask bit where it is live, and a removal
+  at the source before the switch abandons the move, so the entry never comes
+  back.
+
+Settling
+~~~~~~~~
+
+Without other traffic, each move takes one entry out of the emptiest row and
+puts it into the lowest row with room. A bin of 16 entries, two in each of its
+eight rows, fills row 0 from rows 7, 6 and 5 and then row 1 from rows 4, 3 and
+2, which is 12 moves. Each move takes at least 9 cycles and, under traffic on
+the bin, waits for a free port cycle, an empty pending table and the searches
+of the bin to drain. The specification's
+settling time for the spread-bin bench case is therefore given in pairs: with
+one header and one post of the bin offered per pair, at most four pairs in
+flight, and both lists of the bin holding 16 live entries spread two to a row
+over all eight rows, both lists must be back at two rows within 100 pairs.
+
+The steady window is the 100 pairs that follow the settling point, which is
+the end of the first group of four pairs after which both lists of the bin
+read two rows or fewer in ``BIN_COUNT``. The bench reads ``BIN_COUNT`` only
+between groups before that point, and not at all in the steady window. The
+spread-bin figure is the mean interval between the matches of the steady
+window, and its limit is the rate of the statement of work, 5 cycles.
+
 Result order, credit and urgency
 --------------------------------
 
@@ -659,6 +839,8 @@ is never read as an entry, for these reasons:
 * A read-modify-write may copy a free partner slot's random data back, which
   is harmless because the mask still marks it free.
 * The matched-probe SRAM is read only for a handle in use.
+* A move's copy that was written before the reset lies in a slot that is
+  free after it.
 
 So no initialisation sweep is needed, and ``hdr_ready`` and ``cmd_ready`` rise
 within 4 cycles of the release of ``rst_n``, as the interface states. The SRAM
@@ -1125,8 +1307,13 @@ design review finding is in the review table.
      - ``res_ready`` low for 30 cycles and toggling with long stalls
      - DR-8
    * - ``test=full_bins``
-     - A full bin of each list and of both, then more traffic on it
-     - DR-14
+     - A full bin of each list and of both, then more traffic on it; pairs on
+       a bin of both lists spread two to a row over eight rows, with the
+       settling time and the steady window of `Settling`_ (prints
+       ``spread_bin_settle_pairs`` and ``spread_bin_pair_interval_cycles``);
+       a header that takes an entry while it moves, a cancel of it, a post
+       into the bin during a move, a bin that fills during a move
+     - DR-14, R2-3, R3-1 to R3-6, R3-8, R3-9
    * - ``test=handles``
      - 64 handles held, a 65th matched probe, bad and reserved handles
      - DR-10, R2-1
@@ -1139,8 +1326,10 @@ design review finding is in the review table.
        case on communicator 0
      - DR-6, DR-13
    * - ``test=reset``
-     - Three resets in mid-traffic, a transfer in the first ready cycle
-     - reset
+     - Three resets in mid-traffic, a transfer in the first ready cycle, and
+       a reset in the middle of an entry move with a header and a command in
+       the first ready cycle on the moving bin
+     - reset, R3-7
 
 Every run without result back-pressure prints
 ``hdr_latency_excess_cycles``.
