@@ -5,7 +5,8 @@ Every fault found in the reviews of the plan is kept in the table below. The
 first review was held on the architecture plan against the statement of work
 (DR-1 to DR-14). The second was held on this specification (R2-1 to R2-4).
 The third was held on the entry move that the specification added for R2-3
-(R3-1 to R3-9), before its RTL was written.
+(R3-1 to R3-10), before its RTL was written, and R3-10 when its bench case
+was written.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the bench run or flow run that
 covers it. The bench runs are described in *Tag-matching engine
@@ -269,9 +270,9 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        for room and the header misses its bound. A copy push and a decision's
        insert in one cycle would both need the table's one write port.
      - high
-     - ``hdr_ready`` is low from a PRQ copy read to its push. The next
-       decision's room counts the copy push, and a copy push that meets a
-       decision's insert abandons the move.
+     - ``hdr_ready`` is low through a PRQ move. The next decision's room
+       counts the copy push, and a copy push that meets a decision's insert
+       abandons the move.
      - every bench run's ``hdr_latency_excess_cycles`` (goal 0), and
        ``test=full_bins`` spread pairs
      - open: specified, RTL to follow
@@ -306,4 +307,14 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        bin on the select, and the switch changes only the two mask bits.
      - bench runs ``test=full_bins`` (other bins decided during the moves) and
        ``test=seq_wrap``
+     - open: specified, RTL to follow
+   * - R3-10
+     - With the copy read limited to cycles that every search leaves free, the
+       spread bin's own eight-row searches keep both ports busy (about 10 port
+       cycles per pair), and the bin never settles.
+     - high
+     - The copy read goes ahead of command reads, and ``hdr_ready`` is low
+       through a PRQ move, so booked header reads end within eight cycles.
+     - bench run ``test=full_bins``: pairs start while the bin is still
+       spread, and ``spread_bin_settle_pairs`` must stay within 100
      - open: specified, RTL to follow

@@ -430,15 +430,15 @@ A move is not an operation and gives no result. What it changes at the ports:
 * No result changes. Every header, post, probe, matched probe and cancel has
   the outcome, fields and sequence number that the order rules give without
   moves. No entry is lost, found twice or taken out of sequence order.
-* ``hdr_ready`` can be low for some cycles while a move of a PRQ bin is under
-  way, and ``cmd_ready`` can fall when a command that searches the moving list
+* ``hdr_ready`` is low while a move of a PRQ bin is under way, and
+  ``cmd_ready`` can fall when a command that searches the moving list
   and bin waits at issue. The header latency bound counts from acceptance, with
   R taken in cycle 1, and a move never adds a row.
 * The occupied rows of ``BIN_COUNT`` can fall between two reads with no
   operation on the bin. The live count never changes by a move.
-* A move uses the list's SRAM port in cycles that searches leave free and at
-  the priority of inserts. It takes at most three of any nine port cycles, and
-  only while a bin is spread.
+* A move uses the list's SRAM port after header reads and inserts and before
+  command reads. It takes at most three of any nine port cycles, and only
+  while a bin is spread.
 * Reset stops a move. No entry survives a reset, and a command or header in
   the first ready cycle after it is served normally.
 

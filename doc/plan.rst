@@ -414,8 +414,7 @@ in cycle t only when all of these hold:
 * The PRQ pending insert table holds at most one insert.
 * The egress can take the result of every header in flight plus one more.
 * No cancel is waiting to start its reads.
-* No PRQ entry move is between its copy read and its copy push, or waiting to
-  switch.
+* No PRQ entry move is under way, from its choice to its switch.
 
 Headers are therefore accepted at most every second cycle, and a header
 accepted in cycle t reads its rows in cycles t+2 to t+R+1. The pending-table
@@ -423,9 +422,10 @@ condition keeps three places free, one for each command that can be decided
 ahead of the header, so a header never waits for room in the table. It also
 holds headers back while PRQ inserts are waiting, which gives the write engine
 port cycles. A waiting cancel drops ``hdr_ready`` for one cycle, so that its
-reads can be booked without meeting a header's. The PRQ move conditions keep
-the copy that a move pushes out of the three places, and let the searches of
-the moving bin drain before the switch.
+reads can be booked without meeting a header's. The PRQ move condition lets
+booked header reads end, so that the copy read finds a port cycle, keeps the
+copy that a move pushes out of the three places, and lets the searches of the
+moving bin drain before the switch.
 
 The UMQ pending table needs no such condition. UMQ inserts come only from
 headers, at most one every second cycle, and the write engine goes first on
@@ -613,8 +613,9 @@ are the following.
        other than the source row that has a free slot, and its lowest free
        slot. Both are registered.
    * - Copy read
-     - A port cycle of X that no search read and no write engine access
-       takes, while X's pending insert table is empty
+     - A port cycle of X that no header read and no write engine access
+       takes, ahead of command reads, while X's pending insert table is
+       empty
      - The source row is read, and the source slot's half is kept in its
        bank's partner register.
    * - Copy push
@@ -634,9 +635,11 @@ are the following.
        counter do not change.
 
 While a move waits to switch, no new search of X and b issues. Commands that
-search X in bin b wait at issue, and for a PRQ move ``hdr_ready`` is low,
-because the bin of a header is not known at admission. The searches already
-in flight decide in their turn, and the switch follows.
+search X in bin b wait at issue. For a PRQ move ``hdr_ready`` is low from the
+choice to the switch, because the bin of a header is not known at admission,
+and because header reads booked back to back would otherwise keep the copy
+read from the port. The searches already in flight decide in their turn, and
+the switch follows.
 
 A move is abandoned, and nothing is switched, when between its choice and its
 switch a decision removes the source entry, or inserts into the target slot or
@@ -648,10 +651,12 @@ SRAM port share
 ~~~~~~~~~~~~~~~
 
 A move takes three port cycles of its list: the copy read, and the partner
-read and the write of the target row. The copy read takes only a cycle that
-no search read and no write wants. The partner read and the write have the
-write engine's priority, which is above command reads on the UMQ port and
-above cancel reads on the PRQ port. From one copy read to the next there are
+read and the write of the target row. The copy read goes after header reads
+and the write engine and before command reads. The partner read and the write
+have the write engine's priority, which is above command reads on the UMQ
+port and above cancel reads on the PRQ port. A spread bin makes its own
+searches long, so a copy read that waited for cycles that every search leaves
+free could wait for ever on a busy port. From one copy read to the next there are
 at least nine cycles (copy push 3 cycles after the read, partner read and
 write 1 and 3 cycles after the push, switch after the write, a choice after
 the switch), so moves take at most 3 of any 9 cycles of a port, and only
@@ -679,9 +684,8 @@ or a removal.
      - It reads its rows after the switch, with the mask after the switch. It
        finds the entry at the target.
    * - Header
-     - Admission pauses while a PRQ move is between copy read and copy push or
-       waits to switch. After acceptance nothing changes: R is taken at issue,
-       and a switch never adds a row.
+     - Admission pauses while a PRQ move is under way. After acceptance
+       nothing changes: R is taken at issue, and a switch never adds a row.
    * - Header or matched probe that takes the moving entry, cancel of it
      - The entry is removed at the slot where it is live, and the move is
        abandoned when that is the source.
@@ -1313,7 +1317,7 @@ design review finding is in the review table.
        ``spread_bin_settle_pairs`` and ``spread_bin_pair_interval_cycles``);
        a header that takes an entry while it moves, a cancel of it, a post
        into the bin during a move, a bin that fills during a move
-     - DR-14, R2-3, R3-1 to R3-6, R3-8, R3-9
+     - DR-14, R2-3, R3-1 to R3-6, R3-8 to R3-10
    * - ``test=handles``
      - 64 handles held, a 65th matched probe, bad and reserved handles
      - DR-10, R2-1
