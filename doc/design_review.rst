@@ -271,8 +271,8 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        insert in one cycle would both need the table's one write port.
      - high
      - ``hdr_ready`` is low through a PRQ move. The next decision's room
-       counts the copy push, and a copy push that meets a decision's insert
-       abandons the move.
+       counts the copy push, and a copy push that meets a decision abandons
+       the move.
      - every bench run's ``hdr_latency_excess_cycles`` (goal 0), and
        ``test=full_bins`` spread pairs
      - open: specified, RTL to follow

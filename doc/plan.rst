@@ -622,8 +622,9 @@ are the following.
      - Three cycles after the copy read
      - The source entry is pushed into X's pending insert table for the
        target row and slot. The copy is never preloaded into a search and
-       always reads its partner slot. If a decision pushes an insert into X's
-       table in the same cycle, the move is abandoned.
+       always reads its partner slot. If that cycle has a decision, the move
+       is abandoned, so that the table's one push and the insert data never
+       wait for the decision logic.
    * - Write
      - Write engine, in table order
      - Read-modify-write of the target row like any insert.

@@ -241,11 +241,30 @@ package tme_model_pkg;
     // Upper bound of occupied rows, ceil(P / 8) with P the most live entries since the bin was
     // last empty. This assumes that an insert never opens an empty row while an occupied row of
     // its bin has a free slot, or always takes the lowest row with a free slot; either way no more
-    // rows than that can hold entries. A BIN_COUNT read that shows more raises the bound.
+    // rows than that can hold entries. Entry moves only lower the rows. A BIN_COUNT read that
+    // shows more raises the bound.
     function int rows_bound(int l, int bin);
       int rows;
       rows = (peak[l][bin] + ROW_ENTRIES - 1) / ROW_ENTRIES;
       if (rows < 1) rows = 1;
+      return rows;
+    endfunction
+
+    // Entry move: a bin is spread when it occupies three rows or more and its live entries fit
+    // into one row fewer. Moves change no result, so the lists above need no moves of their own.
+    static function bit spread(int live, int rows);
+      return rows >= 3 && live <= ROW_ENTRIES * (rows - 1);
+    endfunction
+
+    // Most rows that a bin can occupy once its moves have settled: a bin that is not spread
+    // holds at most two rows, or ceil(L / 8), and never more rows than entries
+    function int settled_rows(int l, int bin);
+      int entries;
+      int rows;
+      entries = live(l, bin);
+      rows = (entries + ROW_ENTRIES - 1) / ROW_ENTRIES;
+      if (rows < 2) rows = 2;
+      if (rows > entries) rows = entries;
       return rows;
     endfunction
 

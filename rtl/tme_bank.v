@@ -16,6 +16,7 @@ module tme_bank #(
   // Partner capture of a read-modify-write
   input              capture,
   input              capture_slot_odd,
+  output     [127:0] partner_entry,
 
   // Search key of the row being read
   input              search_load,
@@ -88,6 +89,9 @@ module tme_bank #(
   always @(posedge partner_clk) begin
     partner <= capture_slot_odd ? read_data[127:0] : read_data[255:128];
   end
+
+  // An entry move reads its source slot through the same register
+  assign partner_entry = partner;
 
   // Split the two entries
   assign entry0 = read_data[127:0];

@@ -111,6 +111,35 @@ module tme_hazard #(
   input      [21:0]            umq_insert_seq,
   input                        umq_insert_partner_live,
 
+  // Entry move: choice of each list on the presented bin, switch and copy
+  input                        prq_move_spread,
+  input      [2:0]             prq_move_pick_source_row,
+  input      [2:0]             prq_move_pick_source_slot,
+  input      [2:0]             prq_move_pick_target_row,
+  input      [2:0]             prq_move_pick_target_slot,
+  input                        umq_move_spread,
+  input      [2:0]             umq_move_pick_source_row,
+  input      [2:0]             umq_move_pick_source_slot,
+  input      [2:0]             umq_move_pick_target_row,
+  input      [2:0]             umq_move_pick_target_slot,
+  output reg                   move_list,
+  output reg [4:0]             move_bin,
+  output reg [2:0]             move_source_row,
+  output reg [2:0]             move_source_slot,
+  output reg [2:0]             move_target_row,
+  output reg [2:0]             move_target_slot,
+  output                       prq_move_switch,
+  output                       umq_move_switch,
+  output                       prq_move_read_request,
+  output                       umq_move_read_request,
+  output     [7:0]             move_read_addr,
+  input                        prq_move_read_grant,
+  input                        umq_move_read_grant,
+  input      [127:0]           prq_move_entry,
+  input      [127:0]           umq_move_entry,
+  output                       move_hold_headers,
+  output                       move_hold_commands,
+
   // List updates
   output                       prq_update_insert,
   output                       prq_update_remove,
@@ -215,6 +244,11 @@ module tme_hazard #(
   localparam CANCEL_DONE = 4'd13;
   localparam CANCEL_NOT_FOUND = 4'd14;
 
+  localparam MOVE_SCAN = 2'd0;
+  localparam MOVE_READ = 2'd1;
+  localparam MOVE_COPY = 2'd2;
+  localparam MOVE_SWITCH = 2'd3;
+
   integer i;
   integer j;
   integer k;
@@ -295,6 +329,24 @@ module tme_hazard #(
   wire           use_found;
   wire           use_key;
   wire [1:0]     push;
+
+  // Entry move
+  reg  [1:0]     move_step;
+  reg  [1:0]     move_wait;
+  reg  [4:0]     move_pointer;
+  reg            move_abandon;
+  reg            move_bin_busy;
+  wire           move_choose;
+  wire           move_hit;
+  wire           move_stop;
+  wire           move_read_grant;
+  wire           move_copy_due;
+  wire           move_push_due;
+  wire           move_push_now;
+  wire [1:0]     move_push;
+  wire           move_switch_now;
+  wire [1:0]     move_target_pending;
+  wire [4:0]     move_present_bin;
 
   // Update broadcast fields used by the snoop
   reg  [15:0]    update_comm;
@@ -453,6 +505,9 @@ module tme_hazard #(
       if (next_grant[i]) begin
         next_bin = next_bin | ctx_bin[i*5 +: 5];
       end
+    end
+    if (next_grant == {M{1'b0}}) begin
+      next_bin = move_present_bin;
     end
   end
 
@@ -650,8 +705,8 @@ module tme_hazard #(
   endgenerate
 
   // Room in a queue for the next decision, counting a possible push now
-  assign room[PRQ] = ({1'b0, queue_count[2:0]} - {3'd0, queue_pop[PRQ]} + {3'd0, dec_active & (|umq_grant) & (search_op == OP_POST)}) < DEPTH;
-  assign room[UMQ] = ({1'b0, queue_count[5:3]} - {3'd0, queue_pop[UMQ]} + {3'd0, header}) < DEPTH;
+  assign room[PRQ] = ({1'b0, queue_count[2:0]} - {3'd0, queue_pop[PRQ]} + {3'd0, (dec_active & (|umq_grant) & (search_op == OP_POST)) | (move_push_due & ~move_list)}) < DEPTH;
+  assign room[UMQ] = ({1'b0, queue_count[5:3]} - {3'd0, queue_pop[UMQ]} + {3'd0, header | (move_push_due & move_list)}) < DEPTH;
   assign prq_pending_low = queue_count[2:0] <= 3'd1;
   assign umq_pending_low = queue_count[5:3] <= 3'd1;
 
@@ -663,6 +718,100 @@ module tme_hazard #(
   assign umq_preload = preload_hits[7:4];
   assign prq_preload_head = preload_head[1:0];
   assign umq_preload_head = preload_head[3:2];
+
+  // Entry move. In cycles without a decision the decision bin select shows
+  // the scanned bin, or the moving bin once a move has started, so the list
+  // managers can choose on it and switch it.
+  assign move_present_bin = (move_step == MOVE_SCAN) ? move_pointer : move_bin;
+  assign move_choose = (move_step == MOVE_SCAN) & ~dec_active & (prq_move_spread | umq_move_spread);
+
+  // A removal at the source, or an insert beside or into the target, ends the move
+  assign move_hit = update_valid & (update_list == move_list) & (update_bin == move_bin)
+                  & ((~update_insert & (update_row == move_source_row) & (update_slot == move_source_slot))
+                   | (update_insert & (update_row == move_target_row) & (update_slot[2:1] == move_target_slot[2:1])));
+  assign move_stop = move_abandon | move_hit;
+
+  // Copy read while the list's pending table is empty
+  assign move_read_addr = {move_bin, move_source_row};
+  assign prq_move_read_request = (move_step == MOVE_READ) & ~move_list & ~move_abandon & (queue_count[2:0] == 3'd0);
+  assign umq_move_read_request = (move_step == MOVE_READ) & move_list & ~move_abandon & (queue_count[5:3] == 3'd0);
+  assign move_read_grant = move_list ? umq_move_read_grant : prq_move_read_grant;
+
+  // The source entry is in the partner register three cycles after the
+  // read. It is pushed only in a cycle without a decision, so that the
+  // insert data path selects it from registers, not from the decision.
+  assign move_copy_due = (move_step == MOVE_COPY) & (move_wait == 2'd2);
+  assign move_push_due = move_copy_due & ~move_abandon;
+  assign move_push_now = move_copy_due & ~move_stop & ~dec_active;
+  assign move_push = {move_push_now & move_list, move_push_now & ~move_list};
+
+  // Switch once the copy is written and no search of the bin is in flight
+  always @(*) begin
+    move_bin_busy = 1'b0;
+    for (i = 0; i < M; i = i + 1) begin
+      if (ctx_valid[i] & (ctx_bin[i*5 +: 5] == move_bin) & ((i >= N) == move_list)) begin
+        move_bin_busy = 1'b1;
+      end
+    end
+  end
+
+  assign move_switch_now = (move_step == MOVE_SWITCH) & ~dec_active & ~move_stop & ~move_bin_busy & ~move_target_pending[move_list];
+  assign prq_move_switch = move_switch_now & ~move_list;
+  assign umq_move_switch = move_switch_now & move_list;
+
+  // Hold headers through a PRQ move, so that booked header reads end and
+  // leave the port to the copy read, and searches of the moving list and
+  // bin while the switch waits
+  assign move_hold_headers = ~move_list & (move_step != MOVE_SCAN);
+  assign move_hold_commands = move_step == MOVE_SWITCH;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      move_step <= MOVE_SCAN;
+      move_pointer <= 5'd0;
+      move_abandon <= 1'b0;
+    end else begin
+      case (move_step)
+        MOVE_SCAN: begin
+          if (move_choose) begin
+            move_step <= MOVE_READ;
+          end else if (~dec_active) begin
+            move_pointer <= dec_bin + 5'd1;
+          end
+        end
+        MOVE_READ: begin
+          if (move_stop) begin
+            move_step <= MOVE_SCAN;
+            move_pointer <= move_bin;
+          end else if (move_read_grant) begin
+            move_step <= MOVE_COPY;
+          end
+        end
+        MOVE_COPY: begin
+          if (move_copy_due) begin
+            move_step <= move_push_now ? MOVE_SWITCH : MOVE_SCAN;
+            move_pointer <= move_bin;
+          end
+        end
+        default: begin
+          if (move_stop | move_switch_now) begin
+            move_step <= MOVE_SCAN;
+            move_pointer <= move_bin;
+          end
+        end
+      endcase
+      move_abandon <= (move_step != MOVE_SCAN) & move_stop;
+    end
+    move_wait <= (move_step == MOVE_COPY) ? move_wait + 2'd1 : 2'd0;
+    if (move_choose) begin
+      move_list <= ~prq_move_spread;
+      move_bin <= dec_bin;
+      move_source_row <= prq_move_spread ? prq_move_pick_source_row : umq_move_pick_source_row;
+      move_source_slot <= prq_move_spread ? prq_move_pick_source_slot : umq_move_pick_source_slot;
+      move_target_row <= prq_move_spread ? prq_move_pick_target_row : umq_move_pick_target_row;
+      move_target_slot <= prq_move_spread ? prq_move_pick_target_slot : umq_move_pick_target_slot;
+    end
+  end
 
   // Pending insert queue of each list
   genvar l;
@@ -693,18 +842,34 @@ module tme_hazard #(
       wire               is_write;
       wire               pop;
       wire               own_update;
+      wire               push_any;
       wire [7:0]         push_addr;
       wire [2:0]         push_slot;
       wire               push_partner_live;
       wire               alloc_valid;
+      wire [127:0]       copy;
+      wire [15:0]        push_comm;
+      wire [23:0]        push_src;
+      wire [31:0]        push_tag;
+      wire [21:0]        push_seq;
+      reg                target_pending;
 
       assign tail = head + count[1:0];
       assign next = head + 2'd1;
       assign own_update = update_valid & (update_list == l);
-      assign push_addr = {dec_bin, (l == PRQ) ? prq_insert_row : umq_insert_row};
-      assign push_slot = (l == PRQ) ? prq_insert_slot : umq_insert_slot;
-      assign push_partner_live = (l == PRQ) ? prq_insert_partner_live : umq_insert_partner_live;
       assign alloc_valid = (l == PRQ) ? prq_alloc_valid : umq_alloc_valid;
+
+      // A move's copy takes the place of an insert: never live, and it
+      // always reads its partner, whose mask bit can change at any switch
+      assign push_any = push[l] | move_push[l];
+      assign push_addr = move_push[l] ? {move_bin, move_target_row} : {dec_bin, (l == PRQ) ? prq_insert_row : umq_insert_row};
+      assign push_slot = move_push[l] ? move_target_slot : ((l == PRQ) ? prq_insert_slot : umq_insert_slot);
+      assign push_partner_live = move_push[l] | ((l == PRQ) ? prq_insert_partner_live : umq_insert_partner_live);
+      assign copy = (l == PRQ) ? prq_move_entry : umq_move_entry;
+      assign push_comm = move_push[l] ? copy[127:112] : search_comm;
+      assign push_src = move_push[l] ? copy[111:88] : search_src;
+      assign push_tag = move_push[l] ? ((l == PRQ) ? copy[86:55] : copy[87:56]) : search_tag;
+      assign push_seq = move_push[l] ? ((l == PRQ) ? copy[22:1] : copy[27:6]) : insert_seq;
 
       // A pending write needs the partner slot from the SRAM only while
       // that slot is live and already written. Writes go in queue order; the
@@ -731,14 +896,14 @@ module tme_hazard #(
           count <= 3'd0;
         end else begin
           head <= head + {1'b0, pop};
-          count <= count + {2'd0, push[l]} - {2'd0, pop};
+          count <= count + {2'd0, push_any} - {2'd0, pop};
         end
       end
 
       // Partner reads in flight
       always @(posedge clk) begin
         for (i = 0; i < DEPTH; i = i + 1) begin
-          if (push[l] & (tail == i[1:0])) begin
+          if (push_any & (tail == i[1:0])) begin
             read_done[i] <= 1'b0;
             read_wait[i] <= 1'b0;
           end else begin
@@ -753,8 +918,8 @@ module tme_hazard #(
       // Live flags follow removals and inserts of the broadcast
       always @(posedge clk) begin
         for (i = 0; i < DEPTH; i = i + 1) begin
-          if (push[l] & (tail == i[1:0])) begin
-            live[i] <= 1'b1;
+          if (push_any & (tail == i[1:0])) begin
+            live[i] <= ~move_push[l];
             partner_live[i] <= push_partner_live;
           end else begin
             if (own_update & ~update_insert & ({update_bin, update_row} == entry_addr[i*8 +: 8]) & (update_slot == entry_slot[i*3 +: 3])) begin
@@ -779,7 +944,7 @@ module tme_hazard #(
 
         tme_clock_gate u_entry_gate (
           .clk         (clk),
-          .enable      ((push[l] & (tail == e)) | rst),
+          .enable      ((push_any & (tail == e)) | rst),
           .test_enable (scan_en),
           .gated_clk   (entry_clk)
         );
@@ -787,10 +952,10 @@ module tme_hazard #(
         always @(posedge entry_clk) begin
           addr <= push_addr;
           slot <= push_slot;
-          comm <= search_comm;
-          src <= search_src;
-          tag <= search_tag;
-          seq <= insert_seq;
+          comm <= push_comm;
+          src <= push_src;
+          tag <= push_tag;
+          seq <= push_seq;
         end
 
         assign entry_addr[e*8 +: 8] = addr;
@@ -801,8 +966,8 @@ module tme_hazard #(
           reg [31:0] tag_ign;
 
           always @(posedge entry_clk) begin
-            src_any <= search_src_any;
-            tag_ign <= search_tag_ign;
+            src_any <= move_push[l] ? copy[87] : search_src_any;
+            tag_ign <= move_push[l] ? copy[54:23] : search_tag_ign;
           end
 
           assign entry_data[e*128 +: 128] = {comm, src, src_any, tag, tag_ign, seq, 1'b0};
@@ -826,7 +991,7 @@ module tme_hazard #(
           reg [27:0] msg_id;
 
           always @(posedge entry_clk) begin
-            msg_id <= search_msg_id;
+            msg_id <= move_push[l] ? copy[55:28] : search_msg_id;
           end
 
           assign entry_data[e*128 +: 128] = {comm, src, tag, msg_id, seq, 6'd0};
@@ -859,12 +1024,18 @@ module tme_hazard #(
                  & ~(own_update & ~update_insert & ({update_bin, update_row} == entry_addr[i*8 +: 8]) & (update_slot == entry_slot[i*3 +: 3]));
         end
         pending = 8'd0;
+        target_pending = 1'b0;
         for (i = 0; i < DEPTH; i = i + 1) begin
           if (occupied[i] & (entry_addr[i*8 +: 8] == access_addr[l*8 +: 8])) begin
             pending[entry_slot[i*3 +: 3]] = 1'b1;
           end
+          if (occupied[i] & (entry_addr[i*8 +: 8] == {move_bin, move_target_row})) begin
+            target_pending = 1'b1;
+          end
         end
       end
+
+      assign move_target_pending[l] = target_pending;
 
       for (e = 0; e < DEPTH; e = e + 1) begin : g_order
         wire [1:0] position;

@@ -54,6 +54,12 @@ module tme_issue #(
   input      [4:0]          overflow_bin,
   input                     events_pending,
 
+  // Entry move
+  input                     move_hold_headers,
+  input                     move_hold_commands,
+  input                     move_list,
+  input      [4:0]          move_bin,
+
   // PRQ context allocation
   output                    prq_alloc_valid,
   output reg [2:0]          prq_alloc_index,
@@ -140,6 +146,7 @@ module tme_issue #(
   wire       cancel_issue;
   wire       umq_issue;
   wire       prq_alloc_now;
+  wire       move_hold;
 
   // Free contexts
   always @(*) begin
@@ -186,7 +193,9 @@ module tme_issue #(
                    | (cmd_op == OP_MRECV)
                    | (is_config & ~(|umq_ctx_valid) & ~cancel_in_flight & ~events_pending)
                    | (cmd_op == 3'd7);
-  assign cmd_issue = cmd_pending & cmd_credit & ~side_busy & ~prq_seq_write_busy & ~umq_seq_write_busy & can_issue;
+  // A search of the list and bin that waits for a move's switch stays here
+  assign move_hold = move_hold_commands & (cmd_bin == move_bin) & (move_list ? is_search : is_cancel);
+  assign cmd_issue = cmd_pending & cmd_credit & ~side_busy & ~prq_seq_write_busy & ~umq_seq_write_busy & can_issue & ~move_hold;
   assign cancel_issue = cmd_issue & is_cancel;
   assign umq_issue = cmd_issue & is_search & ~no_handle;
 
@@ -249,7 +258,8 @@ module tme_issue #(
                    & umq_pending_low
                    & hdr_room
                    & ~prq_command_waiting
-                   & ~cancel_issue;
+                   & ~cancel_issue
+                   & ~move_hold_headers;
 
   // At most two rows
   function at_most_two;

@@ -39,6 +39,18 @@ module tme_list_mgr #(
   input      [2:0]  update_slot,
   input             update_half,
 
+  // Entry move: choice on the selected bin, and the switch
+  output            move_spread,
+  output reg [2:0]  move_pick_source_row,
+  output reg [2:0]  move_pick_source_slot,
+  output reg [2:0]  move_pick_target_row,
+  output reg [2:0]  move_pick_target_slot,
+  input             move_switch,
+  input      [2:0]  move_source_row,
+  input      [2:0]  move_source_slot,
+  input      [2:0]  move_target_row,
+  input      [2:0]  move_target_slot,
+
   // Counter write from the configuration registers
   input             seq_write_valid,
   input             seq_write_list,
@@ -49,6 +61,7 @@ module tme_list_mgr #(
 
   integer r;
   integer s;
+  integer q;
 
   wire [32*64-1:0] mask_all;
   wire [32*8-1:0]  occupancy_all;
@@ -67,6 +80,17 @@ module tme_list_mgr #(
   reg  [63:0]      insert_bit;
   reg  [63:0]      remove_bit;
   reg  [7:0]       next_occupancy;
+  reg  [63:0]      switch_set_bit;
+  reg  [63:0]      switch_clear_bit;
+  reg  [31:0]      row_counts;
+  reg  [3:0]       rows_used;
+  reg  [7:0]       source_hot;
+  reg  [7:0]       source_bits;
+  reg  [7:0]       target_open;
+  reg  [7:0]       target_hot;
+  reg  [7:0]       target_bits;
+  wire [6:0]       bin_live;
+  wire [6:0]       fit_live;
 
   wire [63:0]      next_mask;
   wire [6:0]       next_half0;
@@ -141,15 +165,87 @@ module tme_list_mgr #(
   // still holds an entry of that half, so ages stay exact.
   assign insert_lap = (bin_counter[20:0] == 21'd0) & (insert_half ? (bin_half1 != 7'd0) : (bin_half0 != 7'd0));
 
-  // Apply the decision to the bin
+  // Count the live slots of each row and the occupied rows
+  always @(*) begin
+    rows_used = 4'd0;
+    for (r = 0; r < 8; r = r + 1) begin
+      row_counts[r*4 +: 4] = 4'd0;
+      for (s = 0; s < 8; s = s + 1) begin
+        row_counts[r*4 +: 4] = row_counts[r*4 +: 4] + {3'd0, bin_mask[r*8+s]};
+      end
+      rows_used = rows_used + {3'd0, row_used[r]};
+    end
+  end
+
+  // A bin is spread when its entries fit into one occupied row fewer
+  assign bin_live = bin_half0 + bin_half1;
+  // Eight rows count as 3'd0 here, and 3'd0 - 1 wraps to the 7 rows wanted.
+  assign fit_live = {1'b0, rows_used[2:0] - 3'd1, 3'b000};
+  assign move_spread = (rows_used >= 4'd3) & (bin_live <= fit_live);
+
+  // Take the source from the emptiest occupied row, the highest on a tie.
+  // Every pair of rows is compared at once to keep the choice shallow.
+  always @(*) begin
+    for (r = 0; r < 8; r = r + 1) begin
+      source_hot[r] = row_used[r];
+      for (q = 0; q < 8; q = q + 1) begin
+        if ((q < r) & row_used[q] & (row_counts[q*4 +: 4] < row_counts[r*4 +: 4])) begin
+          source_hot[r] = 1'b0;
+        end
+        if ((q > r) & row_used[q] & (row_counts[q*4 +: 4] <= row_counts[r*4 +: 4])) begin
+          source_hot[r] = 1'b0;
+        end
+      end
+    end
+    move_pick_source_row = 3'd0;
+    source_bits = 8'd0;
+    for (r = 0; r < 8; r = r + 1) begin
+      if (source_hot[r]) begin
+        move_pick_source_row = move_pick_source_row | r[2:0];
+      end
+      source_bits = source_bits | ({8{source_hot[r]}} & bin_mask[r*8 +: 8]);
+    end
+    move_pick_source_slot = 3'd0;
+    for (s = 0; s < 8; s = s + 1) begin
+      if (source_bits[s]) begin
+        move_pick_source_slot = s[2:0];
+      end
+    end
+  end
+
+  // Put it into the lowest other occupied row with room
+  always @(*) begin
+    target_open = row_used & row_open & ~source_hot;
+    target_hot = target_open & (~target_open + 8'd1);
+    move_pick_target_row = 3'd0;
+    target_bits = 8'd0;
+    for (r = 0; r < 8; r = r + 1) begin
+      if (target_hot[r]) begin
+        move_pick_target_row = move_pick_target_row | r[2:0];
+      end
+      target_bits = target_bits | ({8{target_hot[r]}} & bin_mask[r*8 +: 8]);
+    end
+    move_pick_target_slot = 3'd0;
+    for (s = 7; s >= 0; s = s - 1) begin
+      if (~target_bits[s]) begin
+        move_pick_target_slot = s[2:0];
+      end
+    end
+  end
+
+  // Apply the decision or the switch of a move to the bin
   always @(*) begin
     insert_bit = 64'd0;
     remove_bit = 64'd0;
+    switch_set_bit = 64'd0;
+    switch_clear_bit = 64'd0;
     insert_bit[{insert_row, insert_slot}] = update_insert;
     remove_bit[{update_row, update_slot}] = update_remove;
+    switch_set_bit[{move_target_row, move_target_slot}] = move_switch;
+    switch_clear_bit[{move_source_row, move_source_slot}] = move_switch;
   end
 
-  assign next_mask = (bin_mask | insert_bit) & ~remove_bit;
+  assign next_mask = (bin_mask | insert_bit | switch_set_bit) & ~(remove_bit | switch_clear_bit);
 
   always @(*) begin
     for (r = 0; r < 8; r = r + 1) begin
@@ -201,7 +297,7 @@ module tme_list_mgr #(
       reg [6:0]  half1;
       reg [21:0] counter;
 
-      assign state_enable = dec_active & dec_bin_select[b];
+      assign state_enable = (dec_active | move_switch) & dec_bin_select[b];
       assign counter_enable = write_now ? (pending_bin == b) : state_enable;
 
       tme_clock_gate u_state_gate (

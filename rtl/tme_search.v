@@ -87,6 +87,14 @@ module tme_search #(
   input      [127:0]        write_entry,
   output                    write_grant,
 
+  // Copy read of an entry move
+  input                     move_read_request,
+  input      [7:0]          move_read_addr,
+  input      [2:0]          move_read_slot,
+  output                    move_read_grant,
+  input      [4*128-1:0]    bank_partner,
+  output     [127:0]        move_entry,
+
   // Bank access
   output     [3:0]          bank_ce,
   output     [3:0]          bank_we,
@@ -310,7 +318,7 @@ module tme_search #(
       command_reading[c] = valid[c] & (op[c*3 +: 3] != OP_HEADER) & (|rows_left[c*8 +: 8]);
     end
     header_read = header_new | (|header_reading);
-    command_read = ~header_read & ~write_request & (|command_reading);
+    command_read = ~header_read & ~write_request & ~move_read_request & (|command_reading);
     read_index = 3'd0;
     read_rows = 8'd0;
     read_bin = 5'd0;
@@ -339,6 +347,9 @@ module tme_search #(
   assign read_now = header_read | command_read;
   assign read_last = (read_rows & ~read_lowest) == 8'd0;
   assign write_grant = write_request & ~header_read;
+
+  // A move's copy read goes after header reads and writes, before command reads
+  assign move_read_grant = move_read_request & ~header_read & ~write_request;
 
   // Summaries for admission
   always @(*) begin
@@ -488,12 +499,20 @@ module tme_search #(
       if (write_grant & ~write_is_write) begin
         access_read_bank[write_slot[2:1]] <= 1'b1;
       end
+      if (move_read_grant) begin
+        access_read_bank[move_read_slot[2:1]] <= 1'b1;
+      end
     end
     access_index <= read_index;
     access_last <= read_last;
-    access_addr <= read_now ? {read_bin, read_row} : write_addr;
-    access_slot_odd <= write_slot[0];
+    access_addr <= read_now ? {read_bin, read_row} : (write_request ? write_addr : move_read_addr);
+
+    // The copy read keeps its own slot, the opposite half of a partner read
+    access_slot_odd <= write_request ? write_slot[0] : ~move_read_slot[0];
   end
+
+  // Source entry of a move, kept in its bank's partner register
+  assign move_entry = bank_partner[move_read_slot[2:1]*128 +: 128];
 
   tme_clock_gate u_entry_gate (
     .clk         (clk),

@@ -46,6 +46,12 @@ class tme_bench;
   bit reset_request;
   int reset_low_cycles;
   bit reset_first_access;
+  int reset_first_bin;
+
+  // hdr_ready as seen in the last cycle, and the longest run of it low in a window
+  bit hdr_ready_now;
+  int ready_low_run;
+  int ready_low_worst;
 
   // Race coverage: acceptance gap of header minus post, -8..8, by decision order
   int race_header_first[17];
@@ -67,6 +73,10 @@ class tme_bench;
     queued_select = 0;
     reset_low_cycles = 0;
     reset_first_access = 0;
+    reset_first_bin = -1;
+    hdr_ready_now = 0;
+    ready_low_run = 0;
+    ready_low_worst = 0;
     header_valid_cycles = 0;
     command_valid_cycles = 0;
     command_wait_run = 0;
@@ -1213,7 +1223,7 @@ class tme_bench;
   endtask
 
   // Mean cycles between matches of header and post pairs on one bin, at most four pairs in flight
-  task pair_interval(int bin, int pairs, output real interval);
+  task pair_interval(int bin, int pairs, output real interval, input bit report = 1);
     bit [15:0] comm;
     int base;
     int started;
@@ -1247,25 +1257,208 @@ class tme_bench;
         worst = int'(sb.headers[i].finished - sb.headers[i].accepted);
       end
     end
-    $display("full_bins: bin %0d pairs: header latency at most %0d cycles, bound %0d with %0d PRQ rows", bin, worst,
-             7 + sb.model.rows_bound(PRQ, bin) - 1, sb.model.rows_bound(PRQ, bin));
+    if (report) begin
+      $display("full_bins: bin %0d pairs: header latency at most %0d cycles, bound %0d with %0d PRQ rows", bin, worst,
+               7 + sb.model.rows_bound(PRQ, bin) - 1, sb.model.rows_bound(PRQ, bin));
+    end
   endtask
 
-  // R2-3: pairs on a bin whose live entries are spread over eight rows. No operation moves
-  // entries between rows, so every search of that bin reads eight rows; the figure is
-  // information, with a bin of one row for comparison.
+  // Occupied rows of a bin in BIN_COUNT, for each list
+  task bin_rows(int bin, output int prq_rows, output int umq_rows);
+    bit [31:0] value;
+    select_bin(PRQ, bin);
+    read_register(REG_BIN_COUNT, value);
+    prq_rows = int'(value[11:8]);
+    select_bin(UMQ, bin);
+    read_register(REG_BIN_COUNT, value);
+    umq_rows = int'(value[11:8]);
+  endtask
+
+  // Both lists of a bin filled to 64 entries and thinned to two entries a row. An empty bin
+  // fills its rows in order, so entry i is in row i / 8. The thinning commands are only queued,
+  // so that the pairs after it meet the bin while it is still spread.
+  task thin_bin(int bin, int keep);
+    bit [15:0] comm;
+    bit [21:0] seqs[$];
+    comm = comm_of_bin(bin);
+    drain_bin(bin);
+    for (int i = 0; i < BIN_ENTRIES; i++) void'(post(comm, 24'h5, 32'h2000 + i));
+    for (int i = 0; i < BIN_ENTRIES; i++) void'(header(comm, 24'h6, 32'h3000 + i));
+    wait_idle();
+    foreach (sb.model.list[PRQ][bin][i]) begin
+      if (i % ROW_ENTRIES >= keep) seqs.push_back(sb.model.list[PRQ][bin][i].seq);
+    end
+    for (int i = 0; i < BIN_ENTRIES; i++) begin
+      if (i % ROW_ENTRIES >= keep) begin
+        void'(cancel(comm, seqs.pop_front()));
+        void'(post(comm, 24'h6, 32'h3000 + i));
+      end
+    end
+  endtask
+
+  // R2-3: header and post pairs on a bin of one row, and on a bin of both lists with 16 live
+  // entries spread two to a row over eight rows. The specification's settling point is the end
+  // of the first group of four pairs after which both lists read two rows or fewer, within 100
+  // pairs; the figure is the mean interval of the 100 pairs after it, with no register reads.
   task spread_bin_pairs();
     real packed_interval;
     real spread_interval;
+    real group_interval;
+    int settle;
+    int prq_rows;
+    int umq_rows;
     $display("full_bins: header and post pairs on a bin of one row and on a bin spread over eight rows");
     fill_bin(27, 0);
     pair_interval(27, 100, packed_interval);
-    fill_bin(26, 1);
+    thin_bin(26, 2);
+    settle = 0;
+    prq_rows = 8;
+    umq_rows = 8;
+    while ((prq_rows > 2 || umq_rows > 2) && settle < 100) begin
+      pair_interval(26, 4, group_interval, 0);
+      settle += 4;
+      bin_rows(26, prq_rows, umq_rows);
+      $display("full_bins: bin 26 after %0d pairs: %0d entries in %0d PRQ rows, %0d entries in %0d UMQ rows",
+               settle, sb.model.live(PRQ, 26), prq_rows, sb.model.live(UMQ, 26), umq_rows);
+    end
+    if (prq_rows > 2 || umq_rows > 2) sb.fail($sformatf("R2-3: bin 26 still in %0d PRQ and %0d UMQ rows after %0d pairs", prq_rows, umq_rows, settle));
     pair_interval(26, 100, spread_interval);
-    $display("full_bins: R2-3 pairs take %0.3f cycles on bin 27 of one row and %0.3f cycles on bin 26 of eight rows", packed_interval, spread_interval);
+    bin_rows(26, prq_rows, umq_rows);
+    if (prq_rows > sb.model.settled_rows(PRQ, 26) || umq_rows > sb.model.settled_rows(UMQ, 26)) begin
+      sb.fail($sformatf("R2-3: bin 26 in %0d PRQ and %0d UMQ rows after the steady window", prq_rows, umq_rows));
+    end
+    $display("full_bins: R2-3 pairs take %0.3f cycles on bin 27 of one row, and %0.3f cycles on bin 26 over the steady window after it settled in %0d pairs",
+             packed_interval, spread_interval, settle);
+    $display("FIGURE spread_bin_settle_pairs %0d", settle);
     $display("FIGURE spread_bin_pair_interval_cycles %0.3f", spread_interval);
     drain_bin(26);
     drain_bin(27);
+  endtask
+
+  // One entry move under an operation on the moving entry or its bin (R3-1 to R3-5, R3-8).
+  // Twenty-four entries fill rows 0 to 2 of one list; removals leave one entry in row 2 and a
+  // free slot in row 0, so the bin is spread and one move takes entry 16 from row 2 into row 0.
+  // The operation follows the last removal's result after a sweep of offsets, since the scan
+  // reaches the bin at any time within 64 cycles. For the PRQ, hdr_ready stays low through a
+  // move, which shows the cases that met one.
+  task move_setup(int l, int bin, output bit [15:0] comm, output entry_t e);
+    bit [21:0] seqs[$];
+    result_t r;
+    int last;
+    comm = comm_of_bin(bin);
+    drain_bin(bin);
+    for (int i = 0; i < 24; i++) begin
+      if (l == PRQ) void'(post(comm, 24'h5, 32'h2000 + i));
+      else void'(header(comm, 24'h6, 32'h3000 + i));
+    end
+    wait_idle();
+    for (int i = 17; i < 24; i++) seqs.push_back(sb.model.list[l][bin][i].seq);
+    seqs.push_back(sb.model.list[l][bin][1].seq);
+    e = sb.model.list[l][bin][16];
+    foreach (seqs[i]) begin
+      if (l == PRQ) last = cancel(comm, seqs[i]);
+      else last = post(comm, 24'h6, 32'h3000 + (i < 7 ? 17 + i : 1));
+    end
+    wait_command(last, r);
+  endtask
+
+  task move_case(int l, int kind, int offset, output bit met);
+    bit [15:0] comm;
+    bit [31:0] value;
+    entry_t e;
+    int bin;
+    int s;
+    bin = 22;
+    move_setup(l, bin, comm, e);
+    tick(offset);
+    ready_low_worst = 0;
+    case (kind)
+      0: begin
+        // take the moving entry
+        if (l == PRQ) begin
+          s = header(comm, 24'h5, e.tag);
+          expect_header(s, HDR_MATCHED, "R3-1: header that takes the moving receive");
+        end else begin
+          s = post(comm, 24'h6, e.tag);
+          expect_command(s, POST_MATCHED, "R3-1: post that takes the moving message");
+        end
+      end
+      1: begin
+        // remove it by cancel or matched probe, then store into its slot
+        if (l == PRQ) begin
+          s = cancel(comm, e.seq);
+          expect_command(s, CANCEL_DONE, "R3-4: cancel of the moving receive");
+          void'(post(comm, 24'h9, 32'h9));
+        end else begin
+          s = mprobe(comm, 24'h6, e.tag);
+          expect_command(s, MPROBE_FOUND, "R3-4: matched probe of the moving message");
+          void'(header(comm, 24'h9, 32'h9));
+          release_handles();
+        end
+      end
+      2: begin
+        // store into the bin: the lowest free slot is the move's target
+        for (int i = 0; i < 3; i++) begin
+          if (l == PRQ) void'(post(comm, 24'h9, 32'h10 + i));
+          else void'(header(comm, 24'h9, 32'h10 + i));
+        end
+      end
+      3: begin
+        // find it without removing it
+        if (l == PRQ) begin
+          s = header(comm, 24'h5, 32'h0);
+          expect_header(s, HDR_UNEXPECTED, "R3-1: header of the moving bin that matches nothing");
+          s = cancel(comm, e.seq);
+          expect_command(s, CANCEL_DONE, "R3-1: cancel of the receive after its move");
+        end else begin
+          s = probe(comm, 24'h6, e.tag);
+          expect_command(s, PROBE_FOUND, "R3-1: probe of the moving message");
+        end
+      end
+      default: begin
+        // fill the bin during the move, R3-8
+        for (int i = 0; i < 48; i++) begin
+          if (l == PRQ) void'(post(comm, 24'h9, 32'h100 + i));
+          else void'(header(comm, 24'h9, 32'h100 + i));
+        end
+        wait_idle();
+        select_bin(l, bin);
+        read_register(REG_BIN_COUNT, value);
+        if (value[6:0] != 7'd64 || value[11:8] != 4'd8) sb.fail($sformatf("R3-8: bin filled during a move reads %h", value));
+      end
+    endcase
+    wait_idle();
+    met = ready_low_worst >= 8;
+
+    // every entry left must be found once, in order, and nothing else
+    drain_bin(bin);
+    select_bin(l, bin);
+    read_register(REG_BIN_COUNT, value);
+    write_register(REG_OVERFLOW, 32'd1 << bin);
+  endtask
+
+  // Sweep each case over the offsets
+  task move_races();
+    bit met;
+    int hits;
+    int cases;
+    for (int l = 0; l < 2; l++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        hits = 0;
+        cases = 0;
+        for (int offset = 0; offset <= 72; offset += 3) begin
+          move_case(l, kind, offset, met);
+          hits += int'(met);
+          cases++;
+        end
+        $display("full_bins: %s move case %0d over %0d offsets, %0d with hdr_ready held by a move", l == PRQ ? "PRQ" : "UMQ", kind, cases, hits);
+        if (l == PRQ && hits == 0) sb.fail($sformatf("R3: PRQ move case %0d met no move", kind));
+      end
+      for (int offset = 0; offset <= 40; offset += 10) begin
+        move_case(l, 4, offset, met);
+      end
+      $display("full_bins: %s bin filled to 64 entries during a move", l == PRQ ? "PRQ" : "UMQ");
+    end
   endtask
 
   // DR-14: full bins of each list, then continued traffic
@@ -1374,8 +1567,9 @@ class tme_bench;
     expect_header(s, HDR_UNEXPECTED, "header after both lists drained");
     read_register(REG_OVERFLOW, value);
 
-    // R2-3
+    // R2-3 and the entry move
     spread_bin_pairs();
+    move_races();
     for (int a = REG_HEADERS; a <= REG_DROPS; a++) read_register(8'(a), value);
   endtask
 
@@ -1821,6 +2015,34 @@ class tme_bench;
       void'(header(comm, 24'h1, 32'h1));
       wait_idle();
     end
+
+    // R3-7: reset in the middle of an entry move, with a header and a post of the moving bin in
+    // the first ready cycle; the copy must not come back as an entry
+    for (int l = 0; l < 2; l++) begin
+      for (int offset = 0; offset < 72; offset += 8) begin
+        bit [31:0] value;
+        entry_t e;
+        int s;
+        bin = 22;
+        move_setup(l, bin, comm, e);
+        tick(offset);
+        reset_first_bin = bin;
+        reset_engine(rng.range(4, 8), 1);
+        reset_first_bin = -1;
+        select_bin(l, bin);
+        read_register(REG_BIN_COUNT, value);
+        if (value[6:0] != 7'd0) sb.fail($sformatf("R3-7: bin %0d of list %0d holds %0d entries after a reset", bin, l, value[6:0]));
+        if (l == PRQ) begin
+          s = header(comm, 24'h5, e.tag);
+          expect_header(s, HDR_UNEXPECTED, "R3-7: header with the key of the moved receive after a reset");
+        end else begin
+          s = probe(comm, 24'h6, e.tag);
+          expect_command(s, PROBE_EMPTY, "R3-7: probe for the moved message after a reset");
+        end
+        wait_idle();
+      end
+      $display("reset: %s bin reset at 9 points of an entry move", l == PRQ ? "PRQ" : "UMQ");
+    end
   endtask
 
   // Back-pressure on results, DR-8
@@ -2125,6 +2347,9 @@ module tme_tb;
     if (bench != null) begin
       bench.cycle = cycle;
       sb.now = cycle;
+      bench.hdr_ready_now = hdr_ready;
+      bench.ready_low_run = hdr_ready ? 0 : bench.ready_low_run + 1;
+      if (bench.ready_low_run > bench.ready_low_worst) bench.ready_low_worst = bench.ready_low_run;
       if (hdr_valid) bench.header_valid_cycles++;
       if (cmd_valid) bench.command_valid_cycles++;
       if (cmd_valid && !cmd_ready) bench.command_wait_run++;
@@ -2322,7 +2547,7 @@ module tme_tb;
 
     // traffic offered while the engine is still in reset
     if (first_access) begin
-      comm = bench.comm_of_bin(rng.range(0, BINS - 1));
+      comm = bench.comm_of_bin(bench.reset_first_bin >= 0 ? bench.reset_first_bin : rng.range(0, BINS - 1));
       first_serial = bench.header(comm, 24'h00_0101, 32'h0000_0202);
       post_serial = bench.post(comm, 24'h00_0101, 32'h0000_0202);
       bench.traffic_on = 1;
