@@ -199,7 +199,8 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
      - bench run ``test=full_bins``: 16 entries of each list two to a row over
        eight rows, ``spread_bin_settle_pairs`` at most 100 and
        ``spread_bin_pair_interval_cycles`` at most 5.0 over the steady window
-     - open: specified, RTL to follow
+     - closed: after 16 pairs both lists are back at two rows, and the
+       steady window gives 4.616 cycles per pair (sign-off function checks at commit 9f2595e)
    * - R2-4
      - Command results of one bin queued in the egress must leave before a
        header result of that bin, and push it past its latency limit.
@@ -223,7 +224,9 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        it.
      - bench run ``test=full_bins``: pairs on the spread bin during all its
        moves, and a header that takes an entry while it moves
-     - open: specified, RTL to follow
+     - closed: 25 offsets of each case, in 2 to 7 of them per PRQ case a move
+       held ``hdr_ready``; all results as the model (sign-off function checks
+       at commit 9f2595e)
    * - R3-2
      - The copy in the pending table is preloaded into a post issued while the
        source is still live; the post holds the message at two places, and
@@ -232,7 +235,8 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
      - The copy is pushed as not live, so it is never preloaded, and its slot
        stays free in the mask until the switch.
      - bench run ``test=full_bins``: posts of the bin issued during UMQ moves
-     - open: specified, RTL to follow
+     - closed: all results as the model (sign-off function checks at commit
+       9f2595e)
    * - R3-3
      - A post decided during a PRQ move stores its receive in the target slot,
        which is free in the mask; the switch then takes it over and the
@@ -243,7 +247,8 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        abandons the move.
      - bench run ``test=full_bins``: posts into the bin during a move, with the
        lowest free slots in the target row
-     - open: specified, RTL to follow
+     - closed: all results as the model, the bin drained empty after each case
+       (sign-off function checks at commit 9f2595e)
    * - R3-4
      - A cancel removes the moving receive and a post reuses its source slot
        before the switch; the switch clears the new receive, or makes the
@@ -252,7 +257,8 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
      - A removal at the source between choice and switch abandons the move.
      - bench run ``test=full_bins``: a cancel of the moving entry and a header
        that takes it, each followed by a post into the bin
-     - open: specified, RTL to follow
+     - closed: all results as the model (sign-off function checks at commit
+       9f2595e)
    * - R3-5
      - The copy read finds the source slot still pending, and copies stale SRAM
        data. A partner read of an insert in flight and the copy read use the
@@ -263,7 +269,8 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        after the copy read can capture into that register.
      - bench run ``test=full_bins``: the spread pairs, which store an entry in
        each pair, on both lists
-     - open: specified, RTL to follow
+     - closed: spread pairs pass on both lists (sign-off function checks at
+       commit 9f2595e)
    * - R3-6
      - A PRQ copy pushed after a header's admission takes one of the three
        places that admission keeps, so a post ordered before the header waits
@@ -275,7 +282,8 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        the move.
      - every bench run's ``hdr_latency_excess_cycles`` (goal 0), and
        ``test=full_bins`` spread pairs
-     - open: specified, RTL to follow
+     - closed: worst ``hdr_latency_excess_cycles`` -1 over all runs (sign-off
+       function checks at commit 9f2595e)
    * - R3-7
      - A reset during a move leaves the switch step set, and the first cycle
        without a decision after the reset sets the target's mask bit: an
@@ -286,7 +294,8 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
      - bench run ``test=reset``: a reset in the middle of a move, a header and a
        post of the moving bin in the first ready cycle, and probes that would
        find the copy
-     - open: specified, RTL to follow
+     - closed: 9 reset points of a move in each list, the bin empty after each
+       (sign-off function checks at commit 9f2595e)
    * - R3-8
      - A bin of 24 entries in three full rows has no free slot outside any row.
        A move triggered by three rows alone would choose a live target slot and
@@ -296,7 +305,8 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        8 x (R - 1)), so a target slot exists. A full bin is never spread.
      - bench run ``test=full_bins``: a full bin keeps its eight rows and its 64
        entries, and a bin filled to 64 during a move
-     - open: specified, RTL to follow
+     - closed: both bins read 64 entries in 8 rows (sign-off function checks at
+       commit 9f2595e)
    * - R3-9
      - The move presents its bin on the decision bin select. A switch in a
        decision cycle would write the decision bin's state, and counting the
@@ -307,7 +317,8 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        bin on the select, and the switch changes only the two mask bits.
      - bench runs ``test=full_bins`` (other bins decided during the moves) and
        ``test=seq_wrap``
-     - open: specified, RTL to follow
+     - closed: all results as the model (sign-off function checks at commit
+       9f2595e)
    * - R3-10
      - With the copy read limited to cycles that every search leaves free, the
        spread bin's own eight-row searches keep both ports busy (about 10 port
@@ -317,4 +328,5 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        through a PRQ move, so booked header reads end within eight cycles.
      - bench run ``test=full_bins``: pairs start while the bin is still
        spread, and ``spread_bin_settle_pairs`` must stay within 100
-     - open: specified, RTL to follow
+     - closed: ``spread_bin_settle_pairs`` 16 (sign-off function checks at
+       commit 9f2595e)

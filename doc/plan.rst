@@ -1268,6 +1268,15 @@ keep 2,048 validity bits per list in registers (with their read multiplexers),
 and from the candidate payloads of the searches, which return every result
 field without a second read.
 
+The entry move of R2-3 added 28 registers and about 1,900 cells. With the
+synthesis tool as installed now, ``make synth`` gives 61,785 cells and
+32,191.0 um2 (SRAMs included) at commit e90113f, before the move, and 63,720
+cells and 32,398.1 um2 with it, so the standard-cell area grows by 207 um2,
+about 2%. By the outline rule of `Outline`_ (scan growth and 20% added) that
+is about 580 um2 more core. Added to the routed die of 77,408 um2 it gives
+about 78,000 um2, below the specification's 79,000 um2. This is an estimate
+from synthesis; the layout has not been run with the move.
+
 The table below is from ``make cell-count``, a synthesis with the same script
 and settings that keeps every module, and counts cells under each instance of
 the top. Logic optimised across module borders is counted at the top level, so

@@ -82,8 +82,9 @@ routing count is the sign-off routing check's. Area is standard cells only.
      - 13,567.8
      - a0-route-3.rst
 
-Bench runs that decided something are in ``bench-r2-2.rst``. The cell count
-by unit is in ``doc/cell_count.rst`` (``make cell-count``). Pictures:
+Bench runs that decided something are in ``bench-r2-2.rst`` and
+``bench-r2-3.rst``. The cell count by unit is in ``doc/cell_count.rst``
+(``make cell-count``). Pictures:
 ``placed.png`` and ``congestion.png`` (placement of run route 3) and
 ``layout.png`` (routed, run route 3). Sign-off excerpts are in
 ``signoff-excerpt.txt`` and ``early-excerpt.txt``, and the recorded figures in

@@ -1451,8 +1451,12 @@ class tme_bench;
           hits += int'(met);
           cases++;
         end
-        $display("full_bins: %s move case %0d over %0d offsets, %0d with hdr_ready held by a move", l == PRQ ? "PRQ" : "UMQ", kind, cases, hits);
-        if (l == PRQ && hits == 0) sb.fail($sformatf("R3: PRQ move case %0d met no move", kind));
+        if (l == PRQ) begin
+          $display("full_bins: PRQ move case %0d over %0d offsets, %0d with hdr_ready held by a move", kind, cases, hits);
+          if (hits == 0) sb.fail($sformatf("R3: PRQ move case %0d met no move", kind));
+        end else begin
+          $display("full_bins: UMQ move case %0d over %0d offsets", kind, cases);
+        end
       end
       for (int offset = 0; offset <= 40; offset += 10) begin
         move_case(l, 4, offset, met);

@@ -15,7 +15,8 @@ The block is **not signed off**. The last whole sign-off run (commit d4ac59d,
 `runs/signoff-excerpt.txt`) ended SIGNOFF FAIL with 25 checks passed, drc and
 electrical failed and ir open; all three now stand in `signoff/pending`. The
 figures below come from the runs named in each row; what is open is listed
-under *Open items*.
+under *Open items*. The layout figures are of commit d4ac59d; the entry move
+that closed review case R2-3 (commit 9f2595e) has not been laid out yet.
 
 ## Documents
 
@@ -48,11 +49,12 @@ another run. "Sign-off" means `signoff run signoff/tme_a0.toml -j 8 --record
 | Slew, capacitance, fanout limits | 70 clock-gate test-enable pins over the 320 ps slew limit at SS | sign-off electrical | **open** |
 | Full scan, 16 chains | 16 chains of 1,012 or 1,013 flops shift a pattern through | `make scan-test` | met |
 | Clock gating | 201 gates through the ICG wrapper, reset in every enable | synthesis | met |
-| About 50,000 cells | 60,476 after synthesis at `N_SEARCH` = 3 (nearest allowed value); plan corrected | `make cell-count` | corrected |
+| About 50,000 cells | 60,476 after synthesis at `N_SEARCH` = 3 (nearest allowed value); plan corrected. With the entry move 63,720, against 61,785 before it with the same synthesis tool (commit 9f2595e) | `make cell-count`, `make synth` | corrected |
 | One header and one post every 5 cycles (bins up to 16 entries) | 4.34 cycles per pair | bench `test=workload` | met |
+| The same rate on a bin whose 16 entries are spread over eight rows (R2-3) | 4.62 cycles per pair over the steady window, after settling in 16 pairs (limit 100) | bench `test=full_bins`, sign-off function checks at commit 9f2595e | met |
 | Header result within 7 + rows - 1 cycles | worst excess 0 over all runs (-1 in most) | bench, every run | met |
 | Port budgets 40/50/45% of the period, drivers and loads | sdc, constrained and exceptions pass at placement | `make early` | met at placement |
-| Bench, coverage, mutants | 12 runs pass; coverage passes; mutants 26 of 30 and 17 of 20 (CI run of commit d4ac59d) | sign-off function checks | met |
+| Bench, coverage, mutants | 12 runs pass; coverage passes; mutants 27 of 30 and 17 of 20 (commit 9f2595e) | sign-off function checks | met |
 | Equivalence of the netlist with the RTL | placed netlist equivalent (the equivalence checker); sign-off equiv and rtl pass | `make equiv`, sign-off | met |
 | B0 at 1.0 GHz by ECO rounds | not started | - | **open** |
 
@@ -109,8 +111,6 @@ reason:
 - **Designed clock trunk**: the trunk and taps of the plan were built and gave
   worse slack and hold than the tree builder's own tree, which the flow keeps
   (`runs/a0-route-2.rst`).
-- **Review case R2-3** (a bin spread over eight rows loses the rate: 10.9 cycles
-  per pair): no entry move operation is built.
 - **Revision B0** (1.0 GHz by ECO rounds on the routed A0 database), its
   sign-off configuration and the changed-instance count: not started.
 - The whole sign-off run takes over an hour on this layout, most of it in the
