@@ -200,7 +200,8 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        eight rows, ``spread_bin_settle_pairs`` at most 100 and
        ``spread_bin_pair_interval_cycles`` at most 5.0 over the steady window
      - closed: after 16 pairs both lists are back at two rows, and the
-       steady window gives 4.616 cycles per pair (sign-off function checks at commit 9f2595e)
+       steady window gives 4.616 cycles per pair (sign-off function checks
+       at commit 9f2595e)
    * - R2-4
      - Command results of one bin queued in the egress must leave before a
        header result of that bin, and push it past its latency limit.
@@ -218,8 +219,8 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        holds the receive twice, and its removal at row 6 leaves the receive
        live in row 1, to be matched again.
      - high
-     - The switch waits until no search of the list and bin is in flight, and new
-       searches of that list and bin wait at issue (for a PRQ move,
+     - The switch waits until no search of the list and bin is in flight,
+       and new searches of that list and bin wait at issue (for a PRQ move,
        ``hdr_ready`` is low). A search issued in the switch cycle reads after
        it.
      - bench run ``test=full_bins``: pairs on the spread bin during all its

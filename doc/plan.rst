@@ -637,9 +637,9 @@ are the following.
 
 While a move waits to switch, no new search of X and b issues. Commands that
 search X in bin b wait at issue. For a PRQ move ``hdr_ready`` is low from the
-choice to the switch, because the bin of a header is not known at admission,
-and because header reads booked back to back would otherwise keep the copy
-read from the port. The searches already in flight decide in their turn, and
+choice until the move ends, because the bin of a header is not known at
+admission, and because header reads booked back to back would otherwise keep
+the copy read from the port. The searches already in flight decide in their turn, and
 the switch follows.
 
 A move is abandoned, and nothing is switched, when between its choice and its
@@ -657,11 +657,11 @@ and the write engine and before command reads. The partner read and the write
 have the write engine's priority, which is above command reads on the UMQ
 port and above cancel reads on the PRQ port. A spread bin makes its own
 searches long, so a copy read that waited for cycles that every search leaves
-free could wait for ever on a busy port. From one copy read to the next there are
-at least nine cycles (copy push 3 cycles after the read, partner read and
-write 1 and 3 cycles after the push, switch after the write, a choice after
-the switch), so moves take at most 3 of any 9 cycles of a port, and only
-while a bin is spread.
+free could wait for ever on a busy port (R3-10). From one copy read to the
+next there are at least nine cycles (copy push 3 cycles after the read,
+partner read and write 1 and 3 cycles after the push, switch after the write,
+a choice after the switch), so moves take at most 3 of any 9 cycles of a
+port, and only while a bin is spread.
 
 What operations see
 ~~~~~~~~~~~~~~~~~~~
@@ -678,7 +678,7 @@ or a removal.
 
    * - Operation during a move of list X, bin b
      - What it sees
-   * - Search of X and b issued before the switch waits
+   * - Search of X and b issued before the move waits to switch
      - Its rows are read before the switch, and it decides before the switch.
        It finds the entry at the source.
    * - Search of X and b issued in the switch cycle or later
@@ -687,11 +687,13 @@ or a removal.
    * - Header
      - Admission pauses while a PRQ move is under way. After acceptance
        nothing changes: R is taken at issue, and a switch never adds a row.
-   * - Header or matched probe that takes the moving entry, cancel of it
+   * - Header, post or matched probe that takes the moving entry, or a
+       cancel of it
      - The entry is removed at the slot where it is live, and the move is
        abandoned when that is the source.
-   * - Post to bin b during a PRQ move
-     - Its receive is stored by the usual row choice. If it takes the target
+   * - Store into bin b of X (a post's receive for the PRQ, a header's
+       message for the UMQ)
+     - The entry is stored by the usual row choice. If it takes the target
        slot or its partner, the move is abandoned.
    * - Probe
      - As any search. Nothing is removed.
@@ -728,9 +730,9 @@ Without other traffic, each move takes one entry out of the emptiest row and
 puts it into the lowest row with room. A bin of 16 entries, two in each of its
 eight rows, fills row 0 from rows 7, 6 and 5 and then row 1 from rows 4, 3 and
 2, which is 12 moves. Each move takes at least 9 cycles and, under traffic on
-the bin, waits for a free port cycle, an empty pending table and the searches
-of the bin to drain. The specification's
-settling time for the spread-bin bench case is therefore given in pairs: with
+the bin, waits for a free port cycle, an empty pending table, a copy push
+cycle without a decision and the searches of the bin to drain. The settling
+time of the spread-bin bench case is therefore given in pairs: with
 one header and one post of the bin offered per pair, at most four pairs in
 flight, and both lists of the bin holding 16 live entries spread two to a row
 over all eight rows, both lists must be back at two rows within 100 pairs.

@@ -177,9 +177,9 @@ module tme_list_mgr #(
     end
   end
 
-  // A bin is spread when its entries fit into one occupied row fewer
+  // A bin is spread when its entries fit into one occupied row fewer. Eight
+  // rows are 3'd0 in three bits, and 3'd0 - 1 wraps to the seven wanted.
   assign bin_live = bin_half0 + bin_half1;
-  // Eight rows count as 3'd0 here, and 3'd0 - 1 wraps to the 7 rows wanted.
   assign fit_live = {1'b0, rows_used[2:0] - 3'd1, 3'b000};
   assign move_spread = (rows_used >= 4'd3) & (bin_live <= fit_live);
 
