@@ -81,5 +81,5 @@ R3-10 records it, and the copy read goes ahead of command reads.
 ``make ci-function`` (the same checks at ``-j 8``, pinned to three cores) gave
 the same items and figures on commit 6f8db79.
 
-Not run: gate-level simulation, equivalence and the layout, which the
-integrator runs on the landed RTL.
+Not run with the move: gate-level simulation, the equivalence check and the
+layout.
