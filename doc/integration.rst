@@ -136,23 +136,30 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, and no other power pins.
-Its grid ends in straps on M9, vertical, 1.6 um wide, one strap of each rail
+Its grid ends in straps on M9, vertical, 4 um wide, one strap of each rail
 every 10 um, with VDD and VSS 5 um apart. Straps on M8 run horizontally below
-them. The LEF abstract shows the M9 straps as the supply pins.
+them, one over every standard-cell rail and SRAM supply stripe. The LEF
+abstract shows the M9 straps as the supply pins.
 
 The static IR drop of the block is held within 3% per rail, which is 18.9 mV
 at the 0.63 V of the SS corner, with 6 mW in each of the eight 256x256 SRAMs
 and 0.5 mW in the 64x28 SRAM. This figure rests on one assumption about the
 chip.
 
-* Each rail is fed from bump sites on a 50 um grid over the block, and each
-  site lands on an M9 strap of its rail.
+* The block lies under a staggered bump array centred on the die: rows 25 um
+  apart, sites 50 um apart in each row, every second row shifted by 25 um. VDD
+  and VSS alternate along every row and every column, which gives each supply
+  pair the shortest loop and puts both rails at the same distance from every
+  die edge. Each rail has one site per 2,500 um2 (27 sites each on the A0 die).
+  Each site lands on the nearest M9 strap of its rail. ``make bumps`` prints
+  the sites as sign-off's supply points.
 
-Any 50 um grid lands on straps of both rails, since each rail has a strap every
-10 um. The 3% is the block's share, measured from the bump sites down to the
-cells. The drop above the bump sites (package and chip grid) adds to it, and
-the chip's IR budget must leave room for both. A sparser bump grid raises the
-block's drop, and the figure must then be measured again.
+The 3% is the block's share, measured from the bump sites down to the cells.
+The drop above the bump sites (package and chip grid) adds to it, and the
+chip's IR budget must leave room for both. A sparser array, or one in which a
+rail has no site within about 25 um of a die edge, raises the block's drop,
+and the figure must then be measured again. Revision B0 keeps the grid and
+draws 4.2% more current.
 
 Scan
 ----

@@ -1162,24 +1162,42 @@ Power grid
 
 The grid has standard-cell rails on M1 and M2 and straps on M8 (horizontal)
 and M9 (vertical) over the whole core, SRAMs included. Signals use M1 to M7
-only.
+only. ``flow/pdn.tcl`` builds the rails, the M9 straps and the via stacks;
+``flow/pdn_straps.tcl`` draws the M8 straps, which the grid generator cannot
+build here.
 
 * Rails on M1 and M2 follow every row, 0.018 um wide at a 0.54 um pitch.
-* Straps on M8 and M9 are 1.6 um wide. Each rail has one strap every 10 um on
-  each layer, and the VDD and VSS straps are 5 um apart.
-* Narrow via stacks, at most two cut columns wide, join the M2 rails to the M9
-  straps, and leave the signal layers between them open.
-* M8 and M9 join at every crossing, with the cut pitch that the kit's rules
-  need.
+* M9 straps are 4 um wide, one of each rail every 10 um, VDD and VSS 5 um
+  apart, with the 1 um that the kit wants between wide straps. M9 carries the
+  current from each bump site along the block.
+* Every M2 rail has an M8 strap of its own net right above it (0.216 um wide,
+  since rails of the two nets lie 0.27 um apart), and every SRAM supply stripe
+  one of 0.288 um. Each via stack of the grid stands on such a rail or stripe,
+  so its M8 pad lies inside a strap of its net, and the M8 straps spread the
+  current sideways between the M9 columns.
+* Narrow via stacks, at most two cut columns wide, join the M2 rails to the M8
+  and M9 straps at every M9 strap of their net, and leave the signal layers
+  between them open.
 * Each SRAM's supply pins are horizontal M4 stripes across its full width, 110
-  per rail at a 0.768 um pitch. Via stacks join them to every M9 strap that
-  crosses the SRAM, about 3 straps per rail, which is about 330 stacks per rail
-  per SRAM.
+  per rail at a 0.768 um pitch. Via stacks join them to every M9 strap of their
+  net that crosses the SRAM. Each stack has at most two cut columns, so that
+  no pad on M5 to M7 exceeds the kit's maximum width (M7 at most 0.64 um; the
+  14-column stacks of the first layouts broke it 299 times).
+* Beside each SRAM side that faces the core, the SRAM's M8 straps run on over
+  the first M9 column of each net, with a via to it, and the rail straps there
+  give way to them. Otherwise an SRAM's current would reach the core only along
+  the M9 columns to its north and south ends.
 
-The supply is assumed to come from the chip's bump sites, each rail on a 50 um
-grid landing on the M9 straps of that rail, not along every strap. With a
-strap of each rail every 10 um, any 50 um grid lands on straps. The
-integration notes state this assumption.
+The supply is assumed to come from the chip's bump array over the block, a
+staggered array centred on the die: rows 25 um apart, sites 50 um apart in a
+row, every second row shifted by 25 um, with VDD and VSS alternating along
+every row and every column. Each rail has one site per 2,500 um2 and reaches
+every die edge alike. Each site lands on the nearest M9 strap of its rail
+(``flow/bumps.tcl``, ``make bumps``). The integration notes state this
+assumption. The first layouts assumed each rail on a 50 um grid of its own,
+VSS starting 50 um from the west and south edges; the corner SRAMs then lay
+31 um from the nearest VSS site, and VSS dropped 4.8% on a grid that gave VDD
+1.8%.
 
 Static IR budget
 ~~~~~~~~~~~~~~~~
@@ -1198,8 +1216,8 @@ The limit is 3% per rail, which is 18.9 mV at the 0.63 V of the SS corner.
      - about 10 mW
    * - Current per rail at 0.63 V
      - about 93 mA
-   * - Bump sites per rail on a 50 um grid over 296 x 228 um
-     - 20 to 30, about 3 to 5 mA each
+   * - Bump sites per rail, one per 2,500 um2 of a 316 x 245 um die
+     - 27, about 3.5 mA each
    * - One SRAM, 6 mW
      - 9.5 mA through about 330 stacks, about 29 uA per stack
    * - Drop in the M4 to M9 stacks of one SRAM (V4 to V8 in series, about
@@ -1212,7 +1230,9 @@ The limit is 3% per rail, which is 18.9 mV at the 0.63 V of the SS corner.
      - about 17 mV
 
 The figures above are estimates. The sign-off's IR analysis measures the drop
-with the sources at the assumed bump sites.
+with the sources at the assumed bump sites; ``scripts/ir_report.py`` gives the
+figure per rail from a sign-off run. B0 keeps this grid and draws 4.2% more
+current, so A0's drop must stay below about 2.88% per rail.
 
 Threshold voltages
 ------------------

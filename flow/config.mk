@@ -64,9 +64,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TME_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(TME_ROOT)/flow/repair.tcl
 
-# Repair margins in ps; the setup margin leaves room for the 1000 ps revision
+# Repair margins in ps; the setup margin leaves room for the 1000 ps revision. The hold margin covers what sign-off's
+# parasitics take from the flow's at FF: 15 ps left an input port's path 0.2 ps short there (run route 5)
 export SETUP_SLACK_MARGIN = 42
-export HOLD_SLACK_MARGIN  = 15
+export HOLD_SLACK_MARGIN  = 25
 export TME_SETUP_MARGIN   = $(SETUP_SLACK_MARGIN)
 export TNS_END_PERCENT    = 100
 

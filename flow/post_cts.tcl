@@ -93,7 +93,7 @@ if {![llength $leaves]} {
   error "no leaf buffer of the register tree found"
 }
 
-# Hang each SRAM clock pin on the register tree: a buffer beside it, fed from the input of the nearest leaf buffer, drives it alone.
+# Hang each SRAM clock pin on the register tree: a buffer fed from the input of the nearest leaf buffer drives it alone.
 # The SRAM's clock pin is as heavy as a whole leaf cluster, so its buffer is a strong one.
 set master [$db findMaster $::env(TME_SRAM_CLOCK_BUFFER)]
 set index 0
@@ -120,12 +120,13 @@ foreach entry $::tme_sram_clock_pins {
   [$buffer findITerm Y] connect $net
   $clock_pin connect $net
 
-  # Beside the pin, on the channel side of the SRAM
-  set box [$sram getBBox]
-  set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? $pin_x - [$master getWidth] - $dbu : $pin_x + $dbu}]
-  $buffer setLocation $x $pin_y
+  # Beside the leaf buffer whose input it shares, so that the strong buffer, not the tree's driver of that net, drives
+  # the wire to the SRAM: placed beside the pin, the buffer left that wire (up to 70 um) on the tree's net, and the SRAM
+  # clock pins arrived up to 88 ps after the earliest flop at SS (run route 5)
+  lassign [$best getLocation] leaf_x leaf_y
+  $buffer setLocation [expr {$leaf_x + [[$best getMaster] getWidth]}] $leaf_y
   $buffer setPlacementStatus PLACED
-  puts [format "TME: %s/%s beside %s, fed as it is, %.1f um away" $inst_name $pin_name [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "TME: %s/%s driven from beside %s, %.1f um away" $inst_name $pin_name [$best getName] [expr {$best_distance / double($dbu)}]]
   incr index
 }
 set_dont_touch [get_cells clock_sram_buffer_*]
