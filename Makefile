@@ -180,8 +180,10 @@ test-checks:
 
 # Sign-off of the routed layout
 SIGNOFF_OUT ?= build/signoff
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: $(VIEWS)/tme.lef
-	signoff run signoff/tme_a0.toml -j 8 -D build=$(BUILD) --out $(SIGNOFF_OUT)
+	signoff run signoff/tme_a0.toml -j 8 -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # The whole sign-off and the project's own checks of what it does not measure
 signoff-all:

@@ -869,47 +869,39 @@ block's ports without retiming, so these limits are part of the interface.
 Tree structure
 ~~~~~~~~~~~~~~
 
-The top of the tree is designed, and the clock tree synthesis builds only the
-leaf trees below it.
+The tree as built (``TME_CLOCK_TREE=stock``, ``flow/clock_trunk.tcl`` and
+``flow/post_cts.tcl``) comes from the tree builder, run from the clock port
+with the project's buffer list and skew target; B0 keeps its topology. The
+figures below are from the tree of run route 6 (``build/a0-6/cts.def``).
 
-.. list-table::
-   :header-rows: 1
+* Before the tree is built, the nine SRAM clock pins are taken off the clock
+  net, and the clock wires are estimated with M5's values, the layer that the
+  leaf nets mostly use.
+* The tree builder runs from the ``clk`` port (south edge, centre) with the
+  buffers BUFx4, BUFx6f, BUFx8, BUFx12f, BUFx16f and BUFx24 (LVT), a skew
+  target of 50 ps, and repair of the clock nets. Clock nets are routed on M4 to
+  M7.
+* Levels, counted from the port: one root buffer, then 1, 3, 9, 30, 68 and 247
+  buffers, and 703 leaf buffers at the seventh level; the registers sit after
+  7 to 9 buffer and gate stages. The tree has 1,069 buffers: 6 BUFx24, 30
+  BUFx16f, 337 BUFx12f (9 of them for the SRAMs), 148 BUFx8, 412 BUFx6f and
+  136 BUFx4.
+* The 201 clock gates (``ICGx1`` behind ``tme_clock_gate``) sit at the fourth
+  to sixth level, placed by the placer beside the registers they gate; each
+  drives its own leaf buffers.
+* Each SRAM clock pin is then hung on the free-running part of the tree: a
+  BUFx12f shares the input net of the nearest leaf buffer whose drivers up to
+  the port are buffers only, is placed beside that leaf, and drives the SRAM
+  pin alone. An SRAM is never clocked behind a clock gate.
+* Timing repair after the tree reads the constraints again with the tree's
+  latency (``SKIP_CTS_REPAIR_TIMING`` and the repair in ``post_cts.tcl``).
 
-   * - Level
-     - Path
-     - Length
-   * - Root
-     - ``clk`` pin at the south edge centre, root buffer inside the edge
-     - about 5 um
-   * - Trunk
-     - North along the centre column to the core centre, on M7 with double
-       width and double spacing
-     - 114 um
-   * - PRQ tap
-     - West along the middle band to the mouth of the PRQ channel
-     - 91 um
-   * - UMQ tap
-     - East along the middle band to the mouth of the UMQ channel
-     - 91 um
-   * - Centre tap
-     - At the core centre, for the centre column and its ends
-     - 0 um
-
-Each register and SRAM clock pin is assigned to the nearest tap, and clock
-tree synthesis runs on the three tap nets. The SRAM clock pins hang on the
-register tree, not on a tree of their own, so one balancing covers both. The
-wire parasitics of the clock are estimated with the values of the layers that
-the clock nets use.
-
-The longest paths are balanced by construction. From the core centre, a
-channel tap reaches its farthest sink in about 91 + 55 = 146 um, and the centre
-tap reaches the ends of the centre column in about 34 + 114 = 148 um. Every
-sink is thus within about 114 + 148 = 262 um of the root. Every SRAM's clock
-pin faces the middle band, within about 55 um of its tap (DR-11), and every
-register of a bank sits at the middle-band end of its channel. With about eight
-buffer and gate stages at SS, the estimated insertion delay is about 280 ps,
-which leaves about 70 ps of margin. The skew target given to clock tree
-synthesis is 50 ps, which leaves 30 ps for routing and derates.
+The designed trunk of the first plan (root, a trunk up the centre column on M7
+at double width and spacing, and three taps at the channel mouths and the core
+centre) stays selectable as ``TME_CLOCK_TREE=trunk``. Built on the real RTL it
+gave 35.9 ps of setup and -33.4 ps of hold after the tree, against 52.3 and
++13.0 ps for the tree builder's tree, because each tap balanced its gated
+branches alone (``runs/a0-route-2.rst``).
 
 The project's insertion and skew script measures both figures after clock tree
 synthesis and after routing, at every corner.
