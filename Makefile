@@ -235,3 +235,8 @@ ci-layout: place early conformance test-checks equiv
 
 # Scan chain shift test of the layout netlist
 include tests/scan.mk
+
+# Revision B0: timing ECO rounds on the routed A0 layout, its count, views and measurements
+include eco/eco.mk
+# Equivalence of each B0 round to A0
+include tools/equiv_b0.mk

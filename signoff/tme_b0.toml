@@ -1,0 +1,216 @@
+# Sign-off of tme, revision B0: the A0 netlist at 1.0 GHz, reached by timing ECO rounds on the routed
+# A0 layout (make b0); the same RTL, netlist, floorplan, pins, grid and clock tree
+include = "signoff/tme_b0.limits.toml"
+design = "design.json"
+
+# Build folders: a0 holds the routed A0 layout and its synthesis, b0 what make b0 writes from a copy
+# of it; -D a0=FOLDER -D b0=FOLDER for others (the same as make's A0_BUILD and B0_BUILD)
+[vars]
+a0 = "build/flow"
+b0 = "build/b0"
+
+# The netlist is A0's synthesis: B0 changes no RTL
+[files]
+synth = "$a0/synth/tme.v"
+def = "$b0/final.def"
+gds = "$b0/final.gds"
+
+# SRAMs: the kit's views; the 64x28 ships no model
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/fakeram7_64x28.v"]
+
+# Modes: the functional clock at 1000 ps, with every port budget at A0's share of the period
+[[mode]]
+name = "func"
+sdc = ["constraints/tme_b0_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tme_b0_shift.sdc"]
+
+# Supply feed points at the bump sites: each rail has bumps on a 50 um grid, VDD at (25 + 50i, 25 + 50j) um and
+# VSS at (50 + 50i, 50 + 50j) um from the die's origin, on the centre of the M9 strap under each site.
+# make bumps prints these lists again from the placed layout; they change with the outline.
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 25.000, 25.0], ["M9", 25.000, 75.0], ["M9", 25.000, 125.0], ["M9", 25.000, 175.0], ["M9", 25.000, 225.0],
+  ["M9", 75.000, 25.0], ["M9", 75.000, 75.0], ["M9", 75.000, 125.0], ["M9", 75.000, 175.0], ["M9", 75.000, 225.0],
+  ["M9", 125.000, 25.0], ["M9", 125.000, 75.0], ["M9", 125.000, 125.0], ["M9", 125.000, 175.0], ["M9", 125.000, 225.0],
+  ["M9", 175.000, 25.0], ["M9", 175.000, 75.0], ["M9", 175.000, 125.0], ["M9", 175.000, 175.0], ["M9", 175.000, 225.0],
+  ["M9", 225.000, 25.0], ["M9", 225.000, 75.0], ["M9", 225.000, 125.0], ["M9", 225.000, 175.0], ["M9", 225.000, 225.0],
+  ["M9", 275.000, 25.0], ["M9", 275.000, 75.0], ["M9", 275.000, 125.0], ["M9", 275.000, 175.0], ["M9", 275.000, 225.0],
+]
+sources.VSS = [
+  ["M9", 50.000, 50.0], ["M9", 50.000, 100.0], ["M9", 50.000, 150.0], ["M9", 50.000, 200.0], ["M9", 100.000, 50.0],
+  ["M9", 100.000, 100.0], ["M9", 100.000, 150.0], ["M9", 100.000, 200.0], ["M9", 150.000, 50.0], ["M9", 150.000, 100.0],
+  ["M9", 150.000, 150.0], ["M9", 150.000, 200.0], ["M9", 200.000, 50.0], ["M9", 200.000, 100.0], ["M9", 200.000, 150.0],
+  ["M9", 200.000, 200.0], ["M9", 250.000, 50.0], ["M9", 250.000, 100.0], ["M9", 250.000, 150.0], ["M9", 250.000, 200.0],
+  ["M9", 300.000, 50.0], ["M9", 300.000, 100.0], ["M9", 300.000, 150.0], ["M9", 300.000, 200.0],
+]
+
+# Reset: asynchronous at the port, through the two-flop synchronizer in the functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset is asynchronous at the port and u_reset_sync synchronizes it"
+
+
+# Scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement"
+
+# What the late change keeps from the routed A0 layout (make b0 copies its DEF to $b0/a0/final.def):
+# ports, pin shapes and order, die and core, the clock tree (cells, places and sinks), the logic
+# (only sizes, Vt flavours and buffers may differ, registers keep their names), the placement of
+# every start cell, macros and taps included, and the power grid on the layers that carry it alone
+# (V7 to M9; signals stay on M2 to M7).
+[frozen]
+start = "$b0/a0/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+layers = ["V7", "M8", "V8", "M9"]
+except = [
+  # begin: start cells that the rounds moved, written by scripts/eco_count.py (make b0-frozen); do not edit
+  "_064342_",
+  "_086862_",
+  "_086988_",
+  "_089519_",
+  "_091641_",
+  "_093611_",
+  "_094261_",
+  "_094409_",
+  "_094652_",
+  "_098033_",
+  "_098039_",
+  "_098067_",
+  "_098116_",
+  "_098150_",
+  "_098340_",
+  "_098440_",
+  "_099205_",
+  "_099206_",
+  "_100003_",
+  "_100126_",
+  "_100127_",
+  "_100431_",
+  "_103656_",
+  "_104468_",
+  "_104506_",
+  "_106547_",
+  "_107414_",
+  "_108010_",
+  "rebuffer12053",
+  "rebuffer12277",
+  "rebuffer12425",
+  "rebuffer12429",
+  "rebuffer12701",
+  "rebuffer13614",
+  "rebuffer13921",
+  "rebuffer14161",
+  "rebuffer14502",
+  "rebuffer14563",
+  "rebuffer14643",
+  "rebuffer14859",
+  "rebuffer14999",
+  "rebuffer15128",
+  "rebuffer15175",
+  "rebuffer15183",
+  "rebuffer15189",
+  "rebuffer16577",
+  "rebuffer16918",
+  "rebuffer16919",
+  "rebuffer18313",
+  "rebuffer18369",
+  "rebuffer18382",
+  "rebuffer18569",
+  "rebuffer18598",
+  "rebuffer18651",
+  "rebuffer20280",
+  "rebuffer2042",
+  "rebuffer20524",
+  "rebuffer20671",
+  "rebuffer20685",
+  "rebuffer20730",
+  "rebuffer2363",
+  "rebuffer35035",
+  "rebuffer35120",
+  "rebuffer35312",
+  "rebuffer35434",
+  "rebuffer35634",
+  "rebuffer35753",
+  "rebuffer35769",
+  "rebuffer35859",
+  "rebuffer35873",
+  "rebuffer35986",
+  "rebuffer36114",
+  "rebuffer36116",
+  "rebuffer36127",
+  "rebuffer36130",
+  "rebuffer36132",
+  "rebuffer36137",
+  "rebuffer36168",
+  "rebuffer36264",
+  "rebuffer36282",
+  "rebuffer36305",
+  "rebuffer36322",
+  "rebuffer36432",
+  "rebuffer36593",
+  "rebuffer36606",
+  "rebuffer36615",
+  "rebuffer36648",
+  "rebuffer36721",
+  "rebuffer36730",
+  "rebuffer38674",
+  "rebuffer38678",
+  "rebuffer38786",
+  "rebuffer39054",
+  "rebuffer39055",
+  "rebuffer39061",
+  "rebuffer39122",
+  "rebuffer39160",
+  "rebuffer39190",
+  "rebuffer39215",
+  "rebuffer39216",
+  "rebuffer39241",
+  "rebuffer39266",
+  "rebuffer39352",
+  "rebuffer39460",
+  "rebuffer39461",
+  "rebuffer39463",
+  "rebuffer478",
+  "rebuffer6392",
+  "rebuffer6608",
+  "rebuffer6616",
+  "rebuffer7133",
+  "rebuffer7211",
+  "rebuffer8019",
+  "rebuffer9395",
+  "rebuffer9844",
+  "remap15995",
+  "remap15996",
+  "remap16043",
+  "remap16938",
+  "remap17369",
+  "remap17377",
+  "remap17609",
+  "remap17960",
+  "remap17990",
+  "remap21536",
+  "remap21583",
+  "remap21830",
+  "remap22049",
+  # end: start cells that the rounds moved
+  "eco1_*",
+  "eco2_*",
+  "eco3_*",
+  "FILLER_*",
+]
+reason = "the ECO rounds add buffers named eco<round>_*; round 1 moves cells along late paths, and a resized cell that no longer fits its sites is moved by legalization (the start cells listed); fill cells (FILLER_*) are removed before the edits and laid again after them"
