@@ -186,38 +186,86 @@ every register shifts.
 Hand-off views
 --------------
 
-The views below are built by the Makefile for each revision. So far the
-Makefile builds the layout through placement only, so none of them is built
-yet.
+The views below are built by make for each revision and are not kept in the
+repository. A0's come from ``make views`` (``flow/views.tcl``,
+``flow/handoff.tcl``, ``flow/liberty.tcl``) into ``$(BUILD)/views``, B0's from
+``make b0-views`` into ``$(B0_BUILD)/views`` with the same scripts and B0's
+constraints. Each Liberty corner is written by a tool run of its own, from the
+functional constraints without the ``set_driving_cell`` lines, so that no
+input driver enters the arcs and no other corner leaks into them.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
      - Corners or modes
-     - State
    * - GDS
-     - Full layout with the SRAM layouts merged
+     - ``tme.gds``
+     - Full layout with the cell layouts merged, from the flow's KLayout step
+       (B0 with the SLVT cells' layouts too); the SRAMs are abstracts
      - one
-     - not built yet
    * - LEF abstract
+     - ``tme.lef``
      - Outline, pins, obstructions, M9 supply straps
      - one
-     - not built yet
    * - Liberty
+     - ``tme_slow.lib``, ``tme_typical.lib``, ``tme_fast.lib``
      - Timing model of the ports, with the clock insertion delay
      - SS 0.63 V 100 C, TT, FF
-     - not built yet
    * - Netlist
-     - Routed Verilog netlist with the scan chains stitched
+     - ``tme.v``
+     - Routed Verilog netlist with the scan chains stitched, without taps,
+       fill and decaps
      - one
-     - not built yet
    * - SPEF
+     - ``tme_slow.spef``, ``tme_typical.spef``, ``tme_fast.spef``
      - Extracted parasitics of the routed block
      - SS, TT, FF
-     - not built yet
    * - SDC
-     - Constraints of the block's ports with the budgets above
+     - ``tme_func.sdc``, ``tme_shift.sdc``
+     - Constraints of the block's ports with the budgets above, every number
+       resolved, standing alone
      - functional, scan shift
-     - not built yet
+
+``make views-check A0_BUILD=... B0_BUILD=...`` reads every view of both
+revisions back with the tool that uses it: the LEF over the kit's technology
+LEF, each Liberty, the netlist linked to the kit's cells, each SPEF on it and
+each SDC in OpenROAD, the GDS in KLayout (``scripts/gds_check.py``). A view
+that is missing or is not read fails; ``make views-check-fault`` shows it
+failing on a folder with a Liberty cut short and no other view.
+
+Revision B0
+-----------
+
+B0 is the same block at 1.0 GHz. It comes from timing ECO rounds on the
+routed A0 layout, with the same RTL and netlist function, so what the chip
+sees of A0 holds for B0 unless this section says otherwise.
+
+Constraints
+   ``constraints/tme_b0_func.sdc`` (1000 ps, setup uncertainty 30 ps, hold
+   uncertainty 8 ps) and ``constraints/tme_b0_shift.sdc`` (the 100 MHz shift
+   clock, as in A0). Every port keeps its share of the period (the B0 column
+   of the I/O budgets above), and each file stands alone. Hold is also timed at
+   FF.
+What B0 changed
+   Cells only: sizes, Vt flavours (B0 has SLVT cells, A0 none) and, where a
+   round needs them, buffers named ``eco1_*`` to ``eco3_*``; a few cells moved
+   to fit a larger size. The outline, pins, SRAM places, power grid, clock tree
+   and scan chains are those of A0, and no register was added, so the LEF
+   abstract, the pin order and the scan connections are unchanged. The
+   Liberty, netlist, SPEF and GDS differ and must be taken from B0's views.
+   ``make eco-count`` reports the changed instances, ``make eco-equiv`` proves
+   each round's netlist equal to A0's.
+Building the views
+   ``make b0 b0-views A0_BUILD=<A0 build folder> A0_SIGNOFF=<A0 sign-off out
+   folder> B0_BUILD=<B0 build folder>``, then ``make views-check`` with the
+   same variables. ``make b0-measure`` reports insertion delay, skew and slack
+   at every corner on B0 with B0's constraints, and A0's slack under them for
+   comparison. Sign-off of B0 is ``signoff run signoff/tme_b0.toml -D
+   a0=<A0 build folder> -D b0=<B0 build folder>``.
+
+On the development layout (record ``runs/b0-eco-1.rst``) B0 kept A0's clock
+tree: insertion delay 316.0 ps and skew 51.0 ps at SS (A0: 315.3 and 50.4), and its SLVT share is
+2.3% of the cells.

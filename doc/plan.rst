@@ -1040,7 +1040,8 @@ RTL change. The floorplan, macros, pins, power grid and clock-tree topology
 stay frozen and no flop is added. I/O delays keep their percentages of the
 period. Across all rounds at most 4% of the standard-cell instances of the
 routed A0 netlist (tap and filler cells excluded) are resized, swapped to
-another Vt, added or moved. At about 53,000 instances that is about 2,100.
+another Vt, added or moved. The routed A0 layout of the development run has
+86,183 such instances, so the 4% are 3,447 (``make eco-count``).
 
 Each round is a script on the routed A0 database. It is proved equivalent to
 the frozen netlist and signed off again, and a project script counts the
@@ -1067,6 +1068,113 @@ command input by 50% (21 ps) and of a result output by 55% (23 ps).
 Every A0 timing run reports the worst slack at 1000 ps and the number of
 endpoints with less than 42 ps of slack. The ECO rounds then fix what the
 margin did not cover, by sizing, Vt swaps and buffers.
+
+Rounds as run
+~~~~~~~~~~~~~
+
+The rounds are Tcl scripts in ``eco/`` with shared procedures in
+``eco/common.tcl``, run by make on a copy of the routed A0 database, so that
+A0 stays as it is::
+
+    make b0 A0_BUILD=<A0 build folder> A0_SIGNOFF=<A0 sign-off out folder> B0_BUILD=<B0 build folder>
+
+``A0_BUILD`` holds the routed A0 layout (``make final``), ``A0_SIGNOFF`` the
+out folder of ``signoff run signoff/tme_a0.toml`` on it, whose
+``parasitics/SS.spef`` and ``FF.spef`` time round 1; without them round 1
+takes the flow's own ``6_final.spef`` and its log says so. ``ECO_ROUNDS``
+(default 2) names the last round, whose database becomes B0's
+(``$(B0_BUILD)/final.def``, ``final.gds`` by the flow's KLayout step,
+``final.v``). Every round prints its paths before the edits, after them on
+the estimated wires, and after routing on parasitics extracted from the new
+wires, with the worst slack, the total negative slack and the endpoints under
+the margin at SS (setup) and FF (hold).
+
+Round 1 (``eco/round1.tcl``)
+   Times A0 at 1000 ps with sign-off's parasitics and repairs the endpoints
+   under 60 ps of setup slack (``ECO_SETUP_MARGIN``) by sizing, swaps between
+   LVT and RVT, buffers and cell moves. It swaps no pins, rebuilds no logic,
+   removes no buffer, and the clock tree (every cell that drives a clock net,
+   and the clock nets) is ``dont_touch``. Hold is then mended at FF to 2 ps
+   where an edit took it. New cells are named ``eco1_*``. Fill is removed
+   first; only new, resized and moved cells are legalized, every other cell is
+   locked. The wires of each net whose pins changed are removed, the global
+   route is updated incrementally, the detailed router routes them, and fill
+   and the supply connections are laid again.
+Round 2 (``eco/round2.tcl``)
+   Times round 1 with the parasitics extracted from its wires and swaps the
+   combinational cells on the worst path of each endpoint still under 60 ps
+   from LVT or RVT to SLVT, at most 2,000 cells (``ECO_SLVT_MAX``) and within
+   the 25% SLVT limit. An SLVT cell has the same footprint and pin shapes, so
+   no wire changes and the gain is the one that the extraction foretells. Hold
+   is checked at FF as in round 1. The fill beside SLVT cells uses the SLVT
+   fill cells.
+Round 3 (``eco/round3.tcl``)
+   Hold at FF alone, for a layout that the first two rounds leave with hold
+   misses. It was not needed on the development layout and was not run.
+
+The development run (record ``runs/b0-eco-1.rst``) took the routed A0 layout
+of route 3 (``runs/a0-route-3.rst``) with its sign-off parasitics, and ran
+rounds 1 and 2 (``make b0``, ``ECO_ROUNDS`` = 2). All slacks are at 1000 ps
+with B0's constraints, from the rounds' own reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Parasitics
+     - Setup WNS at SS
+     - Endpoints under 60 ps
+     - Hold WNS at FF
+   * - A0, before round 1
+     - sign-off's SPEF
+     - 40.6 ps
+     - 481
+     - 2.3 ps
+   * - A0, before round 1
+     - the rounds' own extraction
+     - 32.6 ps
+     - --
+     - 2.9 ps
+   * - Round 1, edits placed
+     - sign-off's SPEF, estimates on 841 changed nets
+     - 49.7 ps
+     - 259
+     - 2.3 ps
+   * - Round 1, routed
+     - the rounds' own extraction
+     - 38.8 ps
+     - 1,027
+     - 2.8 ps
+   * - Round 2, routed
+     - the rounds' own extraction
+     - 60.1 ps
+     - 0
+     - 2.8 ps
+
+The total negative slack is 0 at every step: A0 already met 1000 ps with sign-off's
+parasitics, and the rounds widened the margin. The rounds' extraction reads
+A0 8 ps worse than sign-off's, so round 1 gained about 6 ps on like parasitics;
+its estimates on the changed nets were optimistic, and routing took back most
+of what they showed. Round 2's SLVT swaps change no wire and gained 21 ps.
+
+Round 1 resized or swapped 414 cells and moved 2, added none, and routed 798
+nets again; round 2 swapped 1,969 cells to SLVT (2.28% of the cells) and
+routed none. Both routes ended with no router violation and no wiring fault.
+``make eco-count`` counts 2,266 changed logic instances over both rounds
+(370 resized, 1,895 swapped to another Vt, 1 moved), 2.63% of the 86,183
+standard-cell logic instances of A0, within the 3,447 of the 4%; with taps,
+end caps and fill the count is 4,783 of 269,634 (1.77%), nearly all fill laid
+again around the changed cells. ``make eco-equiv`` proved the netlist of each
+round equal to A0's, register by register, with the scan paths and the SRAMs
+at their pins.
+
+Sign-off was not run whole on B0. Its ``--only lock,design,sdc`` run timed
+B0 on its own extraction and reported a worst setup slack of 60.3 ps at SS
+(an SRAM read) and a worst hold slack of 6.3 ps at FF, against 81.2 ps and
+6.2 ps for A0 at 1041.6 ps; ``--only frozen`` passed, with the 128 moved
+cells that ``make b0-frozen`` lists in ``signoff/tme_b0.toml``. The record is
+``runs/b0-eco-1.rst``. B0 is signed off by a whole run of
+``signoff/tme_b0.toml``, which this run did not make.
 
 Cell count by unit
 ------------------

@@ -108,8 +108,8 @@ def change_of(before, after):
     return None
 
 
-BEGIN = "# begin: start cells that the rounds moved, written by scripts/eco_count.py (make b0-frozen); do not edit"
-END = "# end: start cells that the rounds moved"
+BEGIN = "# begin: what the rounds moved or added, written by scripts/eco_count.py (make b0-frozen); do not edit"
+END = "# end: what the rounds moved or added"
 
 
 def write_frozen_list(path, names):
@@ -180,12 +180,17 @@ def main():
         # Start cells of the logic whose place changed (moved, or resized and moved by legalization)
         moved = sorted(name for name, before in start.items()
                        if name in end and kind_of(before[0]) == "cell" and before[1:] != end[name][1:])
+        # Cells that the rounds added carry the round's prefix: one pattern for each round that added some
+        prefixes = sorted({match.group(1) for name, record in end.items()
+                           if name not in start and kind_of(record[0]) == "cell"
+                           for match in [re.match(r"^(eco\d+_)", name)] if match})
         try:
-            write_frozen_list(args.frozen_toml, moved)
+            write_frozen_list(args.frozen_toml, moved + [prefix + "*" for prefix in prefixes])
         except ParseError as error:
             print(f"FAIL: eco count: {error}")
             return 2
-        print(f"eco count: {len(moved)} moved start cells listed under [frozen] except in {args.frozen_toml}")
+        print(f"eco count: {len(moved)} moved start cells and {len(prefixes)} patterns of added cells "
+              f"listed under [frozen] except in {args.frozen_toml}")
 
     kinds = ("added", "resized", "vt_swap", "moved", "removed")
     logic_total = sum(counts["logic"].values())

@@ -78,7 +78,7 @@ start = "$b0/a0/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
 except = [
-  # begin: start cells that the rounds moved, written by scripts/eco_count.py (make b0-frozen); do not edit
+  # begin: what the rounds moved or added, written by scripts/eco_count.py (make b0-frozen); do not edit
   "_064342_",
   "_086862_",
   "_086988_",
@@ -207,10 +207,6 @@ except = [
   "remap21583",
   "remap21830",
   "remap22049",
-  # end: start cells that the rounds moved
-  "eco1_*",
-  "eco2_*",
-  "eco3_*",
-  "FILLER_*",
+  # end: what the rounds moved or added
 ]
-reason = "the ECO rounds add buffers named eco<round>_*; round 1 moves cells along late paths, and a resized cell that no longer fits its sites is moved by legalization (the start cells listed); fill cells (FILLER_*) are removed before the edits and laid again after them"
+reason = "the ECO rounds move cells along late paths in round 1, legalization moves a resized cell that no longer fits its sites (the start cells listed), and cells that a round adds are named eco<round>_* (a pattern for each round that added some); make b0-frozen writes the list from the B0 and A0 DEFs"

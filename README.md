@@ -77,6 +77,15 @@ when they change.
 | `make early` | Early sign-off of the placed layout: constraints, exceptions, taps |
 | `make cell-count` | Cell count by unit into `doc/cell_count.rst` |
 | `make ci` | What CI runs (below) |
+| `make b0` | Revision B0: timing ECO rounds (`eco/round1.tcl` ...) on a copy of the routed A0 database, then B0's DEF, netlist and GDS; `A0_BUILD`, `A0_SIGNOFF`, `B0_BUILD`, `ECO_ROUNDS` |
+| `make eco-round1` (`2`, `3`) | One ECO round into `$(B0_BUILD)/roundN` |
+| `make eco-count` | Changed instances of all rounds (B0 DEF against A0 DEF) against 4% of A0's standard-cell logic instances |
+| `make b0-frozen` | Writes the moved and added cells into `[frozen]` of `signoff/tme_b0.toml` |
+| `make eco-equiv` | Each round's netlist proved equal to A0's, register by register |
+| `make b0-views` | B0's hand-off views, as `make views` writes A0's |
+| `make views-check` | Every view of A0 and B0 read back by the tool that uses it |
+| `make b0-measure` | Insertion delay, skew and slack at every corner on B0, and A0's slack under B0's constraints |
+| `make eco-count-fault`, `eco-equiv-fault`, `views-check-fault` | The B0 checks, each seen to fail on a bad input |
 
 ## Test
 
@@ -111,8 +120,10 @@ reason:
   (`runs/a0-route-2.rst`).
 - **Review case R2-3** (a bin spread over eight rows loses the rate: 10.9 cycles
   per pair): no entry move operation is built.
-- **Revision B0** (1.0 GHz by ECO rounds on the routed A0 database), its
-  sign-off configuration and the changed-instance count: not started.
+- **Revision B0** (1.0 GHz by ECO rounds on the routed A0 database): rounds 1
+  and 2 ran on the layout of A0 route 3 (`runs/b0-eco-1.rst`); the whole
+  sign-off run of `signoff/tme_b0.toml` has not been made, only its
+  `--only lock,design,sdc` and `--only frozen` runs.
 - The whole sign-off run takes over an hour on this layout, most of it in the
   timing audit of the constraints; its last record is `runs/signoff.csv`.
 
