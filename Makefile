@@ -231,7 +231,7 @@ ci: ci-function ci-layout
 ci-function:
 	signoff run signoff/tme_a0.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 
-ci-layout: place early conformance test-checks equiv
+ci-layout: place early conformance test-checks equiv eco-count-fault
 
 # Scan chain shift test of the layout netlist
 include tests/scan.mk

@@ -267,5 +267,6 @@ Building the views
    a0=<A0 build folder> -D b0=<B0 build folder>``.
 
 On the development layout (record ``runs/b0-eco-1.rst``) B0 kept A0's clock
-tree: insertion delay 316.0 ps and skew 51.0 ps at SS (A0: 315.3 and 50.4), and its SLVT share is
-2.3% of the cells.
+tree: insertion delay 316.0 ps and skew 51.0 ps at SS (A0: 315.3 and 50.4),
+236.1 and 39.1 ps at TT, 191.5 and 33.2 ps at FF (``make b0-measure``), and
+its SLVT share is 2.3% of the cells.

@@ -1110,7 +1110,13 @@ Round 2 (``eco/round2.tcl``)
    fill cells.
 Round 3 (``eco/round3.tcl``)
    Hold at FF alone, for a layout that the first two rounds leave with hold
-   misses. It was not needed on the development layout and was not run.
+   misses or too little hold in hand. The repair also pads endpoints that meet
+   the margin narrowly. On the development layout it was run once on its own
+   (``make eco-round3``), not as part of B0: it added 185 buffers
+   (``eco3_*``) and resized 64 cells, raised the hold WNS at FF from 2.8 to
+   6.6 ps on the rounds' extraction, left setup at 60.1 ps, routed clean and
+   was proved equal to A0; with it the count would be 2,515 (2.92%). B0 does
+   not need it (``ECO_ROUNDS`` = 2): sign-off's hold at FF is 6.3 ps.
 
 The development run (record ``runs/b0-eco-1.rst``) took the routed A0 layout
 of route 3 (``runs/a0-route-3.rst``) with its sign-off parasitics, and ran
@@ -1150,6 +1156,12 @@ with B0's constraints, from the rounds' own reports.
      - 60.1 ps
      - 0
      - 2.8 ps
+
+``make b0-measure`` (OpenROAD on B0's hand-off SPEF) reads B0 at 60.9 ps of
+setup slack at SS and A0 at 33.3 ps under the same constraints, with no
+endpoint under 42 ps against 41 for A0; hold is 7.1 ps at FF. Insertion delay
+and skew are A0's within 1 ps at every corner (316.0 ps and 51.0 ps at SS,
+236.1 and 39.1 at TT, 191.5 and 33.2 at FF).
 
 The total negative slack is 0 at every step: A0 already met 1000 ps with sign-off's
 parasitics, and the rounds widened the margin. The rounds' extraction reads

@@ -86,6 +86,7 @@ b0-frozen: $(B0_BUILD)/final.def
 
 # The count must fail on too many moved cells and on a line it can't parse
 eco-count-fault:
+	@mkdir -p $(B0_BUILD)
 	@status=0; \
 	python3 scripts/eco_count.py tests/cases/eco_start.def tests/cases/eco_moved.def > $(B0_BUILD)/eco_count_fault.log 2>&1 || status=$$?; \
 	cat $(B0_BUILD)/eco_count_fault.log; \

@@ -1,9 +1,10 @@
 # Timing ECO round 3 of revision B0: hold at the fast corner
 #
-# Times the round-2 database with the parasitics extracted from its wires and mends hold at
-# the fast corner (FF) to ECO_HOLD_MARGIN by sizing and by buffers on the late side of the
-# failing endpoints, without taking setup at the slow corner under zero. It serves where the
-# earlier rounds or a new A0 layout leave hold misses; with none it changes nothing.
+# Times the round-2 database with the parasitics extracted from its wires and repairs hold at
+# the fast corner (FF) to ECO_HOLD_MARGIN by sizing and by buffers (named eco3_*) ahead of the
+# endpoints, without taking setup at the slow corner under zero. The repair also pads endpoints
+# that meet the margin narrowly, so it adds cells even where nothing misses: run it (ECO_ROUNDS=3)
+# where the earlier rounds or a new A0 layout leave hold misses or too little hold in hand.
 source [file dirname [info script]]/common.tcl
 
 set round round3

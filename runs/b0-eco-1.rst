@@ -58,4 +58,55 @@ resized, none added or removed, 1,552 nets routed again).
 
 .. code-block:: text
 
-@MEASURE@
+   standard cells 13572.5 um2 (86183), SRAMs 22431.8 um2, core 75002.4 um2, utilization 48.0%
+   PASS: utilization
+   cells 86183: LVT 28673, RVT 55541, SLVT 1969 (2.3%)
+   PASS: SLVT share
+   corner fast: 16203 sinks, 9 of them SRAM clock pins
+   insertion delay 191.5 ps (limit 350), skew 33.2 ps (limit 80)
+   PASS: clock at fast
+   corner slow: 16203 sinks, 9 of them SRAM clock pins
+   insertion delay 316.0 ps (limit 350), skew 51.0 ps (limit 80)
+   PASS: clock at slow
+   corner typical: 16203 sinks, 9 of them SRAM clock pins
+   insertion delay 236.1 ps (limit 350), skew 39.1 ps (limit 80)
+   PASS: clock at typical
+   corner slow, period 1000.0 ps, 34653 endpoints
+   setup worst 60.9 ps, total 0.0 ps
+   hold worst 18.7 ps, total 0.0 ps
+   endpoints with less than 42 ps of setup slack: 0
+   PASS: timing at slow, 1000.000000 ps
+   corner typical, period 1000.0 ps, 34653 endpoints
+   setup worst 226.8 ps, total 0.0 ps
+   hold worst 16.6 ps, total 0.0 ps
+   endpoints with less than 42 ps of setup slack: 0
+   PASS: timing at typical, 1000.000000 ps
+   corner fast, period 1000.0 ps, 34653 endpoints
+   setup worst 284.6 ps, total 0.0 ps
+   hold worst 7.1 ps, total 0.0 ps
+   endpoints with less than 42 ps of setup slack: 0
+   PASS: timing at fast, 1000.000000 ps
+   A0 before the rounds, with B0's constraints:
+   corner slow, period 1000.0 ps, 34653 endpoints
+   setup worst 33.3 ps, total 0.0 ps
+   hold worst 18.6 ps, total 0.0 ps
+   endpoints with less than 42 ps of setup slack: 41
+   PASS: timing at slow, 1000.000000 ps
+
+The project's measurement (OpenROAD, B0's hand-off SPEF of each corner) reads B0 at 60.9 ps of
+setup slack at SS against A0's 33.3 ps under the same constraints, with no endpoint under 42 ps
+(A0: 41). The clock tree is A0's: insertion delay and skew moved by under 1 ps at each corner.
+
+Round 3 was run once on its own after the above (``make eco-round3``), not as part of B0:
+
+.. code-block:: text
+
+   eco round3 before: setup WNS 60.1 ps, TNS 0.0 ps (slow); hold WNS 2.8 ps, TNS 0.0 ps (fast); endpoints under 60 ps of setup slack: 0
+   eco round3: 185 cells added, 64 resized, 0 moved, 0 removed; 488 nets touched
+   eco round3 after: setup WNS 60.1 ps, TNS 0.0 ps (slow); hold WNS 6.6 ps, TNS 0.0 ps (fast); endpoints under 60 ps of setup slack: 0
+
+It routed with no violation and no wiring fault, its netlist was proved equal to A0's
+(``make eco-equiv-round ROUND=3``), and ``scripts/eco_count.py`` counts 2,515 changed logic
+instances (2.92%) for A0 to round 3. B0 stays at round 2.
+
+Not run: the whole sign-off run of ``signoff/tme_b0.toml``.

@@ -93,7 +93,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run signoff/tme_a0.toml --only lock,design,bench,coverage,mutants`,
 then the flow through placement with the early sign-off, the floorplan and scan
 conformance check, the measurement scripts against a bad layout, and the
-equivalence check of the placed netlist against the RTL.
+equivalence check of the placed netlist against the RTL, and the changed-instance
+count of B0 against its two bad inputs (`make eco-count-fault`).
 
 ## Open items
 
