@@ -1180,10 +1180,14 @@ again around the changed cells. ``make eco-equiv`` proved the netlist of each
 round equal to A0's, register by register, with the scan paths and the SRAMs
 at their pins.
 
-Sign-off was not run whole on B0. Its ``--only lock,design,sdc`` run timed
-B0 on its own extraction and reported a worst setup slack of 60.3 ps at SS
-(an SRAM read) and a worst hold slack of 6.3 ps at FF, against 81.2 ps and
-6.2 ps for A0 at 1041.6 ps; ``--only frozen`` passed, with the 128 moved
+Sign-off was not run whole on B0. Its ``--only lock,design,sdc`` run accepted
+the configuration and passed ``design`` (``lock`` was not applicable in that
+checkout), but the ``sdc`` check ended in an error: its constraint audit had
+not finished after 60 minutes on a machine that ran other sign-off runs at the
+same time, so the constraints have no verdict yet. Before that, the run timed
+B0 on its own extraction and reported a worst setup slack of 60.3 ps at SS (an
+SRAM read) and a worst hold slack of 6.3 ps at FF, against 81.2 ps and 6.2 ps
+for A0 at 1041.6 ps; ``--only frozen`` passed, with the 128 moved
 cells that ``make b0-frozen`` lists in ``signoff/tme_b0.toml``. The record is
 ``runs/b0-eco-1.rst``. B0 is signed off by a whole run of
 ``signoff/tme_b0.toml``, which this run did not make.

@@ -109,4 +109,9 @@ It routed with no violation and no wiring fault, its netlist was proved equal to
 (``make eco-equiv-round ROUND=3``), and ``scripts/eco_count.py`` counts 2,515 changed logic
 instances (2.92%) for A0 to round 3. B0 stays at round 2.
 
+The ``--only lock,design,sdc`` run ended ``SIGNOFF FAIL``: ``lock`` N/A (no locked folder beside
+that checkout), ``design`` PASS (14 of 14 items), ``sdc`` ERROR after 4,793 s, because the
+constraint audit at SS had not finished after 60 minutes; the machine ran other sign-off runs
+then. The constraints of B0 therefore have no sign-off verdict from this run.
+
 Not run: the whole sign-off run of ``signoff/tme_b0.toml``.

@@ -124,7 +124,9 @@ reason:
 - **Revision B0** (1.0 GHz by ECO rounds on the routed A0 database): rounds 1
   and 2 ran on the layout of A0 route 3 (`runs/b0-eco-1.rst`); the whole
   sign-off run of `signoff/tme_b0.toml` has not been made, only its
-  `--only lock,design,sdc` and `--only frozen` runs.
+  `--only lock,design,sdc` run (design passed; the sdc check's constraint
+  audit timed out after 60 minutes on a loaded machine, so no verdict) and
+  its `--only frozen` run (passed).
 - The whole sign-off run takes over an hour on this layout, most of it in the
   timing audit of the constraints; its last record is `runs/signoff.csv`.
 
