@@ -244,10 +244,14 @@ ci-function:
 	signoff run signoff/tme_a0.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 	$(MAKE) --no-print-directory reset-sim-rtl reset-sim-fault-rtl
 
-ci-layout: place early conformance test-checks equiv
+ci-layout: place early conformance test-checks equiv eco-count-fault
 
 # Scan chain shift test of the layout netlist
 include tests/scan.mk
 
 # Four-state reset simulation of the RTL and of the final netlist
 include tools/reset_sim.mk
+# Revision B0: timing ECO rounds on the routed A0 layout, its count, views and measurements
+include eco/eco.mk
+# Equivalence of each B0 round to A0
+include tools/equiv_b0.mk
