@@ -162,12 +162,36 @@ foreach zone $zones {
     }
   }
 }
+# The SRAM straps that run on through a zone may reach past the SRAM's own edge (a stripe at the SRAM's edge, and its
+# strap wider than the stripe): a rail strap that comes within the M8 spacing of one of them gives way too
+set m8_space [expr {round(0.04 * $dbu)}]
+set zone_bands {}
+foreach zone $zones {
+  lassign $zone name zone_low zone_high zone_bottom zone_top
+  set bands [list [list $zone_bottom $zone_top]]
+  foreach strap $straps {
+    lassign $strap net_name x_low y_low x_high y_high
+    if {$y_high - $y_low == $stripe_width && $y_low > $zone_bottom - $dbu && $y_high < $zone_top + $dbu &&
+        (abs($x_high - $zone_low) < 2 * $dbu || abs($x_low - $zone_high) < 2 * $dbu)} {
+      lappend bands [list [expr {$y_low - $m8_space}] [expr {$y_high + $m8_space}]]
+    }
+  }
+  lappend zone_bands $bands
+}
+proc overlaps_band {bands y_low y_high} {
+  foreach band $bands {
+    if {$y_high > [lindex $band 0] && $y_low < [lindex $band 1]} {
+      return 1
+    }
+  }
+  return 0
+}
 set clipped {}
 foreach strap $straps {
   lassign $strap net_name x_low y_low x_high y_high
-  foreach zone $zones {
+  foreach zone $zones bands $zone_bands {
     lassign $zone name zone_low zone_high zone_bottom zone_top
-    if {$y_high > $zone_bottom && $y_low < $zone_top && $x_low < $zone_high && $x_high > $zone_low} {
+    if {[overlaps_band $bands $y_low $y_high] && $x_low < $zone_high && $x_high > $zone_low} {
       if {$x_low >= $zone_low - $dbu} {
         set x_low [expr {max($x_low, $zone_high + $gap)}]
       } else {
@@ -263,6 +287,60 @@ foreach strap $straps {
   odb::dbSBox_create $swire $m8 $x_low $y_low $x_high $y_high STRIPE
 }
 puts "TME: [llength $straps] M8 straps drawn, $rail_count over rails and [expr {[llength $straps] - $rail_count}] over SRAM stripes"
+
+# An M9 strap that ends short of the M8 to M9 vias of its net beyond its end (the core's outermost rail, or an SRAM's
+# stripes where the grid generator cut the strap at the SRAM's halo) leaves gaps narrower than the M9 spacing between
+# its end and the vias' pads: the strap is lengthened over them
+set m9_patches 0
+foreach net_name {VDD VSS} {
+  set swires [[$block findNet $net_name] getSWires]
+  set m9_straps {}
+  set top_vias {}
+  foreach swire $swires {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $m9} {
+        lappend m9_straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      } elseif {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via ne "NULL" && [string match via8_9_* [$via getName]]} {
+          lappend top_vias [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+  # A strap's end moves over each via in turn while the next one lies within a micron of it
+  foreach strap $m9_straps {
+    lassign $strap x_low y_low x_high y_high
+    set top $y_high
+    set bottom $y_low
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach via $top_vias {
+        lassign $via via_x_low via_y_low via_x_high via_y_high
+        if {$via_x_low < $x_low || $via_x_high > $x_high} {
+          continue
+        }
+        if {$via_y_low > $top && $via_y_low - $top < $dbu} {
+          set top $via_y_high
+          set moved 1
+        } elseif {$via_y_high < $bottom && $bottom - $via_y_high < $dbu} {
+          set bottom $via_y_low
+          set moved 1
+        }
+      }
+    }
+    if {$top > $y_high} {
+      odb::dbSBox_create [lindex $swires 0] $m9 $x_low $y_high $x_high $top STRIPE
+      incr m9_patches
+    }
+    if {$bottom < $y_low} {
+      odb::dbSBox_create [lindex $swires 0] $m9 $x_low $bottom $x_high $y_low STRIPE
+      incr m9_patches
+    }
+  }
+}
+puts "TME: $m9_patches M9 straps lengthened over a via beyond their end"
 
 # Each supply net must be one piece
 foreach net_name {VDD VSS} {

@@ -2,6 +2,10 @@
 include = "signoff/tme_a0.limits.toml"
 design = "design.json"
 
+# The timing audit of the constraints ran past 60 minutes (the default patience of 3 times its time-out) on a
+# loaded machine at this size; every tool's time-out is doubled again
+patience = 6
+
 # Build folder of the layout flow; -D build=FOLDER for another
 [vars]
 build = "build/flow"

@@ -3,6 +3,10 @@
 include = "signoff/tme_b0.limits.toml"
 design = "design.json"
 
+# The timing audit of the constraints ran past 60 minutes (the default patience of 3 times its time-out) on a
+# loaded machine at this size; every tool's time-out is doubled again
+patience = 6
+
 # Build folders: a0 holds the routed A0 layout and its synthesis, b0 what make b0 writes from a copy
 # of it; -D a0=FOLDER -D b0=FOLDER for others (the same as make's A0_BUILD and B0_BUILD)
 [vars]
@@ -32,25 +36,27 @@ sdc = ["constraints/tme_b0_func.sdc"]
 name = "shift"
 sdc = ["constraints/tme_b0_shift.sdc"]
 
-# Supply feed points at the bump sites: each rail has bumps on a 50 um grid, VDD at (25 + 50i, 25 + 50j) um and
-# VSS at (50 + 50i, 50 + 50j) um from the die's origin, on the centre of the M9 strap under each site.
-# make bumps prints these lists again from the placed layout; they change with the outline.
+# Supply feed points at the bump sites: a staggered array centred on the die, rows 25 um apart and sites 50 um apart
+# in each row, every second row shifted by 25 um; VDD and VSS alternate along every row and every column, so both rails
+# lie at the same distance from each die edge, one site per 2,500 um2 for each rail. Each point lies on the centre of
+# the M9 strap of its rail nearest to the site. make bumps prints these lists again from the placed layout.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 25.000, 25.0], ["M9", 25.000, 75.0], ["M9", 25.000, 125.0], ["M9", 25.000, 175.0], ["M9", 25.000, 225.0],
-  ["M9", 75.000, 25.0], ["M9", 75.000, 75.0], ["M9", 75.000, 125.0], ["M9", 75.000, 175.0], ["M9", 75.000, 225.0],
-  ["M9", 125.000, 25.0], ["M9", 125.000, 75.0], ["M9", 125.000, 125.0], ["M9", 125.000, 175.0], ["M9", 125.000, 225.0],
-  ["M9", 175.000, 25.0], ["M9", 175.000, 75.0], ["M9", 175.000, 125.0], ["M9", 175.000, 175.0], ["M9", 175.000, 225.0],
-  ["M9", 225.000, 25.0], ["M9", 225.000, 75.0], ["M9", 225.000, 125.0], ["M9", 225.000, 175.0], ["M9", 225.000, 225.0],
-  ["M9", 275.000, 25.0], ["M9", 275.000, 75.0], ["M9", 275.000, 125.0], ["M9", 275.000, 175.0], ["M9", 275.000, 225.0],
+  ["M9", 25.000, 22.31], ["M9", 25.000, 122.31], ["M9", 25.000, 222.31], ["M9", 45.000, 47.31], ["M9", 45.000, 147.31],
+  ["M9", 75.000, 72.31], ["M9", 75.000, 172.31], ["M9", 95.000, 97.31], ["M9", 95.000, 197.31], ["M9", 125.000, 22.31],
+  ["M9", 125.000, 122.31], ["M9", 125.000, 222.31], ["M9", 145.000, 47.31], ["M9", 145.000, 147.31], ["M9", 175.000, 72.31],
+  ["M9", 175.000, 172.31], ["M9", 195.000, 97.31], ["M9", 195.000, 197.31], ["M9", 225.000, 22.31], ["M9", 225.000, 122.31],
+  ["M9", 225.000, 222.31], ["M9", 245.000, 47.31], ["M9", 245.000, 147.31], ["M9", 275.000, 72.31], ["M9", 275.000, 172.31],
+  ["M9", 295.000, 97.31], ["M9", 295.000, 197.31],
 ]
 sources.VSS = [
-  ["M9", 50.000, 50.0], ["M9", 50.000, 100.0], ["M9", 50.000, 150.0], ["M9", 50.000, 200.0], ["M9", 100.000, 50.0],
-  ["M9", 100.000, 100.0], ["M9", 100.000, 150.0], ["M9", 100.000, 200.0], ["M9", 150.000, 50.0], ["M9", 150.000, 100.0],
-  ["M9", 150.000, 150.0], ["M9", 150.000, 200.0], ["M9", 200.000, 50.0], ["M9", 200.000, 100.0], ["M9", 200.000, 150.0],
-  ["M9", 200.000, 200.0], ["M9", 250.000, 50.0], ["M9", 250.000, 100.0], ["M9", 250.000, 150.0], ["M9", 250.000, 200.0],
-  ["M9", 300.000, 50.0], ["M9", 300.000, 100.0], ["M9", 300.000, 150.0], ["M9", 300.000, 200.0],
+  ["M9", 20.000, 72.31], ["M9", 20.000, 172.31], ["M9", 50.000, 97.31], ["M9", 50.000, 197.31], ["M9", 70.000, 22.31],
+  ["M9", 70.000, 122.31], ["M9", 70.000, 222.31], ["M9", 100.000, 47.31], ["M9", 100.000, 147.31], ["M9", 120.000, 72.31],
+  ["M9", 120.000, 172.31], ["M9", 150.000, 97.31], ["M9", 150.000, 197.31], ["M9", 170.000, 22.31], ["M9", 170.000, 122.31],
+  ["M9", 170.000, 222.31], ["M9", 200.000, 47.31], ["M9", 200.000, 147.31], ["M9", 220.000, 72.31], ["M9", 220.000, 172.31],
+  ["M9", 250.000, 97.31], ["M9", 250.000, 197.31], ["M9", 270.000, 22.31], ["M9", 270.000, 122.31], ["M9", 270.000, 222.31],
+  ["M9", 300.000, 47.31], ["M9", 300.000, 147.31],
 ]
 
 # Reset: asynchronous at the port, through the two-flop synchronizer in the functional mode
