@@ -28,10 +28,13 @@ set fill_masters [eco_fill_masters]
 puts "eco: fill masters: $fill_masters"
 
 # Edits: fill out, then setup repair with cell moves but no pin swaps, no rebuilt logic,
-# no removed buffers and no clock tree changes, then hold at the fast corner
+# no removed buffers and no clock tree changes, then hold at the fast corner. The repair
+# changes only cells of the paths under the margin (-few_cells): without it, the repair
+# sizes all cells together for slack and area, and a trial on the entry-move layout
+# changed 6.7% of the logic instances, over the 4% that B0 may change
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_remap \
+repair_timing -setup -setup_margin $setup_margin -few_cells -skip_pin_swap -skip_gate_cloning -skip_remap \
   -skip_buffer_removal -skip_last_gasp -skip_placing_again -verbose
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose
 eco_name_added $snapshot $round
