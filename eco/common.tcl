@@ -316,10 +316,43 @@ proc eco_route {touched fill_masters} {
   set threads [eco_env ECO_THREADS 4]
   set_thread_count $threads
   detailed_route -output_drc [eco_env ECO_OUT_DIR]/route_drc.rpt -verbose 1
+  # A net that the wiring check faults (a loop left by the router, say) loses its wires and is
+  # routed again, at most twice; the fill goes in once the wiring is clean or the tries are spent
+  for {set try 1} {1} {incr try} {
+    utl::teeStringBegin
+    set faults [check_wiring]
+    set report [utl::teeStringEnd]
+    puts "eco: wiring faults after the route: $faults"
+    if {$faults == 0 || $try > 2} {
+      break
+    }
+    set nets {}
+    foreach line [split $report "\n"] {
+      if {[regexp {^\S+ (\S+) M[0-9]} $line -> name] && [$block findNet $name] ne "NULL"} {
+        lappend nets $name
+      }
+    }
+    set nets [lsort -unique $nets]
+    if {![llength $nets]} {
+      break
+    }
+    puts "eco: wires of the faulted nets removed and routed again: $nets"
+    global_route -start_incremental
+    foreach name $nets {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [eco_env ECO_OUT_DIR]/route_drc.rpt -verbose 1
+  }
   filler_placement $fill_masters
   global_connect
-  set faults [check_wiring]
-  puts "eco: wiring faults after the route: $faults"
+  if {$faults == 0} {
+    set faults [check_wiring]
+    puts "eco: wiring faults after the fill: $faults"
+  }
   return $faults
 }
 

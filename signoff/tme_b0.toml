@@ -85,134 +85,23 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placeme
 layers = ["V7", "M8", "V8", "M9"]
 except = [
   # begin: what the rounds moved or added, written by scripts/eco_count.py (make b0-frozen); do not edit
-  "_064342_",
-  "_086862_",
-  "_086988_",
-  "_089519_",
-  "_091641_",
-  "_093611_",
-  "_094261_",
-  "_094409_",
-  "_094652_",
-  "_098033_",
-  "_098039_",
-  "_098067_",
-  "_098116_",
-  "_098150_",
-  "_098340_",
-  "_098440_",
-  "_099205_",
-  "_099206_",
-  "_100003_",
-  "_100126_",
-  "_100127_",
-  "_100431_",
-  "_103656_",
-  "_104468_",
-  "_104506_",
-  "_106547_",
-  "_107414_",
-  "_108010_",
-  "rebuffer12053",
-  "rebuffer12277",
-  "rebuffer12425",
-  "rebuffer12429",
-  "rebuffer12701",
-  "rebuffer13614",
-  "rebuffer13921",
-  "rebuffer14161",
-  "rebuffer14502",
-  "rebuffer14563",
-  "rebuffer14643",
-  "rebuffer14859",
-  "rebuffer14999",
-  "rebuffer15128",
-  "rebuffer15175",
-  "rebuffer15183",
-  "rebuffer15189",
-  "rebuffer16577",
-  "rebuffer16918",
-  "rebuffer16919",
-  "rebuffer18313",
-  "rebuffer18369",
-  "rebuffer18382",
-  "rebuffer18569",
-  "rebuffer18598",
-  "rebuffer18651",
-  "rebuffer20280",
-  "rebuffer2042",
-  "rebuffer20524",
-  "rebuffer20671",
-  "rebuffer20685",
-  "rebuffer20730",
-  "rebuffer2363",
-  "rebuffer35035",
-  "rebuffer35120",
-  "rebuffer35312",
-  "rebuffer35434",
-  "rebuffer35634",
-  "rebuffer35753",
-  "rebuffer35769",
-  "rebuffer35859",
-  "rebuffer35873",
-  "rebuffer35986",
-  "rebuffer36114",
-  "rebuffer36116",
-  "rebuffer36127",
-  "rebuffer36130",
-  "rebuffer36132",
-  "rebuffer36137",
-  "rebuffer36168",
-  "rebuffer36264",
-  "rebuffer36282",
-  "rebuffer36305",
-  "rebuffer36322",
-  "rebuffer36432",
-  "rebuffer36593",
-  "rebuffer36606",
-  "rebuffer36615",
-  "rebuffer36648",
-  "rebuffer36721",
-  "rebuffer36730",
-  "rebuffer38674",
-  "rebuffer38678",
-  "rebuffer38786",
-  "rebuffer39054",
-  "rebuffer39055",
-  "rebuffer39061",
-  "rebuffer39122",
-  "rebuffer39160",
-  "rebuffer39190",
-  "rebuffer39215",
-  "rebuffer39216",
-  "rebuffer39241",
-  "rebuffer39266",
-  "rebuffer39352",
-  "rebuffer39460",
-  "rebuffer39461",
-  "rebuffer39463",
-  "rebuffer478",
-  "rebuffer6392",
-  "rebuffer6608",
-  "rebuffer6616",
-  "rebuffer7133",
-  "rebuffer7211",
-  "rebuffer8019",
-  "rebuffer9395",
-  "rebuffer9844",
-  "remap15995",
-  "remap15996",
-  "remap16043",
-  "remap16938",
-  "remap17369",
-  "remap17377",
-  "remap17609",
-  "remap17960",
-  "remap17990",
-  "remap21536",
-  "remap21583",
-  "remap21830",
-  "remap22049",
+  "_077456_",
+  "_088911_",
+  "_089594_",
+  "_100661_",
+  "_102502_",
+  "_105326_",
+  "_105354_",
+  "_105379_",
+  "rebuffer13452",
+  "rebuffer22675",
+  "rebuffer22940",
+  "rebuffer24601",
+  "rebuffer25039",
+  "rebuffer52285",
+  "rebuffer7416",
+  "remap24187",
+  "remap45637",
   # end: what the rounds moved or added
 ]
 reason = "the ECO rounds move cells along late paths in round 1, legalization moves a resized cell that no longer fits its sites (the start cells listed), and cells that a round adds are named eco<round>_* (a pattern for each round that added some); make b0-frozen writes the list from the B0 and A0 DEFs"
