@@ -21,7 +21,7 @@ DONT_USE := $(shell sed -n 's/^export TME_DONT_USE *= *//p' flow/config.mk)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         TME_ROOT=$(CURDIR) TME_BUILD=$(BUILD) OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: grt-check-fault signoff-all ci ci-function ci-layout conformance cell-count all synth floorplan place cts route final views measure test-checks signoff early picture report rtl-list design-json bumps clean-flow FORCE
+.PHONY: grt-check-fault signoff-a0 signoff-b0 signoff-all-b0 signoff-all ci ci-function ci-layout conformance cell-count all synth floorplan place cts route final views measure test-checks signoff early picture report rtl-list design-json bumps clean-flow FORCE
 all: place
 
 # Inputs of each stage, hashed by content: a stage runs again only when its hash changes
@@ -178,21 +178,47 @@ test-checks:
 	  grep -m1 "^FAIL" $(BUILD)/test_$$script.log | sed "s/^/test-checks: $$script: /"; \
 	done
 
-# Sign-off of the routed layout
+# Sign-off of the routed layouts
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_B0_OUT ?= build/signoff-b0
+B0_BUILD ?= build/b0
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: $(VIEWS)/tme.lef
+
+# The whole sign-off run of A0
+signoff-a0: $(VIEWS)/tme.lef
 	signoff run signoff/tme_a0.toml -j 8 -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-# The whole sign-off and the project's own checks of what it does not measure
+# A0: the whole sign-off and the project's own checks of what it does not measure
 signoff-all:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff || status=1; \
+	$(MAKE) --no-print-directory signoff-a0 || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory scan-test || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	python3 scripts/ir_report.py $(SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+# The whole sign-off run of B0, on the ECO rounds from the routed A0 layout and A0's sign-off parasitics
+signoff-b0: $(B0_BUILD)/final.def
+	signoff run signoff/tme_b0.toml -j 8 -D a0=$(BUILD) -D b0=$(B0_BUILD) --out $(SIGNOFF_B0_OUT) $(SIGNOFF_FLAGS)
+
+# B0: the ECO rounds, their count and proof, the whole sign-off and the project's own checks
+signoff-all-b0:
+	@status=0; \
+	$(MAKE) --no-print-directory b0 A0_BUILD=$(BUILD) A0_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-count eco-equiv A0_BUILD=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory signoff-b0 || status=1; \
+	$(MAKE) --no-print-directory b0-measure A0_BUILD=$(BUILD) || status=1; \
+	python3 scripts/ir_report.py $(SIGNOFF_B0_OUT) || status=1; \
+	exit $$status
+
+# Both revisions from the RTL to GDS, both sign-offs, the project's checks and the views of both
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-all || status=1; \
+	$(MAKE) --no-print-directory signoff-all-b0 || status=1; \
+	$(MAKE) --no-print-directory views-check A0_BUILD=$(BUILD) || status=1; \
 	exit $$status
 
 # Early sign-off on the placed layout: constraints, exceptions and taps

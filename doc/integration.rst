@@ -11,7 +11,7 @@ chip and to connect it.
 Outline and edges
 -----------------
 
-The core is 312.12 x 240.30 um and the die 316.44 x 244.62 um, with 2.16 um
+The core is 313.25 x 241.11 um and the die 317.57 x 245.43 um, with 2.16 um
 between them on every side; the LEF abstract gives the same outline. The block uses every metal layer up to M9 (signals on M1 to
 M7, the power grid on M8 and M9), so chip wires cannot cross it.
 

@@ -1,0 +1,55 @@
+B0 ECO 2: rounds 1 and 2 on the A0 layout of route 9
+=====================================================
+
+Commands (commit b986e5c; A0 of route 9 in ``build/flow``, its whole sign-off
+run's out folder ``build/signoff``)::
+
+    make b0 ECO_THREADS=4          # ECO_ROUNDS = 2, ECO_SETUP_MARGIN = 60 ps, ECO_HOLD_MARGIN = 2 ps
+    make eco-count b0-frozen eco-equiv b0-measure
+
+Round 1 timed A0 with sign-off's SS and FF parasitics; round 2 with round 1's
+own extraction. All slacks are at 1000 ps with B0's constraints, from the
+rounds' reports (``build/b0/round*/round*.rpt``):
+
+.. code-block:: text
+
+   eco round1 before: setup WNS 28.6 ps, TNS 0.0 ps (slow); hold WNS 14.1 ps, TNS 0.0 ps (fast); endpoints under 60 ps of setup slack: 956
+   eco round1 placed: setup WNS 33.9 ps, TNS 0.0 ps (slow); hold WNS 14.1 ps, TNS 0.0 ps (fast); endpoints under 60 ps of setup slack: 899
+   eco round1: 0 cells added, 51 resized, 0 moved, 0 removed; 134 nets touched
+   eco round1 after: setup WNS 24.2 ps, TNS 0.0 ps (slow); hold WNS 16.2 ps, TNS 0.0 ps (fast); endpoints under 60 ps of setup slack: 1579
+   eco round2 before: setup WNS 24.2 ps, TNS 0.0 ps (slow); hold WNS 16.2 ps, TNS 0.0 ps (fast); endpoints under 60 ps of setup slack: 1579
+   eco round2: 2000 cells swapped to SLVT
+   eco round2: 0 cells added, 2000 resized, 0 moved, 0 removed; 0 nets touched
+   eco round2 after: setup WNS 31.8 ps, TNS 0.0 ps (slow); hold WNS 16.2 ps, TNS 0.0 ps (fast); endpoints under 60 ps of setup slack: 77
+
+"after" of round 1 is on the rounds' own extraction, which reads about 8 ps
+worse than sign-off's (``runs/b0-eco-1.rst``); round 1's few resized cells
+gained little, and round 2's SLVT swaps took the endpoints under 60 ps from
+1,579 to 77. A0 itself already met 1000 ps (28.6 ps on sign-off's
+parasitics), so B0 needed no repair of a failing path.
+
+Routing: round 1's detailed route left one loop on ``net14752`` (M2), which
+the wiring check found; the round removed that net's wires and routed it again
+(commit b986e5c), and the check then found no fault. Round 2 changed no wire.
+
+An earlier trial on the layout of route 7 (before ``-few_cells`` in round 1,
+and with a sign-off extraction that no longer matched the rebuilt A0 database)
+changed 6,470 logic instances (6.7%): the setup repair sized all cells together
+for slack and area, and the hold repair added 685 buffers. Round 1 now changes
+only cells of the paths under its margin (commit c595849).
+
+Count (``make eco-count``):
+
+.. code-block:: text
+
+   eco count: added 0, resized 49, vt_swap 1984, moved 0, removed 0 (logic instances)
+   eco count: changed logic instances 2033 of 96459 standard-cell logic instances of the start (taps, end caps, fill, decaps and macros left out): 2.11%, limit 4% = 3858
+   eco count: added 64, resized 57, vt_swap 3239, moved 0, removed 59 (taps, end caps and fill included)
+   eco count: changed instances with taps, end caps and fill 3419 of 284011 standard-cell instances of the start: 1.20%
+   PASS: eco count: 2033 changed logic instances, within 4% (3858)
+
+``make b0-frozen`` listed the 17 start cells whose place changed under
+``[frozen]`` in ``signoff/tme_b0.toml``.
+
+Equivalence (``make eco-equiv``): rounds 1 and 2 each EQUIVALENT to A0's
+netlist (eqcheck exit 0), register by register.
