@@ -42,6 +42,8 @@ sdc = ["constraints/tme_b0_shift.sdc"]
 # the M9 strap of its rail nearest to the site. make bumps prints these lists again from the placed layout.
 [power]
 mode = "func"
+# The workload run at B0's period, so that its activity and power are those of 1.0 GHz
+workload = "test=workload +period_ns=1.0"
 sources.VDD = [
   ["M9", 25.000, 22.31], ["M9", 25.000, 122.31], ["M9", 25.000, 222.31], ["M9", 45.000, 47.31], ["M9", 45.000, 147.31],
   ["M9", 75.000, 72.31], ["M9", 75.000, 172.31], ["M9", 95.000, 97.31], ["M9", 95.000, 197.31], ["M9", 125.000, 22.31],
