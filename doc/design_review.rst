@@ -113,7 +113,9 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
      - A0 is synthesized and repaired with a 42 ps setup margin at SS and
        signed off at 1041.6 ps.
      - ``make measure`` in every routed run, and flow/placed_timing.tcl at
-       placement: worst slack at 1000 ps and endpoints under 42 ps (runs/)
+       placement: worst slack at 1000 ps and endpoints under 42 ps (runs/).
+       Route 9: sign-off setup slack 69.1 ps at 1041.6 ps; B0's rounds then
+       changed 2,033 logic instances (2.11%, ``make eco-count``)
      - closed
    * - DR-10
      - With the handle table full a matched probe removes its message and
@@ -133,7 +135,10 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        middle band, and every bank register sits at the middle-band end of
        its channel.
      - ``make measure`` (flow/clock_report.tcl) after routing, every corner,
-       SRAM clock pins included: 315.3 ps and 50.4 ps at SS in run route 3
+       SRAM clock pins included: 315.3 ps and 50.4 ps at SS in run route 3;
+       324.3 ps and 50.6 ps at SS in run route 9 with the entry move, after
+       the SRAM clock buffers were placed beside their leaves (route 5 had
+       reached 360.9 ps with them beside the SRAM pins)
      - closed
    * - DR-12
      - Keeping a partner copy for every kept hit in every bank gives about
@@ -143,8 +148,8 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        compares are counted in the hazard unit. The plan is about 49,000
        cells before clock tree and repair, and the first synthesis sets
        ``N_SEARCH``.
-     - ``make cell-count``: 61,776 cells in the flat synthesis at
-       ``N_SEARCH`` = 3 (doc/cell_count.rst)
+     - ``make cell-count``: 63,711 cells in the flat synthesis at
+       ``N_SEARCH`` = 3 with the entry move (doc/cell_count.rst)
      - closed
    * - DR-13
      - Rows of one search are read in different cycles while an insert moves

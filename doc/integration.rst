@@ -58,9 +58,33 @@ Clock
 
 ``clk`` enters at the centre of the south edge. The block's own tree reaches
 every register and SRAM with an insertion delay of at most 350 ps and a skew of
-at most 80 ps at every corner. The project's script reports the mean arrival at
-the registers for each corner, and you should balance the clocks of the three
-neighbours to that figure. The port budgets below count from that mean arrival.
+at most 80 ps at every corner. ``make measure`` (``flow/clock_report.tcl``)
+gives, for the A0 layout of route 9 and for B0, which keeps A0's tree, the
+arrival of ``clk`` after the port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest register
+     - Latest sink (an SRAM clock pin)
+     - Skew
+   * - SS
+     - 273.7 ps
+     - 324.3 ps
+     - 50.6 ps
+   * - TT
+     - 202.4 ps
+     - 244.4 ps
+     - 42.0 ps
+   * - FF
+     - 159.6 ps
+     - 199.4 ps
+     - 39.8 ps
+
+Balance the clocks of the three neighbours to the arrival at this block's
+registers, about 275 to 300 ps at SS; the Liberty views carry the latency of
+each port's registers, and the port budgets below count from the built tree.
 
 The timing models assume a ``BUFx4_ASAP7_75t_R`` driving ``clk``. In the scan
 shift mode the same port carries the 100 MHz shift clock.
@@ -273,7 +297,8 @@ Building the views
    comparison. Sign-off of B0 is ``signoff run signoff/tme_b0.toml -D
    a0=<A0 build folder> -D b0=<B0 build folder>``.
 
-On the development layout (record ``runs/b0-eco-1.rst``) B0 kept A0's clock
-tree: insertion delay 316.0 ps and skew 51.0 ps at SS (A0: 315.3 and 50.4),
-236.1 and 39.1 ps at TT, 191.5 and 33.2 ps at FF (``make b0-measure``), and
-its SLVT share is 2.3% of the cells.
+B0 as built (record ``runs/b0-eco-2.rst``, on the A0 layout of route 9) kept
+A0's clock tree: insertion delay 324.3 ps and skew 50.6 ps at SS, 244.4 and
+42.0 ps at TT, 199.4 and 39.8 ps at FF (``make b0-measure``), the same as A0.
+It changed 2,033 logic instances (2.11%): 49 resized and 1,984 swapped to
+another Vt; 2,000 of its cells (2.1%) are SLVT, and no cell was added.

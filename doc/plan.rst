@@ -998,7 +998,8 @@ log of the floorplan step). The routed layout reached 47.9% by the same
 definition (run a0-route-2 in runs/). With the entry move of R2-3 the same
 rule gives a core of 313.25 x 241.11 um (75,530 um2) and a die of 317.57 x
 245.43 um (77,942 um2, under the specification's 79,000 um2); the routed
-layout of route 9 measures 46.2% (``make measure``). The floorplan script computes the size from the synthesized netlist (cell area, plus the
+layout of route 9 measures 48.8% by the same definition (``make measure``,
+flow/utilization.tcl). The floorplan script computes the size from the synthesized netlist (cell area, plus the
 scan flop growth, plus 20% for taps, clock tree, scan enable tree and repair),
 and keeps it no smaller than the macro arrangement needs, which is
 4 x 33.25 + 2 x 48 + 58 = 287 um across and 2 x 84 + 53 = 221 um up. The die

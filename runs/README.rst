@@ -82,10 +82,103 @@ routing count is the sign-off routing check's. Area is standard cells only.
      - 13,567.8
      - a0-route-3.rst
 
+   * - route 4
+     - e90113f RTL, flow of 29be60f
+     - GDS, sign-off checks of the layout
+     - 71.3 (sign-off)
+     - 0
+     - 0.2 (sign-off)
+     - 476 (stopped; went on by hand)
+     - 0
+     - -
+     - a0-route-4.rst
+   * - grt 1 to 6
+     - on route 4's placement
+     - global route
+     - -
+     - -
+     - -
+     - 1,383 to 0
+     - -
+     - -
+     - a0-route-4.rst
+   * - route 5
+     - 230c320
+     - GDS, slack and electrical
+     - 66.3
+     - 0
+     - 5.0
+     - 0
+     - 0
+     - -
+     - a0-route-5-9.rst
+   * - route 6
+     - 82ff041 (entry move)
+     - GDS, 9 grid markers
+     - 65.9
+     - 0
+     - 11.3
+     - 0 (1 at 20% on M2)
+     - 9
+     - -
+     - a0-route-5-9.rst
+   * - route 7
+     - f355f45
+     - GDS, sign-off stopped after 59 min
+     - -
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - a0-route-5-9.rst
+   * - route 8
+     - 2adfa3f, 6 threads
+     - GDS, measure
+     - 61.7
+     - 0
+     - 17.3
+     - 0
+     - 0
+     - -
+     - a0-route-5-9.rst
+   * - route 9
+     - 2adfa3f, 8 threads
+     - GDS, whole sign-off
+     - 61.7
+     - 0
+     - 17.3
+     - 0
+     - 0
+     - 14,448
+     - a0-signoff-1.rst
+   * - B0 eco 1
+     - 8d346b2, on route 3
+     - B0 GDS, sign-off sdc and frozen only
+     - 60.1 at 1000 ps
+     - 0
+     - 2.8
+     - -
+     - 0
+     - -
+     - b0-eco-1.rst
+   * - B0 eco 2
+     - b986e5c, on route 9
+     - B0 GDS, whole sign-off
+     - 32.4 at 1000 ps
+     - 0
+     - 17.3
+     - -
+     - 0
+     - 14,450
+     - b0-eco-2.rst
+
+
 Bench runs that decided something are in ``bench-r2-2.rst`` and
 ``bench-r2-3.rst``. The cell count by unit is in ``doc/cell_count.rst``
 (``make cell-count``). Pictures:
-``placed.png`` and ``congestion.png`` (placement of run route 3) and
-``layout.png`` (routed, run route 3). Sign-off excerpts are in
+``placed.png`` (placement of run route 9), ``layout.png`` and
+``layout-small.png`` (routed, run route 9) and ``congestion.png`` (the RUDY
+estimate of routing congestion over the routed layout of route 9). Sign-off excerpts are in
 ``signoff-excerpt.txt`` and ``early-excerpt.txt``, and the recorded figures in
 ``signoff.csv``.

@@ -60,7 +60,8 @@ Route 8 (build ``a0-8``, commit 2adfa3f, 6 threads)
   routing 0 violations.
 * measure: setup +61.7 ps at SS, +20.1 ps at 1000 ps with 243 endpoints under
   42 ps; hold +17.3 ps at FF, +33.0 ps at SS; insertion and skew 324.3 / 50.6
-  ps at SS, 244.4 / 42.0 at TT, 199.4 / 39.8 at FF; utilization 46.2%, aspect
+  ps at SS, 244.4 / 42.0 at TT, 199.4 / 39.8 at FF; utilization 48.8% routed
+  (46.2% at placement), aspect
   1.299.
 
 Route 9 (build ``flow``, commit 2adfa3f, 8 threads): the A0 layout
