@@ -1297,7 +1297,8 @@ the margin at SS (setup) and FF (hold).
 Round 1 (``eco/round1.tcl``)
    Times A0 at 1000 ps with sign-off's parasitics and repairs the endpoints
    under 60 ps of setup slack (``ECO_SETUP_MARGIN``) by sizing, swaps between
-   LVT and RVT, buffers and cell moves. It swaps no pins, rebuilds no logic,
+   LVT and RVT, buffers and cell moves, changing only cells of the paths under
+   the margin (``-few_cells``). It swaps no pins, rebuilds no logic,
    removes no buffer, and the clock tree (every cell that drives a clock net,
    and the clock nets) is ``dont_touch``. Hold is then mended at FF to 2 ps
    where an edit took it. New cells are named ``eco1_*``. Fill is removed
@@ -1321,12 +1322,13 @@ Round 3 (``eco/round3.tcl``)
    (``eco3_*``) and resized 64 cells, raised the hold WNS at FF from 2.8 to
    6.6 ps on the rounds' extraction, left setup at 60.1 ps, routed clean and
    was proved equal to A0; with it the count would be 2,515 (2.92%). B0 does
-   not need it (``ECO_ROUNDS`` = 2): sign-off's hold at FF is 6.3 ps.
+   not need it (``ECO_ROUNDS`` = 2): B0's hold at FF is 17.3 ps (``make
+   b0-measure``).
 
-The development run (record ``runs/b0-eco-1.rst``) took the routed A0 layout
-of route 3 (``runs/a0-route-3.rst``) with its sign-off parasitics, and ran
-rounds 1 and 2 (``make b0``, ``ECO_ROUNDS`` = 2). All slacks are at 1000 ps
-with B0's constraints, from the rounds' own reports.
+B0 as built (record ``runs/b0-eco-2.rst``) took the routed A0 layout of route 9
+(commit 2adfa3f) with the parasitics of its whole sign-off run, and ran rounds
+1 and 2 (``make b0``, ``ECO_ROUNDS`` = 2, commit b986e5c). All slacks are at
+1000 ps with B0's constraints, from the rounds' own reports.
 
 .. list-table::
    :header-rows: 1
@@ -1338,64 +1340,55 @@ with B0's constraints, from the rounds' own reports.
      - Hold WNS at FF
    * - A0, before round 1
      - sign-off's SPEF
-     - 40.6 ps
-     - 481
-     - 2.3 ps
-   * - A0, before round 1
-     - the rounds' own extraction
-     - 32.6 ps
-     - --
-     - 2.9 ps
+     - 28.6 ps
+     - 956
+     - 14.1 ps
    * - Round 1, edits placed
-     - sign-off's SPEF, estimates on 841 changed nets
-     - 49.7 ps
-     - 259
-     - 2.3 ps
+     - sign-off's SPEF, estimates on 134 changed nets
+     - 33.9 ps
+     - 899
+     - 14.1 ps
    * - Round 1, routed
      - the rounds' own extraction
-     - 38.8 ps
-     - 1,027
-     - 2.8 ps
-   * - Round 2, routed
+     - 24.2 ps
+     - 1,579
+     - 16.2 ps
+   * - Round 2, swaps placed (no wire changes)
      - the rounds' own extraction
-     - 60.1 ps
-     - 0
-     - 2.8 ps
+     - 31.8 ps
+     - 77
+     - 16.2 ps
 
-``make b0-measure`` (OpenROAD on B0's hand-off SPEF) reads B0 at 60.9 ps of
-setup slack at SS and A0 at 33.3 ps under the same constraints, with no
-endpoint under 42 ps against 41 for A0; hold is 7.1 ps at FF. Insertion delay
-and skew are A0's within 1 ps at every corner (316.0 ps and 51.0 ps at SS,
-236.1 and 39.1 at TT, 191.5 and 33.2 at FF).
+A0 already met 1000 ps (28.6 ps with sign-off's parasitics), so no path had
+to be mended; the rounds widen the margin. Round 1 (``-few_cells``) resized 51
+cells on the paths under 60 ps, added and moved none, and routed 134 nets
+again; the router left one loop, which the round's wiring check found and
+routed again. The rounds' extraction reads about 8 ps worse than sign-off's,
+so round 1's gain is small. Round 2 swapped 2,000 cells to SLVT (its limit,
+``ECO_SLVT_MAX``) and routed none. ``make eco-count`` counts 2,033 changed
+logic instances over both rounds (49 resized, 1,984 swapped to another Vt),
+2.11% of A0's 96,459 standard-cell logic instances, within the 3,858 of the
+4%; with taps, end caps and fill, 3,419 of 284,011 (1.20%). ``make eco-equiv``
+proved each round's netlist equal to A0's. ``make b0-measure`` reads B0 at
+32.4 ps of setup slack at SS and 17.3 ps of hold at FF (A0 under the same
+constraints: 21.4 ps), with insertion delay and skew unchanged: 324.3 and
+50.6 ps at SS, 244.4 and 42.0 at TT, 199.4 and 39.8 at FF.
 
-The total negative slack is 0 at every step: A0 already met 1000 ps with sign-off's
-parasitics, and the rounds widened the margin. The rounds' extraction reads
-A0 8 ps worse than sign-off's, so round 1 gained about 6 ps on like parasitics;
-its estimates on the changed nets were optimistic, and routing took back most
-of what they showed. Round 2's SLVT swaps change no wire and gained 21 ps.
+B0's whole sign-off run (``make signoff-b0 SIGNOFF_FLAGS=--record`` at commit
+e1a02ef, 74 minutes, ``runs/signoff-b0-excerpt.txt``) ended SIGNOFF FAIL with
+27 checks passed: setup slack 41.1 ps and hold 13.5 ps at 1000 ps (slack 36 of
+36 items), electrical, frozen (12 of 12), drc, lvs, routing, gatesim, equiv,
+rtl, sdc, constrained, exceptions, clocks and goals among them. Power and ir
+failed for one cause: the configuration let the power check take the bench's
+workload at A0's 1.0416 ns, which it refuses for a mode signed off at 1 ns.
+``signoff/tme_b0.toml`` now passes ``+period_ns=1.0`` to the workload
+(commit 23f92cb); a run of only those two checks then passed: 87.3 mW, IR
+drop VDD 2.55% and VSS 2.49%. The whole B0 run has not been repeated with it.
 
-Round 1 resized or swapped 414 cells and moved 2, added none, and routed 798
-nets again; round 2 swapped 1,969 cells to SLVT (2.28% of the cells) and
-routed none. Both routes ended with no router violation and no wiring fault.
-``make eco-count`` counts 2,266 changed logic instances over both rounds
-(370 resized, 1,895 swapped to another Vt, 1 moved), 2.63% of the 86,183
-standard-cell logic instances of A0, within the 3,447 of the 4%; with taps,
-end caps and fill the count is 4,783 of 269,634 (1.77%), nearly all fill laid
-again around the changed cells. ``make eco-equiv`` proved the netlist of each
-round equal to A0's, register by register, with the scan paths and the SRAMs
-at their pins.
-
-Sign-off was not run whole on B0. Its ``--only lock,design,sdc`` run accepted
-the configuration and passed ``design`` (``lock`` was not applicable in that
-checkout), but the ``sdc`` check ended in an error: its constraint audit had
-not finished after 60 minutes on a machine that ran other sign-off runs at the
-same time, so the constraints have no verdict yet. Before that, the run timed
-B0 on its own extraction and reported a worst setup slack of 60.3 ps at SS (an
-SRAM read) and a worst hold slack of 6.3 ps at FF, against 81.2 ps and 6.2 ps
-for A0 at 1041.6 ps; ``--only frozen`` passed, with the 128 moved
-cells that ``make b0-frozen`` lists in ``signoff/tme_b0.toml``. The record is
-``runs/b0-eco-1.rst``. B0 is signed off by a whole run of
-``signoff/tme_b0.toml``, which this run did not make.
+An earlier development run on the layout of route 3 (``runs/b0-eco-1.rst``)
+took the setup WNS at 1000 ps from 40.6 to 60.1 ps with 2,266 changed logic
+instances; its sign-off ran only in part. A trial on route 7 without
+``-few_cells`` changed 6.7% of the logic instances (``runs/b0-eco-2.rst``).
 
 Cell count by unit
 ------------------

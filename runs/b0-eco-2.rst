@@ -53,3 +53,23 @@ Count (``make eco-count``):
 
 Equivalence (``make eco-equiv``): rounds 1 and 2 each EQUIVALENT to A0's
 netlist (eqcheck exit 0), register by register.
+
+Sign-off
+--------
+
+B0's whole sign-off run (``make signoff-b0 SIGNOFF_FLAGS=--record`` at commit
+e1a02ef, 74 minutes, ``signoff-b0-excerpt.txt``) ended SIGNOFF FAIL with
+27 checks passed: setup slack 41.1 ps and hold 13.5 ps at 1000 ps (slack 36 of
+36 items), electrical, frozen (12 of 12), drc, lvs, routing, gatesim, equiv,
+rtl, sdc, constrained, exceptions, clocks and goals among them. Power and ir
+failed for one cause: the configuration let the power check take the bench's
+workload at A0's 1.0416 ns, which it refuses for a mode signed off at 1 ns.
+``signoff/tme_b0.toml`` now passes ``+period_ns=1.0`` to the workload
+(commit 23f92cb); a run of only those two checks then passed: 87.3 mW, IR
+drop VDD 2.55% and VSS 2.49%. The whole B0 run has not been repeated with it.
+
+``make b0-measure``: insertion and skew 324.3 / 50.6 ps at SS, 244.4 / 42.0 at
+TT, 199.4 / 39.8 at FF (A0's); setup +32.4 ps at SS, hold +17.3 ps at FF on the
+flow's extraction (A0 under B0's constraints: +21.4 ps); SLVT 2,000 of 96,459
+cells (2.1%). ``make views-check`` read back every view of A0 and B0 (26
+items).

@@ -5,59 +5,65 @@ interface chip. It keeps the posted receives and the unexpected messages as
 two ordered lists in eight 256x256 SRAMs, matches each incoming header against
 the posted receives in at most 7 cycles plus one per further row, and serves
 post, probe, matched probe, matched receive, cancel and configuration commands
-from the host. It is implemented flat in ASAP7, from Verilog RTL to GDS, for
-960 MHz (revision A0); revision B0 at 1.0 GHz is planned as timing ECO rounds
-on the routed A0 database.
+from the host. It is implemented flat in ASAP7, from Verilog RTL to GDS:
+revision A0 at 960 MHz, and revision B0 at 1.0 GHz by timing ECO rounds on the
+routed A0 database.
 
-![Routed A0 layout](runs/layout.png)
+![Routed A0 layout, run route 9](runs/layout-small.png)
 
-The block is **not signed off**. The last whole sign-off run (commit d4ac59d,
-`runs/signoff-excerpt.txt`) ended SIGNOFF FAIL with 25 checks passed, drc and
-electrical failed and ir open; all three now stand in `signoff/pending`. The
-figures below come from the runs named in each row; what is open is listed
-under *Open items*. The layout figures are of commit d4ac59d; the entry move
-that closed review case R2-3 (commit 9f2595e) has not been laid out yet.
+**State.** A0's last whole sign-off run (commit 2adfa3f, run *route 9*,
+`runs/a0-signoff-1.rst`, `runs/signoff-excerpt.txt`) passed 27 checks and
+ended SIGNOFF FAIL on one item only: a stale row in `signoff/pending` for the
+M7 width rule, under which nothing fails any more (drc found no marker). The
+row is removed (commit e1a02ef); the whole A0 run has not been repeated since,
+so A0 is **not signed off**. B0's whole run (`runs/signoff-b0-excerpt.txt`)
+passed 27 checks and failed power and ir for one cause in its configuration
+(the workload ran at A0's period), fixed in commit 23f92cb and checked by a run
+of those two checks; B0 is **not signed off** either.
+
+Release 1.0 is the commit tagged `v1.0`. The figures below are from the runs
+named in each row, on the layouts of commit 2adfa3f (A0) and b986e5c (B0).
 
 ## Documents
 
 | Document | Contents |
 |---|---|
 | [doc/interface.rst](doc/interface.rst) | Ports, operations, results, ordering rules, registers, reset: the contract to verify against |
-| [doc/plan.rst](doc/plan.rst) | The specification: pipeline, hazards, SRAM port schedule, clocking, scan, floorplan, power grid, B0 plan, cell count |
+| [doc/plan.rst](doc/plan.rst) | The specification: pipeline, hazards, entry move, SRAM port schedule, clock tree as built, scan, floorplan, power grid, B0 rounds, cell count |
 | [doc/design_review.rst](doc/design_review.rst) | Review table: every finding, its fix and the test or run that shows it |
-| [doc/integration.rst](doc/integration.rst) | Notes for chip integration: edges, budgets, supplies, scan, views |
+| [doc/integration.rst](doc/integration.rst) | Notes for chip integration of both revisions: edges, budgets, clock, supplies and bump sites, scan, views |
 | [runs/](runs/) | Run table and records, layout pictures, sign-off excerpts |
 | [tools/README.rst](tools/README.rst) | Which tool runs each step, and their versions |
 
 ## Targets against measured results
 
-Figures are from commit d4ac59d (run *route 3*, `runs/`) unless the row names
-another run. "Sign-off" means `signoff run signoff/tme_a0.toml -j 8 --record
---out build/signoff` on that layout; "measure" means `make measure`.
+"Sign-off" is the run of `signoff` named in the row; "measure" is `make
+measure` (A0) or `make b0-measure` (B0) on the flow's extraction.
 
-| Target (statement of work) | Measured | Run | State |
+| Target (statement of work) | A0 (route 9, commit 2adfa3f) | B0 (ECO 2, commit b986e5c) | State |
 |---|---|---|---|
-| 960 MHz (1041.6 ps) at SS 0.63 V 100 C with OCV, setup | sign-off worst setup slack +81.2 ps, slack 36 of 36 items pass; measure +73.6 ps at SS | sign-off, measure | met |
-| Hold at FF (and every corner) | sign-off worst hold +6.2 ps; measure +7.3 ps at FF, +18.6 ps at SS | sign-off, measure | met |
-| B0 margin: worst slack at 1000 ps, endpoints under 42 ps | +32.0 ps, 56 endpoints under 42 ps | measure | reported |
-| Insertion delay <= 350 ps, skew <= 80 ps, SRAM clock pins included | 315.3 / 50.4 ps at SS, 235.6 / 38.7 at TT, 191.2 / 32.9 at FF | measure | met |
-| Rectangle near 1.3:1 at 48% utilization | core 312.12 x 240.30 um (1.299:1), 48.0% routed | measure | met |
-| SLVT at most 25% of cells | 0 of 86,183 cells | measure | met |
-| Signals on M1 to M7, grid on M8 and M9 | routing check passes with top layers M7 and M9 | sign-off | met |
-| DRC (kit deck, no class beyond a stock block's) | 299 markers of M7.W.2 on the SRAM supply via stacks | sign-off drc | **open** |
-| Static IR drop within 3% per rail | VDD 7.8%, VSS 12.0% (route 2) | sign-off ir | **open** |
-| Slew, capacitance, fanout limits | 70 clock-gate test-enable pins over the 320 ps slew limit at SS | sign-off electrical | **open** |
-| Full scan, 16 chains | 16 chains of 1,012 or 1,013 flops shift a pattern through | `make scan-test` | met |
-| No control output unknown after reset (four-state simulation) | `hdr_ready`, `cmd_ready` and `res_valid` 0 or 1 in all 38 checks after reset, on the RTL and on the final netlist; both mutants caught (`runs/reset-sim-route-3.txt`) | `make reset-sim`, `make reset-sim-fault` | met |
-| Clock gating | 201 gates through the ICG wrapper, reset in every enable | synthesis | met |
-| About 50,000 cells | 63,720 after the flat synthesis at `N_SEARCH` = 3 (nearest allowed value) with the entry move, 61,785 before it with the same synthesis tool (commit 9f2595e); plan corrected; by unit in `doc/cell_count.rst` | `make cell-count`, `make synth` | corrected |
-| One header and one post every 5 cycles (bins up to 16 entries) | 4.34 cycles per pair | bench `test=workload` | met |
-| The same rate on a bin whose 16 entries are spread over eight rows (R2-3) | 4.62 cycles per pair over the steady window, after settling in 16 pairs (limit 100) | bench `test=full_bins`, sign-off function checks at commit 9f2595e | met |
-| Header result within 7 + rows - 1 cycles | worst excess 0 over all runs (-1 in most) | bench, every run | met |
-| Port budgets 40/50/45% of the period, drivers and loads | sdc, constrained and exceptions pass at placement | `make early` | met at placement |
-| Bench, coverage, mutants | 12 runs pass; coverage passes; mutants 27 of 30 and 17 of 20 (commit 9f2595e) | sign-off function checks | met |
-| Equivalence of the netlist with the RTL | placed netlist equivalent (the equivalence checker); sign-off equiv and rtl pass | `make equiv`, sign-off | met |
-| B0 at 1.0 GHz by ECO rounds | not started | - | **open** |
+| Clock: A0 1041.6 ps, B0 1000 ps, at SS 0.63 V 100 C with OCV, setup | sign-off +69.1 ps (36 of 36 slack items); measure +61.7 ps at SS | sign-off +41.1 ps at 1000 ps (36 of 36 slack items); measure +32.4 ps at SS | A0 met; B0 met |
+| Hold at FF and every corner | sign-off +12.6 ps; measure +17.3 ps at FF | sign-off +13.5 ps; measure +17.3 ps at FF | A0 met; B0 met |
+| B0 margin: A0's worst slack at 1000 ps, endpoints under 42 ps | +20.1 ps, 243 endpoints under 42 ps (measure) | - | reported |
+| Insertion delay <= 350 ps, skew <= 80 ps, SRAM clock pins included | 324.3 / 50.6 ps at SS, 244.4 / 42.0 at TT, 199.4 / 39.8 at FF (measure) | 324.3 / 50.6 ps at SS, 244.4 / 42.0 at TT, 199.4 / 39.8 at FF | met |
+| Rectangle near 1.3:1 at 48% utilization; die at most 79,000 um2 | core 313.25 x 241.11 um (1.299:1), die 77,942 um2 (sign-off goals); 48.8% routed (measure) | the A0 outline | met |
+| SLVT at most 25% of cells | 0 of 96,459 cells | 2,000 of 96,459 (2.1%) | met |
+| At most 4% of instances changed by the ECO rounds | - | 2,033 of 96,459 logic instances (2.11%); 3,419 of 284,011 with taps and fill (1.20%) (`make eco-count`) | met |
+| Signals on M1 to M7, grid on M8 and M9 | routing check passes | routing check passes | met |
+| DRC (kit deck, no class beyond a stock block's) | no marker (sign-off drc); the M7.W.2 markers of route 3 are gone | no marker (sign-off drc) | met |
+| Global route without overflow before detailed routing | 0 tracks (476 before the per-layer reserves); the flow stops otherwise | - | met |
+| Static IR drop within 3% per rail, also at B0's power | VDD 2.47%, VSS 2.41% (`scripts/ir_report.py`) | VDD 2.55%, VSS 2.49% at B0's 87.3 mW (`--only power,ir` run after the workload fix) | met |
+| Slew, capacitance, fanout limits, port buffers | electrical 13 of 13 in both modes at every corner | electrical 13 of 13 | met |
+| Full scan, 16 chains | 16 chains of 1,013 or 1,014 flops shift a pattern through (`make scan-test`) | same chains | met |
+| No control output unknown after reset (four-state simulation) | `hdr_ready`, `cmd_ready`, `res_valid` known in 38 checks after reset, on the RTL and the final netlist (`make reset-sim`); the fault cases catch the unknown | - | met |
+| Netlist proved equal | sign-off equiv and rtl pass | rounds 1 and 2 proved equal to A0 (`make eco-equiv`) | met |
+| About 50,000 cells | 63,711 after flat synthesis at `N_SEARCH` = 3, the allowed value nearest 50,000 (plan corrected; by unit in `doc/cell_count.rst`) | same netlist | corrected |
+| One header and one post every 5 cycles (bins up to 16 entries) | 4.343 cycles per pair (sign-off bench) | same RTL | met |
+| The same rate on a bin spread over eight rows (R2-3) | 4.616 cycles per pair over the steady window, settled after 16 pairs (entry move) | same RTL | met |
+| Header result within 7 + rows - 1 cycles | worst excess -1 (sign-off bench) | same RTL | met |
+| Port budgets 40/50/45% of the period, drivers and loads | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass | met |
+| Bench, coverage, mutants | bench 15 of 15, coverage and mutants pass (sign-off) | same RTL | met |
+| Whole sign-off | SIGNOFF FAIL on the stale pending row only (above) | SIGNOFF FAIL: 27 passed, power and ir failed on the workload period of the configuration (fixed, checked in a run of those two, whole run not repeated) | **open** |
 
 ## Building
 
@@ -75,8 +81,12 @@ when they change.
 | `make final` | Clock tree, repair, routing, fill, DEF and GDS |
 | `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make measure` | The project's own measurements: utilization, SLVT share, insertion and skew, slack at 1000 ps, conformance |
-| `make signoff` | The whole sign-off run on the routed layout |
-| `make signoff-all` | The sign-off run, then the measurements, the scan test, the reset simulation and the IR report per rail |
+| `make signoff-a0` | The whole sign-off run of A0 (`SIGNOFF_FLAGS=--record` records it in `runs/signoff.csv`) |
+| `make signoff-all` | A0: the whole sign-off run, then the measurements, the scan test, the reset simulation and the IR report per rail |
+| `make signoff-b0` | The whole sign-off run of B0 |
+| `make signoff-all-b0` | B0: the ECO rounds from A0's layout and sign-off parasitics, the count, the proof, the whole sign-off run, the measurements and the IR report |
+| `make signoff` | Both revisions from the RTL to GDS, both sign-off runs, the project's checks, and the views of both read back |
+| `make grt-check-fault` | The global route overflow check, seen to stop on a route with half of every layer held back |
 | `make reset-sim` | Four-state reset simulation of the RTL and of the final netlist |
 | `make early` | Early sign-off of the placed layout: constraints, exceptions, taps |
 | `make cell-count` | Cell count by unit into `doc/cell_count.rst` |
@@ -96,47 +106,59 @@ when they change.
 The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run signoff/tme_a0.toml --only lock,design,bench,coverage,mutants`,
 then the flow through placement with the early sign-off, the floorplan and scan
-conformance check, the measurement scripts against a bad layout, and the
-equivalence check of the placed netlist against the RTL, and the changed-instance
-count of B0 against its two bad inputs (`make eco-count-fault`).
+conformance check, the measurement scripts against a bad layout, the
+equivalence check of the placed netlist against the RTL, the changed-instance
+count of B0 against its two bad inputs (`make eco-count-fault`), and the
+four-state reset simulation of the RTL with its fault case.
 
 ## Open items
 
-The statement of work's acceptance is not reached. What is open, with its
-reason:
+What is open, with its reason:
 
-- **Static IR drop** (3% per rail): 7.8% on VDD and 12.0% on VSS, worst at the
-  corner SRAMs. The M8 straps that carry current across to the bump sites are
-  0.288 um wide, because the grid generator stops with unrepaired channels
-  once M8 straps are defined; wider straps drawn by script cut the SRAMs' via
-  arrays (`runs/a0-grid-1.rst`). Listed in `signoff/pending`.
-- **Slew on clock-gate test enables**: 70 pins over the limit at SS after the
-  repair margins were added; the scan-enable leaf buffers drive up to 40 loads
-  in a 40 um tile. Listed in `signoff/pending`.
-- **DRC, M7 maximum width**: 299 markers in the checked windows, all on the
-  M7 pads of the via stacks that join the SRAMs' M4 supply pins to M9, which
-  are 14 cuts wide. The rail stacks already have a column limit; the SRAM
-  connection needs one too. Listed in `signoff/pending`.
-- **Global routing overflow**: the global router ends with an overflow (525
-  tracks on 481 edges in route 3) that detailed routing then clears; the flow
-  starts detailed routing without waiting for zero overflow.
-- **Designed clock trunk**: the trunk and taps of the plan were built and gave
-  worse slack and hold than the tree builder's own tree, which the flow keeps
-  (`runs/a0-route-2.rst`).
-- **Revision B0** (1.0 GHz by ECO rounds on the routed A0 database): rounds 1
-  and 2 ran on the layout of A0 route 3 (`runs/b0-eco-1.rst`); the whole
-  sign-off run of `signoff/tme_b0.toml` has not been made, only its
-  `--only lock,design,sdc` run (design passed; the sdc check's constraint
-  audit timed out after 60 minutes on a loaded machine, so no verdict) and
-  its `--only frozen` run (passed).
-- The whole sign-off run takes over an hour on this layout, most of it in the
-  timing audit of the constraints; its last record is `runs/signoff.csv`.
+- **A0 whole sign-off**: the last run (route 9) failed only on the stale
+  pending row of the M7 width rule (drc found no marker); the row is removed,
+  and the whole run has not been repeated on this commit. A0 is therefore not
+  signed off, although every check of that run other than the pending item
+  passed.
+- **B0 whole sign-off**: the run passed 27 checks; power and ir failed because
+  `signoff/tme_b0.toml` let the workload run at A0's 1.0416 ns. With the bench
+  at 1.0 ns a run of those two checks passed (87.3 mW; IR 2.55% and 2.49%), and
+  the whole run has not been repeated.
+- **`make signoff` from a fresh clone**: the target builds and signs off both
+  revisions (about three and a half hours here: two whole sign-off runs of
+  about 70 minutes each, the flow, the ECO rounds, the measurements and the
+  scan test). It has not been run once from a fresh clone; its parts ran in
+  the working checkout's build folders (`runs/a0-signoff-1.rst`,
+  `runs/b0-eco-2.rst`), and CI ran in a fresh clone (`.ci/run`, `make ci`).
+- **B0's round 1** gains little: A0 met 1000 ps before the rounds (28.6 ps on
+  sign-off's parasitics), its few resized cells gained about 5 ps on the
+  estimated wires, and the detailed route took most of it back; round 2's SLVT
+  swaps carry B0's margin.
+- **Global route reserves**: the overflow reached 0 by lowering the router's
+  reserve from the platform's 25% to 15% on M2, 20% on M3, 10% on M4 and M5
+  and none on M6 and M7, and by routing the repaired netlist once more as a
+  whole; keep-outs in front of the SRAM pin faces made it worse
+  (`runs/a0-route-4.rst`). Detailed routing ended clean from route 7 on
+  (route 6 left 9 grid markers, mended in the grid script).
+- **Bump sites** are an integration assumption (`doc/integration.rst`): the
+  IR figures hold for a staggered array with VDD and VSS alternating along
+  every row and column, one site per 2,500 um2 for each rail. A sparser array
+  or one that leaves a die edge without a rail needs the figure measured again.
+- **Designed clock trunk**: the trunk and taps of the first plan gave worse
+  slack and hold than the tree builder's tree, which the flow keeps
+  (`runs/a0-route-2.rst`); the trunk stays selectable.
+- A whole sign-off run takes about 70 minutes here, most of it in drc and in
+  the timing audit of the constraints; the configurations set `patience = 6`
+  since that audit ran past 60 minutes on a loaded machine.
 
 Sign-off is the machine's `signoff` command; only SIGNOFF PASS counts as signed
 off. The project's own scripts cover what it does not measure: utilization,
 SLVT share, insertion delay and skew, slack at 1000 ps, floorplan and scan
-conformance (`make measure`), the scan shift simulation (`make scan-test`), the
-four-state reset simulation (`make reset-sim`) and the IR drop per rail
-(`scripts/ir_report.py`). Each of them is seen to fail on a bad input (`make
-test-checks`, `make scan-test-fault`, `make reset-sim-fault`,
-`tests/cases/ir_over`).
+conformance (`make measure`, `make b0-measure`), the scan shift simulation
+(`make scan-test`), the four-state reset simulation (`make reset-sim`), the IR
+drop per rail (`scripts/ir_report.py`), the global route overflow check
+(`flow/grt_check.tcl`), the changed-instance count (`make eco-count`) and the
+views check (`make views-check`). Each of them is seen to fail on a bad input
+(`make test-checks`, `make scan-test-fault`, `make reset-sim-fault`,
+`tests/cases/ir_over`, `make grt-check-fault`, `make eco-count-fault`,
+`make views-check-fault`).
