@@ -43,7 +43,7 @@ A resized cell that legalization moved counts once, as resized; ``make b0-frozen
 128 start cells whose place changed (126 of them resized) under ``[frozen]`` in
 ``signoff/tme_b0.toml``.
 
-Equivalence (``make eco-equiv``): both rounds EQUIVALENT (eqcheck exit 0), register by register,
+Equivalence (``make eco-equiv``): both rounds EQUIVALENT (the equivalence checker exits 0), register by register,
 the scan paths included; ``make eco-equiv-fault`` found the inverted register input (exit 1).
 ``make eco-count-fault`` and ``make views-check-fault`` failed on their bad inputs as they must.
 ``make views-check`` read back every view of A0 route 3 and of B0.

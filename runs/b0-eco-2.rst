@@ -52,7 +52,7 @@ Count (``make eco-count``):
 ``[frozen]`` in ``signoff/tme_b0.toml``.
 
 Equivalence (``make eco-equiv``): rounds 1 and 2 each EQUIVALENT to A0's
-netlist (eqcheck exit 0), register by register.
+netlist (the equivalence checker exits 0), register by register.
 
 Sign-off
 --------
