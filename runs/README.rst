@@ -144,14 +144,14 @@ routing count is the sign-off routing check's. Area is standard cells only.
      - a0-route-5-9.rst
    * - route 9
      - 2adfa3f, 8 threads
-     - GDS, whole sign-off
+     - GDS, whole sign-off twice (PASS at f802482)
      - 61.7
      - 0
      - 17.3
      - 0
      - 0
      - 14,448
-     - a0-signoff-1.rst
+     - a0-signoff-1.rst, a0-signoff-2.rst
    * - B0 eco 1
      - 8d346b2, on route 3
      - B0 GDS, sign-off sdc and frozen only

@@ -11,15 +11,13 @@ routed A0 database.
 
 ![Routed A0 layout, run route 9](runs/layout-small.png)
 
-**State.** A0's last whole sign-off run (commit 2adfa3f, run *route 9*,
-`runs/a0-signoff-1.rst`, `runs/signoff-excerpt.txt`) passed 27 checks and
-ended SIGNOFF FAIL on one item only: a stale row in `signoff/pending` for the
-M7 width rule, under which nothing fails any more (drc found no marker). The
-row is removed (commit e1a02ef); the whole A0 run has not been repeated since,
-so A0 is **not signed off**. B0's whole run (`runs/signoff-b0-excerpt.txt`)
+**State.** A0 is **signed off**: the whole sign-off run of commit f802482 on
+the layout of run *route 9* ended SIGNOFF PASS (`runs/a0-signoff-2.rst`,
+`runs/signoff-excerpt.txt`, `runs/signoff.csv`), and `make signoff-all`'s own
+checks pass on it (`runs/a0-signoff-1.rst`). B0's whole run (`runs/signoff-b0-excerpt.txt`)
 passed 27 checks and failed power and ir for one cause in its configuration
 (the workload ran at A0's period), fixed in commit 23f92cb and checked by a run
-of those two checks; B0 is **not signed off** either.
+of those two checks; B0 is **not signed off**.
 
 Release 1.0 is the commit tagged `v1.0`. The figures below are from the runs
 named in each row, on the layouts of commit 2adfa3f (A0) and b986e5c (B0).
@@ -63,7 +61,7 @@ measure` (A0) or `make b0-measure` (B0) on the flow's extraction.
 | Header result within 7 + rows - 1 cycles | worst excess -1 (sign-off bench) | same RTL | met |
 | Port budgets 40/50/45% of the period, drivers and loads | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass | met |
 | Bench, coverage, mutants | bench 15 of 15, coverage and mutants pass (sign-off) | same RTL | met |
-| Whole sign-off | SIGNOFF FAIL on the stale pending row only (above) | SIGNOFF FAIL: 27 passed, power and ir failed on the workload period of the configuration (fixed, checked in a run of those two, whole run not repeated) | **open** |
+| Whole sign-off | SIGNOFF PASS, 28 checks (commit f802482) | SIGNOFF FAIL: 27 passed, power and ir failed on the workload period of the configuration (fixed, checked in a run of those two, whole run not repeated) | A0 met; B0 **open** |
 
 ## Building
 
@@ -115,11 +113,6 @@ four-state reset simulation of the RTL with its fault case.
 
 What is open, with its reason:
 
-- **A0 whole sign-off**: the last run (route 9) failed only on the stale
-  pending row of the M7 width rule (drc found no marker); the row is removed,
-  and the whole run has not been repeated on this commit. A0 is therefore not
-  signed off, although every check of that run other than the pending item
-  passed.
 - **B0 whole sign-off**: the run passed 27 checks; power and ir failed because
   `signoff/tme_b0.toml` let the workload run at A0's 1.0416 ns. With the bench
   at 1.0 ns a run of those two checks passed (87.3 mW; IR 2.55% and 2.49%), and
