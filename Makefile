@@ -26,7 +26,7 @@ all: place
 
 # Inputs of each stage, hashed by content: a stage runs again only when its hash changes
 define stamp
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(@D)
 	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
@@ -128,6 +128,16 @@ $(FINAL_DEF): $(STAMPS)/final.hash
 
 final: $(FINAL_DEF)
 
+# The routed netlist of the final database proved equal to the RTL, in a folder of its own (the same check as
+# `make equiv`, which CI runs on the placed netlist); the fault case inverts a register input in the routed netlist
+EQUIV_ROUTED_DIR ?= $(BUILD)/equiv-routed
+.PHONY: equiv-routed equiv-routed-fault
+equiv-routed: $(FINAL_DEF)
+	$(MAKE) --no-print-directory equiv EQUIV_LAYOUT=$(RESULTS)/6_final.odb EQUIV_DIR=$(EQUIV_ROUTED_DIR)
+
+equiv-routed-fault: $(FINAL_DEF)
+	$(MAKE) --no-print-directory equiv-fault EQUIV_LAYOUT=$(RESULTS)/6_final.odb EQUIV_DIR=$(EQUIV_ROUTED_DIR)
+
 # Hand-off views: GDS, abstract, Liberty and parasitics for each corner, netlist, constraints for each mode
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
@@ -189,10 +199,11 @@ SIGNOFF_FLAGS ?=
 signoff-a0: $(VIEWS)/tme.lef
 	signoff run signoff/tme_a0.toml -j 8 -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-# A0: the whole sign-off and the project's own checks of what it does not measure
+# A0: the whole sign-off and the project's own checks: the routed netlist's proof and what sign-off does not measure
 signoff-all:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-a0 || status=1; \
+	$(MAKE) --no-print-directory equiv-routed || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory scan-test || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
