@@ -1,12 +1,13 @@
 # Revision B0: timing ECO rounds on a copy of the routed A0 database, the B0 layout and its checks
 #
 # A0_BUILD    build folder of the routed A0 layout (read only; make final there first)
-# A0_SIGNOFF  out folder of `signoff run signoff/tme_a0.toml` on that layout; its parasitics/SS.spef and
-#             FF.spef time round 1. Without them round 1 takes the flow's own 6_final.spef and says so.
+# A0_SIGNOFF  out folder of `signoff run signoff/tme_a0.toml` on that layout (default: the Makefile's SIGNOFF_OUT);
+#             its parasitics/SS.spef and FF.spef time round 1. Without them round 1 takes the flow's own
+#             6_final.spef and says so.
 # B0_BUILD    build folder of B0; every file of B0 goes there
 # ECO_ROUNDS  the rounds that make the B0 layout (1 to 3); the last one's database is B0's
 A0_BUILD ?= build/flow
-A0_SIGNOFF ?= build/signoff
+A0_SIGNOFF ?= $(or $(SIGNOFF_OUT),build/signoff)
 B0_BUILD ?= build/b0
 ECO_ROUNDS ?= 2
 ECO_SETUP_MARGIN ?= 60
@@ -29,8 +30,19 @@ ECO_RUN = TME_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) ECO_SDC=$(B0_SDC_FUNC) ECO_T
 
 .PHONY: b0 b0-frozen eco-start eco-round1 eco-round2 eco-round3 eco-count eco-count-fault b0-views b0-measure views-check views-check-fault
 
+# Each B0 stage keeps a hash of its inputs' content and settings, as the A0 stages do, and runs again only
+# when that hash changes: a new checkout or a copied file with a newer date runs nothing again
+B0_STAMPS = $(B0_BUILD)/stamps
+ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_THREADS=$(ECO_THREADS)
+
+# Each round that runs adds a line to this log, so that a run shows how often each round ran
+ECO_RUN_LOG = $(B0_BUILD)/rounds.log
+
 # The copy of the routed A0 database that the rounds start from, and its DEF, the frozen start
-$(B0_START)/6_final.odb: $(A0_RESULTS)/6_final.odb $(A0_BUILD)/final.def
+$(B0_STAMPS)/start.hash: FORCE | $(A0_BUILD)/final.def
+	$(call stamp,$(A0_RESULTS)/6_final.odb $(A0_BUILD)/final.def $(A0_RESULTS)/6_final.spef,)
+
+$(B0_START)/6_final.odb: $(B0_STAMPS)/start.hash
 	@mkdir -p $(@D)
 	cp $(A0_RESULTS)/6_final.odb $@.new
 	cp $(A0_BUILD)/final.def $(B0_START)/final.def
@@ -42,22 +54,33 @@ eco-start: $(B0_START)/6_final.odb
 define eco_round
 	@mkdir -p $(B0_BUILD)/$(1)
 	@echo "eco $(1): from $(2), parasitics $(3) (slow) and $(4) (fast)"
+	@echo "eco $(1): run started $$(date -u '+%Y-%m-%d %H:%M:%S') UTC" >> $(ECO_RUN_LOG)
 	$(ECO_RUN) ECO_IN_ODB=$(2) ECO_OUT_DIR=$(B0_BUILD)/$(1) ECO_SPEF_SLOW=$(3) ECO_SPEF_FAST=$(4) \
 	  $(LAYPNR) -exit -no_init -threads $(ECO_THREADS) eco/$(1).tcl > $(B0_BUILD)/$(1)/$(1).log 2>&1 || \
 	  { tail -20 $(B0_BUILD)/$(1)/$(1).log; exit 1; }
 	@grep -h '^eco $(1)' $(B0_BUILD)/$(1)/$(1).log | grep -v ': worst' | tee $(B0_BUILD)/$(1)/$(1).rpt
 endef
 
-$(B0_BUILD)/round1/round1.odb: $(B0_START)/6_final.odb eco/round1.tcl eco/common.tcl $(B0_SDC_FUNC)
+# Round 1 times A0 with the parasitics named above; their content is part of its inputs
+$(B0_STAMPS)/round1.hash: FORCE | $(B0_START)/6_final.odb
+	$(call stamp,$(B0_START)/6_final.odb $(A0_SPEF_SLOW) $(A0_SPEF_FAST) eco/round1.tcl eco/common.tcl $(B0_SDC_FUNC),$(ECO_SETTINGS))
+
+$(B0_BUILD)/round1/round1.odb: $(B0_STAMPS)/round1.hash
 	$(call eco_round,round1,$(B0_START)/6_final.odb,$(A0_SPEF_SLOW),$(A0_SPEF_FAST))
 eco-round1: $(B0_BUILD)/round1/round1.odb
 
 # Later rounds time the previous round's wires with the parasitics it extracted
-$(B0_BUILD)/round2/round2.odb: $(B0_BUILD)/round1/round1.odb eco/round2.tcl eco/common.tcl
+$(B0_STAMPS)/round2.hash: FORCE | $(B0_BUILD)/round1/round1.odb
+	$(call stamp,$(B0_BUILD)/round1/round1.odb $(B0_BUILD)/round1/round1.spef eco/round2.tcl eco/common.tcl $(B0_SDC_FUNC),$(ECO_SETTINGS))
+
+$(B0_BUILD)/round2/round2.odb: $(B0_STAMPS)/round2.hash
 	$(call eco_round,round2,$(B0_BUILD)/round1/round1.odb,$(B0_BUILD)/round1/round1.spef,$(B0_BUILD)/round1/round1.spef)
 eco-round2: $(B0_BUILD)/round2/round2.odb
 
-$(B0_BUILD)/round3/round3.odb: $(B0_BUILD)/round2/round2.odb eco/round3.tcl eco/common.tcl
+$(B0_STAMPS)/round3.hash: FORCE | $(B0_BUILD)/round2/round2.odb
+	$(call stamp,$(B0_BUILD)/round2/round2.odb $(B0_BUILD)/round2/round2.spef eco/round3.tcl eco/common.tcl $(B0_SDC_FUNC),$(ECO_SETTINGS))
+
+$(B0_BUILD)/round3/round3.odb: $(B0_STAMPS)/round3.hash
 	$(call eco_round,round3,$(B0_BUILD)/round2/round2.odb,$(B0_BUILD)/round2/round2.spef,$(B0_BUILD)/round2/round2.spef)
 eco-round3: $(B0_BUILD)/round3/round3.odb
 
@@ -73,7 +96,10 @@ $(B0_BUILD)/final.def: $(B0_LAST).odb
 	cp $(B0_LAST).def $@
 
 b0: $(B0_BUILD)/final.def
-	@cat $(B0_BUILD)/round*/round*.rpt
+	@echo "b0: reports of rounds 1 to $(ECO_ROUNDS), as written when each ran (this prints them again, it runs nothing):"
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do sed 's/^/  /' $(B0_BUILD)/round$$round/round$$round.rpt; done
+	@echo "b0: round runs in $(ECO_RUN_LOG):"
+	@sed 's/^/  /' $(ECO_RUN_LOG)
 
 # Changed instances over all rounds, against 4% of A0's standard-cell logic instances
 eco-count: $(B0_BUILD)/final.def
