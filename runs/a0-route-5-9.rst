@@ -2,7 +2,15 @@ Routes 5 to 9: global route reserves, the entry move, grid repairs, port buffers
 ================================================================================
 
 Each run is ``make final`` in its own build folder at the commit named, with the
-thread count named (``NUM_CORES``); results differ between thread counts.
+thread count named (``NUM_CORES``). Each measure figure below was measured on
+the build folder of its own route. Routes 8 (6 threads) and 9 (8 threads)
+gave the same figures to the last digit because they are the same layout: at
+the same flow inputs, ``make final`` in two empty build folders, one at 8
+threads (``build/flow``, commit a46d558) and one at 6 (``make final
+BUILD=build/a0-6t NUM_CORES=6``, commit 227bbf8, which changed no flow input),
+wrote byte-identical ``final.def`` and ``6_final.spef`` files (``cmp``); their
+GDS files differ only in the date in the header. This record once said that
+results differ between thread counts: no run showed that.
 "measure" is ``make measure`` (OpenROAD on the flow's extraction).
 
 Route 5 (build ``a0-5``, commit 230c320, RTL without the entry move, 6 threads)
@@ -68,5 +76,5 @@ Route 9 (build ``flow``, commit 2adfa3f, 8 threads): the A0 layout
 -------------------------------------------------------------------
 
 The same commit as route 8 at the flow's own thread count, which ``make
-final`` uses. Its whole sign-off run and measurements are in
+final`` uses; the same layout as route 8 (see above). Its whole sign-off run and measurements are in
 ``a0-signoff-1.rst``.
