@@ -45,7 +45,7 @@
       "+test=one_comm",
       "+test=random",
       "+test=random +seed=2",
-      "+test=backpressure",
+      "+test=backpressure+egress_order",
       "+test=backpressure +seed=2",
       "+test=full_bins",
       "+test=handles",

@@ -6,7 +6,8 @@ first review was held on the architecture plan against the statement of work
 (DR-1 to DR-14). The second was held on this specification (R2-1 to R2-4).
 The third was held on the entry move that the specification added for R2-3
 (R3-1 to R3-10), before its RTL was written, and R3-10 when its bench case
-was written.
+was written. Rows MUT-91 and MUT-107 hold sign-off mutants that survive every
+bench run and that no input can tell from the design, with the argument.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the bench run or flow run that
 covers it. The bench runs are described in *Tag-matching engine
@@ -336,3 +337,59 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        spread, and ``spread_bin_settle_pairs`` must stay within 100
      - closed: ``spread_bin_settle_pairs`` 16 (sign-off function checks at
        commit 9f2595e)
+   * - MUT-91
+     - Sign-off ``mutants`` check (default seed, run at commit a46d558),
+       control draw 91: in ``u_hazard.g_prq_snoop[2]`` (``rtl/tme_match.v:36``)
+       ``seq_equal`` stuck at 1, so PRQ snoop 2 forwards every insert of the
+       cancel's communicator, whatever its sequence number. It survives every
+       bench run.
+     - none
+     - No input can tell the mutant from the design, so no test is written.
+       The engine has three PRQ search contexts (``N_SEARCH`` = 3,
+       ``rtl/tme.v:3``). A cancel issues only while two PRQ contexts are free
+       (``rtl/tme_issue.v:192``) and takes the lowest free one
+       (``rtl/tme_issue.v:158``): context 0 or 1, never 2. A header loads
+       ``OP_HEADER``. Context 2 holds ``OP_CANCEL`` only from a reset, whose
+       gated clock loads the context with ``prq_alloc_op`` (``OP_CANCEL`` while
+       no header is pending, ``rtl/tme_issue.v:231`` and
+       ``rtl/tme_search.v:425``), until its first
+       allocation, and it is free all that time. A forward of context 2
+       (``rtl/tme_search.v:641``) then reaches only context 2's candidate
+       registers: the decision takes it only with ``grant[2]``, which needs the
+       context valid; the merge only for a read of context 2; the initial load
+       only in the cycle after an allocation, when the op is already
+       ``OP_HEADER``. That initial load rewrites every candidate of context 2
+       in the cycle after its allocation, before its first merge and its first
+       grant. No result, ``hdr_ready`` or ``cmd_ready`` changes.
+     - a copy of the RTL with a count of cancels by context and an error on a
+       valid context 2 holding a cancel (build folder only), all 12 bench runs
+       at the commit of this row: no cancel in context 2, contexts 0 and 1 took
+       4,408 and 2,760 cancels, no error
+     - closed: no stimulus shows it
+   * - MUT-107
+     - Sign-off ``mutants`` check (default seed, run at commit a46d558),
+       control draw 107: ``load & pick_slot[column]`` stuck at 1 as the
+       condition that clears ``slot_older[row*SLOTS+column]``
+       (``rtl/tme_egress.v:321``), in the instance row 5, column 3 (found in
+       the mutated netlist: the mutant's bit clears the register that, with
+       the bin compare of slots 3 and 5, gives ``blocks[5*SLOTS+3]``). Slot 5
+       then forgets, one cycle after it is written, that header slot 3 was
+       waiting before it. It survives every bench run.
+     - none
+     - No input can tell the mutant from the design, so no test is written.
+       The register feeds only ``blocks[5*SLOTS+3]`` and through it only
+       ``slot_eligible[5]``. The two differ only while header slot 3 holds a
+       result of the bin of command slot 5 that was decided before it, both
+       waiting. If slot 3 is eligible, ``any_header`` is 1: the pick, the
+       output load and ``command_leaves`` come from the header branch, and
+       ``slot_eligible[5]`` enters only terms of the other branches. If slot 3
+       is blocked, a waiting slot X of the same bin was decided before it
+       (``slot_older`` is set only for a waiting slot and cleared when it
+       leaves). X was waiting when slot 5 was written, so
+       ``slot_older[5*SLOTS+X]`` is set and X blocks slot 5 in both designs.
+       No result and no credit changes.
+     - a copy of the RTL with an error when slot 5 waits with
+       ``blocks[5*SLOTS+3]`` set, no header result may leave and no other slot
+       blocks slot 5 (build folder only), all 12 bench runs at the commit of
+       this row: no error
+     - closed: no stimulus shows it

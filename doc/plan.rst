@@ -1453,6 +1453,14 @@ design review finding is in the review table.
    * - ``test=backpressure`` (two seeds)
      - ``res_ready`` low for 30 cycles and toggling with long stalls
      - DR-8
+   * - ``egress_order``, run after ``test=backpressure`` in the run
+       ``test=backpressure+egress_order``
+     - ``res_ready`` held while four probes and a header are decided: the
+       header's result waits behind the probe result of its bin, with probe
+       results of two other bins queued; the probe of the header's bin takes
+       each of the three command queue places in turn. The header result must
+       leave after that probe result and before the other bins' results
+     - result order across bins (sign-off mutant draw 109)
    * - ``test=full_bins``
      - A full bin of each list and of both, then more traffic on it; pairs on
        a bin of both lists spread two to a row over eight rows, with the
@@ -1478,5 +1486,7 @@ design review finding is in the review table.
        the first ready cycle on the moving bin
      - reset, R3-7
 
-Every run without result back-pressure prints
+A run may name several tests joined by ``+``; they run one after another, and
+the first test's name seeds the stimulus as when it runs alone. Sign-off allows
+at most twelve runs. Every run without result back-pressure prints
 ``hdr_latency_excess_cycles``.

@@ -2159,6 +2159,99 @@ class tme_bench;
     read_register(REG_BIN_COUNT, value);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Result egress order (test=egress_order)
+  // --------------------------------------------------------------------------
+
+  // A header result waits in the egress behind a command result of its own
+  // bin, with command results of two other bins queued beside them. The
+  // header result must leave after the command result of its bin (decision
+  // order) and before the command results of the other bins (a header result
+  // goes before a command result of another bin). The result port is held
+  // while the four commands and the header are decided: the first command
+  // result fills the output register and the next three fill the command
+  // queue in decision order, so the command of the header's bin takes queue
+  // place 'place' (0 to 2).
+  task egress_header_first(int place);
+    int bin_list[4];
+    bit [15:0] comm[4];
+    int first_serial;
+    int own_serial;
+    int header_serial;
+    int other_serial[2];
+    int n;
+    result_t r;
+    longint own_out;
+    longint header_out;
+    longint other_out;
+
+    for (int k = 0; k < 4; k++) begin
+      bin_list[k] = (5 + 8 * place + 2 * k) % BINS;
+      drain_bin(bin_list[k]);
+      comm[k] = comm_of_bin(bin_list[k]);
+    end
+    wait_idle();
+
+    // four probes with the result port held, six cycles apart so that they
+    // are decided in order
+    result_force_stall = 1;
+    first_serial = probe(comm[1], 24'h1, 32'h1);
+    n = 0;
+    for (int q = 0; q < 3; q++) begin
+      if (q == place) begin
+        own_serial = probe(comm[0], 24'h2, 32'h2, 0, 0, 6 * (q + 1));
+      end else begin
+        other_serial[n] = probe(comm[2 + n], 24'h3, 32'h3, 0, 0, 6 * (q + 1));
+        n++;
+      end
+    end
+
+    // the header of the same bin, accepted once that probe has been decided
+    tick(60);
+    if (!command_ids.exists(own_serial) || !command_ids.exists(other_serial[0]) || !command_ids.exists(other_serial[1])) begin
+      sb.fail($sformatf("egress_order: place %0d, probes not taken while results were held", place));
+    end
+    header_serial = header(comm[0], 24'h4, 32'h4);
+    tick(30);
+    if (!header_ids.exists(header_serial)) begin
+      sb.fail($sformatf("egress_order: place %0d, header not taken while results were held", place));
+    end
+    result_force_stall = 0;
+
+    // order of the results on the port
+    wait_command(first_serial, r);
+    wait_command(own_serial, r);
+    own_out = sb.commands[command_ids[own_serial]].finished;
+    wait_header(header_serial, r);
+    header_out = sb.headers[header_ids[header_serial]].finished;
+    if (own_out > header_out) begin
+      sb.fail($sformatf("egress_order: place %0d, header result of bin %0d at cycle %0d before the earlier command result of its bin at cycle %0d",
+                        place, bin_list[0], header_out, own_out));
+    end
+    for (int k = 0; k < 2; k++) begin
+      wait_command(other_serial[k], r);
+      other_out = sb.commands[command_ids[other_serial[k]]].finished;
+      if (other_out < header_out) begin
+        sb.fail($sformatf("egress_order: place %0d, command result of bin %0d at cycle %0d before the waiting header result of bin %0d at cycle %0d",
+                          place, bin_list[2 + k], other_out, bin_list[0], header_out));
+      end
+    end
+    $display("egress_order: place %0d, command result of bin %0d at cycle %0d, header result at cycle %0d",
+             place, bin_list[0], own_out, header_out);
+  endtask
+
+  task test_egress_order();
+    bit check_latency;
+    $display("egress_order: header result behind a command result of its bin, command results of other bins queued");
+    check_latency = sb.check_latency;
+    sb.check_latency = 0;
+    for (int place = 0; place < 3; place++) begin
+      egress_header_first(place);
+    end
+    wait_idle();
+    sb.check_latency = check_latency;
+  endtask
+
 
   // Run one test by name
   task run(string name);
@@ -2173,6 +2266,7 @@ class tme_bench;
       "config": test_config();
       "seq_wrap": test_seq_wrap();
       "reset": test_reset();
+      "egress_order": test_egress_order();
       default: sb.fail($sformatf("no test named %s", name));
     endcase
     wait_idle();
@@ -2263,6 +2357,7 @@ module tme_tb;
   tme_scoreboard sb;
   tme_random rng;
   string test_name;
+  string test_names[$];
   int seed;
   longint cycle_limit;
   longint last_progress;
@@ -2333,6 +2428,19 @@ module tme_tb;
     end
     rid = 0;
     return 0;
+  endfunction
+
+  // A run may name several tests joined by '+'; they run one after another,
+  // and the first one's name seeds the stimulus as when it runs alone
+  function automatic void split_test_names(string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == "+") begin
+        test_names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
   endfunction
 
   function automatic void end_run();
@@ -2645,7 +2753,8 @@ module tme_tb;
     cmd_tag = 0;
     cmd_tag_ign = 0;
     cmd_arg = 0;
-    bench = new(seed, test_name);
+    split_test_names(test_name);
+    bench = new(seed, test_names[0]);
     sb = bench.sb;
     rng = bench.rng;
     $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
@@ -2654,7 +2763,9 @@ module tme_tb;
     repeat (5) @(posedge clk);
     apply_reset(6, 0);
 
-    bench.run(test_name);
+    foreach (test_names[i]) begin
+      bench.run(test_names[i]);
+    end
     sb.finish_check();
 
     // summary and figures
@@ -2664,7 +2775,10 @@ module tme_tb;
       if (sb.kind_count[k] > 0) $display("summary: %s %0d", kind_name(4'(k)), sb.kind_count[k]);
     end
     if (sb.rows_notes > 0) $display("summary: %0d BIN_COUNT reads above the bench's row bound", sb.rows_notes);
-    any_result_stall = bench.result_stall_percent > 0 || bench.result_long_stall_percent > 0 || test_name == "backpressure";
+    any_result_stall = bench.result_stall_percent > 0 || bench.result_long_stall_percent > 0;
+    foreach (test_names[i]) begin
+      if (test_names[i] == "backpressure" || test_names[i] == "egress_order") any_result_stall = 1;
+    end
     if (!any_result_stall) begin
       $display("latency: worst %s", sb.worst_text);
       if (sb.worst_excess > 0) $display("LATENCY above the specification's bound by %0d cycles", sb.worst_excess);
