@@ -50,7 +50,7 @@
       "+test=full_bins",
       "+test=handles",
       "+test=config",
-      "+test=seq_wrap",
+      "+test=seq_wrap,urgent_order,merge_forward",
       "+test=reset +seed=2"
     ],
     "timescale": "1ns/1ps"

@@ -1468,10 +1468,15 @@ design review finding is in the review table.
      - Every register, bad addresses, counters near the wrap, configuration
        during traffic
      - registers
-   * - ``test=seq_wrap``
+   * - ``test=seq_wrap,urgent_order,merge_forward``
      - ``BIN_SEQ`` across the wrap, the lap rule in each half, the valid-bit
-       case on communicator 0
-     - DR-6, DR-13
+       case on communicator 0; then two directed cases, each round from a
+       reset: ``urgent_order``, where a command result of a bin whose header
+       result waits behind it leaves before an older command result of a bin
+       whose header, decided in PRQ context 0, is no longer in flight; and
+       ``merge_forward``, where a forwarded insert meets a merge of count four
+       in each list and must be dropped
+     - DR-6, DR-13, urgent bins, M-2
    * - ``test=reset``
      - Three resets in mid-traffic, a transfer in the first ready cycle, and
        a reset in the middle of an entry move with a header and a command in

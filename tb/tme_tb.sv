@@ -2160,8 +2160,161 @@ class tme_bench;
   endtask
 
 
-  // Run one test by name
+  // ---------------------------------------------------------------------------
+  // Directed cases for the egress urgency rule and for merges that meet a
+  // forwarded insert (tests urgent_order and merge_forward)
+  // ---------------------------------------------------------------------------
+
+  // urgent_order: among waiting command results, those of a bin with a header
+  // in flight go first (plan, section Result order, credit and urgency): the
+  // header is issued and undecided, or its result waits in the egress behind
+  // them. Bin X's header is decided first, in PRQ context 0, and its result is
+  // ahead of X's command result, so X is not urgent once that header is
+  // decided. Bin Y's last header is ordered after Y's probe, so Y is urgent
+  // until that header's result leaves. X's probe is decided before Y's probe,
+  // so its result is the older of the two command results. The result port is
+  // held low until all are decided; Y's probe result must then leave before
+  // X's. Each round starts from a reset, so that header X takes context 0.
+  int urgent_rounds;
+  int urgent_checked;
+
+  task test_urgent_order();
+    bit [15:0] comm_x;
+    bit [15:0] comm_y;
+    int hx;
+    int hy0;
+    int hy;
+    int px;
+    int py;
+    result_t r;
+    bit latency_checked;
+
+    urgent_rounds = 0;
+    urgent_checked = 0;
+    latency_checked = sb.check_latency;
+    for (int round = 0; round < 12; round++) begin
+      urgent_rounds++;
+      reset_engine(6, 0);
+      comm_x = comm_of_bin(6);
+      comm_y = comm_of_bin(21);
+
+      // three full PRQ rows in both bins that no header below matches
+      for (int i = 0; i < 3 * ROW_ENTRIES; i++) begin
+        void'(post(comm_x, 24'h5, 32'h2000 + i));
+        void'(post(comm_y, 24'h5, 32'h2000 + i));
+      end
+      wait_idle();
+
+      // the held result port keeps these headers past the latency bound
+      sb.check_latency = 0;
+      result_force_stall = 1;
+      hx = header(comm_x, 24'h9, 32'h1);
+      hy0 = header(comm_y, 24'h9, 32'h1);
+      hy = header(comm_y, 24'h9, 32'h3, 4 + round % 4);
+      px = probe(comm_x, 24'h9, 32'h2);
+      py = probe(comm_y, 24'h9, 32'h2, 0, 0, 2 + round / 4);
+      tick(60);
+      result_force_stall = 0;
+      wait_command(px, r);
+      wait_command(py, r);
+      wait_header(hy, r);
+      wait_idle();
+      sb.check_latency = latency_checked;
+
+      // the case holds when X's probe came with or after X's header, Y's probe with or
+      // after Y's first header, and Y's probe was decided before Y's last header
+      if (sb.commands[command_ids[px]].accepted >= sb.headers[header_ids[hx]].accepted
+          && sb.commands[command_ids[py]].accepted >= sb.headers[header_ids[hy0]].accepted
+          && sb.commands[command_ids[py]].finished < sb.headers[header_ids[hy]].finished) begin
+        urgent_checked++;
+        if (sb.commands[command_ids[px]].finished < sb.commands[command_ids[py]].finished) begin
+          sb.fail($sformatf("urgent_order round %0d: probe of bin 6, no header in flight, left at cycle %0d before probe of bin 21, its header result waiting behind it, at cycle %0d",
+                            urgent_rounds, sb.commands[command_ids[px]].finished, sb.commands[command_ids[py]].finished));
+        end
+      end
+
+      // after the last round: at least one must have set up the case
+      if (round == 11) begin
+        $display("urgent_order: %0d of %0d rounds set up the case", urgent_checked, urgent_rounds);
+        if (urgent_checked == 0) sb.fail("urgent_order: no round set up the case");
+      end
+    end
+  endtask
+
+  // merge_forward: a search that already holds all its candidates meets an
+  // insert of its own bin and key broadcast in a merge cycle, with a merge
+  // count of four. The forwarded insert is newer than every candidate and is
+  // dropped; it must not take a candidate's place. A UMQ bin of seven rows holds one entry that matches
+  // the post in each row, so from the fourth row on every merge holds three
+  // kept candidates and one hit. A post of that key is followed by a matching
+  // header at a swept gap; the header, ordered first, finds no receive and is
+  // stored while the post reads its rows. The post must take the oldest
+  // matching message. Each gap starts from a reset and a refilled bin.
+  task test_merge_forward();
+    bit [15:0] comm;
+    int p;
+    int h;
+    for (int gap = 0; gap < 16; gap++) begin
+      reset_engine(6, 0);
+      comm = comm_of_bin(9);
+      for (int i = 0; i < 7 * ROW_ENTRIES; i++) begin
+        if (i % ROW_ENTRIES == 0) void'(header(comm, 24'h7, 32'h77));
+        else void'(header(comm, 24'h7, 32'h1000 + i));
+      end
+      wait_idle();
+      p = post(comm, 24'h7, 32'h77);
+      h = header(comm, 24'h7, 32'h77, gap);
+      expect_command(p, POST_MATCHED, $sformatf("merge_forward gap %0d: post with one match in each of seven rows", gap));
+      expect_header(h, HDR_UNEXPECTED, $sformatf("merge_forward gap %0d: header ordered before the searching post", gap));
+      wait_idle();
+    end
+    $display("merge_forward: 16 gaps between a post of seven rows and a matching header");
+
+    // The same in the PRQ: a PRQ bin of seven rows holds receives of the key
+    // in the first three slots of its first row and in the first slot of
+    // every other row, so from the second row on every merge holds three kept
+    // candidates and a hit in its first slot. A header of another key reads
+    // the seven rows; a post of the key, ordered after it, finds no message
+    // and is stored once that header is decided, while a header of the key,
+    // ordered after the post, merges its rows. That header must take the
+    // oldest receive of the key.
+    for (int gap = 0; gap < 8; gap++) begin
+      int h0;
+      int h1;
+      reset_engine(6, 0);
+      comm = comm_of_bin(9);
+      for (int i = 0; i < 7 * ROW_ENTRIES; i++) begin
+        if (i < 3 || i % ROW_ENTRIES == 0) void'(post(comm, 24'h7, 32'h77));
+        else void'(post(comm, 24'h7, 32'h1000 + i));
+      end
+      wait_idle();
+      h0 = header(comm, 24'h7, 32'h55);
+      while (!header_ids.exists(h0)) tick();
+      p = post(comm, 24'h7, 32'h77);
+      while (!command_ids.exists(p)) tick();
+      h1 = header(comm, 24'h7, 32'h77, gap);
+      expect_header(h0, HDR_UNEXPECTED, $sformatf("merge_forward gap %0d: header of another key over seven PRQ rows", gap));
+      expect_command(p, POST_POSTED, $sformatf("merge_forward gap %0d: post stored while a header of its key searches", gap));
+      expect_header(h1, HDR_MATCHED, $sformatf("merge_forward gap %0d: header with receives of its key in every row", gap));
+      wait_idle();
+    end
+    $display("merge_forward: 8 gaps between a stored post and a header of seven PRQ rows");
+  endtask
+
+  // Run one test by name, or several in turn from a comma-separated list
   task run(string name);
+    int start;
+    start = 0;
+    for (int i = 0; i <= name.len(); i++) begin
+      if (i == name.len() || name[i] == ",") begin
+        run_one(name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endtask
+
+  // Run one test by name
+  task run_one(string name);
     case (name)
       "workload": test_workload();
       "races": test_races();
@@ -2173,6 +2326,8 @@ class tme_bench;
       "config": test_config();
       "seq_wrap": test_seq_wrap();
       "reset": test_reset();
+      "urgent_order": test_urgent_order();
+      "merge_forward": test_merge_forward();
       default: sb.fail($sformatf("no test named %s", name));
     endcase
     wait_idle();
