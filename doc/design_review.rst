@@ -7,6 +7,9 @@ first review was held on the architecture plan against the statement of work
 The third was held on the entry move that the specification added for R2-3
 (R3-1 to R3-10), before its RTL was written, and R3-10 when its bench case
 was written.
+Rows M-1 and M-2 record mutants of the sign-off ``mutants`` check that survive
+every bench run and that no stimulus can tell from the design, with the
+argument for each.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the bench run or flow run that
 covers it. The bench runs are described in *Tag-matching engine
@@ -336,3 +339,40 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        spread, and ``spread_bin_settle_pairs`` must stay within 100
      - closed: ``spread_bin_settle_pairs`` 16 (sign-off function checks at
        commit 9f2595e)
+   * - M-1
+     - Sign-off mutant (draw 1 over all modules, default seed): in
+       ``rtl/tme_hazard.v`` line 881, bit 9 of ``entry_slot`` of the PRQ
+       pending insert queue stuck at 1 at pin A of the shift that forms
+       ``entry_slot[next*3+1 +: 2]`` for ``next_read``. It survives every
+       bench run.
+     - none
+     - No stimulus can tell it from the design. ``next`` has two bits, and
+       Yosys forms ``next*3`` as a 4-bit product and adds 1, so the shift
+       amount is 1, 4, 7 or 10. The 2-bit field then takes bits 1-2, 4-5, 7-8
+       or 10-11 of the 12-bit ``entry_slot``: the bank bits of each entry's
+       slot. Bit 9, bit 0 of entry 3's slot, is in no field, so the stuck
+       bit never reaches ``next_read`` or any other net. The check keeps it
+       as a survivor because its proof on the whole design did not finish.
+     - sign-off run ``--only mutants`` (survivor 1 in
+       ``mutants/mutants.csv``); the argument, not a test
+     - closed: equivalent to the design
+   * - M-2
+     - Sign-off mutant (draw 17 over all modules, default seed): in
+       ``rtl/tme_search.v`` line 832, bit 2 of pin A of the adder
+       ``merge_count + {3'd0, element_valid[f]}`` in ``u_prq_search`` stuck
+       at 0. It survives every bench run.
+     - none
+     - No stimulus can tell it from the design. The loop is unrolled into one
+       adder per element, and the only adder whose pin A has three bits is
+       the one that adds ``element_valid[3]``. Its pin A is
+       ``element_valid[0] + element_valid[1] + element_valid[2]``, at most 3,
+       so bit 2 is always 0 and stuck at 0 changes nothing. Merge counts of
+       four and more are formed only in the later adders, with 4-bit pins,
+       which this mutant leaves alone.
+     - bench case ``merge_forward`` (run
+       ``test=seq_wrap,urgent_order,merge_forward``): merges of count four
+       with a forwarded insert in both lists, the insert dropped and the
+       oldest entry taken; a local trace of that case showed
+       ``u_prq_search.merge_count`` 4 with ``merge_forward`` high. The mutant
+       still passes it, as the argument says.
+     - closed: equivalent to the design
