@@ -2208,6 +2208,9 @@ class tme_bench;
       // the held result port keeps these headers past the latency bound
       sb.check_latency = 0;
       result_force_stall = 1;
+      // the delays of Y's probe and last header are swept: the probe must come
+      // with or after Y's first header, and the last header after the probe's
+      // issue but while X's header is undecided, so that it takes another context
       hx = header(comm_x, 24'h9, 32'h1);
       hy0 = header(comm_y, 24'h9, 32'h1);
       hy = header(comm_y, 24'h9, 32'h3, 4 + round % 4);
