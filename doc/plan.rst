@@ -1383,7 +1383,10 @@ failed for one cause: the configuration let the power check take the bench's
 workload at A0's 1.0416 ns, which it refuses for a mode signed off at 1 ns.
 ``signoff/tme_b0.toml`` now passes ``+period_ns=1.0`` to the workload
 (commit 23f92cb); a run of only those two checks then passed: 87.3 mW, IR
-drop VDD 2.55% and VSS 2.49%. The whole B0 run has not been repeated with it.
+drop VDD 2.55% and VSS 2.49%. The whole B0 run was repeated with it in
+release 1.0's ``make signoff`` from a fresh clone of commit 43cc6ba
+(``runs/release-1.0.rst``): SIGNOFF PASS tme_b0, 28 checks passed, with the
+same setup and hold slack, 87.3 mW and IR drop VDD 2.55% and VSS 2.49%.
 
 An earlier development run on the layout of route 3 (``runs/b0-eco-1.rst``)
 took the setup WNS at 1000 ps from 40.6 to 60.1 ps with 2,266 changed logic

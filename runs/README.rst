@@ -172,6 +172,26 @@ routing count is the sign-off routing check's. Area is standard cells only.
      - 0
      - 14,450
      - b0-eco-2.rst
+   * - release 1.0, A0
+     - 43cc6ba, fresh clone, 8 threads
+     - GDS, whole sign-off PASS
+     - 61.7
+     - 0
+     - 17.3
+     - 0
+     - 0
+     - 14,448
+     - release-1.0.rst
+   * - release 1.0, B0
+     - 43cc6ba, fresh clone, on the A0 of the same run
+     - B0 GDS, whole sign-off PASS
+     - 32.4 at 1000 ps
+     - 0
+     - 17.3
+     - -
+     - 0
+     - 14,450
+     - release-1.0.rst
 
 
 Bench runs that decided something are in ``bench-r2-2.rst`` and
@@ -180,5 +200,7 @@ Bench runs that decided something are in ``bench-r2-2.rst`` and
 ``placed.png`` (placement of run route 9), ``layout.png`` and
 ``layout-small.png`` (routed, run route 9) and ``congestion.png`` (the RUDY
 estimate of routing congestion over the routed layout of route 9). Sign-off excerpts are in
-``signoff-excerpt.txt`` and ``early-excerpt.txt``, and the recorded figures in
+``release-1.0-a0-excerpt.txt`` and ``release-1.0-b0-excerpt.txt`` (release
+1.0), ``signoff-excerpt.txt``, ``signoff-b0-excerpt.txt`` and
+``early-excerpt.txt`` (earlier runs), and the recorded figures in
 ``signoff.csv``.

@@ -66,7 +66,15 @@ failed for one cause: the configuration let the power check take the bench's
 workload at A0's 1.0416 ns, which it refuses for a mode signed off at 1 ns.
 ``signoff/tme_b0.toml`` now passes ``+period_ns=1.0`` to the workload
 (commit 23f92cb); a run of only those two checks then passed: 87.3 mW, IR
-drop VDD 2.55% and VSS 2.49%. The whole B0 run has not been repeated with it.
+drop VDD 2.55% and VSS 2.49%.
+
+The whole B0 run was repeated with it inside release 1.0's ``make signoff``
+from a fresh clone of commit 43cc6ba (``release-1.0.rst``,
+``release-1.0-b0-excerpt.txt``), on the same rounds rebuilt there (51
+resized, 2,000 swapped to SLVT, 2,033 changed logic instances): SIGNOFF PASS
+tme_b0, 28 checks passed, setup +41.1 ps and hold +13.5 ps at 1000 ps, power
+87.3 mW, ir and frozen (12 of 12) among them; its figures are the ``tme_b0``
+rows of ``signoff.csv``.
 
 ``make b0-measure``: insertion and skew 324.3 / 50.6 ps at SS, 244.4 / 42.0 at
 TT, 199.4 / 39.8 at FF (A0's); setup +32.4 ps at SS, hold +17.3 ps at FF on the

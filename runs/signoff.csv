@@ -28,6 +28,7 @@ tme_b0,exceptions,6
 tme_b0,hold_slack_ns,0.013456
 tme_b0,max_delays_ns,11
 tme_b0,period_ns,1
+tme_b0,power_mw,87.3451
 tme_b0,setup_slack_ns,0.041073
 tme_b0,synth_cells,63711
 tme_b0,timed_endpoints,69811

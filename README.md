@@ -11,16 +11,14 @@ routed A0 database.
 
 ![Routed A0 layout, run route 9](runs/layout-small.png)
 
-**State.** A0 is **signed off**: the whole sign-off run of commit f802482 on
-the layout of run *route 9* ended SIGNOFF PASS (`runs/a0-signoff-2.rst`,
-`runs/signoff-excerpt.txt`, `runs/signoff.csv`), and `make signoff-all`'s own
-checks pass on it (`runs/a0-signoff-1.rst`). B0's whole run (`runs/signoff-b0-excerpt.txt`)
-passed 27 checks and failed power and ir for one cause in its configuration
-(the workload ran at A0's period), fixed in commit 23f92cb and checked by a run
-of those two checks; B0 is **not signed off**.
-
-Release 1.0 is the commit tagged `v1.0`. The figures below are from the runs
-named in each row, on the layouts of commit 2adfa3f (A0) and b986e5c (B0).
+**State.** Both revisions are **signed off**. One run of `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 43cc6ba, with an empty
+build folder, built both from the RTL and ended SIGNOFF PASS for A0 and for B0
+(`runs/release-1.0.rst`, `runs/release-1.0-a0-excerpt.txt`,
+`runs/release-1.0-b0-excerpt.txt`, `runs/signoff.csv`). The figures below come
+from that run unless a row names another; the layouts are those of commit
+2adfa3f (A0, run *route 9*, rebuilt byte for byte) and of the ECO rounds of
+commit b986e5c (B0).
 
 ## Documents
 
@@ -38,7 +36,7 @@ named in each row, on the layouts of commit 2adfa3f (A0) and b986e5c (B0).
 "Sign-off" is the run of `signoff` named in the row; "measure" is `make
 measure` (A0) or `make b0-measure` (B0) on the flow's extraction.
 
-| Target (statement of work) | A0 (route 9, commit 2adfa3f) | B0 (ECO 2, commit b986e5c) | State |
+| Target (statement of work) | A0 (layout of route 9, release 1.0 run) | B0 (rounds of commit b986e5c, release 1.0 run) | State |
 |---|---|---|---|
 | Clock: A0 1041.6 ps, B0 1000 ps, at SS 0.63 V 100 C with OCV, setup | sign-off +69.1 ps (36 of 36 slack items); measure +61.7 ps at SS | sign-off +41.1 ps at 1000 ps (36 of 36 slack items); measure +32.4 ps at SS | A0 met; B0 met |
 | Hold at FF and every corner | sign-off +12.6 ps; measure +17.3 ps at FF | sign-off +13.5 ps; measure +17.3 ps at FF | A0 met; B0 met |
@@ -50,18 +48,18 @@ measure` (A0) or `make b0-measure` (B0) on the flow's extraction.
 | Signals on M1 to M7, grid on M8 and M9 | routing check passes | routing check passes | met |
 | DRC (kit deck, no class beyond a stock block's) | no marker (sign-off drc); the M7.W.2 markers of route 3 are gone | no marker (sign-off drc) | met |
 | Global route without overflow before detailed routing | 0 tracks (476 before the per-layer reserves); the flow stops otherwise | - | met |
-| Static IR drop within 3% per rail, also at B0's power | VDD 2.47%, VSS 2.41% (`scripts/ir_report.py`) | VDD 2.55%, VSS 2.49% at B0's 87.3 mW (`--only power,ir` run after the workload fix) | met |
+| Static IR drop within 3% per rail, also at B0's power | VDD 2.47%, VSS 2.41% (`scripts/ir_report.py`) | VDD 2.55%, VSS 2.49% at B0's 87.3 mW | met |
 | Slew, capacitance, fanout limits, port buffers | electrical 13 of 13 in both modes at every corner | electrical 13 of 13 | met |
-| Full scan, 16 chains | 16 chains of 1,013 or 1,014 flops shift a pattern through (`make scan-test`) | same chains | met |
+| Full scan, 16 chains | 16 chains of 1,013 or 1,014 flops shift a pattern through (`make scan-test`) | same chains (the rounds added, moved and removed no cell) | met |
 | No control output unknown after reset (four-state simulation) | `hdr_ready`, `cmd_ready`, `res_valid` known in 38 checks after reset, on the RTL and the final netlist (`make reset-sim`); the fault cases catch the unknown | - | met |
-| Netlist proved equal | sign-off equiv and rtl pass | rounds 1 and 2 proved equal to A0 (`make eco-equiv`) | met |
+| Netlist proved equal | sign-off equiv proves the routed netlist equal to the synthesized one, every compare point decided; sign-off rtl compares the routed netlist with the RTL and left 105 of 50,982 compare points to 64 random runs of 20,000 cycles (its note), so it is no full proof; the project's own proof (eqcheck) shows the placed netlist (`make equiv`, in CI) and the routed netlist (`make equiv-routed`, in `make signoff-all`) equal to the RTL, every point decided | rounds 1 and 2 proved equal to A0's routed netlist, register by register (`make eco-equiv`); sign-off equiv proves B0's netlist equal to A0's synthesized one; sign-off rtl left 16,221 compare points to random cycles | met |
 | About 50,000 cells | 63,711 after flat synthesis at `N_SEARCH` = 3, the allowed value nearest 50,000 (plan corrected; by unit in `doc/cell_count.rst`) | same netlist | corrected |
 | One header and one post every 5 cycles (bins up to 16 entries) | 4.343 cycles per pair (sign-off bench) | same RTL | met |
 | The same rate on a bin spread over eight rows (R2-3) | 4.616 cycles per pair over the steady window, settled after 16 pairs (entry move) | same RTL | met |
 | Header result within 7 + rows - 1 cycles | worst excess -1 (sign-off bench) | same RTL | met |
 | Port budgets 40/50/45% of the period, drivers and loads | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass | met |
-| Bench, coverage, mutants | bench 15 of 15, coverage and mutants pass (sign-off) | same RTL | met |
-| Whole sign-off | SIGNOFF PASS, 28 checks (commit f802482) | SIGNOFF FAIL: 27 passed, power and ir failed on the workload period of the configuration (fixed, checked in a run of those two, whole run not repeated) | A0 met; B0 **open** |
+| Bench, coverage, mutants | bench 15 of 15 items (12 runs), coverage passes; mutants 28 of 30 over all modules and 18 of 20 in control logic; the four survivors have the argument why no input tells them from the design (rows MUT-1, MUT-17, MUT-91, MUT-107 in `doc/design_review.rst`) | same RTL | met |
+| Whole sign-off | SIGNOFF PASS tme_a0, 27 checks passed (lock and record not applicable in the clone) | SIGNOFF PASS tme_b0, 28 checks passed, frozen 12 of 12 among them | met |
 
 ## Building
 
@@ -80,11 +78,12 @@ when they change.
 | `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make measure` | The project's own measurements: utilization, SLVT share, insertion and skew, slack at 1000 ps, conformance |
 | `make signoff-a0` | The whole sign-off run of A0 (`SIGNOFF_FLAGS=--record` records it in `runs/signoff.csv`) |
-| `make signoff-all` | A0: the whole sign-off run, then the measurements, the scan test, the reset simulation and the IR report per rail |
+| `make signoff-all` | A0: the whole sign-off run, then the proof of the routed netlist against the RTL, the measurements, the scan test, the reset simulation and the IR report per rail |
 | `make signoff-b0` | The whole sign-off run of B0 |
 | `make signoff-all-b0` | B0: the ECO rounds from A0's layout and sign-off parasitics, the count, the proof, the whole sign-off run, the measurements and the IR report |
 | `make signoff` | Both revisions from the RTL to GDS, both sign-off runs, the project's checks, and the views of both read back |
 | `make grt-check-fault` | The global route overflow check, seen to stop on a route with half of every layer held back |
+| `make equiv-routed` | The routed netlist (`6_final.odb`) proved equal to the RTL; `make equiv-routed-fault` shows the check finding an inverted register input |
 | `make reset-sim` | Four-state reset simulation of the RTL and of the final netlist |
 | `make early` | Early sign-off of the placed layout: constraints, exceptions, taps |
 | `make cell-count` | Cell count by unit into `doc/cell_count.rst` |
@@ -113,16 +112,6 @@ four-state reset simulation of the RTL with its fault case.
 
 What is open, with its reason:
 
-- **B0 whole sign-off**: the run passed 27 checks; power and ir failed because
-  `signoff/tme_b0.toml` let the workload run at A0's 1.0416 ns. With the bench
-  at 1.0 ns a run of those two checks passed (87.3 mW; IR 2.55% and 2.49%), and
-  the whole run has not been repeated.
-- **`make signoff` from a fresh clone**: the target builds and signs off both
-  revisions (about three and a half hours here: two whole sign-off runs of
-  about 70 minutes each, the flow, the ECO rounds, the measurements and the
-  scan test). It has not been run once from a fresh clone; its parts ran in
-  the working checkout's build folders (`runs/a0-signoff-1.rst`,
-  `runs/b0-eco-2.rst`), and CI ran in a fresh clone (`.ci/run`, `make ci`).
 - **B0's round 1** gains little: A0 met 1000 ps before the rounds (28.6 ps on
   sign-off's parasitics), its few resized cells gained about 5 ps on the
   estimated wires, and the detailed route took most of it back; round 2's SLVT
@@ -140,9 +129,26 @@ What is open, with its reason:
 - **Designed clock trunk**: the trunk and taps of the first plan gave worse
   slack and hold than the tree builder's tree, which the flow keeps
   (`runs/a0-route-2.rst`); the trunk stays selectable.
-- A whole sign-off run takes about 70 minutes here, most of it in drc and in
+- **Header latency in the bench is a figure, not a failing check**: every run
+  without result back-pressure prints `hdr_latency_excess_cycles`, and
+  sign-off's goals check holds the worst over all runs to 0 or less (-1); a
+  run itself does not fail on an excess, so a mutant whose only effect is a
+  later header result would be caught by no run. None of the four surviving
+  mutants is of that kind (rows MUT-1, MUT-17, MUT-91, MUT-107).
+- **Sign-off rtl is not a full proof**: it leaves the compare points it cannot
+  decide to 64 random runs of 20,000 cycles: 105 of A0's 50,982 compare
+  points and 16,221 of B0's in the release run, where a run at commit a46d558
+  on the same layouts left 16,221 of A0's and 105 of B0's, so the set it
+  decides differs from run to run.
+  The project's eqcheck proofs decide every point: the routed A0 netlist
+  against the RTL (`make equiv-routed`) and each B0 round against A0
+  (`make eco-equiv`).
+- **DRC is sampled**: sign-off's drc ran the deck on 160 of the die's 800
+  windows (its note); other windows (`--seed`) were not run.
+- A whole sign-off run takes 70 to 100 minutes here, most of it in drc and in
   the timing audit of the constraints; the configurations set `patience = 6`
-  since that audit ran past 60 minutes on a loaded machine.
+  since that audit ran past 60 minutes on a loaded machine. `make signoff`
+  took 4 h 56 min from a fresh clone (`runs/release-1.0.rst`).
 
 Sign-off is the machine's `signoff` command; only SIGNOFF PASS counts as signed
 off. The project's own scripts cover what it does not measure: utilization,
