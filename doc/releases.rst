@@ -1,0 +1,43 @@
+Releases
+========
+
+Each release is named by its commit. The table is written in the commit that
+follows the release's own, since a commit cannot name itself; a tag of the
+same name (``v1.0``) stands in the repository where the release was made and
+is not needed to find it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 30 25 25
+
+   * - Release
+     - Commit
+     - Runs its figures come from
+     - Closes
+     - Leaves open
+   * - 1.0
+     - 1e9c860 (``1e9c8606ac3ead563e25f3f2e0e85a15470f0a4b``)
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 43cc6ba
+       with an empty build folder (``runs/release-1.0.rst``, excerpts
+       ``runs/release-1.0-a0-excerpt.txt`` and
+       ``runs/release-1.0-b0-excerpt.txt``, rows in ``runs/signoff.csv``);
+       CI (``.ci/run``) in a fresh clone of 43cc6ba: 12 passed, 0 failed.
+       43cc6ba is the last commit that changes the design, bench or flow;
+       1e9c860 adds the records of that run.
+     - A0 at 1041.6 ps and B0 at 1000 ps signed off (SIGNOFF PASS for
+       ``tme_a0`` and ``tme_b0``); both revisions rebuild from the RTL with
+       one command; the routed A0 netlist proved equal to the RTL and each B0
+       round to A0; mutants 28 of 30 and 18 of 20, the four survivors argued
+       in ``doc/design_review.rst``.
+     - The README's open items at 1e9c860: B0's round 1 gains little, global
+       route reserves, bump sites as an integration assumption, the designed
+       clock trunk not used, the bench's latency bound a figure and not a
+       failing check, sign-off rtl's points left to random cycles, drc on a
+       sample of windows.
+   * - none
+     - a46d558
+     - ``runs/a0-signoff-2.rst`` (A0), ``runs/b0-eco-2.rst`` (B0)
+     - Tagged ``v1.0`` where it was made, but not a release: A0 was signed
+       off, B0's whole sign-off had failed power and ir on its
+       configuration's workload period and was not repeated.
+     - Release 1.0 above completes it.

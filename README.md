@@ -20,6 +20,10 @@ from that run unless a row names another; the layouts are those of commit
 2adfa3f (A0, run *route 9*, rebuilt byte for byte) and of the ECO rounds of
 commit b986e5c (B0).
 
+**Release 1.0 is commit 1e9c860** (`1e9c8606ac3ead563e25f3f2e0e85a15470f0a4b`), whose README and records show both
+revisions signed off. Releases are named by commit in
+[doc/releases.rst](doc/releases.rst).
+
 ## Documents
 
 | Document | Contents |
@@ -28,6 +32,7 @@ commit b986e5c (B0).
 | [doc/plan.rst](doc/plan.rst) | The specification: pipeline, hazards, entry move, SRAM port schedule, clock tree as built, scan, floorplan, power grid, B0 rounds, cell count |
 | [doc/design_review.rst](doc/design_review.rst) | Review table: every finding, its fix and the test or run that shows it |
 | [doc/integration.rst](doc/integration.rst) | Notes for chip integration of both revisions: edges, budgets, clock, supplies and bump sites, scan, views |
+| [doc/releases.rst](doc/releases.rst) | Releases by commit: the runs their figures come from, what each closes and leaves open |
 | [runs/](runs/) | Run table and records, layout pictures, sign-off excerpts |
 | [tools/README.rst](tools/README.rst) | Which tool runs each step, and their versions |
 
