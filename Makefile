@@ -178,6 +178,43 @@ measure: $(VIEWS)/tme.lef
 	  $(BUILD)/clock_*.log $(BUILD)/slack_*.log $(BUILD)/conformance.log | grep -v "^PASS: chain\|^PASS: u_" | tee $(BUILD)/measure.rpt; \
 	exit $$status
 
+# Instances, area and power of the final layout by class; the power table of sign-off's A0 run is read when it is there
+BREAKDOWN_DEF ?= $(FINAL_DEF)
+BREAKDOWN_POWER ?= $(wildcard $(SIGNOFF_OUT)/power/instances.tsv)
+BREAKDOWN = python3 scripts/layout_breakdown.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+.PHONY: breakdown breakdown-tiny breakdown-fault
+breakdown: $(BREAKDOWN_DEF)
+	@mkdir -p $(BUILD)
+	@$(BREAKDOWN) $(BREAKDOWN_DEF) $(if $(BREAKDOWN_POWER),--power $(BREAKDOWN_POWER)) > $(BUILD)/breakdown.txt || { cat $(BUILD)/breakdown.txt; exit 1; }
+	@cat $(BUILD)/breakdown.txt
+
+# The breakdown of a small layout with one cell of each class, against its expected output
+breakdown-tiny:
+	@mkdir -p $(BUILD)/breakdown-test
+	@$(BREAKDOWN) tests/cases/breakdown_tiny.def --power tests/cases/breakdown_tiny.tsv > $(BUILD)/breakdown-test/tiny.txt || \
+	  { cat $(BUILD)/breakdown-test/tiny.txt; echo "breakdown-tiny: FAIL: the script failed on a good layout"; exit 1; }
+	@grep -v '^lef: ' $(BUILD)/breakdown-test/tiny.txt | diff tests/cases/breakdown_tiny.expected - || \
+	  { echo "breakdown-tiny: FAIL: the output differs from tests/cases/breakdown_tiny.expected"; exit 1; }
+	@echo "breakdown-tiny: PASS: the output equals tests/cases/breakdown_tiny.expected"
+
+# The breakdown must fail on each bad input with the FAIL line that names the fault
+breakdown-fault:
+	@mkdir -p $(BUILD)/breakdown-test
+	@log=$(BUILD)/breakdown-test/fault.log; \
+	check() { \
+	  if $(BREAKDOWN) $$1 > $$log 2>&1; then echo "breakdown-fault: FAIL: a bad input passed: $$1"; exit 1; fi; \
+	  grep -m1 "^FAIL: layout breakdown: .*$$2" $$log | sed 's/^/breakdown-fault: failed as expected: /' | grep . || \
+	    { cat $$log; echo "breakdown-fault: FAIL: no FAIL line with '$$2' for $$1"; exit 1; }; \
+	}; \
+	check "tests/cases/no_such.def" "No such file"; \
+	check "tests/cases/breakdown_unknown_master.def" "unknown cell master BUFx7_ASAP7_75t_R"; \
+	check "tests/cases/breakdown_unparsed_component.def" "unparsed line in COMPONENTS"; \
+	check "tests/cases/breakdown_unparsed_net.def" "unparsed line in NETS"; \
+	check "tests/cases/breakdown_no_nets.def" "no NETS section"; \
+	check "tests/cases/breakdown_tiny.def --power tests/cases/breakdown_power_extra.tsv" "instances not in the DEF"; \
+	check "tests/cases/breakdown_tiny.def --power tests/cases/breakdown_power_missing.tsv" "missing, first hold3"; \
+	echo "breakdown-fault: PASS: each bad input failed"
+
 # Each measurement must fail on a bad layout
 test-checks:
 	@for script in utilization vt_share conformance clock_report slack_report; do \
@@ -281,7 +318,7 @@ ci-function:
 	signoff run signoff/tme_a0.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 	$(MAKE) --no-print-directory reset-sim-rtl reset-sim-fault-rtl
 
-ci-layout: place early conformance test-checks equiv eco-count-fault
+ci-layout: place early conformance test-checks equiv eco-count-fault breakdown-tiny breakdown-fault
 
 # Scan chain shift test of the layout netlist
 include tests/scan.mk

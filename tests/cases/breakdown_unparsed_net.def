@@ -1,0 +1,14 @@
+VERSION 5.8 ;
+DESIGN tme ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 60000 30000 ) ;
+COMPONENTS 2 ;
+    - u_a.q\[0\]$_SDFF_PP0_ SDFHx1_ASAP7_75t_R + PLACED ( 30024 10260 ) N ;
+    - hold1 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 30024 10530 ) FS ;
+END COMPONENTS
+NETS 1 ;
+    - q0 ( u_a.q\[0\]$_SDFF_PP0_ QN ) ( hold1 A ) + USE SIGNAL
+      + ROUTED M2 ( 30100 10300 ) ( 30400 * )
+      M2 ( 30400 10300 ) ( 31300 * ) ;
+END NETS
+END DESIGN

@@ -92,6 +92,7 @@ when they change.
 | `make reset-sim` | Four-state reset simulation of the RTL and of the final netlist |
 | `make early` | Early sign-off of the placed layout: constraints, exceptions, taps |
 | `make cell-count` | Cell count by unit into `doc/cell_count.rst` |
+| `make breakdown` | Instances, area and power of the final layout by class (flops, clock tree, hold repair by the pin its chain ends at, repair buffers, logic, port buffers, taps, fill) into `$(BUILD)/breakdown.txt`; `BREAKDOWN_DEF`, `BREAKDOWN_POWER` (sign-off's `power/instances.tsv`, read when it is there); `make breakdown-tiny` and `make breakdown-fault` run it on a small good layout and on bad inputs |
 | `make ci` | What CI runs (below) |
 | `make b0` | Revision B0: timing ECO rounds (`eco/round1.tcl` ...) on a copy of the routed A0 database, then B0's DEF, netlist and GDS; `A0_BUILD`, `A0_SIGNOFF`, `B0_BUILD`, `ECO_ROUNDS` |
 | `make eco-round1` (`2`, `3`) | One ECO round into `$(B0_BUILD)/roundN` |
@@ -110,8 +111,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 then the flow through placement with the early sign-off, the floorplan and scan
 conformance check, the measurement scripts against a bad layout, the
 equivalence check of the placed netlist against the RTL, the changed-instance
-count of B0 against its two bad inputs (`make eco-count-fault`), and the
-four-state reset simulation of the RTL with its fault case.
+count of B0 against its two bad inputs (`make eco-count-fault`), the layout
+breakdown on a small layout and on its bad inputs (`make breakdown-tiny`,
+`make breakdown-fault`), and the four-state reset simulation of the RTL with
+its fault case.
 
 ## Open items
 
@@ -161,8 +164,9 @@ SLVT share, insertion delay and skew, slack at 1000 ps, floorplan and scan
 conformance (`make measure`, `make b0-measure`), the scan shift simulation
 (`make scan-test`), the four-state reset simulation (`make reset-sim`), the IR
 drop per rail (`scripts/ir_report.py`), the global route overflow check
-(`flow/grt_check.tcl`), the changed-instance count (`make eco-count`) and the
-views check (`make views-check`). Each of them is seen to fail on a bad input
+(`flow/grt_check.tcl`), the changed-instance count (`make eco-count`), the
+layout breakdown by class (`make breakdown`) and the views check (`make
+views-check`). Each of them is seen to fail on a bad input
 (`make test-checks`, `make scan-test-fault`, `make reset-sim-fault`,
 `tests/cases/ir_over`, `make grt-check-fault`, `make eco-count-fault`,
-`make views-check-fault`).
+`make views-check-fault`, `make breakdown-fault`).
