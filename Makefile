@@ -292,3 +292,34 @@ include tools/reset_sim.mk
 include eco/eco.mk
 # Equivalence of each B0 round to A0
 include tools/equiv_b0.mk
+
+# Hold slack of the flow's two hold repairs against sign-off's, endpoint by endpoint and by endpoint class: the database
+# after the clock tree on placement estimates, and the database after the global route stage on global route estimates
+# (routed again as that stage routes), each in both modes, against sign-off's sta.tsv of every mode and corner
+HOLD_MARGIN_DIR ?= $(BUILD)/hold-margin
+HOLD_MARGIN_RUN ?= $(RESULTS) against $(SIGNOFF_OUT)
+HOLD_COMPARE = FLOW_HOME=$(FLOW_HOME) TME_ROOT=$(CURDIR) $(LAYPNR) -exit -no_init -threads 4 flow/hold_compare.tcl
+.PHONY: hold-margin hold-margin-fault
+hold-margin:
+	@mkdir -p $(HOLD_MARGIN_DIR)
+	@for view in cts grt; do \
+	  if [ $$view = cts ]; then odb=$(RESULTS)/4_cts.odb; parasitics=placement; \
+	  else odb=$(RESULTS)/5_1_grt.odb; parasitics=global_routing; fi; \
+	  for mode in func shift; do \
+	    if [ $$mode = func ]; then sdc=$(RESULTS)/4_cts.sdc; else sdc=$(SDC_SHIFT); fi; \
+	    echo "hold-margin: $$view $$mode"; \
+	    HOLD_ODB=$$odb HOLD_SDC=$$sdc HOLD_PARASITICS=$$parasitics HOLD_OUT=$(HOLD_MARGIN_DIR)/$${view}_$$mode.tsv \
+	      $(HOLD_COMPARE) > $(HOLD_MARGIN_DIR)/$${view}_$$mode.log 2>&1 \
+	      || { tail -20 $(HOLD_MARGIN_DIR)/$${view}_$$mode.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/hold_margin.py $(SIGNOFF_OUT) $(HOLD_MARGIN_DIR) --run "$(HOLD_MARGIN_RUN)" > $(HOLD_MARGIN_DIR)/hold_margin.txt
+	@grep -v "^   " $(HOLD_MARGIN_DIR)/hold_margin.txt | grep "^==\|^SI\|^D from\|^SRAM\|^output\|^clock"
+
+# Fault case: a sign-off folder without the SS corner of the shift mode must stop the comparison
+hold-margin-fault:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/hold_margin.py tests/cases/hold_margin/signoff tests/cases/hold_margin/flow > /dev/null 2> $(BUILD)/hold-margin-fault.log; then \
+	  echo "hold-margin-fault: FAIL: the comparison passed a sign-off folder with a corner missing"; exit 1; fi
+	@grep -q "missing corner" $(BUILD)/hold-margin-fault.log || { echo "hold-margin-fault: FAIL: stopped for another reason"; cat $(BUILD)/hold-margin-fault.log; exit 1; }
+	@sed 's/^/hold-margin-fault: PASS: the comparison stopped: /' $(BUILD)/hold-margin-fault.log
