@@ -12,9 +12,10 @@ For each endpoint the flow's slack is the worse of its two corners, which is wha
 difference is sign-off's slack minus the flow's: a negative difference is slack that sign-off's extraction takes away
 from what the flow repaired to, so the repair margin of a class has to cover the class's most negative difference.
 
-Endpoint classes: SI (scan input of a flop), D from a register (a flop's data pin launched by a flop), D from SRAM (a
-flop's data pin launched by SRAM read data), D from an input port, SRAM input pin, output port, clock-gate enable (ENA or
-SE of an ICG), other. The startpoint is sign-off's; cell masters come from the flow's table.
+Endpoint classes: SI with both flops on the same clock net (leaf), SI across clock leaves, D from a register (a flop's
+data pin launched by a flop), D from SRAM (a flop's data pin launched by SRAM read data), a flop pin launched by an input
+port (D, or SI at a chain's first flop), SRAM input pin, output port, clock-gate enable (ENA or SE of an ICG), other.
+The startpoint is sign-off's; cell masters and the same-leaf mark come from the flow's table.
 
 Exits non-zero on a missing file or corner, a line it cannot parse, or more unmatched endpoints than --max-unmatched.
 """
@@ -31,7 +32,7 @@ VIEWS = (("cts", "after the clock tree, placement estimates (flow/post_cts.tcl r
 FLOW_CORNERS = ("fast", "slow")
 # Endpoints whose flow slack is under this (twice the flow's 25 ps margin) are the ones a margin acts on: "near"
 NEAR_PS = 50.0
-CLASSES = ("SI", "D from register", "D from SRAM", "D from input port", "SRAM input", "output port", "clock-gate enable",
+CLASSES = ("SI, same clock leaf", "SI, across clock leaves", "D from register", "D from SRAM", "from input port", "SRAM input", "output port", "clock-gate enable",
            "other")
 
 
@@ -45,10 +46,10 @@ def normalise(name):
 
 
 def read_flow(path):
-    """{endpoint: {corner: slack_ps}}, {instance: master}, from a table of flow/hold_compare.tcl."""
+    """{endpoint: slack_ps}, {instance: master}, {endpoint: same_leaf}, from a table of flow/hold_compare.tcl."""
     if not os.path.isfile(path):
         raise Fault(f"missing file {path}")
-    slacks, masters = {}, {}
+    slacks, masters, leaves = {}, {}, {}
     header_seen = False
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -57,11 +58,11 @@ def read_flow(path):
                 continue
             fields = line.split("\t")
             if not header_seen:
-                if fields[:7] != ["corner", "endpoint", "master", "pin", "startpoint", "start_kind", "slack_ps"]:
+                if fields != ["corner", "endpoint", "master", "pin", "startpoint", "start_kind", "slack_ps", "same_leaf"]:
                     raise Fault(f"{path}:{number}: unparsed header: {line}")
                 header_seen = True
                 continue
-            if len(fields) != 7 or fields[0] not in FLOW_CORNERS:
+            if len(fields) != 8 or fields[0] not in FLOW_CORNERS or fields[7] not in ("0", "1", "-"):
                 raise Fault(f"{path}:{number}: unparsed line: {line}")
             corner, endpoint, master, pin = fields[0], normalise(fields[1]), fields[2], fields[3]
             try:
@@ -71,6 +72,8 @@ def read_flow(path):
             if not math.isfinite(slack):
                 raise Fault(f"{path}:{number}: slack is not a number: {line}")
             slacks.setdefault(endpoint, {})[corner] = slack
+            if fields[7] != "-":
+                leaves[endpoint] = fields[7] == "1"
             if master != "port":
                 masters[endpoint.rsplit("/", 1)[0]] = master
     if not header_seen:
@@ -81,7 +84,7 @@ def read_flow(path):
     missing = [endpoint for endpoint, row in slacks.items() if len(row) != len(FLOW_CORNERS)]
     if missing:
         raise Fault(f"{path}: {len(missing)} endpoints lack a corner, first {missing[0]}")
-    return {endpoint: min(row.values()) for endpoint, row in slacks.items()}, masters
+    return {endpoint: min(row.values()) for endpoint, row in slacks.items()}, masters, leaves
 
 
 def read_signoff(path):
@@ -113,7 +116,7 @@ def read_signoff(path):
     return rows
 
 
-def classify(endpoint, startpoint, masters):
+def classify(endpoint, startpoint, masters, leaves):
     if "/" not in endpoint:
         return "output port"
     instance, pin = endpoint.rsplit("/", 1)
@@ -123,11 +126,13 @@ def classify(endpoint, startpoint, masters):
     if master.startswith("ICG") and pin in ("ENA", "SE"):
         return "clock-gate enable"
     if master.startswith(("SDF", "DFF")):
+        if "/" not in startpoint:
+            return "from input port"
         if pin == "SI":
-            return "SI"
+            if endpoint not in leaves:
+                raise Fault(f"{endpoint}: scan input without a same-leaf mark in the flow table")
+            return "SI, same clock leaf" if leaves[endpoint] else "SI, across clock leaves"
         if pin in ("D", "SE"):
-            if "/" not in startpoint:
-                return "D from input port"
             if masters.get(startpoint.rsplit("/", 1)[0], "").startswith("fakeram"):
                 return "D from SRAM"
             return "D from register"
@@ -141,7 +146,7 @@ def percentile_low(values, share):
     return ordered[rank - 1]
 
 
-def compare(flow, masters, signoff, max_unmatched, label):
+def compare(flow, masters, leaves, signoff, max_unmatched, label):
     only_signoff = sorted(set(signoff) - set(flow))
     only_flow = sorted(set(flow) - set(signoff))
     unmatched = only_signoff + only_flow
@@ -154,7 +159,7 @@ def compare(flow, masters, signoff, max_unmatched, label):
     for endpoint, (slack, startpoint) in signoff.items():
         if endpoint not in flow:
             continue
-        rows.append((classify(endpoint, startpoint, masters), endpoint, startpoint, flow[endpoint], slack,
+        rows.append((classify(endpoint, startpoint, masters, leaves), endpoint, startpoint, flow[endpoint], slack,
                      slack - flow[endpoint]))
     return rows, unmatched
 
@@ -178,32 +183,32 @@ def main():
 
     for view, description in VIEWS:
         for mode in MODES:
-            flow, masters = read_flow(os.path.join(args.hold_dir, f"{view}_{mode}.tsv"))
+            flow, masters, leaves = read_flow(os.path.join(args.hold_dir, f"{view}_{mode}.tsv"))
             for corner in CORNERS:
                 signoff = read_signoff(os.path.join(args.signoff_dir, "timing", mode, corner, "sta.tsv"))
                 label = f"{view} {mode} {corner}"
-                rows, unmatched = compare(flow, masters, signoff, args.max_unmatched, label)
+                rows, unmatched = compare(flow, masters, leaves, signoff, args.max_unmatched, label)
                 print()
                 print(f"== view {view}: {description}; mode {mode}; sign-off corner {corner}; "
                       f"{len(rows)} endpoints matched, {len(unmatched)} unmatched")
                 for name in unmatched:
                     print(f"   unmatched: {name}")
-                print(f"{'class':<19} {'count':>6} {'flow worst':>10} {'s/o worst':>10} {'worst diff':>10} "
+                print(f"{'class':<24} {'count':>6} {'flow worst':>10} {'s/o worst':>10} {'worst diff':>10} "
                       f"{'p99.9 diff':>10} {'near':>6} {'near diff':>10}  endpoint of the worst diff (sign-off startpoint)")
                 for name in CLASSES:
                     members = [row for row in rows if row[0] == name]
                     if not members:
-                        print(f"{name:<19} {0:>6}")
+                        print(f"{name:<24} {0:>6}")
                         continue
                     worst = min(members, key=lambda row: row[5])
                     near = [row[5] for row in members if row[3] < NEAR_PS]
                     near_text = f"{min(near):>10.1f}" if near else f"{'-':>10}"
-                    print(f"{name:<19} {len(members):>6} {min(r[3] for r in members):>10.1f} "
+                    print(f"{name:<24} {len(members):>6} {min(r[3] for r in members):>10.1f} "
                           f"{min(r[4] for r in members):>10.1f} {worst[5]:>10.1f} "
                           f"{percentile_low([r[5] for r in members], 0.999):>10.1f} {len(near):>6} {near_text}  "
                           f"{worst[1]} ({worst[2]})")
-                ports = sorted((row for row in rows if row[0] == "D from input port"), key=lambda row: row[5])
-                print(f"-- D from input port, the {min(args.ports, len(ports))} worst differences: "
+                ports = sorted((row for row in rows if row[0] == "from input port"), key=lambda row: row[5])
+                print(f"-- from input port, the {min(args.ports, len(ports))} worst differences: "
                       f"diff, flow, sign-off, endpoint, port")
                 for row in ports[:args.ports]:
                     print(f"   {row[5]:7.1f} {row[3]:7.1f} {row[4]:7.1f}  {row[1]}  {row[2]}")
