@@ -65,9 +65,20 @@ export POST_GLOBAL_PLACE_TCL  = $(TME_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(TME_ROOT)/flow/repair.tcl
 
 # Repair margins in ps; the setup margin leaves room for the 1000 ps revision. The hold margin covers what sign-off's
-# parasitics take from the flow's at FF: 15 ps left an input port's path 0.2 ps short there (run route 5)
+# parasitics take from the flow's. uniform: one margin of 25 ps on every endpoint (15 ps left an input port's path
+# 0.2 ps short at FF, run route 5). classes: a margin per endpoint class from the worst difference between the flow's
+# last repair view and sign-off at any corner, plus a 3 ps guard (make hold-margin on release 1.0,
+# runs/hold-margin-1.0.txt; doc/plan.rst, "Hold margins"); flow/hold_margins.tcl sets the larger ones
 export SETUP_SLACK_MARGIN = 42
+export TME_HOLD_MARGINS ?= uniform
+ifeq ($(TME_HOLD_MARGINS),classes)
+export HOLD_SLACK_MARGIN  = 11
+else
 export HOLD_SLACK_MARGIN  = 25
+endif
+export TME_HOLD_MARGIN_ACROSS = 20
+export TME_HOLD_MARGIN_PORT   = 23
+export TME_HOLD_MARGIN_SRAM   = 16
 export TME_SETUP_MARGIN   = $(SETUP_SLACK_MARGIN)
 export TNS_END_PERCENT    = 100
 

@@ -144,6 +144,13 @@ report_worst_slack -min -digits 1
 # Setup repair with the margin that the 1000 ps revision needs
 repair_timing -setup -setup_margin $::env(TME_SETUP_MARGIN) -repair_tns 100
 
+# Hold margins by endpoint class (TME_HOLD_MARGINS = classes), else one margin for all
+if {$::env(TME_HOLD_MARGINS) eq "classes"} {
+  source $::env(TME_ROOT)/flow/hold_margins.tcl
+} elseif {$::env(TME_HOLD_MARGINS) ne "uniform"} {
+  error "TME_HOLD_MARGINS is $::env(TME_HOLD_MARGINS), not classes or uniform"
+}
+
 # Hold repair with margin; the fast corner binds
 repair_timing -hold -hold_margin $::env(TME_HOLD_MARGIN)
 
