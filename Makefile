@@ -82,7 +82,7 @@ place: $(PLACED_DEF)
 # Clock tree: trunk and taps, leaf trees, SRAM clocks, timing repair
 CTS_DEF := $(BUILD)/cts.def
 $(STAMPS)/cts.hash: FORCE | $(PLACED_DEF)
-	$(call stamp,$(RESULTS)/3_place.odb flow/config.mk flow/clock_trunk.tcl flow/post_cts.tcl $(SDC_FUNC),TME_CLOCK_TREE=$(TME_CLOCK_TREE))
+	$(call stamp,$(RESULTS)/3_place.odb flow/config.mk flow/clock_trunk.tcl flow/post_cts.tcl flow/sram_clock_early.tcl $(SDC_FUNC),TME_CLOCK_TREE=$(TME_CLOCK_TREE) TME_SRAM_CLOCK_EARLY=$(TME_SRAM_CLOCK_EARLY))
 
 $(CTS_DEF): $(STAMPS)/cts.hash
 	@echo "cts: from $(RESULTS)/3_place.odb"

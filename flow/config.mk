@@ -82,6 +82,11 @@ export TME_CLOCK_TREE        ?= stock
 export TME_CLOCK_SKEW_TARGET = 50
 export TME_CLOCK_BUFFERS     = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export TME_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# Earlier SRAM clock: empty keeps the default rule (each SRAM clock buffer fed from the input net of the nearest leaf
+# buffer); a number of ps moves each buffer to the tree net that brings its SRAM clock pin that much before the earliest
+# register at the slow corner, but no earlier than the skew guard below the latest register (flow/sram_clock_early.tcl)
+export TME_SRAM_CLOCK_EARLY       ?=
+export TME_SRAM_CLOCK_SKEW_GUARD  ?= 65
 export TME_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL           = $(TME_ROOT)/flow/clock_trunk.tcl
 export POST_CTS_TCL          = $(TME_ROOT)/flow/post_cts.tcl

@@ -129,6 +129,11 @@ foreach entry $::tme_sram_clock_pins {
   puts [format "TME: %s/%s driven from beside %s, %.1f um away" $inst_name $pin_name [$best getName] [expr {$best_distance / double($dbu)}]]
   incr index
 }
+
+# Optionally an earlier SRAM clock: each buffer moves to the tree net that brings its SRAM clock pin to a target arrival
+if {$::env(TME_SRAM_CLOCK_EARLY) ne ""} {
+  source [file dirname [info script]]/sram_clock_early.tcl
+}
 set_dont_touch [get_cells clock_sram_buffer_*]
 detailed_placement
 
