@@ -21,7 +21,7 @@ DONT_USE := $(shell sed -n 's/^export TME_DONT_USE *= *//p' flow/config.mk)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         TME_ROOT=$(CURDIR) TME_BUILD=$(BUILD) OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: grt-check-fault signoff-a0 signoff-b0 signoff-all-b0 signoff-all ci ci-function ci-layout conformance cell-count all synth floorplan place cts route final views measure test-checks signoff early picture report rtl-list design-json bumps clean-flow FORCE
+.PHONY: grt-check-fault signoff-a0 signoff-b0 signoff-all-b0 signoff-all ci ci-function ci-layout conformance cell-count sram-timing all synth floorplan place cts route final views measure test-checks signoff early picture report rtl-list design-json bumps clean-flow FORCE
 all: place
 
 # Inputs of each stage, hashed by content: a stage runs again only when its hash changes
@@ -178,9 +178,18 @@ measure: $(VIEWS)/tme.lef
 	  $(BUILD)/clock_*.log $(BUILD)/slack_*.log $(BUILD)/conformance.log | grep -v "^PASS: chain\|^PASS: u_" | tee $(BUILD)/measure.rpt; \
 	exit $$status
 
+# Timing at the SRAM inputs and clock pins of a stage database at every corner, on placement estimates
+SRAM_TIMING_ODB ?= $(RESULTS)/4_cts.odb
+sram-timing:
+	@status=0; for corner in slow typical fast; do \
+	  TME_CORNER=$$corner LAYOUT_ODB=$(SRAM_TIMING_ODB) SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYPNR) -exit -no_init -threads 4 flow/sram_timing.tcl > $(BUILD)/sram_timing_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^corner/,$$p' $(BUILD)/sram_timing_$$corner.log; grep -h "^FAIL" $(BUILD)/sram_timing_$$corner.log; \
+	done; exit $$status
+
 # Each measurement must fail on a bad layout
 test-checks:
-	@for script in utilization vt_share conformance clock_report slack_report; do \
+	@for script in utilization vt_share conformance clock_report slack_report sram_timing; do \
 	  if LAYOUT_DEF=tests/cases/tiny.def SDC=tests/cases/tiny.sdc FLOW_CONFIG=flow/config.mk \
 	     $(OPENROAD) -exit -no_init flow/$$script.tcl > $(BUILD)/test_$$script.log 2>&1; then \
 	    echo "test-checks: $$script passed a bad layout"; exit 1; \

@@ -131,7 +131,7 @@ foreach entry $::tme_sram_clock_pins {
 }
 
 # Optionally an earlier SRAM clock: each buffer moves to the tree net that brings its SRAM clock pin to a target arrival
-if {$::env(TME_SRAM_CLOCK_EARLY) ne ""} {
+if {[info exists ::env(TME_SRAM_CLOCK_EARLY)] && $::env(TME_SRAM_CLOCK_EARLY) ne ""} {
   source [file dirname [info script]]/sram_clock_early.tcl
 }
 set_dont_touch [get_cells clock_sram_buffer_*]
