@@ -893,6 +893,22 @@ figures below are from the tree of run route 6 (``build/a0-6/cts.def``).
   BUFx12f shares the input net of the nearest leaf buffer whose drivers up to
   the port are buffers only, is placed beside that leaf, and drives the SRAM
   pin alone. An SRAM is never clocked behind a clock gate.
+* With ``TME_SRAM_CLOCK_EARLY`` set to a number of ps (empty by default, which
+  keeps the hookup above), ``flow/sram_clock_early.tcl`` then moves each SRAM
+  clock buffer to another load of the free-running buffer tree, chosen so that
+  its SRAM clock pin arrives that many ps before the earliest register at the
+  slow corner, but no earlier than ``TME_SRAM_CLOCK_SKEW_GUARD`` (65 ps) below
+  the latest register. Every load of every tree net is a candidate; the
+  arrival there plus a buffer-and-wire delay fitted over the default hookups
+  predicts the SRAM pin's arrival; the candidate nearest to the SRAM within
+  8 ps of the target is taken, timed, and another is tried (up to four) when
+  it misses. The reason: the macros' inputs need 50 ps of hold at every corner
+  (one Liberty view), and with the default hookup the SRAM clock pins arrived
+  among the latest sinks, up to 46 ps after the latest register in the flow's
+  estimate at SS (``u_prq_bank0``, fed over a 70 um wire), so the hold repair
+  put 1,952 buffers on chains that end at SRAM inputs and 2,536 more on chains
+  that end one to three gates before one (``make sram-timing`` on the tree
+  stage of release 1.0, which the flow rebuilds byte for byte).
 * Timing repair after the tree reads the constraints again with the tree's
   latency (``SKIP_CTS_REPAIR_TIMING`` and the repair in ``post_cts.tcl``).
 
