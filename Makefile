@@ -184,7 +184,7 @@ sram-timing:
 	@status=0; for corner in slow typical fast; do \
 	  TME_CORNER=$$corner LAYOUT_ODB=$(SRAM_TIMING_ODB) SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYPNR) -exit -no_init -threads 4 flow/sram_timing.tcl > $(BUILD)/sram_timing_$$corner.log 2>&1 || status=1; \
-	  sed -n '/^corner/,$$p' $(BUILD)/sram_timing_$$corner.log; grep -h "^FAIL" $(BUILD)/sram_timing_$$corner.log; \
+	  sed -n '/^sram clock/,$$p' $(BUILD)/sram_timing_$$corner.log; grep -h "^FAIL" $(BUILD)/sram_timing_$$corner.log; \
 	done; exit $$status
 
 # Each measurement must fail on a bad layout

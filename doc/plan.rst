@@ -902,13 +902,18 @@ figures below are from the tree of run route 6 (``build/a0-6/cts.def``).
   arrival there plus a buffer-and-wire delay fitted over the default hookups
   predicts the SRAM pin's arrival; the candidate nearest to the SRAM within
   8 ps of the target is taken, timed, and another is tried (up to four) when
-  it misses. The reason: the macros' inputs need 50 ps of hold at every corner
+  it misses. The SRAM clock nets are then routed on M6 and M7, and the
+  estimate prices them there: priced on M5 they took about twice their routed
+  delay. The reason: the macros' inputs need 50 ps of hold at every corner
   (one Liberty view), and with the default hookup the SRAM clock pins arrived
   among the latest sinks, up to 46 ps after the latest register in the flow's
   estimate at SS (``u_prq_bank0``, fed over a 70 um wire), so the hold repair
   put 1,952 buffers on chains that end at SRAM inputs and 2,536 more on chains
   that end one to three gates before one (``make sram-timing`` on the tree
-  stage of release 1.0, which the flow rebuilds byte for byte).
+  stage of release 1.0, which the flow rebuilds byte for byte). With 20 ps
+  the final layout had 14,615 hold buffers against release 1.0's 18,712, 259
+  of them serving SRAM inputs against 4,558, and a skew of 61.4 / 43.8 /
+  33.0 ps at SS / TT / FF with the SRAM pins (``runs/a0-sram-clock-1.rst``).
 * Timing repair after the tree reads the constraints again with the tree's
   latency (``SKIP_CTS_REPAIR_TIMING`` and the repair in ``post_cts.tcl``).
 

@@ -91,9 +91,9 @@ if {![string is double -strict $early] || ![string is double -strict $guard]} {
   error "TME_SRAM_CLOCK_EARLY ($early) and TME_SRAM_CLOCK_SKEW_GUARD ($guard) must be numbers of ps"
 }
 # The SRAM clock wires run up to about 70 um from the tree to the macro's pin. Priced on the leaf layer M5, as the
-# placement estimate prices clock nets, they took about twice the delay that they took when routed (run of
-# TME_SRAM_CLOCK_EARLY=20: 44 to 48 ps against 20 to 25 ps at SS), and the routed SRAM clock pins came up to 21 ps
-# earlier than aimed. So they are routed on the trunk's layers, M6 and M7, by which the estimate also prices them.
+# placement estimate prices clock nets, they took about twice the delay that they took when routed (44 to 48 ps against
+# 20 to 25 ps at SS), and the routed SRAM clock pins came up to 21 ps earlier than aimed (runs/a0-sram-clock-1.rst).
+# So they are routed on the trunk's layers, M6 and M7, by which the estimate also prices them.
 set_net_routing -layers M6-M7 [get_nets clock_sram_*]
 tme_update_clock_timing
 lassign [tme_register_clock_range] first_register last_register
