@@ -22,7 +22,7 @@ flow's tool, at the kit's SS, TT and FF views with the SRAMs' one view.
   Makefile's ``cts`` target calls it::
 
     make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/config.mk TME_ROOT=$PWD TME_BUILD=build/NAME \
-         OPENROAD_EXE=/usr/local/bin/laypnr DONT_USE_CELLS="<TME_DONT_USE>" NUM_CORES=4 [VARIABLES] do-cts
+         OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="<TME_DONT_USE>" NUM_CORES=4 [VARIABLES] do-cts
 
   on commit 99b449c (``base`` on f46d1c4, which has the same flow), with, per
   run: ``base`` nothing; ``base_m10`` ``HOLD_SLACK_MARGIN=10``;
