@@ -21,7 +21,7 @@ DONT_USE := $(shell sed -n 's/^export TME_DONT_USE *= *//p' flow/config.mk)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         TME_ROOT=$(CURDIR) TME_BUILD=$(BUILD) OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: grt-check-fault signoff-a0 signoff-b0 signoff-all-b0 signoff-all ci ci-function ci-layout conformance cell-count all synth floorplan place cts route final views measure test-checks signoff early picture report rtl-list design-json bumps clean-flow FORCE
+.PHONY: grt-check-fault signoff-a0 signoff-b0 signoff-all-b0 signoff-all ci ci-function ci-layout conformance cell-count sram-timing all synth floorplan place cts route final views measure test-checks signoff early picture report rtl-list design-json bumps clean-flow FORCE
 all: place
 
 # Inputs of each stage, hashed by content: a stage runs again only when its hash changes
@@ -82,7 +82,7 @@ place: $(PLACED_DEF)
 # Clock tree: trunk and taps, leaf trees, SRAM clocks, timing repair
 CTS_DEF := $(BUILD)/cts.def
 $(STAMPS)/cts.hash: FORCE | $(PLACED_DEF)
-	$(call stamp,$(RESULTS)/3_place.odb flow/config.mk flow/clock_trunk.tcl flow/post_cts.tcl flow/hold_margins.tcl $(SDC_FUNC),TME_CLOCK_TREE=$(TME_CLOCK_TREE) TME_HOLD_MARGINS=$(TME_HOLD_MARGINS))
+	$(call stamp,$(RESULTS)/3_place.odb flow/config.mk flow/clock_trunk.tcl flow/post_cts.tcl flow/hold_margins.tcl flow/sram_clock_early.tcl $(SDC_FUNC),TME_CLOCK_TREE=$(TME_CLOCK_TREE) TME_HOLD_MARGINS=$(TME_HOLD_MARGINS) TME_SRAM_CLOCK_EARLY=$(TME_SRAM_CLOCK_EARLY))
 
 $(CTS_DEF): $(STAMPS)/cts.hash
 	@echo "cts: from $(RESULTS)/3_place.odb"
@@ -215,9 +215,18 @@ breakdown-fault:
 	check "tests/cases/breakdown_tiny.def --power tests/cases/breakdown_power_missing.tsv" "missing, first hold3"; \
 	echo "breakdown-fault: PASS: each bad input failed"
 
+# Timing at the SRAM inputs and clock pins of a stage database at every corner, on placement estimates
+SRAM_TIMING_ODB ?= $(RESULTS)/4_cts.odb
+sram-timing:
+	@status=0; for corner in slow typical fast; do \
+	  TME_CORNER=$$corner LAYOUT_ODB=$(SRAM_TIMING_ODB) SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYPNR) -exit -no_init -threads 4 flow/sram_timing.tcl > $(BUILD)/sram_timing_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^sram clock/,$$p' $(BUILD)/sram_timing_$$corner.log; grep -h "^FAIL" $(BUILD)/sram_timing_$$corner.log; \
+	done; exit $$status
+
 # Each measurement must fail on a bad layout
 test-checks:
-	@for script in utilization vt_share conformance clock_report slack_report; do \
+	@for script in utilization vt_share conformance clock_report slack_report sram_timing; do \
 	  if LAYOUT_DEF=tests/cases/tiny.def SDC=tests/cases/tiny.sdc FLOW_CONFIG=flow/config.mk \
 	     $(OPENROAD) -exit -no_init flow/$$script.tcl > $(BUILD)/test_$$script.log 2>&1; then \
 	    echo "test-checks: $$script passed a bad layout"; exit 1; \
