@@ -4,6 +4,8 @@ include tools/tools.mk
 # Settings
 N_SEARCH ?= 3
 TME_CLOCK_TREE ?= stock
+TME_SCAN_ORDER ?= 0
+TME_HOLD_CELLS ?=
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/flow
 STAMPS := $(BUILD)/stamps
@@ -82,7 +84,7 @@ place: $(PLACED_DEF)
 # Clock tree: trunk and taps, leaf trees, SRAM clocks, timing repair
 CTS_DEF := $(BUILD)/cts.def
 $(STAMPS)/cts.hash: FORCE | $(PLACED_DEF)
-	$(call stamp,$(RESULTS)/3_place.odb flow/config.mk flow/clock_trunk.tcl flow/post_cts.tcl $(SDC_FUNC),TME_CLOCK_TREE=$(TME_CLOCK_TREE))
+	$(call stamp,$(RESULTS)/3_place.odb flow/config.mk flow/clock_trunk.tcl flow/post_cts.tcl flow/scan_order.tcl flow/hold_cells.tcl $(SDC_FUNC),TME_CLOCK_TREE=$(TME_CLOCK_TREE) TME_SCAN_ORDER=$(TME_SCAN_ORDER) TME_HOLD_CELLS=$(TME_HOLD_CELLS))
 
 $(CTS_DEF): $(STAMPS)/cts.hash
 	@echo "cts: from $(RESULTS)/3_place.odb"
@@ -95,7 +97,7 @@ cts: $(CTS_DEF)
 # Routing: global route with repair, detailed route, fill cells
 ROUTED := $(RESULTS)/5_route.odb
 $(STAMPS)/route.hash: FORCE | $(CTS_DEF)
-	$(call stamp,$(RESULTS)/4_cts.odb flow/config.mk flow/grt_layers.tcl flow/grt_check.tcl,)
+	$(call stamp,$(RESULTS)/4_cts.odb flow/config.mk flow/grt_layers.tcl flow/grt_check.tcl flow/hold_cells.tcl,TME_HOLD_CELLS=$(TME_HOLD_CELLS))
 
 $(ROUTED): $(STAMPS)/route.hash
 	@echo "route: from $(RESULTS)/4_cts.odb"

@@ -86,6 +86,13 @@ export TME_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL           = $(TME_ROOT)/flow/clock_trunk.tcl
 export POST_CTS_TCL          = $(TME_ROOT)/flow/post_cts.tcl
 
+# Scan chains ordered again after the tree, by clock leaf (flow/scan_order.tcl); 0 keeps the order of the stitch
+export TME_SCAN_ORDER ?= 0
+
+# Delay cells that hold repair alone may use (flow/hold_cells.tcl), e.g. HB1xp67_ASAP7_75t_L ... HB4xp67_ASAP7_75t_R;
+# empty: buffers only
+export TME_HOLD_CELLS ?=
+
 # Repair after the tree is the hook's own, from the constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export TME_SDC_FILE           = $(SDC_FILE)

@@ -12,3 +12,6 @@
 foreach {layer share} {M2 0.15 M3 0.20 M4 0.10 M5 0.10 M6 0.0 M7 0.0} {
   set_global_routing_layer_adjustment $layer $share
 }
+
+# Delay cells reserved for hold repair (TME_HOLD_CELLS), which this stage's repair runs again on global routes
+source $::env(TME_ROOT)/flow/hold_cells.tcl

@@ -132,6 +132,12 @@ foreach entry $::tme_sram_clock_pins {
 set_dont_touch [get_cells clock_sram_buffer_*]
 detailed_placement
 
+# Scan chains ordered again by clock leaf, now that the leaves exist (TME_SCAN_ORDER=1; release 1.0 keeps the order of
+# the stitch after global placement)
+if {[info exists ::env(TME_SCAN_ORDER)] && $::env(TME_SCAN_ORDER)} {
+  source $::env(TME_ROOT)/flow/scan_order.tcl
+}
+
 # Constraints again, now with the port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(TME_SDC_FILE)
@@ -140,6 +146,9 @@ estimate_parasitics -placement
 report_clock_latency
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Delay cells for hold repair alone (TME_HOLD_CELLS; release 1.0 has none)
+source $::env(TME_ROOT)/flow/hold_cells.tcl
 
 # Setup repair with the margin that the 1000 ps revision needs
 repair_timing -setup -setup_margin $::env(TME_SETUP_MARGIN) -repair_tns 100
