@@ -128,6 +128,19 @@ foreach {name count} [lsort -stride 2 -index 0 $masters] {
   puts "hold master $name $count"
 }
 
+# Standard cells of the design, taps and macros left out
+set design_cells 0
+set design_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAP|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr design_cells
+  set design_area [expr {$design_area + [master_area $master]}]
+}
+puts [format "design standard cells %d area %.2f um2" $design_cells $design_area]
+
 # Delay cells (HB*) that another step put in or sized to: there must be none
 set elsewhere {}
 foreach inst [$block getInsts] {

@@ -147,11 +147,11 @@ report_clock_latency
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Delay cells for hold repair alone (TME_HOLD_CELLS; release 1.0 has none)
-source $::env(TME_ROOT)/flow/hold_cells.tcl
-
 # Setup repair with the margin that the 1000 ps revision needs
 repair_timing -setup -setup_margin $::env(TME_SETUP_MARGIN) -repair_tns 100
+
+# Delay cells for hold repair alone (TME_HOLD_CELLS; release 1.0 has none), allowed after setup repair
+source $::env(TME_ROOT)/flow/hold_cells.tcl
 
 # Hold repair with margin; the fast corner binds
 repair_timing -hold -hold_margin $::env(TME_HOLD_MARGIN)
