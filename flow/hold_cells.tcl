@@ -13,8 +13,10 @@
 # for the area of a BUFx1 to BUFx4 (0.058 to 0.102 um2), against 14 to 16 ps of a BUFx2 (0.073 um2); their load
 # limit is 23 fF, a quarter of a BUFx2's. The flow's slew and capacitance repair still checks every net they drive.
 #
-# ORFS bars DONT_USE_CELLS again when each stage loads its database and, in global routing, after the step's first
-# hook: this file is sourced by the clock tree stage's hook before its repair and by the global routing stage's hook.
+# This file is sourced by the clock tree stage's hook after setup repair, before hold repair, and by the global routing
+# stage's first hook. ORFS's global routing stage bars DONT_USE_CELLS again after that hook, which would bar the
+# reserved cells from hold repair too (its repair then inserted buffers only): so the stage's bar is
+# applied here, and the variable is emptied for the rest of this stage's process, which then does not apply it again.
 
 if {![info exists ::env(TME_HOLD_CELLS)] || [string trim $::env(TME_HOLD_CELLS)] eq ""} {
   return
@@ -22,6 +24,10 @@ if {![info exists ::env(TME_HOLD_CELLS)] || [string trim $::env(TME_HOLD_CELLS)]
 set tme_hold_cells [get_lib_cells $::env(TME_HOLD_CELLS)]
 if {![llength $tme_hold_cells]} {
   error "TME_HOLD_CELLS: no library cell matches $::env(TME_HOLD_CELLS)"
+}
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  set ::env(DONT_USE_CELLS) ""
 }
 unset_dont_use $tme_hold_cells
 set_hold_only $tme_hold_cells
