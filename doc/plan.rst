@@ -938,6 +938,15 @@ low while ``scan_en`` is high, so that shifting never writes an SRAM.
 
 A scan shift simulation drives a pattern through every chain.
 
+With ``TME_SCAN_ORDER=1`` (default 0, release 1.0's order) the clock tree stage orders each chain again once the
+clock leaves exist (``flow/scan_order.tcl``): the chain keeps its flops, ports and scan_out buffer, the falling-edge
+flops stay first and the synchronizer stages together; the flops are grouped by the leaf net on their clock pin, the
+groups follow a short path (nearest group next, then 2-opt), and within a group the nearest flop comes next. On
+release 1.0's placement this cut the links between leaves from 12,856 to 2,075 for 64% more scan-in wire (35.7 to
+58.5 mm), and at a 10 ps hold margin the SI hold cells of the clock tree stage from 2,411 to 335
+(``runs/a0-scan-order-1.rst``). ``TME_HOLD_CELLS`` (default empty) names delay cells that hold repair alone may use
+(``flow/hold_cells.tcl``).
+
 Clock gating
 ~~~~~~~~~~~~
 
