@@ -97,7 +97,8 @@ foreach bterm [$block getBTerms] {
 }
 puts "pin sides checked"
 
-# Scan chains: each from scan_in[i] through scan flops to scan_out[i]; repair may have put buffers or inverter pairs between two flops
+# Scan chains: each from scan_in[i] through scan flops to scan_out[i]; repair may have put buffers, delay cells (HB*) or
+# inverter pairs between two flops
 proc next_flop {net {depth 0}} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
@@ -107,7 +108,7 @@ proc next_flop {net {depth 0}} {
   if {$depth < 24} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
         set found [next_flop [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
         if {$found ne ""} {
           return $found
@@ -145,7 +146,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
       }
       foreach iterm [$candidate getITerms] {
         set output [[$iterm getInst] findITerm Y]
-        if {[$iterm isInputSignal] && $output ne "NULL" && [$output getNet] ne "NULL" && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] && $output ne "NULL" && [$output getNet] ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
           lappend next [$output getNet]
         }
       }

@@ -6,8 +6,8 @@
 # Hold cells are the instances that hold repair inserted (names hold*). Each is counted at the pin class where its
 # chain of hold cells ends: SI (scan input of a flop), D (other flop input), SRAM (macro input), port (output port),
 # other. A scan-in link is a flop's SI pin and the flop that drives it (through buffers and hold cells); it crosses
-# leaves when the two flops' clock pins are on different nets. Timing is on placement parasitics, with the clock tree
-# propagated, at the flow's corners. Fails on a missing file, no hold cell or a link that cannot be traced.
+# leaves when the two flops' clock pins are on different nets. Timing is on placement parasitics (or on SPEF, the
+# extracted parasitics of a routed database), with the clock tree propagated, at the flow's corners. Fails on a missing file, no hold cell or a link that cannot be traced.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 foreach name {LAYOUT_ODB SDC} {
@@ -23,7 +23,17 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Extracted parasitics where given (SPEF, of a routed database), else the placement estimate
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  if {![file exists $::env(SPEF)]} {
+    puts "FAIL: SPEF $::env(SPEF) missing"
+    exit 1
+  }
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set area_unit [expr {double([$block getDbUnitsPerMicron]) ** 2}]

@@ -34,7 +34,7 @@ proc tme_distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Loads of a net that continue a chain: scan flop SI pins, and buffers and inverters
+# Loads of a net that continue a chain: scan flop SI pins, and buffers, delay cells (HB*) and inverters
 proc tme_chain_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -45,7 +45,7 @@ proc tme_chain_loads {net} {
     set master_name [[$inst getMaster] getName]
     if {[regexp {^SDF} $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend loads [list flop $inst]
-    } elseif {[regexp {^(BUF|INV)} $master_name] && [[$inst findITerm Y] getNet] ne "NULL"} {
+    } elseif {[regexp {^(BUF|INV|HB)} $master_name] && [[$inst findITerm Y] getNet] ne "NULL"} {
       lappend loads [list cell $inst]
     }
   }

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan netlist: physical cells left out: $physical"
 
-# Loads of a net that continue a chain: a scan flop's SI, or a buffer or inverter
+# Loads of a net that continue a chain: a scan flop's SI, or a buffer, delay cell (HB*) or inverter
 proc chain_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -51,7 +51,7 @@ proc chain_loads {net} {
     set master_name [[$inst getMaster] getName]
     if {[regexp {^SDF} $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend loads [list flop $inst]
-    } elseif {[regexp {^(BUF|INV)} $master_name] && [[$inst findITerm Y] getNet] ne "NULL"} {
+    } elseif {[regexp {^(BUF|INV|HB)} $master_name] && [[$inst findITerm Y] getNet] ne "NULL"} {
       lappend loads [list [expr {[string match INV* $master_name] ? "inverter" : "buffer"}] $inst]
     }
   }

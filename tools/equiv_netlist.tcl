@@ -61,7 +61,7 @@ foreach name $removed_ports {
   puts "equiv: $count bits of $name taken off"
 }
 
-# Register that drives a net, looking through buffers and inverters
+# Register that drives a net, looking through buffers, delay cells (HB*) and inverters
 proc driving_register {net} {
   if {$net eq "NULL"} {
     return ""
@@ -75,7 +75,7 @@ proc driving_register {net} {
     if {[regexp {^(DFF|SDF)} $master_name]} {
       return $inst
     }
-    if {[regexp {^(INV|BUF)} $master_name]} {
+    if {[regexp {^(INV|BUF|HB)} $master_name]} {
       return [driving_register [[$inst findITerm A] getNet]]
     }
   }
