@@ -23,7 +23,7 @@ DONT_USE := $(shell sed -n 's/^export TME_DONT_USE *= *//p' flow/config.mk)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         TME_ROOT=$(CURDIR) TME_BUILD=$(BUILD) OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: grt-check-fault signoff-a0 signoff-b0 signoff-all-b0 signoff-all ci ci-function ci-layout conformance cell-count all synth floorplan place cts route final views measure test-checks signoff early picture report rtl-list design-json bumps clean-flow FORCE
+.PHONY: hold-count grt-check-fault signoff-a0 signoff-b0 signoff-all-b0 signoff-all ci ci-function ci-layout conformance cell-count all synth floorplan place cts route final views measure test-checks signoff early picture report rtl-list design-json bumps clean-flow FORCE
 all: place
 
 # Inputs of each stage, hashed by content: a stage runs again only when its hash changes
@@ -93,6 +93,20 @@ $(CTS_DEF): $(STAMPS)/cts.hash
 	LAYOUT_ODB=$(RESULTS)/4_cts.odb LAYOUT_DEF=$@ $(LAYPNR) -exit -no_init -threads 8 flow/write_def.tcl > $(BUILD)/write_cts_def.log 2>&1
 
 cts: $(CTS_DEF)
+
+# Hold cells by endpoint class, scan-in links by clock leaf, and timing in both modes, of a database after the tree
+# (the clock tree stage's by default; HOLD_COUNT_SPEF gives extracted parasitics of a routed one)
+HOLD_COUNT_ODB ?= $(RESULTS)/4_cts.odb
+HOLD_COUNT_SPEF ?=
+hold-count:
+	@for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_count.tcl LAYOUT_ODB=$(abspath $(HOLD_COUNT_ODB)) \
+	    SDC=$(CURDIR)/constraints/tme_$$mode.sdc SPEF=$(if $(HOLD_COUNT_SPEF),$(abspath $(HOLD_COUNT_SPEF))) \
+	    RUN_LOG_NAME_STEM=hold_count_$$mode > $(BUILD)/hold_count_$$mode.log 2>&1 || { tail -5 $(BUILD)/hold_count_$$mode.log; exit 1; }; \
+	  grep -h "^FAIL" $(BUILD)/hold_count_$$mode.log && exit 1; \
+	  grep -h "^hold \|^design\|^scan links\|^mode" $(BUILD)/hold_count_$$mode.log | grep -v "^hold master" | \
+	    if [ $$mode = func ]; then cat; else grep "^mode"; fi; \
+	done
 
 # Routing: global route with repair, detailed route, fill cells
 ROUTED := $(RESULTS)/5_route.odb

@@ -151,14 +151,15 @@ foreach inst [$block getInsts] {
 }
 puts [format "design standard cells %d area %.2f um2" $design_cells $design_area]
 
-# Delay cells (HB*) that another step put in or sized to: there must be none
+# Delay cells (HB*) on instances that hold repair did not insert: hold repair also resizes a buffer already on a hold
+# path into a delay cell; any other step that chose them would show here too
 set elsewhere {}
 foreach inst [$block getInsts] {
   if {[string match HB* [[$inst getMaster] getName]] && ![is_hold $inst]} {
     lappend elsewhere [$inst getName]
   }
 }
-puts "hold delay cells outside hold repair [llength $elsewhere] [lrange $elsewhere 0 9]"
+puts "hold delay cells on other instances [llength $elsewhere] [lrange $elsewhere 0 9]"
 
 # Scan-in links: the flop that drives each SI pin, through buffers, inverters and hold cells
 proc driving_flop {net} {
