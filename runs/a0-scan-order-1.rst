@@ -13,10 +13,9 @@ Each run is ORFS's clock tree stage with the project's hooks, at 4 threads::
 with ``<cells>`` = ``HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L`` and the same
 four ``_R`` cells (the flow loads LVT and RVT only). Run names: ``r10`` is the stitch's order (release 1.0), ``so``
 the leaf order; ``buf`` buffers only, ``hb`` with the delay cells; then the margin. Each ``4_cts.odb`` was counted in
-both modes by::
-
-    make -f $FLOW_HOME/Makefile ... run RUN_SCRIPT=$PWD/flow/hold_count.tcl LAYOUT_ODB=<run>/4_cts.odb \
-      SDC=$PWD/constraints/tme_<func|shift>.sdc
+both modes by ``flow/hold_count.tcl`` (now ``make hold-count HOLD_COUNT_ODB=<run>/4_cts.odb NUM_CORES=4``), that
+is ORFS's ``run`` target with ``RUN_SCRIPT=flow/hold_count.tcl LAYOUT_ODB=<run>/4_cts.odb
+SDC=constraints/tme_<func|shift>.sdc``.
 
 Timing is on placement parasitics with the tree propagated, as the flow's repair sees it; no sign-off run was made.
 ``r10_buf_25`` is release 1.0's clock tree stage again: 16,543 hold buffers, the same count as the release log.
@@ -41,8 +40,8 @@ Hold cells at the clock tree stage
 Cells at each endpoint class (port: none in any run), all hold cells and their area, the design's standard cells
 (taps and SRAMs left out), worst setup and hold slack in the functional mode, and worst hold / setup slack at the
 16,222 SI pins in the shift mode (``constraints/tme_shift.sdc``), in ps. Row c counts a lockup latch (DLLx1, 0.2187
-um2) at every link between leaves in place of the hold cells that run a put on those links; row c' does the same on
-run b. No latch was built.
+um2) at every link between leaves in place of the hold cells that run a put on those links; row c' (leaf order) does the
+same on run b. No latch was built.
 
 .. list-table::
    :header-rows: 1
@@ -303,8 +302,7 @@ run b. No latch was built.
 Notes on the table:
 
 * At 25 ps with buffers alone, release 1.0's hold repair stops at its buffer limit (RSZ-0508, 20% of the
-  instances): its hold slack is 18.0 ps, not 25. Every other run meets its margin to within 0.6 ps (the repair's
-  own tolerance). At equal margin the counts compare; the 25 ps row of release 1.0
+  instances): its hold slack is 18.0 ps, not 25. Every other run meets its margin to within 0.6 ps. At equal margin the counts compare; the 25 ps row of release 1.0
   needs more cells than it shows.
 * At 25 ps even links within a leaf miss (clock to QN plus the short wire, against the SI hold time and the 8 ps
   hold uncertainty): 2,356 such links took cells in ``so_buf_25``. At 10 and 5 ps none did, and the SI cells that
@@ -313,7 +311,7 @@ Notes on the table:
   (at FF, RVT, 10 ps edge: HB4xp67 35 ps for 0.102 um2, HB2xp67 20 ps for 0.073 um2; BUFx2 14 ps for 0.073 um2),
   so a chain needs fewer cells.
 * Setup after repair stays above the 42 ps setup margin in every run (43.0 to 50.5 ps on placement parasitics).
-  The leaf order costs 1 to 8 ps of it: the SI pins hang further from the QN pins on longer wires.
+  The leaf order costs 1 to 8 ps of it, probably through the longer scan-in wires on the QN nets (not traced).
 * Shift mode: SI hold slack is the functional mode's (the SI arcs are the same), setup has over 5 ns.
 * A lockup latch costs three times the area of the hold cells it replaces or more in every row: a link between
   leaves needs on average 0.15 (10 ps) to 0.9 (25 ps) hold cells once the chains follow the leaves, each 0.06 to
@@ -334,11 +332,40 @@ Release 1.0's global routing stage for comparison: 18,712 hold cells, 1,505.7 um
 Delay cells and the other steps
 -------------------------------
 
-With the cells reserved (``flow/hold_cells.tcl`` on ``so_hb_10``'s database, 2,269 delay cells present),
+A script in the build folder (not committed) read ``so_hb_10``'s database in ORFS's ``run`` target, applied
+DONT_USE_CELLS and ``flow/hold_cells.tcl``, and compared the delay cells before and after each step. With the cells
+reserved (2,269 delay cells present),
 ``repair_design`` changed none to a delay cell, ``repair_timing -setup -setup_margin 80`` put in one (a cell named
 hold*, from the hold pass inside setup repair), and ``repair_timing -hold -hold_margin 15`` put in or resized 544.
 Hold repair also resizes buffers already on a hold path into delay cells: 10 to 19 instances named rebuffer* are delay
-cells after the stages above, each on a link to an SI pin or on a hold-repaired logic path.
+cells after the stages above (``hold delay cells on other instances``), each on a link to an SI pin or on a
+hold-repaired logic path; in the clock tree stage the cells are reserved only after setup repair, so there no other
+step can have chosen them.
+
+Final layout with both, at the flow's margin of 25 ps
+-----------------------------------------------------
+
+From the same ``3_place.odb``: the clock tree stage with ``HOLD_SLACK_MARGIN=25 TME_SCAN_ORDER=1 TME_HOLD_CELLS=<cells>``
+(``fin_so_hb_25``, the same result as ``so_hb_25``), then ORFS's ``do-route`` and ``do-finish`` with the same settings,
+at 4 threads (build folder ``build/runs/fin_*``):
+
+* global route overflow 0; detailed route 0 violations; wire 1,152,692 um (release 1.0: 1,138,224 um, +1.3%);
+* hold cells 6,537, 432.7 um2 (SI 4,218, D 416, SRAM 1,642, other 261; the global routing stage added 355 cells);
+  standard cells 85,301, 13,477.9 um2 (release 1.0: 18,712 hold cells, 1,505.7 um2; 96,459 cells, 14,448.3 um2);
+* on the flow's own extraction (``6_final.spef``, the flow's corners) by ``flow/hold_count.tcl``: setup 64.6 ps,
+  hold 17.8 ps, SI pins hold 21.0 ps; shift mode SI hold 21.0 ps, setup 5,374 ps. Release 1.0's final layout by the
+  same command: setup 61.4 ps, hold 17.2 ps, SI hold 17.3 ps; shift SI hold 17.3 ps, setup 5,398 ps;
+* ``make scan-test SCAN_LAYOUT=build/runs/fin_final/6_final.def SCAN_DIR=build/scan_final``: ``scan-test: PASS: 16
+  chains`` (1,013 or 1,014 flops each, 860 s of simulation).
+  The clock tree stage's netlist of ``so_buf_25`` (written to DEF by ``flow/write_def.tcl``) passed the same test:
+  16 chains, 1,013 or 1,014 flops each.
+
+Not run on this layout: sign-off (its hold at FF on sign-off's parasitics is what the margin is for), views,
+equivalence, the reset simulation.
+
+Release 1.0's behaviour with the defaults: the clock tree stage with neither variable gave the same ``4_1_cts.odb``
+as the release (sha1 3f7bbbda6199d837cca2 in both logs), and the global routing stage from it the same
+``5_1_grt.odb`` (39bc3113c9b4ec675925).
 
 Why the delay cells were barred, and whether that holds for hold repair
 -----------------------------------------------------------------------
@@ -349,8 +376,8 @@ four delay cells HB1xp67 to HB4xp67, whose drive is 0.67 and whose load limit is
 cell driving a long wire or many loads is slow, has a slow edge, and spends routing on the logic it serves; that is
 the reason for logic and repair buffers. A hold delay cell drives the one pin next to it and is meant to be slow;
 it is narrower than a buffer of the same delay (HB1xp67 4 sites, BUFx2 5) and its pins have the same shapes as a
-BUFx2's. The reason does not hold for hold repair, and the cells stay barred for every other step. Not checked here:
-detailed routing and sign-off on a layout with the delay cells (see the final run below).
+BUFx2's. The reason does not hold for hold repair, and the cells stay barred for every other step. The final run
+above routed with 0 violations and overflow 0 with 6,535 delay cells among its hold cells; sign-off was not run on it.
 
 Lockup latches: what building them would cost
 ---------------------------------------------
@@ -359,7 +386,7 @@ Not built, since they lose on area in every row. A latch (DLLx1, active-low) on 
 leaves of the leaf order would add 2,075 clock pins to the leaves (13% more sinks than the 16,222 flops, a longer
 tree and more clock power), need DLLx1 taken off TME_DONT_USE for that step alone, and add 2,075 latches that
 sign-off's clock and timing checks would see as sinks and as level-sensitive timing (time borrowing on the scan
-paths); ``tests/scan_netlist.tcl`` traces chains through SI pins, buffers and inverters only and would have to pass
+paths); ``tests/scan_netlist.tcl`` traces chains through SI pins, buffers, delay cells and inverters only and would have to pass
 through the latches, and the equivalence check would see 2,075 new state elements on the scan paths.
 
 Recommendation
