@@ -4,10 +4,11 @@ Scan order by clock leaf and delay cells for hold repair, on the clock tree stag
 Flow: this branch's ``flow/scan_order.tcl`` (``TME_SCAN_ORDER=1``), ``flow/hold_cells.tcl`` (``TME_HOLD_CELLS``)
 and ``flow/hold_count.tcl``; every other file as release 1.0 (1e9c860). Input: release 1.0's ``3_place.odb`` and
 ``3_place.sdc``, copied from the release build, so every run starts from the same placement and the same scan stitch.
-Each run is ORFS's clock tree stage with the project's hooks, at 4 threads::
+Each run is ORFS's clock tree stage with the project's hooks, at 4 threads, called as the Makefile's ``ORFS`` does
+(``$(LAYPNR)`` from ``tools/tools.mk``)::
 
     make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/config.mk TME_ROOT=$PWD TME_BUILD=build/flow \
-      OPENROAD_EXE=/usr/local/bin/laypnr DONT_USE_CELLS="<TME_DONT_USE of flow/config.mk>" NUM_CORES=4 \
+      OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="<TME_DONT_USE of flow/config.mk>" NUM_CORES=4 \
       HOLD_SLACK_MARGIN=<25|10|5> [TME_SCAN_ORDER=1] [TME_HOLD_CELLS="<cells>"] do-cts
 
 with ``<cells>`` = ``HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L`` and the same
