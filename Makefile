@@ -4,6 +4,8 @@ include tools/tools.mk
 # Settings
 N_SEARCH ?= 3
 TME_CLOCK_TREE ?= stock
+TME_SCAN_ORDER ?= 0
+TME_HOLD_CELLS ?=
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/flow
 STAMPS := $(BUILD)/stamps
@@ -21,7 +23,7 @@ DONT_USE := $(shell sed -n 's/^export TME_DONT_USE *= *//p' flow/config.mk)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         TME_ROOT=$(CURDIR) TME_BUILD=$(BUILD) OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: grt-check-fault signoff-a0 signoff-b0 signoff-all-b0 signoff-all ci ci-function ci-layout conformance cell-count sram-timing all synth floorplan place cts route final views measure test-checks signoff early picture report rtl-list design-json bumps clean-flow FORCE
+.PHONY: hold-count grt-check-fault signoff-a0 signoff-b0 signoff-all-b0 signoff-all ci ci-function ci-layout conformance cell-count sram-timing all synth floorplan place cts route final views measure test-checks signoff early picture report rtl-list design-json bumps clean-flow FORCE
 all: place
 
 # Inputs of each stage, hashed by content: a stage runs again only when its hash changes
@@ -82,7 +84,7 @@ place: $(PLACED_DEF)
 # Clock tree: trunk and taps, leaf trees, SRAM clocks, timing repair
 CTS_DEF := $(BUILD)/cts.def
 $(STAMPS)/cts.hash: FORCE | $(PLACED_DEF)
-	$(call stamp,$(RESULTS)/3_place.odb flow/config.mk flow/clock_trunk.tcl flow/post_cts.tcl flow/hold_margins.tcl flow/sram_clock_early.tcl $(SDC_FUNC),TME_CLOCK_TREE=$(TME_CLOCK_TREE) TME_HOLD_MARGINS=$(TME_HOLD_MARGINS) TME_SRAM_CLOCK_EARLY=$(TME_SRAM_CLOCK_EARLY))
+	$(call stamp,$(RESULTS)/3_place.odb flow/config.mk flow/clock_trunk.tcl flow/post_cts.tcl flow/hold_margins.tcl flow/sram_clock_early.tcl flow/scan_order.tcl flow/hold_cells.tcl $(SDC_FUNC),TME_CLOCK_TREE=$(TME_CLOCK_TREE) TME_HOLD_MARGINS=$(TME_HOLD_MARGINS) TME_SRAM_CLOCK_EARLY=$(TME_SRAM_CLOCK_EARLY) TME_SCAN_ORDER=$(TME_SCAN_ORDER) TME_HOLD_CELLS=$(TME_HOLD_CELLS))
 
 $(CTS_DEF): $(STAMPS)/cts.hash
 	@echo "cts: from $(RESULTS)/3_place.odb"
@@ -92,10 +94,24 @@ $(CTS_DEF): $(STAMPS)/cts.hash
 
 cts: $(CTS_DEF)
 
+# Hold cells by endpoint class, scan-in links by clock leaf, and timing in both modes, of a database after the tree
+# (the clock tree stage's by default; HOLD_COUNT_SPEF gives extracted parasitics of a routed one)
+HOLD_COUNT_ODB ?= $(RESULTS)/4_cts.odb
+HOLD_COUNT_SPEF ?=
+hold-count:
+	@for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_count.tcl LAYOUT_ODB=$(abspath $(HOLD_COUNT_ODB)) \
+	    SDC=$(CURDIR)/constraints/tme_$$mode.sdc SPEF=$(if $(HOLD_COUNT_SPEF),$(abspath $(HOLD_COUNT_SPEF))) \
+	    RUN_LOG_NAME_STEM=hold_count_$$mode > $(BUILD)/hold_count_$$mode.log 2>&1 || { tail -5 $(BUILD)/hold_count_$$mode.log; exit 1; }; \
+	  grep -h "^FAIL" $(BUILD)/hold_count_$$mode.log && exit 1; \
+	  grep -h "^hold \|^design\|^scan links\|^mode" $(BUILD)/hold_count_$$mode.log | grep -v "^hold master" | \
+	    if [ $$mode = func ]; then cat; else grep "^mode"; fi; \
+	done
+
 # Routing: global route with repair, detailed route, fill cells
 ROUTED := $(RESULTS)/5_route.odb
 $(STAMPS)/route.hash: FORCE | $(CTS_DEF)
-	$(call stamp,$(RESULTS)/4_cts.odb flow/config.mk flow/grt_layers.tcl flow/grt_check.tcl,TME_HOLD_MARGINS=$(TME_HOLD_MARGINS))
+	$(call stamp,$(RESULTS)/4_cts.odb flow/config.mk flow/grt_layers.tcl flow/grt_check.tcl flow/hold_cells.tcl,TME_HOLD_MARGINS=$(TME_HOLD_MARGINS) TME_HOLD_CELLS=$(TME_HOLD_CELLS))
 
 $(ROUTED): $(STAMPS)/route.hash
 	@echo "route: from $(RESULTS)/4_cts.odb"

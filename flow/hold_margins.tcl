@@ -31,7 +31,7 @@ proc tme_clock_hold_uncertainty {sdc_file} {
   return $value
 }
 
-# The flop that drives a net, looking through buffers and inverters; "" for anything else
+# The flop that drives a net, looking through buffers, inverters and delay cells; "" for anything else
 proc tme_driving_flop {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     set driver ""
@@ -47,7 +47,7 @@ proc tme_driving_flop {net} {
     if {[regexp {^SDF} $master_name]} {
       return $driver
     }
-    if {![regexp {^(BUF|INV)} $master_name]} {
+    if {![regexp {^(BUF|INV|HB)} $master_name]} {
       return ""
     }
     set net [[$driver findITerm A] getNet]
