@@ -938,6 +938,82 @@ leaves 728 ps for the wire along the channel, the masked compare and the hit
 qualification of cycle 3. An address or write-data path into an SRAM has
 968 ps less the 55 ps setup of the SRAM (derated), which is 913 ps.
 
+Hold margins
+~~~~~~~~~~~~
+
+The flow repairs hold twice: after the tree (``flow/post_cts.tcl``, placement
+estimates) and in the global route stage (global route estimates). Both aim at
+a hold margin, which has to cover what sign-off's extracted parasitics take
+from the flow's estimate. Release 1.0 used one margin of 25 ps on every
+endpoint, set because one input port's path was 0.2 ps short at FF with 15 ps
+(run route 5). ``make hold-margin`` measures that difference endpoint by
+endpoint: ``flow/hold_compare.tcl`` times each endpoint as each repair sees it
+(the worse of the flow's slow and fast corners), ``scripts/hold_margin.py``
+joins that with sign-off's hold slack of every mode and corner and gives per
+endpoint class the worst difference (sign-off minus flow) among the endpoints
+that the margin acts on, those within 50 ps of the flow's margin. On release
+1.0 (``runs/hold-margin-1.0.txt``, release run's layout and A0 sign-off), in ps:
+
+=========================  ========  ===============  =========  ======
+Endpoint class             Count     Worst difference  Corner,    Margin
+                                     (global route     mode
+                                     view, near)
+=========================  ========  ===============  =========  ======
+SI, same clock leaf        3,350     -7.5              FF, func   11
+SI, across clock leaves    12,856    -16.4             FF, shift  20
+D from a register          14,320    -6.7              FF, shift  11
+From an input port         285       -19.3             FF, shift  23
+SRAM input                 2,164     -12.8             FF, shift  16
+Output port                159       +15.3             FF, func   11
+Clock-gate enable          201       none near (flow   -          11
+                                     slack >= 94)
+D from SRAM read data      1,574     none near (flow   -          11
+                                     slack >= 121)
+=========================  ========  ===============  =========  ======
+
+Each margin is the worst difference plus a guard of 3 ps, rounded up; the base
+margin of 11 ps (``HOLD_SLACK_MARGIN``) covers the classes whose difference is
+smallest, D from a register and SI between flops on one clock leaf. TT and SS
+give smaller differences than FF in every class that binds. The global route
+view is the one that counts, since its repair is the last: the view after the
+tree differs more (SI across leaves -17.3, input ports -32.7 ps), and what it
+leaves the global route stage repairs.
+
+The classes that need more than the base get it as a hold uncertainty on the
+clock pin of their capturing flop or SRAM (``flow/hold_margins.tcl``,
+``TME_HOLD_MARGINS = classes``): the clock's own 8 ps plus the extra. A pin
+uncertainty raises every hold check of that register and nothing else (tried
+on the release 1.0 tree database: another flop's check and the paths launched
+by the register kept their slack), and the stage's written constraints keep
+it, so the global route stage repairs to it too. A flop's D and SI checks
+cannot get different margins this way; a flop whose scan input crosses leaves
+therefore has 20 ps on its D pin as well, which costs little since D paths
+are rarely that short.
+
+The input port path that set the 25 ps margin (``cmd_comm[15]`` into
+``u_ingress.cmd_comm_q[15]``) no longer binds in release 1.0 (sign-off 19.6
+ps at FF). Its class gets its own 23 ps margin. The cause of its difference
+is the port net: the flow estimates 11.4 fF (after the tree) or 9.2 fF
+(global route) where extraction finds 5.1 fF, so the input buffer sees a
+slower edge (34 or 28 ps against 18 ps) and its delay is priced 10 to 18 ps
+higher than sign-off's; a slower data path reads as more hold slack. The
+release 1.0 path that binds at sign-off (``hdr_tag[3]``, 12.6 ps) shows the
+same: 10 to 12 ps of data delay more in the flow, clock differences under
+3 ps.
+
+Scan links take most of the hold cells of release 1.0, since 12,856 of the
+16,222 links crossed clock leaves. The chains are ordered by clock leaf after
+the tree (``TME_SCAN_ORDER``, see `Scan`_), which leaves 2,075 such links.
+Delay cells serve hold repair better than buffers: the platform's HB1xp67 to
+HB4xp67 give about 13 to 35 ps at FF for 0.058 to 0.102 um2, against 14 ps
+for a BUFx2 of 0.073 um2. The platform bars every fractional-drive cell
+(``*xp*``) "to ease congestion", since a weak cell on a long or loaded net is
+slow and its slow edge spreads; a hold cell drives one pin beside it, and its
+delay is its purpose. ``TME_HOLD_CELLS`` takes the eight HB cells (L and R)
+off the don't-use list for hold repair alone (``set_hold_only``), in the tree
+stage after setup repair and in the global route stage; repair of slew and
+capacitance still checks every net they drive.
+
 Scan and clock gating
 ---------------------
 
