@@ -292,3 +292,5 @@ include tools/reset_sim.mk
 include eco/eco.mk
 # Equivalence of each B0 round to A0
 include tools/equiv_b0.mk
+# Repair buffers by original net and class
+include tools/repair_buffers.mk
