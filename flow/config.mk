@@ -57,8 +57,11 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Placement
-export PLACE_DENSITY          = 0.60
+# Placement. TME_PLACE_DENSITY is the global placement's target density. A higher one packs the logic closer and
+# needs fewer repair buffers, but with release 1.0's hold buffers 0.70 and 0.75 left an overflow in global routing
+# (runs/repair-placement-1.rst), so the default stays release 1.0's 0.60
+TME_PLACE_DENSITY ?= 0.60
+export PLACE_DENSITY          = $(TME_PLACE_DENSITY)
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TME_ROOT)/flow/scan_stitch.tcl
