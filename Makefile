@@ -69,7 +69,7 @@ floorplan: $(FLOORPLAN_DEF)
 
 # Placement: global placement, scan stitching, repair and detailed placement
 $(STAMPS)/place.hash: FORCE | $(FLOORPLAN_DEF)
-	$(call stamp,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/repair.tcl $(SDC_FUNC),$(if $(TME_PLACE_DENSITY),TME_PLACE_DENSITY=$(TME_PLACE_DENSITY)))
+	$(call stamp,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/repair.tcl $(SDC_FUNC),$(if $(TME_PLACE_DENSITY),TME_PLACE_DENSITY=$(TME_PLACE_DENSITY))$(if $(TME_GPL_NET_WEIGHT_MAX), TME_GPL_NET_WEIGHT_MAX=$(TME_GPL_NET_WEIGHT_MAX)))
 
 $(PLACED_DEF): $(STAMPS)/place.hash
 	@echo "place: from $(RESULTS)/2_floorplan.odb"

@@ -62,6 +62,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 # (runs/repair-placement-1.rst), so the default stays release 1.0's 0.60
 TME_PLACE_DENSITY ?= 0.60
 export PLACE_DENSITY          = $(TME_PLACE_DENSITY)
+# TME_GPL_NET_WEIGHT_MAX, when given, sets how strongly timing-driven global placement weights nets by slack (the
+# placer's default is 5): 10 took fewer repair buffers and more slack after the clock tree, but also left an overflow
+# in global routing (runs/repair-placement-1.rst). Empty keeps the placer's default (release 1.0)
+TME_GPL_NET_WEIGHT_MAX ?=
+ifneq ($(TME_GPL_NET_WEIGHT_MAX),)
+  export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max $(TME_GPL_NET_WEIGHT_MAX)
+endif
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TME_ROOT)/flow/scan_stitch.tcl
