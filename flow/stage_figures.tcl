@@ -3,7 +3,7 @@
 
 # Runs inside the flow's environment on one stage's database, e.g. for the clock-tree stage:
 #   MEASURE_STAGE=4_cts make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/config.mk TME_ROOT=$PWD TME_BUILD=BUILD \
-#     OPENROAD_EXE=$LAYPNR DONT_USE_CELLS="..." NUM_CORES=4 run RUN_SCRIPT=$PWD/flow/stage_figures.tcl
+#     OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="..." NUM_CORES=4 run RUN_SCRIPT=$PWD/flow/stage_figures.tcl
 # Wires are estimated from placement as in the flow's own repairs; after the clock tree, clocks are propagated and the
 # constraints read with the built tree, as flow/post_cts.tcl does. Lines start with FIGURE.
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -12,7 +12,7 @@ What was read and run
   its own, one at a time, 4 threads::
 
     make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/config.mk TME_ROOT=$PWD TME_BUILD=build/runs/NAME \
-         OPENROAD_EXE=$LAYPNR DONT_USE_CELLS="<TME_DONT_USE>" NUM_CORES=4 SETTINGS do-place do-cts
+         OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="<TME_DONT_USE>" NUM_CORES=4 SETTINGS do-place do-cts
 
   and, where named, ``do-5_1_grt`` after it (global route with its repair and flow/grt_check.tcl). Figures of 3_place
   and 4_cts come from flow/stage_figures.tcl (placement-estimated wires, propagated clocks after the tree: the figures
@@ -54,7 +54,7 @@ Causes read from it:
   both lists across the centre column (tile map: the densest tiles are the PRQ channel at x 60-80 um, the middle band
   and the UMQ channel).
 * SRAM read data to the match units is small: 280 cells, 22 um2 (2% of the area). A one-off query of release 1.0's
-  3_place.odb (laypnr, not committed) found the bank registers already in their channels: u_prq_bank0..3 88-100%
+  3_place.odb (a Tcl query of register places, not committed) found the bank registers already in their channels: u_prq_bank0..3 88-100%
   within x 33-82 um, u_umq_bank0..3 87-100% within x 215-265 um. Placement regions for the bank logic could save at
   most part of those 22 um2 and were not run.
 * 3,060 cells come from the setup repair after global routing, which this item does not change.
