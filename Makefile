@@ -71,7 +71,7 @@ floorplan: $(FLOORPLAN_DEF)
 
 # Placement: global placement, scan stitching, repair and detailed placement
 $(STAMPS)/place.hash: FORCE | $(FLOORPLAN_DEF)
-	$(call stamp,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/repair.tcl $(SDC_FUNC),)
+	$(call stamp,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/repair.tcl $(SDC_FUNC),$(if $(TME_PLACE_DENSITY),TME_PLACE_DENSITY=$(TME_PLACE_DENSITY))$(if $(TME_GPL_NET_WEIGHT_MAX), TME_GPL_NET_WEIGHT_MAX=$(TME_GPL_NET_WEIGHT_MAX)))
 
 $(PLACED_DEF): $(STAMPS)/place.hash
 	@echo "place: from $(RESULTS)/2_floorplan.odb"
@@ -385,3 +385,6 @@ hold-margin-fault:
 	  echo "hold-margin-fault: FAIL: the comparison passed a sign-off folder with a corner missing"; exit 1; fi
 	@grep -q "missing corner" $(BUILD)/hold-margin-fault.log || { echo "hold-margin-fault: FAIL: stopped for another reason"; cat $(BUILD)/hold-margin-fault.log; exit 1; }
 	@sed 's/^/hold-margin-fault: PASS: the comparison stopped: /' $(BUILD)/hold-margin-fault.log
+
+# Repair buffers by original net and class
+include tools/repair_buffers.mk
