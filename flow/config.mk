@@ -76,11 +76,11 @@ export POST_RESIZE_TCL        = $(TME_ROOT)/flow/repair.tcl
 
 # Repair margins in ps; the setup margin leaves room for the 1000 ps revision. The hold margin covers what sign-off's
 # parasitics take from the flow's. uniform: one margin of 25 ps on every endpoint (15 ps left an input port's path
-# 0.2 ps short at FF, run route 5). classes: a margin per endpoint class from the worst difference between the flow's
-# last repair view and sign-off at any corner, plus a 3 ps guard (make hold-margin on release 1.0,
+# 0.2 ps short at FF, run route 5; release 1.0). classes: a margin per endpoint class from the worst difference between
+# the flow's last repair view and sign-off at any corner, plus a 3 ps guard (make hold-margin on release 1.0,
 # runs/hold-margin-1.0.txt; doc/plan.rst, "Hold margins"); flow/hold_margins.tcl sets the larger ones
 export SETUP_SLACK_MARGIN = 42
-export TME_HOLD_MARGINS ?= uniform
+export TME_HOLD_MARGINS ?= classes
 ifeq ($(TME_HOLD_MARGINS),classes)
 export HOLD_SLACK_MARGIN  = 11
 else
@@ -103,21 +103,24 @@ export TME_CLOCK_TREE        ?= stock
 export TME_CLOCK_SKEW_TARGET = 50
 export TME_CLOCK_BUFFERS     = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export TME_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-# Earlier SRAM clock: empty keeps the default rule (each SRAM clock buffer fed from the input net of the nearest leaf
+# Earlier SRAM clock: empty keeps release 1.0's rule (each SRAM clock buffer fed from the input net of the nearest leaf
 # buffer); a number of ps moves each buffer to the tree net that brings its SRAM clock pin that much before the earliest
-# register at the slow corner, but no earlier than the skew guard below the latest register (flow/sram_clock_early.tcl)
-export TME_SRAM_CLOCK_EARLY       ?=
+# register at the slow corner, but no earlier than the skew guard below the latest register (flow/sram_clock_early.tcl). 20 ps: the SRAM inputs' 50 ps hold then needs few cells, and
+# the skew with the SRAM pins stays under 62 ps at every corner (runs/a0-sram-clock-1.rst)
+export TME_SRAM_CLOCK_EARLY       ?= 20
 export TME_SRAM_CLOCK_SKEW_GUARD  ?= 65
 export TME_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL           = $(TME_ROOT)/flow/clock_trunk.tcl
 export POST_CTS_TCL          = $(TME_ROOT)/flow/post_cts.tcl
 
 # Scan chains ordered again after the tree, by clock leaf (flow/scan_order.tcl); 0 keeps the order of the stitch
-export TME_SCAN_ORDER ?= 0
+# (release 1.0)
+export TME_SCAN_ORDER ?= 1
 
-# Delay cells that hold repair alone may use (flow/hold_cells.tcl), e.g. HB1xp67_ASAP7_75t_L ... HB4xp67_ASAP7_75t_R;
-# empty: buffers only
-export TME_HOLD_CELLS ?=
+# Delay cells that hold repair alone may use (flow/hold_cells.tcl): the platform's HB1xp67 to HB4xp67 in the two Vt
+# flavours of the flow; empty: buffers only (release 1.0)
+export TME_HOLD_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
+                         HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Repair after the tree is the hook's own, from the constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1
