@@ -357,18 +357,22 @@ include tools/equiv_b0.mk
 
 # Hold slack of the flow's two hold repairs against sign-off's, endpoint by endpoint and by endpoint class: the database
 # after the clock tree on placement estimates, and the database after the global route stage on global route estimates
-# (routed again as that stage routes), each in both modes, against sign-off's sta.tsv of every mode and corner
+# (routed again as that stage routes), each in both modes, against sign-off's sta.tsv of every mode and corner.
+# The functional mode takes the tree stage's constraints without the hold uncertainties that flow/hold_margins.tcl puts
+# on clock pins, so that the flow's slack is measured against the same requirement as sign-off's
 HOLD_MARGIN_DIR ?= $(BUILD)/hold-margin
 HOLD_MARGIN_RUN ?= $(RESULTS) against $(SIGNOFF_OUT)
 HOLD_COMPARE = FLOW_HOME=$(FLOW_HOME) TME_ROOT=$(CURDIR) $(LAYPNR) -exit -no_init -threads 4 flow/hold_compare.tcl
 .PHONY: hold-margin hold-margin-fault
 hold-margin:
 	@mkdir -p $(HOLD_MARGIN_DIR)
+	@test -f $(RESULTS)/4_cts.sdc || { echo "hold-margin: FAIL: no $(RESULTS)/4_cts.sdc"; exit 1; }
+	@grep -v '^set_clock_uncertainty -hold .*get_pins' $(RESULTS)/4_cts.sdc > $(HOLD_MARGIN_DIR)/func.sdc
 	@for view in cts grt; do \
 	  if [ $$view = cts ]; then odb=$(RESULTS)/4_cts.odb; parasitics=placement; \
 	  else odb=$(RESULTS)/5_1_grt.odb; parasitics=global_routing; fi; \
 	  for mode in func shift; do \
-	    if [ $$mode = func ]; then sdc=$(RESULTS)/4_cts.sdc; else sdc=$(SDC_SHIFT); fi; \
+	    if [ $$mode = func ]; then sdc=$(HOLD_MARGIN_DIR)/func.sdc; else sdc=$(SDC_SHIFT); fi; \
 	    echo "hold-margin: $$view $$mode"; \
 	    HOLD_ODB=$$odb HOLD_SDC=$$sdc HOLD_PARASITICS=$$parasitics HOLD_OUT=$(HOLD_MARGIN_DIR)/$${view}_$$mode.tsv \
 	      $(HOLD_COMPARE) > $(HOLD_MARGIN_DIR)/$${view}_$$mode.log 2>&1 \

@@ -9,7 +9,9 @@ The third was held on the entry move that the specification added for R2-3
 was written. Rows MUT-1, MUT-17, MUT-91 and MUT-107 hold mutants of the
 sign-off ``mutants`` check (numbered as in its ``mutants/mutants.csv``) that
 survive every bench run and that no input can tell from the design, with the
-argument for each.
+argument for each. Rows AR-1 to AR-9 hold the findings of the area recovery
+of release 1.1 (hold repair, scan links, SRAM clock, repair buffers), each with
+the run that measured it.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the bench run or flow run that
 covers it. The bench runs are described in *Tag-matching engine
@@ -432,3 +434,99 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        ``u_prq_search.merge_count`` 4 with ``merge_forward`` high. The mutant
        still passes it, as the argument says.
      - closed: equivalent to the design
+   * - AR-1
+     - One hold margin of 25 ps on every endpoint (release 1.0), set by one
+       input port path at FF, made the hold repair pad nearly every scan
+       link: 18,712 hold buffers, 1,505.7 um2, 10.4% of the standard-cell
+       area.
+     - medium
+     - Margins by endpoint class from the measured difference between the
+       flow's last repair view and sign-off, plus 3 ps: 11 ps base, 20 ps for
+       scan links across clock leaves, 23 ps for input port paths, 16 ps for
+       SRAM inputs (``flow/hold_margins.tcl``, doc/plan.rst, Hold margins).
+     - ``make hold-margin`` on release 1.0 (``runs/hold-margin-1.0.txt``);
+       ``make breakdown`` (``runs/breakdown-1.0.txt``)
+     - closed at commit 3957057 with sign-off hold as in the README
+   * - AR-2
+     - The input port path that set the 25 ps margin: the flow prices the
+       port net at 9 to 11 fF where extraction finds 5 fF, so the input
+       buffer's delay reads 10 to 18 ps slower than at sign-off and hold
+       looks better than it is.
+     - low
+     - A margin of its own for the registers that capture input port paths
+       (23 ps); the estimate itself is the tool's and is left as it is.
+     - ``make hold-margin`` (class "from input port")
+     - closed
+   * - AR-3
+     - 12,856 of the 16,222 scan links joined flops on different clock
+       leaves, since the chains are stitched before the tree exists; at FF
+       such a link misses hold by the skew, and 13,492 hold buffers sat at
+       scan inputs.
+     - medium
+     - The chains are ordered again by clock leaf after the tree
+       (``flow/scan_order.tcl``): 2,075 links cross leaves, for 22.8 mm more
+       scan wire. Lockup latches at each crossing cost three times the area
+       of the delay cells they would replace.
+     - ``runs/a0-scan-order-1.rst``; ``make scan-test`` on the final layout
+     - closed
+   * - AR-4
+     - The platform's delay cells are barred with every fractional-drive
+       cell (``*xp*``), so hold repair used BUFx2 and BUFx4, 14 ps for
+       0.073 um2 at FF.
+     - low
+     - HB1xp67 to HB4xp67 reserved for hold repair alone
+       (``flow/hold_cells.tcl``, ``set_hold_only``): up to 35 ps for
+       0.102 um2; no other step takes them.
+     - ``runs/a0-scan-order-1.rst`` (comparison of buffers, delay cells and
+       lockup latches on the tree stage)
+     - closed
+   * - AR-5
+     - The SRAM clock pins arrived among the latest sinks, up to 46 ps after
+       the latest register in the flow's estimate, on top of the macros'
+       50 ps hold: 4,558 hold buffers served SRAM inputs.
+     - medium
+     - Each SRAM clock buffer is fed from the tree net that brings its pin
+       20 ps before the earliest register (``flow/sram_clock_early.tcl``),
+       and the SRAM clock nets are routed on M6 and M7, as the estimate
+       prices them. Skew with the SRAM pins stays under 62 ps.
+     - ``make sram-timing``; ``runs/a0-sram-clock-1.rst``
+     - closed
+   * - AR-6
+     - The chain tracer of the scan test followed only buffers and inverters,
+       so it stopped at the first delay cell on a scan link.
+     - low
+     - ``tests/scan_netlist.tcl`` (and the conformance and equivalence
+       netlist scripts) pass through delay cells as buffers.
+     - ``make scan-test`` on the first layout with delay cells
+     - closed
+   * - AR-7
+     - In release 1.0 the hold repair after the tree stopped at the 20%
+       buffer limit (RSZ-0508) with the 25 ps margin unmet; the global route
+       stage's repair made up the rest.
+     - low
+     - None needed: with the class margins the repair after the tree meets
+       its margins with 1,790 cells.
+     - ``runs/a0-sram-clock-1.rst``, tree stage of release 1.0
+     - closed
+   * - AR-8
+     - Half of the 12,668 repair buffers and inverters are added by the
+       placer's own repair during timing-driven global placement, and nets of
+       more than 32 loads take 8.6 each.
+     - low
+     - Not cut: fewer placement repair passes, a higher density (0.70 to
+       0.80) and a stronger timing weight each gave fewer or equal repair
+       cells after the tree but left an overflow in global routing, with
+       release 1.0's hold buffers and again with release 1.1's.
+     - ``runs/repair-buffers-1.0.txt``, ``runs/repair-placement-1.rst``
+     - open
+   * - AR-9
+     - A global route ends 1 track over on M4 at (239.4, 122.5) um in some
+       layouts (a flow with the class margins alone, and one with the SRAM
+       clock alone), which stops the flow.
+     - low
+     - None in the flow: the layouts with all of release 1.1's settings
+       route without overflow. The spot lies in the middle band beside the
+       east SRAM columns, where release 1.0's route also needed its full
+       reroute.
+     - build a11 (``runs/repair-placement-1.rst``)
+     - open

@@ -120,3 +120,26 @@ is at the edge of routability (every placement change above gave 2 to 19 tracks 
 (16,550 at 4_cts, 18,712 final) take room in the rows and the routes. The recommendation is to run dens75 and tdw10
 again (``TME_PLACE_DENSITY=0.75``, ``TME_GPL_NET_WEIGHT_MAX=10``) on the flow with the reduced hold repair, and to
 route the one that reaches global route without overflow.
+
+With the reduced hold repair
+----------------------------
+
+The two settings were run again on the flow with the hold settings of release 1.1 (hold margins by class, SRAM clock
+20 ps early, scan order by leaf, delay cells for hold), from synthesis, as ``make final`` with the settings on the
+command line (builds a12 and a13; 4 threads), against build a11, the same flow with release 1.0's placement settings:
+
+===== ==================================== ============ ============= =============== ============= ==================
+Build Placement setting                    Hold cells   Hold cells    Setup / hold at Global route  Result
+                                           (tree stage) (global route tree stage (ps) overflow
+                                                        stage)
+===== ==================================== ============ ============= =============== ============= ==================
+a11   release 1.0 (density 0.60)           1,790        1,592         57.7 / 10.8     0             routed clean
+a12   ``TME_GPL_NET_WEIGHT_MAX=10``        2,324        1,639         62.1 / 10.8     7             stopped
+a13   ``TME_PLACE_DENSITY=0.70``           2,025        1,150         63.8 / 7.0      12            stopped
+===== ==================================== ============ ============= =============== ============= ==================
+
+Both still overflow the global route, so neither is taken and release 1.0's placement settings stay the defaults.
+The repair buffers of a11 (12,773 buffers and inverters, 1,042.2 um2, ``scripts/layout_breakdown.py`` on its final
+DEF) are as many as release 1.0's (12,668, 1,036.8 um2): the hold work does not change them, and three kinds of
+placement change (fewer placement repair passes, density, timing weight), each tried at two or more values, did not
+reach a routable layout with fewer of them.
