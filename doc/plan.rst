@@ -893,8 +893,9 @@ figures below are from the tree of run route 6 (``build/a0-6/cts.def``).
   BUFx12f shares the input net of the nearest leaf buffer whose drivers up to
   the port are buffers only, is placed beside that leaf, and drives the SRAM
   pin alone. An SRAM is never clocked behind a clock gate.
-* With ``TME_SRAM_CLOCK_EARLY`` set to a number of ps (empty by default, which
-  keeps the hookup above), ``flow/sram_clock_early.tcl`` then moves each SRAM
+* With ``TME_SRAM_CLOCK_EARLY`` set to a number of ps (20 by default since
+  release 1.1; empty keeps the hookup above, as in release 1.0),
+  ``flow/sram_clock_early.tcl`` then moves each SRAM
   clock buffer to another load of the free-running buffer tree, chosen so that
   its SRAM clock pin arrives that many ps before the earliest register at the
   slow corner, but no earlier than ``TME_SRAM_CLOCK_SKEW_GUARD`` (65 ps) below
@@ -1001,6 +1002,19 @@ release 1.0 path that binds at sign-off (``hdr_tag[3]``, 12.6 ps) shows the
 same: 10 to 12 ps of data delay more in the flow, clock differences under
 3 ps.
 
+The same comparison on the layout with these margins (``runs/hold-margin-1.1.txt``,
+the layout of commit 3957057 and its A0 sign-off) shows where the differences
+moved, in the global route view: SI on one leaf -7.5 ps, SI across leaves
+-11.7, D from a register -9.4, input ports -16.7, SRAM inputs -17.9 (shift
+mode, FF). Two classes come closer to their margin than the 3 ps guard: D from
+a register (1.6 ps inside the 11 ps base) and SRAM inputs (1.9 ps beyond their
+16 ps). Sign-off's worst hold at FF on that layout is +14.0 ps: the endpoints
+with those differences kept more flow slack than their margin. The SRAM class
+moved with the earlier SRAM clock (its nets now on M6 and M7, see Clocking).
+By the same rule the next change of margins would take 21 ps for SRAM inputs
+and 13 ps for the base; it was not made, since it would change a layout that
+passes and is not needed to pass.
+
 Scan links take most of the hold cells of release 1.0, since 12,856 of the
 16,222 links crossed clock leaves. The chains are ordered by clock leaf after
 the tree (``TME_SCAN_ORDER``, see `Scan`_), which leaves 2,075 such links.
@@ -1035,13 +1049,13 @@ low while ``scan_en`` is high, so that shifting never writes an SRAM.
 
 A scan shift simulation drives a pattern through every chain.
 
-With ``TME_SCAN_ORDER=1`` (default 0, release 1.0's order) the clock tree stage orders each chain again once the
+With ``TME_SCAN_ORDER=1`` (the default since release 1.1; 0 keeps release 1.0's order) the clock tree stage orders each chain again once the
 clock leaves exist (``flow/scan_order.tcl``): the chain keeps its flops, ports and scan_out buffer, the falling-edge
 flops stay first and the synchronizer stages together; the flops are grouped by the leaf net on their clock pin, the
 groups follow a short path (nearest group next, then 2-opt), and within a group the nearest flop comes next. On
 release 1.0's placement this cut the links between leaves from 12,856 to 2,075 for 64% more scan-in wire (35.7 to
 58.5 mm), and at a 10 ps hold margin the SI hold cells of the clock tree stage from 2,411 to 335
-(``runs/a0-scan-order-1.rst``). ``TME_HOLD_CELLS`` (default empty) names delay cells that hold repair alone may use
+(``runs/a0-scan-order-1.rst``). ``TME_HOLD_CELLS`` (the eight HB cells by default since release 1.1; empty in release 1.0) names delay cells that hold repair alone may use
 (``flow/hold_cells.tcl``).
 
 Clock gating
