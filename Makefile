@@ -343,7 +343,7 @@ ci-function:
 	signoff run signoff/tme_a0.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 	$(MAKE) --no-print-directory reset-sim-rtl reset-sim-fault-rtl
 
-ci-layout: place early conformance test-checks equiv eco-count-fault breakdown-tiny breakdown-fault
+ci-layout: place early conformance test-checks equiv eco-count-fault breakdown-tiny breakdown-fault hold-margin-fault
 
 # Scan chain shift test of the layout netlist
 include tests/scan.mk

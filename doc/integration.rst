@@ -59,32 +59,41 @@ Clock
 ``clk`` enters at the centre of the south edge. The block's own tree reaches
 every register and SRAM with an insertion delay of at most 350 ps and a skew of
 at most 80 ps at every corner. ``make measure`` (``flow/clock_report.tcl``)
-gives, for the A0 layout of route 9 and for B0, which keeps A0's tree, the
-arrival of ``clk`` after the port:
+gives, for the A0 layout of the release 1.1 flow (commit 3957057) and for B0,
+which keeps A0's tree, the arrival of ``clk`` after the port:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Earliest register
-     - Latest sink (an SRAM clock pin)
+     - Earliest sink (an SRAM clock pin)
+     - Latest sink (a register)
      - Skew
+     - SRAM clock pins
    * - SS
-     - 273.7 ps
-     - 324.3 ps
-     - 50.6 ps
+     - 248.3 ps
+     - 311.9 ps
+     - 63.6 ps
+     - 248.3 to 265.6 ps
    * - TT
-     - 202.4 ps
-     - 244.4 ps
-     - 42.0 ps
+     - 187.7 ps
+     - 233.8 ps
+     - 46.1 ps
+     - 187.7 to 206.2 ps
    * - FF
-     - 159.6 ps
-     - 199.4 ps
-     - 39.8 ps
+     - 154.3 ps
+     - 189.7 ps
+     - 35.4 ps
+     - 154.3 to 175.0 ps
 
-Balance the clocks of the three neighbours to the arrival at this block's
-registers, about 275 to 300 ps at SS; the Liberty views carry the latency of
-each port's registers, and the port budgets below count from the built tree.
+The SRAM clock pins are fed from tree nets that bring them about 20 ps before
+the earliest register at SS (the macros' inputs need 50 ps of hold); in release
+1.0 they were among the latest sinks. Balance the clocks of the three
+neighbours to the arrival at this block's registers, 255 to 290 ps at SS in
+sign-off's timing of this layout (A0 sign-off run at commit 3957057, its
+sink arrivals); the Liberty views carry
+the latency of each port's registers, and the port budgets below count from
+the built tree.
 
 The timing models assume a ``BUFx4_ASAP7_75t_R`` driving ``clk``. In the scan
 shift mode the same port carries the 100 MHz shift clock.
