@@ -390,5 +390,19 @@ hold-margin-fault:
 	@grep -q "missing corner" $(BUILD)/hold-margin-fault.log || { echo "hold-margin-fault: FAIL: stopped for another reason"; cat $(BUILD)/hold-margin-fault.log; exit 1; }
 	@sed 's/^/hold-margin-fault: PASS: the comparison stopped: /' $(BUILD)/hold-margin-fault.log
 
+# Windows of a sign-off drc run (DRC_DIR, the drc folder of its out folder) by column and row of the die's grid;
+# the fault case runs it on a folder without windows
+DRC_DIR ?= $(SIGNOFF_OUT)/drc
+PYTHON_EXE ?= python3
+.PHONY: drc-windows drc-windows-fault
+drc-windows:
+	@$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DIR)
+
+drc-windows-fault:
+	@if $(PYTHON_EXE) scripts/drc_windows.py tests/cases > $(BUILD)/drc-windows-fault.log 2>&1; then \
+	  echo "drc-windows-fault: FAIL: a folder without windows passed"; exit 1; fi
+	@grep -q "^FAIL: drc windows: no window GDS" $(BUILD)/drc-windows-fault.log || { cat $(BUILD)/drc-windows-fault.log; exit 1; }
+	@echo "drc-windows-fault: PASS: $$(cat $(BUILD)/drc-windows-fault.log)"
+
 # Repair buffers by original net and class
 include tools/repair_buffers.mk

@@ -193,13 +193,39 @@ routing count is the sign-off routing check's. Area is standard cells only.
      - 14,450
      - release-1.0.rst
 
+   * - recovery A0
+     - 3957057, working checkout, 8 threads
+     - GDS, whole sign-off: every check but record passes (record holds release 1.0's cell area)
+     - 60.8
+     - 0
+     - 14.3
+     - 0
+     - 0
+     - 13,144
+     - recovery-1.rst
+   * - recovery B0
+     - 3957057, on the A0 above
+     - B0 GDS, whole sign-off @B0ROW@
+     - 47.2 at 1000 ps
+     - 0
+     - 14.3
+     - -
+     - 0
+     - 13,147
+     - recovery-1.rst
 
 Bench runs that decided something are in ``bench-r2-2.rst`` and
-``bench-r2-3.rst``. The cell count by unit is in ``doc/cell_count.rst``
+``bench-r2-3.rst``. Layout breakdowns by class are ``breakdown-1.0.txt`` and ``breakdown-1.1.txt``
+(``make breakdown``), hold margin comparisons ``hold-margin-1.0.txt`` and
+``hold-margin-1.1.txt`` (``make hold-margin``), the repair buffers of release
+1.0 ``repair-buffers-1.0.txt``; the records of the area recovery's trials are
+``a0-scan-order-1.rst``, ``a0-sram-clock-1.rst`` and
+``repair-placement-1.rst``. The cell count by unit is in ``doc/cell_count.rst``
 (``make cell-count``). Pictures:
-``placed.png`` (placement of run route 9), ``layout.png`` and
-``layout-small.png`` (routed, run route 9) and ``congestion.png`` (the RUDY
-estimate of routing congestion over the routed layout of route 9). Sign-off excerpts are in
+``placed.png`` (placement of run recovery A0), ``layout.png`` and
+``layout-small.png`` (routed, run recovery A0) and ``congestion.png`` (the RUDY
+estimate of routing congestion over the routed layout of recovery A0). Sign-off excerpts are in
+``recovery-1-a0-excerpt.txt`` and ``recovery-1-b0-excerpt.txt`` (run recovery),
 ``release-1.0-a0-excerpt.txt`` and ``release-1.0-b0-excerpt.txt`` (release
 1.0), ``signoff-excerpt.txt``, ``signoff-b0-excerpt.txt`` and
 ``early-excerpt.txt`` (earlier runs), and the recorded figures in
