@@ -9,7 +9,7 @@ The third was held on the entry move that the specification added for R2-3
 was written. Rows MUT-1, MUT-17, MUT-91 and MUT-107 hold mutants of the
 sign-off ``mutants`` check (numbered as in its ``mutants/mutants.csv``) that
 survive every bench run and that no input can tell from the design, with the
-argument for each. Rows AR-1 to AR-9 hold the findings of the area recovery
+argument for each. Rows AR-1 to AR-10 hold the findings of the area recovery
 of release 1.1 (hold repair, scan links, SRAM clock, repair buffers), each with
 the run that measured it.
 Each row gives the failing case, its severity, the fix now in the
@@ -530,3 +530,16 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        reroute.
      - build a11 (``runs/repair-placement-1.rst``)
      - open
+   * - AR-10
+     - B0's sign-off failed ``frozen`` on the first rounds run on the new A0
+       layout: the cells that the rounds may move are listed in
+       ``signoff/tme_b0.toml`` (``[frozen] except``), written by ``make
+       b0-frozen`` and committed, and the list still named release 1.0's 17
+       cells where these rounds moved 34 others. ``make signoff`` does not
+       write the list, so any change of the A0 layout needs it written again
+       and committed before the release run.
+     - medium
+     - ``make b0-frozen`` run on the new rounds and the list committed.
+     - B0 whole sign-off of run recovery (``runs/recovery-1.rst``), then
+       ``signoff --only frozen`` on the same layout
+     - closed for this layout; the order of steps is in the README
