@@ -205,7 +205,7 @@ routing count is the sign-off routing check's. Area is standard cells only.
      - recovery-1.rst
    * - recovery B0
      - 3957057, on the A0 above
-     - B0 GDS, whole sign-off @B0ROW@
+     - B0 GDS, whole sign-off failed only frozen, on release 1.0's list of moved cells (rewritten since)
      - 47.2 at 1000 ps
      - 0
      - 14.3
