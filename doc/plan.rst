@@ -955,22 +955,22 @@ endpoint class the worst difference (sign-off minus flow) among the endpoints
 that the margin acts on, those within 50 ps of the flow's margin. On release
 1.0 (``runs/hold-margin-1.0.txt``, release run's layout and A0 sign-off), in ps:
 
-=========================  ========  ===============  =========  ======
-Endpoint class             Count     Worst difference  Corner,    Margin
-                                     (global route     mode
+=========================  ========  ==================  ==========  ======
+Endpoint class             Count     Worst difference    Corner,     Margin
+                                     (global route       mode
                                      view, near)
-=========================  ========  ===============  =========  ======
-SI, same clock leaf        3,350     -7.5              FF, func   11
-SI, across clock leaves    12,856    -16.4             FF, shift  20
-D from a register          14,320    -6.7              FF, shift  11
-From an input port         285       -19.3             FF, shift  23
-SRAM input                 2,164     -12.8             FF, shift  16
-Output port                159       +15.3             FF, func   11
-Clock-gate enable          201       none near (flow   -          11
+=========================  ========  ==================  ==========  ======
+SI, same clock leaf        3,350     -7.5                FF, func    11
+SI, across clock leaves    12,856    -16.4               FF, shift   20
+D from a register          14,320    -6.7                FF, shift   11
+From an input port         285       -19.3               FF, shift   23
+SRAM input                 2,164     -12.8               FF, shift   16
+Output port                159       +15.3               FF, func    11
+Clock-gate enable          201       none near (flow     -           11
                                      slack >= 94)
-D from SRAM read data      1,574     none near (flow   -          11
+D from SRAM read data      1,574     none near (flow     -           11
                                      slack >= 121)
-=========================  ========  ===============  =========  ======
+=========================  ========  ==================  ==========  ======
 
 Each margin is the worst difference plus a guard of 3 ps, rounded up; the base
 margin of 11 ps (``HOLD_SLACK_MARGIN``) covers the classes whose difference is

@@ -35,37 +35,37 @@ GDS, took about 8 minutes.
 A0 against release 1.0
 ----------------------
 
-====================================== ==================== ====================
-Figure                                 Release 1.1 defaults Release 1.0
-====================================== ==================== ====================
-Hold cells (``make breakdown``)        3,390                18,712
-Hold cell area                         207.2 um2            1,505.7 um2
-  at scan inputs                       2,442                13,492
-  at other flop inputs                 605                  637
-  at SRAM inputs                       265                  1,972
-  at other pins and ports              78                   2,611
-Repair buffers and inverters           12,773, 1,042.2 um2  12,668, 1,036.8 um2
-Logic instances                        81,125               96,459
-Standard-cell area                     13,144.2 um2         14,448.3 um2
-Utilization, routed (measure)          47.1%                48.8%
-Scan links across clock leaves         2,075                12,856
-Scan-in wire                           58.5 mm              35.7 mm
-Hold cells, tree stage / global route  1,790 / 1,592        16,550 / 2,179
-Global route overflow                  0                    0
-Setup at SS, sign-off                  +67.3 ps            +69.1 ps
-Hold, sign-off (FF)                    +14.0 ps             +12.6 ps
-Setup at SS, measure                   +60.8 ps             +61.7 ps
-Hold at FF, measure                    +14.3 ps             +17.3 ps
-At 1000 ps, measure                    +19.2 ps, 97 under   +20.1 ps, 243 under
-                                       42 ps                42 ps
-Insertion / skew SS                    311.9 / 63.6 ps      324.3 / 50.6 ps
-Insertion / skew TT                    233.8 / 46.1 ps      244.4 / 42.0 ps
-Insertion / skew FF                    189.7 / 35.4 ps      199.4 / 39.8 ps
-Power, sign-off                        85.6 mW            85.8 mW
-Instance power, all cells (breakdown)  37.12 mW             37.28 mW
-IR drop VDD / VSS                      2.46% / 2.41%        2.47% / 2.41%
-SLVT                                   0                    0
-====================================== ==================== ====================
+======================================= ====================== =====================
+Figure                                  Release 1.1 defaults   Release 1.0
+======================================= ====================== =====================
+Hold cells (``make breakdown``)         3,390                  18,712
+Hold cell area                          207.2 um2              1,505.7 um2
+  at scan inputs                        2,442                  13,492
+  at other flop inputs                  605                    637
+  at SRAM inputs                        265                    1,972
+  at other pins and ports               78                     2,611
+Repair buffers and inverters            12,773, 1,042.2 um2    12,668, 1,036.8 um2
+Logic instances                         81,125                 96,459
+Standard-cell area                      13,144.2 um2           14,448.3 um2
+Utilization, routed (measure)           47.1%                  48.8%
+Scan links across clock leaves          2,075                  12,856
+Scan-in wire                            58.5 mm                35.7 mm
+Hold cells, tree stage / global route   1,790 / 1,592          16,550 / 2,179
+Global route overflow                   0                      0
+Setup at SS, sign-off                   +67.3 ps               +69.1 ps
+Hold, sign-off (FF)                     +14.0 ps               +12.6 ps
+Setup at SS, measure                    +60.8 ps               +61.7 ps
+Hold at FF, measure                     +14.3 ps               +17.3 ps
+At 1000 ps, measure                     +19.2 ps, 97 under     +20.1 ps, 243 under
+                                        42 ps                  42 ps
+Insertion / skew SS                     311.9 / 63.6 ps        324.3 / 50.6 ps
+Insertion / skew TT                     233.8 / 46.1 ps        244.4 / 42.0 ps
+Insertion / skew FF                     189.7 / 35.4 ps        199.4 / 39.8 ps
+Power, sign-off                         85.6 mW                85.8 mW
+Instance power, all cells (breakdown)   37.12 mW               37.28 mW
+IR drop VDD / VSS                       2.46% / 2.41%          2.47% / 2.41%
+SLVT                                    0                      0
+======================================= ====================== =====================
 
 Differences explained:
 
@@ -97,21 +97,21 @@ Rounds (``build/b0/round*/round*.rpt``, at 1000 ps with B0's constraints):
    eco round2: 2000 cells swapped to SLVT
    eco round2 after: setup WNS 46.8 ps, TNS 0.0 ps (slow); hold WNS 14.3 ps, TNS 0.0 ps (fast); endpoints under 60 ps of setup slack: 65
 
-====================================== ==================== ====================
-Figure                                 Release 1.1 defaults Release 1.0
-====================================== ==================== ====================
-Changed logic instances (eco-count)    2,062 of 81,125      2,033 of 96,459
-                                       (2.54%)              (2.11%)
-Both rounds equal to A0 (eco-equiv)    EQUIVALENT           EQUIVALENT
-SLVT                                   2,000 (2.5%)         2,000 (2.1%)
-Setup at 1000 ps, sign-off             +57.2 ps            +41.1 ps
-Hold, sign-off                         +14.0 ps             +13.5 ps
-Setup at SS, b0-measure                +47.2 ps             +32.4 ps
-Hold at FF, b0-measure                 +14.3 ps             +17.3 ps
-Power, sign-off                        87.2 mW            87.3 mW
-IR drop VDD / VSS                      2.55% / 2.49%               2.55% / 2.49%
-views-check                            every view read back every view read back
-====================================== ==================== ====================
+======================================= ====================== =====================
+Figure                                  Release 1.1 defaults   Release 1.0
+======================================= ====================== =====================
+Changed logic instances (eco-count)     2,062 of 81,125        2,033 of 96,459
+                                        (2.54%)                (2.11%)
+Both rounds equal to A0 (eco-equiv)     EQUIVALENT             EQUIVALENT
+SLVT                                    2,000 (2.5%)           2,000 (2.1%)
+Setup at 1000 ps, sign-off              +57.2 ps               +41.1 ps
+Hold, sign-off                          +14.0 ps               +13.5 ps
+Setup at SS, b0-measure                 +47.2 ps               +32.4 ps
+Hold at FF, b0-measure                  +14.3 ps               +17.3 ps
+Power, sign-off                         87.2 mW                87.3 mW
+IR drop VDD / VSS                       2.55% / 2.49%          2.55% / 2.49%
+views-check                             every view read back   every view read back
+======================================= ====================== =====================
 
 The share of changed instances rose from 2.11% to 2.54%: the count of SLVT
 swaps is the round's cap of 2,000 in both, over fewer logic instances, and
@@ -148,15 +148,15 @@ DRC windows
 ``signoff run signoff/tme_a0.toml -j 2 -D build=build/a11 --only drc --seed N
 --out <own folder>`` on the GDS of build a11 (the layout of ``build/flow``):
 
-======= ======= ========== ===================== ==========================
-Draw    Windows New windows Distinct so far       Verdict (drc check)
-======= ======= ========== ===================== ==========================
-default 160     160        160                   PASS, 3 of 3 (A0 whole run)
-seed 1  160     67         227                   PASS, 3 of 3
-seed 2  160     38         265                   PASS, 3 of 3
-seed 3  160     26         291                   PASS, 3 of 3
-seed 4  160     23         314                   PASS, 3 of 3
-======= ======= ========== ===================== ==========================
+======== ======== ============ ====================== ============================
+Draw     Windows  New windows   Distinct so far        Verdict (drc check)
+======== ======== ============ ====================== ============================
+default  160      160          160                    PASS, 3 of 3 (A0 whole run)
+seed 1   160      67           227                    PASS, 3 of 3
+seed 2   160      38           265                    PASS, 3 of 3
+seed 3   160      26           291                    PASS, 3 of 3
+seed 4   160      23           314                    PASS, 3 of 3
+======== ======== ============ ====================== ============================
 
 Each window is one of the die's 32 x 25 grid cells; the lists are in
 ``runs/drc-windows-1.1.txt`` (``scripts/drc_windows.py``). The draws favour
