@@ -213,6 +213,26 @@ routing count is the sign-off routing check's. Area is standard cells only.
      - 0
      - 13,147
      - recovery-1.rst
+   * - release 1.1, A0
+     - 322e6da, fresh clone, 8 threads
+     - GDS, whole sign-off PASS (the layout of recovery A0, byte for byte)
+     - 60.8
+     - 0
+     - 14.3
+     - 0
+     - 0
+     - 13,144
+     - release-1.1.rst
+   * - release 1.1, B0
+     - 322e6da, fresh clone, on the A0 of the same run
+     - B0 GDS, whole sign-off PASS
+     - 47.2 at 1000 ps
+     - 0
+     - 14.3
+     - -
+     - 0
+     - 13,147
+     - release-1.1.rst
 
 Bench runs that decided something are in ``bench-r2-2.rst`` and
 ``bench-r2-3.rst``. Layout breakdowns by class are ``breakdown-1.0.txt`` and ``breakdown-1.1.txt``
@@ -224,7 +244,10 @@ Bench runs that decided something are in ``bench-r2-2.rst`` and
 (``make cell-count``). Pictures:
 ``placed.png`` (placement of run recovery A0), ``layout.png`` and
 ``layout-small.png`` (routed, run recovery A0) and ``congestion.png`` (the RUDY
-estimate of routing congestion over the routed layout of recovery A0). Sign-off excerpts are in
+estimate of routing congestion over the routed layout of recovery A0); release
+1.1's A0 layout is that layout byte for byte. Sign-off excerpts are in
+``release-1.1-a0-excerpt.txt`` and ``release-1.1-b0-excerpt.txt`` (release
+1.1),
 ``recovery-1-a0-excerpt.txt`` and ``recovery-1-b0-excerpt.txt`` (run recovery),
 ``release-1.0-a0-excerpt.txt`` and ``release-1.0-b0-excerpt.txt`` (release
 1.0), ``signoff-excerpt.txt``, ``signoff-b0-excerpt.txt`` and

@@ -3,33 +3,33 @@ tme_a0,bench_hdr_latency_excess_cycles,-1
 tme_a0,bench_pair_interval_cycles,4.343
 tme_a0,bench_spread_bin_pair_interval_cycles,4.616
 tme_a0,bench_spread_bin_settle_pairs,16
-tme_a0,cell_area_um2,14448.3
+tme_a0,cell_area_um2,13144.2
 tme_a0,core_area_um2,75528.7
 tme_a0,die_area_um2,77942.2
 tme_a0,excepted_endpoints,4
 tme_a0,exceptions,6
-tme_a0,hold_slack_ns,0.01263
+tme_a0,hold_slack_ns,0.014045
 tme_a0,max_delays_ns,11.0416
 tme_a0,period_ns,1.0416
-tme_a0,power_mw,85.7784
-tme_a0,setup_slack_ns,0.069097
+tme_a0,power_mw,85.6217
+tme_a0,setup_slack_ns,0.067302
 tme_a0,synth_cells,63711
 tme_a0,timed_endpoints,69811
-tme_a0,wire_length_um,1.13822e+06
+tme_a0,wire_length_um,1.14699e+06
 tme_b0,bench_hdr_latency_excess_cycles,-1
 tme_b0,bench_pair_interval_cycles,4.343
 tme_b0,bench_spread_bin_pair_interval_cycles,4.616
 tme_b0,bench_spread_bin_settle_pairs,16
-tme_b0,cell_area_um2,14450
+tme_b0,cell_area_um2,13146.6
 tme_b0,core_area_um2,75528.7
 tme_b0,die_area_um2,77942.2
 tme_b0,excepted_endpoints,4
 tme_b0,exceptions,6
-tme_b0,hold_slack_ns,0.013456
+tme_b0,hold_slack_ns,0.014045
 tme_b0,max_delays_ns,11
 tme_b0,period_ns,1
-tme_b0,power_mw,87.3451
-tme_b0,setup_slack_ns,0.041073
+tme_b0,power_mw,87.1829
+tme_b0,setup_slack_ns,0.057192
 tme_b0,synth_cells,63711
 tme_b0,timed_endpoints,69811
-tme_b0,wire_length_um,1.13826e+06
+tme_b0,wire_length_um,1.14704e+06

@@ -9,26 +9,27 @@ from the host. It is implemented flat in ASAP7, from Verilog RTL to GDS:
 revision A0 at 960 MHz, and revision B0 at 1.0 GHz by timing ECO rounds on the
 routed A0 database.
 
-![Routed A0 layout of the release 1.1 flow](runs/layout-small.png)
+![Routed A0 layout of release 1.1](runs/layout-small.png)
 
-**State.** Release 1.0 (commit 1e9c860) signs off both revisions from a fresh
-clone (`runs/release-1.0.rst`). Since then the flow recovers area
-(release 1.1's flow defaults, commit 3957057): hold margins by endpoint class,
-scan chains ordered by clock leaf after the tree, delay cells for hold repair
-alone, and the SRAM clock pins fed 20 ps before the earliest register. In the
-working checkout, `make signoff-a0` built A0 from the RTL with these defaults
-and ended SIGNOFF FAIL with every check passed but `record`, which compares the run's figures with `runs/signoff.csv` and found the standard-cell area at 13,144 um2 against the 14,448 um2 recorded for release 1.0 (its tolerance 289); `make b0` ran both ECO rounds on it and `make
-signoff-b0` ended SIGNOFF FAIL with 28 checks passed and `frozen` failed: its list of the cells that the rounds may move (`[frozen] except` in `signoff/tme_b0.toml`, written by `make b0-frozen`) still named the 17 cells of release 1.0's rounds, and these rounds moved 34 others. `make b0-frozen` has since written the new list, and `signoff run signoff/tme_b0.toml --only frozen` on the same layout passes (12 of 12 items) (`runs/recovery-1.rst`). The hold-repair cells
-fell from 18,712 (1,505.7 um2) to 3,390 (207.2 um2) and the standard-cell area
-from 14,448.3 to 13,144.2 um2 (-9.0%) (`runs/breakdown-1.0.txt`,
-`runs/breakdown-1.1.txt`). Release 1.1 itself, one `make signoff` from a
-fresh clone, has not been run yet; until it has, release 1.0 is the last
-release. The table's figures come from the working-checkout runs started at commit
-3957057 unless a row names another.
+**State.** Release 1.1 (run at commit 322e6da) signs off both revisions from a
+fresh clone: one `make signoff SIGNOFF_FLAGS=--record` built A0 from the RTL
+to GDS, ran its whole sign-off (SIGNOFF PASS, 27 checks), ran B0's ECO rounds
+on that layout and B0's whole sign-off (SIGNOFF PASS, 28 checks), and every check of the
+project's own passed (`runs/release-1.1.rst`). Release 1.1 recovers area
+against release 1.0 (commit 1e9c860) with four flow defaults: hold margins by
+endpoint class, scan chains ordered by clock leaf after the tree, the
+platform's delay cells for hold repair alone, and the SRAM clock pins fed
+20 ps before the earliest register. The hold-repair cells fell from 18,712
+(1,505.7 um2) to 3,390 (207.2 um2) and the standard-cell area from 14,448.3
+to 13,144.2 um2 (-9.0%) (`runs/breakdown-1.0.txt`,
+`runs/breakdown-1.1.txt`), with both revisions' power below release 1.0's.
+The RTL, the bench and the floorplan are release 1.0's. The table's figures
+come from the release run at commit 322e6da unless a row names another.
 
-**Release 1.0 is commit 1e9c860** (`1e9c8606ac3ead563e25f3f2e0e85a15470f0a4b`), whose README and records show both
-revisions signed off. Releases are named by commit in
-[doc/releases.rst](doc/releases.rst).
+**Release 1.1** is the commit that adds the records of this run to commit
+322e6da (`322e6da834181444a55d76ee57c77935ccc04df4`), whose flow, scripts and
+configuration made it; [doc/releases.rst](doc/releases.rst) names releases by
+commit. Release 1.0 is commit 1e9c860.
 
 ## Documents
 
@@ -44,27 +45,28 @@ revisions signed off. Releases are named by commit in
 
 ## Targets against measured results
 
-"Sign-off" is the run of `signoff` named in the row; "measure" is `make
-measure` (A0) or `make b0-measure` (B0) on the flow's extraction.
+"Sign-off" is the whole `signoff` run of the release unless the row names
+another; "measure" is `make measure` (A0) or `make b0-measure` (B0) on the
+flow's extraction, in the same run.
 
-| Target (statement of work) | A0 (layout of commit 3957057, working checkout) | B0 (rounds on that A0) | Release 1.0 (A0 / B0) | State |
+| Target (statement of work) | A0, release 1.1 (322e6da) | B0, release 1.1 (rounds on that A0) | Release 1.0 (A0 / B0) | State |
 |---|---|---|---|---|
 | Clock: A0 1041.6 ps, B0 1000 ps, at SS 0.63 V 100 C with OCV, setup | sign-off +67.3 ps (36 of 36 slack items); measure +60.8 ps at SS | sign-off +57.2 ps at 1000 ps; measure +47.2 ps at SS | +69.1 / +41.1 ps | A0 met; B0 met |
 | Hold at FF and every corner | sign-off +14.0 ps; measure +14.3 ps at FF | sign-off +14.0 ps; measure +14.3 ps at FF | +12.6 / +13.5 ps | A0 met; B0 met |
 | B0 margin: A0's worst slack at 1000 ps, endpoints under 42 ps | +19.2 ps, 97 endpoints under 42 ps (measure) | - | +20.1 ps, 243 endpoints | reported |
 | Insertion delay <= 350 ps, skew <= 80 ps, SRAM clock pins included | 311.9 / 63.6 ps at SS, 233.8 / 46.1 at TT, 189.7 / 35.4 at FF (measure) | the same (b0-measure) | 324.3 / 50.6 ps at SS | met |
 | Rectangle near 1.3:1 at 48% utilization; die at most 79,000 um2 | core 313.25 x 241.11 um (1.299:1), die 77,942 um2; 47.1% routed (measure), down 1.7 points with the area | the A0 outline | 48.8% routed | met |
-| Hold-repair cells at most 9,356 and 753 um2 (release 1.1) | 3,390 cells, 207.2 um2 (`make breakdown`, `runs/breakdown-1.1.txt`) | - | 18,712, 1,505.7 um2 | met |
-| Standard-cell area at most 13,725 um2, taps and fill left out (release 1.1) | 13,144.2 um2, 81,125 logic instances | 13,146.6 um2 (b0-measure) | 14,448.3 um2, 96,459 | met |
+| Hold-repair cells at most 9,356 and 753 um2 (release 1.1) | 3,390 cells, 207.2 um2 (`make breakdown` on the release layout, `runs/breakdown-1.1.txt`) | - | 18,712, 1,505.7 um2 | met |
+| Standard-cell area at most 13,725 um2, taps and fill left out (release 1.1) | 13,144.2 um2, 81,125 logic instances | 13,146.6 um2 (sign-off size) | 14,448.3 um2, 96,459 | met |
 | Power no higher than release 1.0's | sign-off 85.6 mW | sign-off 87.2 mW | 85.8 / 87.3 mW | met |
 | SLVT at most 25% of cells | 0 of 81,125 cells | 2,000 of 81,125 (2.5%) | 0 / 2.1% | met |
 | At most 4% of instances changed by the ECO rounds | - | 2,062 of 81,125 logic instances (2.54%), limit 3,245 (`make eco-count`) | 2,033 of 96,459 (2.11%) | met |
 | Signals on M1 to M7, grid on M8 and M9 | routing check passes | routing check passes | passes | met |
-| DRC (kit deck, no class beyond a stock block's) | no marker (sign-off drc, 160 of 800 windows); seeds 1 to 4: PASS for each, 160 windows each, 314 distinct windows of 800 over the default draw and seeds 1 to 4 (`runs/drc-windows-1.1.txt`) | no marker (sign-off drc) | no marker | met |
+| DRC (kit deck, no class beyond a stock block's) | no marker (sign-off drc, 160 of 800 windows); on the same layout seeds 1 to 4: PASS for each, 160 windows each, 314 distinct windows of 800 with the default draw (`runs/drc-windows-1.1.txt`, run recovery) | no marker (sign-off drc) | no marker | met |
 | Global route without overflow before detailed routing | 0 tracks; the flow stops otherwise | - | 0 | met |
 | Static IR drop within 3% per rail, also at B0's power | VDD 2.46%, VSS 2.41% (`scripts/ir_report.py`) | VDD 2.55%, VSS 2.49% at B0's 87.2 mW | 2.47 / 2.41%; 2.55 / 2.49% | met |
 | Slew, capacitance, fanout limits, port buffers | electrical 13 of 13 in both modes at every corner | electrical 13 of 13 | 13 of 13 | met |
-| Full scan, 16 chains | 16 chains of 1,013 or 1,014 flops shift a pattern through (`make scan-test` on the byte-identical final DEF of build a11) | the same chains (the rounds resize, swap and move cells, none added or removed) | 16 chains | met |
+| Full scan, 16 chains | 16 chains of 1,013 or 1,014 flops shift a pattern through (`make scan-test`) | the same chains (the rounds resize, swap and move cells, none added or removed) | 16 chains | met |
 | No control output unknown after reset (four-state simulation) | `make reset-sim` passes on the RTL and the final netlist | - | passes | met |
 | Netlist proved equal | `make equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); sign-off equiv and rtl pass | rounds 1 and 2 equal to A0's routed netlist, register by register (`make eco-equiv`) | as now | met |
 | About 50,000 cells | 63,711 after flat synthesis at `N_SEARCH` = 3, the allowed value nearest 50,000 (plan corrected; by unit in `doc/cell_count.rst`) | same netlist | same | corrected |
@@ -73,7 +75,7 @@ measure` (A0) or `make b0-measure` (B0) on the flow's extraction.
 | Header result within 7 + rows - 1 cycles | worst excess -1 (sign-off bench) | same RTL | same | met |
 | Port budgets 40/50/45% of the period, drivers and loads | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass | pass | met |
 | Bench, coverage, mutants | bench 15 of 15 items (12 runs), coverage passes; mutants 28 of 30 over all modules and 18 of 20 in control logic; the four survivors have the argument why no input tells them from the design (rows MUT-1, MUT-17, MUT-91, MUT-107 in `doc/design_review.rst`) | same RTL | 28 of 30, 18 of 20 | met |
-| Whole sign-off | 28 checks passed; `record` failed on the recorded cell area of release 1.0 (SIGNOFF FAIL in the working checkout, `runs/recovery-1-a0-excerpt.txt`); the release run is to record the new figures | 28 checks passed; `frozen` failed on the list of moved cells of release 1.0, since rewritten by `make b0-frozen`; `--only frozen` then passes (12 of 12 items) (`runs/recovery-1-b0-excerpt.txt`) | SIGNOFF PASS both, fresh clone | open until the release run (A0: record; B0: frozen list) |
+| Whole sign-off | SIGNOFF PASS, 27 checks, fresh clone (`runs/release-1.1-a0-excerpt.txt`) | SIGNOFF PASS, 28 checks, fresh clone (`runs/release-1.1-b0-excerpt.txt`) | SIGNOFF PASS both, fresh clone | met |
 
 ## Building
 
@@ -137,21 +139,20 @@ breakdown on a small layout and on its bad inputs (`make breakdown-tiny`,
 `make breakdown-fault`), the hold margin comparison on a sign-off folder
 with a corner missing (`make hold-margin-fault`), and the four-state reset
 simulation of the RTL with its fault case. CI in a fresh clone of commit
-99ed417 with an empty HOME: 12 passed, 0 failed, 29 minutes.
+322e6da with an empty HOME: 12 passed, 0 failed, 1,430 s
+(`runs/release-1.1.rst`).
 
 ## Open items
 
 What is open, with its reason:
 
-- **Release 1.1 is not yet run**: the flow defaults of release 1.1 are signed
-  off only by this checkout's runs (`runs/recovery-1.rst`); the release needs
-  one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone, recorded in
-  `runs/release-1.1.rst`. `runs/signoff.csv` keeps release 1.0's rows until
-  then, so a whole run in a checkout where the record applies fails `record`
-  on the changed area. B0's `[frozen] except` list in `signoff/tme_b0.toml`
-  is now the one `make b0-frozen` wrote for these rounds (review row AR-10);
-  `make signoff` does not write it, so a change of the A0 layout needs it
-  written and committed first.
+- **B0's list of moved cells is a committed file**: `[frozen] except` in
+  `signoff/tme_b0.toml` names the cells that B0's rounds may move; `make
+  b0-frozen` writes it and it is committed, but `make signoff` does not write
+  it, so any change of the A0 layout needs `make b0` and `make b0-frozen` run
+  and the list committed before a release run (review row AR-10). The list of
+  commit 322e6da matches the rounds of release 1.1 (`frozen` passed, 12 of 12
+  items).
 - **Repair buffers are not cut** (review row AR-8): 12,773 repair buffers and
   inverters (1,042.2 um2), as many as release 1.0's. Half of them come from
   the placer's own repair in timing-driven global placement; fewer placement
@@ -160,14 +161,14 @@ What is open, with its reason:
   (`runs/repair-placement-1.rst`). The area target is met without them.
 - **Hold margins on the new layout** (`runs/hold-margin-1.1.txt`): the SRAM
   inputs' difference moved to -17.9 ps against their 16 ps margin and D from a
-  register to -9.4 ps against the 11 ps base; sign-off hold is still
-  +14.0 ps, and the margins were not changed again (doc/plan.rst, Hold
+  register to -9.4 ps against the 11 ps base; sign-off hold is +14.0 ps
+  in the release run, and the margins were not changed again (doc/plan.rst, Hold
   margins).
 - **One global route spot** (review row AR-9): at (239.4, 122.5) um on M4 two
   partial flows (class margins alone, SRAM clock alone) ended 1 track over;
   the flow with all of release 1.1's settings routes without overflow.
 - **B0's round 1** gains little: A0 met 1000 ps before the rounds (26.5 ps on
-  sign-off's parasitics in run recovery, 28.6 ps in release 1.0), its resized
+  sign-off's parasitics in the release 1.1 run, 28.6 ps in release 1.0), its resized
   cells (102) gained about 10 ps on the estimated wires, and the detailed
   route took most of it back (28.4 ps after it); round 2's SLVT swaps carry
   B0's margin.
@@ -191,21 +192,26 @@ What is open, with its reason:
   later header result would be caught by no run. None of the four surviving
   mutants is of that kind (rows MUT-1, MUT-17, MUT-91, MUT-107).
 - **Sign-off rtl is not a full proof**: it leaves the compare points it cannot
-  decide to 64 random runs of 20,000 cycles: 105 of A0's 50,982 compare
-  points and 16,221 of B0's in the release run, where a run at commit a46d558
-  on the same layouts left 16,221 of A0's and 105 of B0's, so the set it
-  decides differs from run to run.
+  decide to 64 random runs of 20,000 cycles: 80 of A0's 50,982 compare
+  points and 80 of B0's in the release 1.1 run (105 and 16,221 in
+  release 1.0's; a run at commit a46d558 on release 1.0's layouts left
+  16,221 of A0's and 105 of B0's), so the set it decides differs from run to
+  run.
   The project's eqcheck proofs decide every point: the routed A0 netlist
   against the RTL (`make equiv-routed`) and each B0 round against A0
   (`make eco-equiv`).
 - **DRC is sampled**: sign-off's drc runs the deck on 160 of the die's 800
-  windows (its note). On the layout of release 1.1's flow, `signoff run
-  signoff/tme_a0.toml --only drc --seed N` for seeds 1 to 4 gave:
-  PASS for each, 160 windows each, 314 distinct windows of 800 over the default draw and seeds 1 to 4 (`runs/drc-windows-1.1.txt`) (`runs/recovery-1.rst`).
+  windows (its note). On the layout of release 1.1 (built byte for byte by
+  the release run and by run recovery), `signoff run signoff/tme_a0.toml
+  --only drc --seed N` for seeds 1 to 4 gave PASS for each, 160 windows
+  each, 314 distinct windows of 800 with the default draw
+  (`runs/drc-windows-1.1.txt`, `runs/recovery-1.rst`); 486 windows have not
+  been checked.
 - A whole sign-off run takes 70 to 100 minutes here, most of it in drc and in
   the timing audit of the constraints; the configurations set `patience = 6`
   since that audit ran past 60 minutes on a loaded machine. `make signoff`
-  took 4 h 56 min from a fresh clone (`runs/release-1.0.rst`).
+  took 4 h 59 min from a fresh clone for release 1.1 (`runs/release-1.1.rst`)
+  and 4 h 56 min for release 1.0.
 
 Sign-off is the machine's `signoff` command; only SIGNOFF PASS counts as signed
 off. The project's own scripts cover what it does not measure: utilization,
