@@ -15,6 +15,28 @@ is not needed to find it.
      - Runs its figures come from
      - Closes
      - Leaves open
+   * - 1.1
+     - 66adf01 (``66adf010b99b2119c981d95657dbc1df743f3205``)
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 322e6da
+       with an empty build folder (``runs/release-1.1.rst``, excerpts
+       ``runs/release-1.1-a0-excerpt.txt`` and
+       ``runs/release-1.1-b0-excerpt.txt``, rows in ``runs/signoff.csv``,
+       ``runs/breakdown-1.1.txt``); CI (``.ci/run``) in a fresh clone of
+       322e6da: 12 passed, 0 failed. 322e6da is the last commit that changes
+       the flow or its configuration; 66adf01 adds the records of that run.
+     - Area recovery of both revisions, each signed off again (SIGNOFF PASS
+       for ``tme_a0`` and ``tme_b0``): hold-repair cells 3,390 and 207.2 um2
+       (18,712 and 1,505.7 um2 in 1.0), standard-cell area 13,144.2 um2
+       (-9.0%), power 85.6 and 87.2 mW (85.8 and 87.3), every target of
+       release 1.0 still met; drc seeds 1 to 4 pass on the same layout.
+     - The README's open items at 66adf01: repair buffers not cut (AR-8),
+       the global route spot of partial flows (AR-9), B0's list of moved
+       cells written by ``make b0-frozen`` and committed by hand before a
+       release run (AR-10), B0's round 1 gains little, global route
+       reserves, bump sites as an integration assumption, the designed clock
+       trunk not used, the bench's latency bound a figure, sign-off rtl's
+       points left to random cycles, drc on a sample of windows (486 of 800
+       never drawn).
    * - 1.0
      - 1e9c860 (``1e9c8606ac3ead563e25f3f2e0e85a15470f0a4b``)
      - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 43cc6ba

@@ -11,7 +11,7 @@ routed A0 database.
 
 ![Routed A0 layout of release 1.1](runs/layout-small.png)
 
-**State.** Release 1.1 (run at commit 322e6da) signs off both revisions from a
+**State.** Release 1.1 (commit 66adf01, run at commit 322e6da) signs off both revisions from a
 fresh clone: one `make signoff SIGNOFF_FLAGS=--record` built A0 from the RTL
 to GDS, ran its whole sign-off (SIGNOFF PASS, 27 checks), ran B0's ECO rounds
 on that layout and B0's whole sign-off (SIGNOFF PASS, 28 checks), and every check of the
@@ -26,10 +26,10 @@ to 13,144.2 um2 (-9.0%) (`runs/breakdown-1.0.txt`,
 The RTL, the bench and the floorplan are release 1.0's. The table's figures
 come from the release run at commit 322e6da unless a row names another.
 
-**Release 1.1** is the commit that adds the records of this run to commit
-322e6da (`322e6da834181444a55d76ee57c77935ccc04df4`), whose flow, scripts and
-configuration made it; [doc/releases.rst](doc/releases.rst) names releases by
-commit. Release 1.0 is commit 1e9c860.
+**Release 1.1 is commit 66adf01** (`66adf010b99b2119c981d95657dbc1df743f3205`), which adds
+the records of this run to commit 322e6da, whose flow, scripts and
+configuration made it. Release 1.0 is commit 1e9c860. Releases are named by
+commit in [doc/releases.rst](doc/releases.rst).
 
 ## Documents
 
