@@ -143,15 +143,15 @@ $(B0_VIEWS)/tme.lef: $(B0_BUILD)/final.def flow/handoff.tcl flow/liberty.tcl $(B
 b0-views: $(B0_VIEWS)/tme.lef
 
 # Each view of both revisions exists and is read back by the tool that uses it
-# (the logs go to the B0 build folder, the A0 folder is only read)
+# (the logs go to the B0 build folder, the A0 folder is only read); $(call views_check,VIEWS,NAME[,LOG FOLDER])
 VIEWS_CHECK = $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) flow/views_check.tcl
 define views_check
 	@echo "views-check: $(2), $(1)"
-	@mkdir -p $(B0_BUILD)/views_check
+	@mkdir -p $(or $(3),$(B0_BUILD))/views_check
 	@for part in abstract netlist; do \
-	  VIEWS_PART=$$part VIEWS_DIR=$(1) $(VIEWS_CHECK) > $(B0_BUILD)/views_check/$(2)_$$part.log 2>&1 || \
-	    { grep '^FAIL' $(B0_BUILD)/views_check/$(2)_$$part.log || tail -5 $(B0_BUILD)/views_check/$(2)_$$part.log; exit 1; }; \
-	  grep -h '^PASS\|^FAIL' $(B0_BUILD)/views_check/$(2)_$$part.log; \
+	  VIEWS_PART=$$part VIEWS_DIR=$(1) $(VIEWS_CHECK) > $(or $(3),$(B0_BUILD))/views_check/$(2)_$$part.log 2>&1 || \
+	    { grep '^FAIL' $(or $(3),$(B0_BUILD))/views_check/$(2)_$$part.log || tail -5 $(or $(3),$(B0_BUILD))/views_check/$(2)_$$part.log; exit 1; }; \
+	  grep -h '^PASS\|^FAIL' $(or $(3),$(B0_BUILD))/views_check/$(2)_$$part.log; \
 	done
 	@QT_QPA_PLATFORM=offscreen klayout -b -rd gds=$(1)/tme.gds -rd top=tme -r scripts/gds_check.py || exit 1
 endef

@@ -156,11 +156,26 @@ for {set chain 0} {$chain < 16} {incr chain} {
   finding [expr {$length > 0 && $reached}] "chain $chain: $length flops, reaches scan_out\[$chain\]: $reached"
 }
 
-# Routing layers in the flow's settings
-set config [open $::env(FLOW_CONFIG)]
-set text [read $config]
-close $config
-finding [regexp -line {^export MAX_ROUTING_LAYER\s*=\s*M7\s*$} $text] "MAX_ROUTING_LAYER is M7"
+# Routing layers in the flow's settings: the file and the files it includes from its own folder (a revision's
+# settings include A0's), read in order; the last assignment of MAX_ROUTING_LAYER must give M7
+proc config_lines {file} {
+  set channel [open $file]
+  set lines {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^include\s+.*?([A-Za-z0-9_.]+\.mk)\s*$} $line -> name]} {
+      lappend lines {*}[config_lines [file join [file dirname $file] $name]]
+    } else {
+      lappend lines $line
+    }
+  }
+  close $channel
+  return $lines
+}
+set max_layer ""
+foreach line [config_lines $::env(FLOW_CONFIG)] {
+  regexp {^(?:export\s+)?MAX_ROUTING_LAYER\s*[:?]?=\s*(\S*)\s*$} $line -> max_layer
+}
+finding [expr {$max_layer eq "M7"}] "MAX_ROUTING_LAYER is M7"
 
 # Verdict
 if {$failures} {

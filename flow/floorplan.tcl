@@ -54,6 +54,22 @@ if {$width < $min_width || $height < $min_height} {
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($height / $row_height) * $row_height}]
 
+# A fixed core, where the chip's floorplan keeps a revision's outline (TME_CORE_SIZE, width and height in um, whole
+# sites and rows): it replaces the one derived above, which is still reported for comparison
+if {[info exists ::env(TME_CORE_SIZE)] && $::env(TME_CORE_SIZE) ne ""} {
+  lassign $::env(TME_CORE_SIZE) fixed_width fixed_height
+  foreach {value step what} [list $fixed_width $site_width sites $fixed_height $row_height rows] {
+    set count [expr {round($value / $step)}]
+    if {abs($count * $step - $value) > 0.0005} {
+      error "TME_CORE_SIZE: $value um is not a whole number of $what of $step um"
+    }
+  }
+  puts [format "TME: utilization outline %.2f x %.2f um; the fixed core %.3f x %.3f um replaces it" \
+    $width $height $fixed_width $fixed_height]
+  set width $fixed_width
+  set height $fixed_height
+}
+
 # Die with a margin of eight rows
 set margin [expr {8 * $row_height}]
 set die_width [expr {$width + 2 * $margin}]

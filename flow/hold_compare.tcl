@@ -32,12 +32,14 @@ if {$parasitics ni {placement global_routing}} {
   error "hold_compare: HOLD_PARASITICS is $parasitics, not placement or global_routing"
 }
 
-# Liberty of the flow's corners (CORNERS = slow fast in flow/config.mk): LVT and RVT cells and the SRAMs' single view
+# Liberty of the flow's corners (CORNERS = slow fast in flow/config.mk): LVT and RVT cells, SLVT where the flow
+# loads them too (HOLD_VTS, C0), and the SRAMs' single view
 set platform $::env(FLOW_HOME)/platforms/asap7
+set vts [expr {[info exists ::env(HOLD_VTS)] && $::env(HOLD_VTS) ne "" ? $::env(HOLD_VTS) : {L R}}]
 set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
-  foreach vt {L R} {
+  foreach vt $vts {
     dict for {group release} $releases {
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release
     }

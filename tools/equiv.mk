@@ -7,8 +7,10 @@ EQUIV_STAGES ?= $(BUILD)/synth/stages
 EQUIV_BUDGET_S ?= 1800
 EQUIV_THREADS ?= 8
 EQUIV_REMOVED_PORTS := scan_out
+# Threshold-voltage flavours whose Liberty the check reads: A0's two, or L R SL for a layout with SLVT cells (C0)
+EQUIV_VTS ?= L R
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQUIV_LIBERTY = $(foreach vt,L R,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
+EQUIV_LIBERTY = $(foreach vt,$(EQUIV_VTS),$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
                 $(EQUIV_LIB_DIR)/fakeram7_256x256.lib $(EQUIV_LIB_DIR)/fakeram7_64x28.lib
 EQUIV_SOURCES = $(if $(wildcard $(RTL_LIST)),$(shell cat $(RTL_LIST)),$(sort $(wildcard rtl/*.v)))
 

@@ -7,9 +7,11 @@ set report_dir [file dirname $out_netlist]
 set n_search $::env(N_SEARCH)
 set vt_list [expr {[info exists ::env(SYNTH_VT)] ? $::env(SYNTH_VT) : "L R"}]
 set margin [expr {[info exists ::env(SETUP_MARGIN_PS)] ? $::env(SETUP_MARGIN_PS) : 42.0}]
+# The setup uncertainty of the constraints (A0's 31.3 ps unless given), to which the margin is added
+set uncertainty [expr {[info exists ::env(SETUP_UNCERTAINTY_PS)] ? $::env(SETUP_UNCERTAINTY_PS) : 31.3}]
 
 # Read the slow-corner cells, then the SRAMs, whose time unit differs
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 8}]
 foreach vt $vt_list {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     foreach file [glob $libdir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] {
@@ -47,7 +49,7 @@ link_design tme
 
 # Constraints, with the repair margin added to the setup uncertainty
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-set_clock_uncertainty -setup [expr {31.3 + $margin}] [get_clocks clk]
+set_clock_uncertainty -setup [expr {$uncertainty + $margin}] [get_clocks clk]
 
 # Keep instantiated clock gates, also those that are always enabled
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
