@@ -11,7 +11,8 @@ sign-off ``mutants`` check (numbered as in its ``mutants/mutants.csv``) that
 survive every bench run and that no input can tell from the design, with the
 argument for each. Rows AR-1 to AR-10 hold the findings of the area recovery
 of release 1.1 (hold repair, scan links, SRAM clock, repair buffers), each with
-the run that measured it.
+the run that measured it. Rows CR-1 to CR-5 hold the findings of the review of
+the plan for revision C0 (1.1 GHz), each with the test or run that shows it.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the bench run or flow run that
 covers it. The bench runs are described in *Tag-matching engine
@@ -543,3 +544,62 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
      - B0 whole sign-off of run recovery (``runs/recovery-1.rst``), then
        ``signoff --only frozen`` on the same layout
      - closed for this layout; the order of steps is in the README
+   * - CR-1
+     - The SRAM input paths have little slack at 909 ps: release 1.1's A0
+       layout timed with C0's constraints keeps +16.5 ps into the SRAMs and
+       -22.1 ps out of them, so a larger SRAM clock lead or SLVT on the
+       launching registers would spend the setup into the SRAMs.
+     - medium
+     - The lead is chosen from setup into the SRAMs at SS and hold at the
+       SRAM inputs at FF together; the scan flops that launch into the SRAMs
+       are kept from repair, so never SLVT. On C0's own layout setup into the
+       SRAMs has +101.7 ps and hold at their inputs +20.3 ps with 364 cells;
+       the skew with the SRAM pins (61.4 ps at SS, limit 80) binds, so the
+       lead stays at 20 ps (doc/plan.rst, Revision C0).
+     - ``make c0-sram-timing`` at 909 ps on C0's tree-stage database and on
+       its routed database with the hand-off SPEF
+     - closed
+   * - CR-2
+     - An RTL change for C0 would break A0's netlist freeze, B0's rounds
+       and B0's committed list of moved cells.
+     - high
+     - C0 changes no RTL file and A0 and B0 keep their flow defaults: C0's
+       settings are a file of its own (``flow/c0.mk``) that A0 and B0 never
+       read. A0's final DEF built from the working tree equals, byte for
+       byte, that of a build of release 1.1 (commit 66adf01) on this
+       machine.
+     - the release run of 1.2 (not yet run): A0's final DEF against release
+       1.1's, B0's ``frozen`` on the committed list; the build comparison
+       above in ``runs/c0-signoff-1.rst``
+     - open until the release run
+   * - CR-3
+     - One release run of three revisions cannot end in five hours as a
+       series.
+     - medium
+     - ``make signoff`` runs the A0 and B0 chain (8 threads) and C0
+       (``C0_THREADS``, 7) side by side, A0's own checks beside B0's rounds
+       and sign-off, and prints each step's start and end.
+     - the release run of 1.2 (not yet run)
+     - open
+   * - CR-4
+     - IR drop at C0's power was underestimated: at 95 mW the drop would
+       reach 2.97%, against 3%.
+     - medium
+     - C0 is planned at about 93 mW or less, with the workload at 0.909 ns
+       and SLVT only where repair needs it; a grid change only for a reason
+       from the IR map.
+     - C0's whole sign-off (power and ir) and ``scripts/ir_report.py``
+     - closed
+   * - CR-5
+     - The fixed outline leaves little routing room: A0 routes only with
+       reduced global route reserves, and placement changes tried for
+       timing overflowed.
+     - medium
+     - A trial with A0's settings first, then closure by SLVT swaps and
+       sizing with a margin of 20 ps; the trial's overflow of 2 tracks at
+       single gcell edges in the middle band was cured by placement alone
+       (density 0.55 and one site of padding in global placement), with no
+       macro, channel or grid change.
+     - ``runs/c0-trial.rst``: the trial and five attempts at the global route
+       stage, each with overflow per layer and slack
+     - closed

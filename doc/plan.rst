@@ -20,7 +20,9 @@ interface first, because its tables are not repeated here.
 
 The block runs at 960 MHz in revision A0 (period 1041.6 ps) and at 1.0 GHz in
 revision B0, which is reached by timing ECO rounds on the routed A0 database.
-It has one clock, one reset and full scan.
+Revision C0, a faster part, runs the same RTL at 1.1 GHz (909 ps) in a new
+implementation in the A0 outline (see `Revision C0`_). It has one clock, one
+reset and full scan.
 
 Units
 -----
@@ -1512,6 +1514,204 @@ An earlier development run on the layout of route 3 (``runs/b0-eco-1.rst``)
 took the setup WNS at 1000 ps from 40.6 to 60.1 ps with 2,266 changed logic
 instances; its sign-off ran only in part. A trial on route 7 without
 ``-few_cells`` changed 6.7% of the logic instances (``runs/b0-eco-2.rst``).
+
+Revision C0
+-----------
+
+C0 is the same engine for a faster part: the functional clock at 909 ps
+(1.1 GHz) with 27.3 ps of setup uncertainty, and every other target as A0's
+(the specification's ``tme_c0`` limits). The RTL, its function, the outline
+(core 313.254 x 241.110 um, die 77,942 um2), every pin's edge, order and
+place, the bump sites, the nine SRAMs and their places, the port budgets as
+shares of the period (40, 50 and 45%), signals on M1 to M7 and the grid on M8
+and M9 stay as A0 has them. C0 changes no RTL file, so A0 keeps its netlist
+freeze and B0 its rounds. Synthesis at 909 ps, the Vt mix, placement, the
+clock tree, repair and routing are C0's own, in a build folder of its own
+(``build/c0``), with the settings of ``flow/c0.mk`` over A0's
+``flow/config.mk``; A0 and B0 never read that file. A macro move or a change
+of the grid needs a reason from a report, and none was made.
+
+Budget at 909 ps by path class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path loses 128.6 ps against A0: the period falls by 132.6 ps and the
+setup uncertainty by 4.0 ps (31.3 to 27.3 ps). Port budgets scale with the
+period, so port paths lose only the internal share of it. The table is release
+1.1's routed A0 layout (rebuilt by ``make final``; its final DEF equal byte for
+byte to that of a build of commit 66adf01) timed at SS with C0's constraints
+and the parasitics of A0's sign-off extraction (``signoff run
+signoff/tme_a0.toml --only parasitics``), by ``flow/path_classes.tcl`` with
+``LAYOUT_DEF`` the final DEF, ``PARASITICS`` that run's
+``parasitics/SS.spef`` and ``SDC`` ``constraints/tme_c0_func.sdc``: the worst
+slack of each class and its endpoints under 0 and under 42 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst slack at 909 ps
+     - Endpoints under 0
+     - Under 42 ps
+     - Need
+   * - Register to register
+     - -61.8 ps
+     - 2,935
+     - 5,942 of 30,776
+     - about 62 ps on the worst path, from the command register to the
+       hazard unit's decision bin; 2,935 endpoints
+   * - Register to SRAM input
+     - +16.5 ps
+     - 0
+     - 2 of 2,164
+     - none, but little to spend: an earlier SRAM clock or slower launching
+       registers take it
+   * - SRAM output to register
+     - -22.1 ps
+     - 7
+     - 14 of 1,522
+     - about 22 ps after the SRAM's access, in the bank's hit compare
+   * - Register to output port
+     - +107.8 ps
+     - 0
+     - 0 of 159
+     - none
+   * - Input port to register
+     - +44.4 ps
+     - 0
+     - 0 of 289
+     - none
+
+The register-to-register paths are most of the work. The SRAM paths hold
+little in either direction, so the SRAM clock lead is set from both checks at
+once (below).
+
+The trial (CR-5)
+~~~~~~~~~~~~~~~~
+
+The approach was decided by a trial with A0's settings: synthesis at 909 ps,
+placement, clock tree and global route with A0's margins (setup 42 ps), A0's
+Vt flavours (LVT and RVT, no SLVT) and A0's density (``runs/c0-trial.rst``).
+It ends after the tree at -16.5 ps with 1,630 setup buffers and 2,568 hold
+buffers, and its global route overflows by 2 tracks (M2 1, M4 1) at single
+gcell edges in the middle band. So the paths need a faster cell flavour more
+than more buffers, and the route needs the band's cells spread, not more
+tracks: closure is by SLVT swaps and sizing in place with a setup margin that
+C0 can afford, and the route by the placement of the band. The attempts after
+the trial are in the same record: with the margin of 20 ps and SLVT at A0's
+density the route still overflowed by 2 tracks; a density of 0.55 alone left
+1; less M2 reserve left 2; a density of 0.55 with one site of padding in
+global placement routed without overflow, with the best slack at the global
+route stage, and is C0's setting.
+
+SLVT budget
+~~~~~~~~~~~
+
+The specification allows SLVT on at most 25% of the cells. C0's flow lists
+LVT, RVT and SLVT (``ASAP7_USE_VT``), LVT first, so that flops, clock buffers,
+taps and fill stay LVT, and the placer's and the tree stage's timing repair
+swaps a cell on a late path to SLVT in its footprint before it sizes or
+buffers it. The scan flops (``SDF*``) are kept from repair, so the registers
+that launch into the SRAMs are never swapped. Where the SLVT cells are spent
+is counted by ``make c0-measure`` (``flow/vt_share.tcl``). SLVT leaks about ten
+times LVT (INVx2 at TT: RVT 98 pW, LVT 971 pW, SLVT 10,128 pW), a few mW at
+the 10 to 15% that C0 uses, which the power budget below takes in.
+
+Setup margin
+~~~~~~~~~~~~
+
+A0 repairs to 42 ps so that B0 can reach 1000 ps by ECO (DR-9). C0 has no later
+revision, so its repair aims at 20 ps (``SETUP_SLACK_MARGIN`` in
+``flow/c0.mk``), which covers the flow's estimate against sign-off: A0 read
++57.7 ps after the tree on placement estimates and +67.3 ps at sign-off.
+
+SRAM clock lead (CR-1)
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin is hung on the register tree where its clock arrives a
+set lead before the earliest register at SS (``TME_SRAM_CLOCK_EARLY``, see
+Clocking). An earlier SRAM clock helps the reads and the hold at the SRAM
+inputs and costs setup into the SRAMs and skew with the SRAM pins. C0 keeps
+A0's lead of 20 ps. ``make c0-sram-timing`` at 909 ps gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - SRAM clock pins against registers at SS
+     - Setup into the SRAMs at SS
+     - Setup out of the SRAMs at SS
+     - Hold at SRAM data inputs at FF
+     - Hold cells at SRAM inputs
+   * - Tree stage (``4_cts.odb``, placement estimates)
+     - 269.2 to 283.3 ps against 293.5 to 322.5 ps; skew 53.4 ps
+     - +82.4 ps
+     - +57.5 ps
+     - +28.5 ps worst (the 50 ps requirement met)
+     - 307
+   * - Routed (``6_final.odb``, the hand-off SPEF of each corner)
+     - 264.2 to 283.0 ps against 280.6 to 325.6 ps; skew 61.4 ps
+     - +101.7 ps
+     - +47.8 ps
+     - +20.3 ps worst
+     - 364
+
+Setup into the SRAMs is not what binds: it has 80 to 100 ps where the budget
+above foretold 16.5 ps, since C0's repair and SLVT reach these paths too. Hold
+at the SRAM inputs costs 364 cells, 2% of the repair. What binds a larger lead
+is the skew with the SRAM pins, 61.4 ps at SS on the routed layout against the
+specification's 80 ps: the earliest sink is an SRAM pin (264.2 ps) and the
+latest a register (325.6 ps), so each ps of further lead adds a ps of skew,
+and 20 ps more would reach 81 ps. So the lead stays at 20 ps. On the routed
+database with placement estimates in place of the SPEF the long SRAM clock
+wires read up to 60 ps late (skew 73 ps at SS and 87 ps at FF), which is why
+the routed reading takes the extracted parasitics.
+
+IR budget (CR-4)
+~~~~~~~~~~~~~~~~
+
+The worst static drop grows about 0.4 mV per mW of standard-cell power (A0 to
+B0 in release 1.1: 1.56 mW more gave 0.6 mV more on VDD), not in proportion
+to the total, since the SRAMs' fixed share is drawn elsewhere. From B0's
+17.8 mV (2.55% of 0.7 V), the 3% limit (21 mV) leaves about 8 mW over B0's
+87.2 mW, so C0 is planned at about 93 mW or less at sign-off, with the
+workload run at C0's period (``workload = "test=workload
++period_ns=0.909"`` in ``signoff/tme_c0.toml``), the specification's 6 and
+0.5 mW per SRAM, and SLVT only where slack needs it. A grid change on M8 and
+M9 would follow only from the IR map, with its via stacks checked against the
+signal route; none was needed (see C0 as built).
+
+Hold margins
+~~~~~~~~~~~~
+
+SLVT speeds the data paths at FF as well, and C0's tree and wires are its
+own, so the hold margins by endpoint class are derived again by A0's rule
+(see Hold margins): ``make c0-hold-margin`` on C0's first layout, built with
+A0's margins, against its whole sign-off (``runs/hold-margin-c0-1.txt``).
+The worst difference of each class among the endpoints near the margin, in
+the global route stage's view (the last repair), in ps:
+
+=========================  ========  ==================  ==========  ======  ======
+Endpoint class             Count     Worst difference    Corner,     C0      A0
+                                     (global route       mode        margin  margin
+                                     view, near)
+=========================  ========  ==================  ==========  ======  ======
+SI, same clock leaf        14,118    -8.4                FF, shift   17      11
+SI, across clock leaves    2,088     -19.1               FF, shift   23      20
+D from a register          14,416    -13.3               FF, func    17      11
+From an input port         282       -15.6               FF, func    19      23
+SRAM input                 2,164     -21.5               FF, shift   25      16
+Output port                159       +12.5               FF, func    17      11
+Clock-gate enable          201       none near           -           17      11
+D from SRAM read data      1,481     none near           -           17      11
+=========================  ========  ==================  ==========  ======  ======
+
+Each margin is the worst difference plus 3 ps, rounded up; D from a register
+sets the base (``HOLD_SLACK_MARGIN`` = 17 in ``flow/c0.mk``), which SI on
+one leaf shares. The SRAM inputs moved most: their difference grew from
+-17.9 ps on A0 to -21.5 ps. C0's first layout passed sign-off's hold with
+A0's margins; C0 is built with its own (C0's second layout), which took fewer
+hold cells at the global route stage (1,134 against 1,842) and more after the
+tree (2,763 against 2,345), at the same utilization and setup slack.
 
 Cell count by unit
 ------------------
