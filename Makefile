@@ -405,11 +405,13 @@ early: $(PLACED_DEF)
 bumps: $(PLACED_DEF)
 	LAYOUT_DEF=$(PLACED_DEF) $(OPENROAD) -exit -no_init -threads $(TOOL_THREADS) flow/bumps.tcl | grep '^sources'
 
-# Pictures of the placed layout
-picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) PICTURE_DIR=$(BUILD)/pictures \
+# Pictures of the placed layout (PICTURE_DEF: another DEF of the build, such as the final one, into PICTURE_DIR)
+PICTURE_DEF ?= $(PLACED_DEF)
+PICTURE_DIR ?= $(BUILD)/pictures
+picture: $(PICTURE_DEF)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_DEF) PICTURE_DIR=$(PICTURE_DIR) \
 	  $(OPENROAD) -exit -no_init -threads $(TOOL_THREADS) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
-	@ls $(BUILD)/pictures/*.png
+	@ls $(PICTURE_DIR)/*.png
 
 # Placed timing: slack per group, slack at 1000 ps, endpoints under the margin, utilization
 report: $(PLACED_DEF)

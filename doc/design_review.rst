@@ -570,7 +570,7 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        machine.
      - the release run of 1.2 (not yet run): A0's final DEF against release
        1.1's, B0's ``frozen`` on the committed list; the build comparison
-       above in ``runs/c0-signoff-1.rst``
+       above is in ``runs/c0-signoff-1.rst``
      - open until the release run
    * - CR-3
      - One release run of three revisions cannot end in five hours as a
@@ -588,7 +588,9 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
      - C0 is planned at about 93 mW or less, with the workload at 0.909 ns
        and SLVT only where repair needs it; a grid change only for a reason
        from the IR map.
-     - C0's whole sign-off (power and ir) and ``scripts/ir_report.py``
+     - C0's whole sign-off (power and ir) and ``scripts/ir_report.py``:
+       91.2 mW (standard cells 13.5 mW), VDD 2.72% and VSS 2.66%
+       (``runs/c0-signoff-1.rst``)
      - closed
    * - CR-5
      - The fixed outline leaves little routing room: A0 routes only with

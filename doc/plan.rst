@@ -1613,8 +1613,31 @@ swaps a cell on a late path to SLVT in its footprint before it sizes or
 buffers it. The scan flops (``SDF*``) are kept from repair, so the registers
 that launch into the SRAMs are never swapped. Where the SLVT cells are spent
 is counted by ``make c0-measure`` (``flow/vt_share.tcl``). SLVT leaks about ten
-times LVT (INVx2 at TT: RVT 98 pW, LVT 971 pW, SLVT 10,128 pW), a few mW at
-the 10 to 15% that C0 uses, which the power budget below takes in.
+times LVT (INVx2 in the kit's TT Liberty: RVT 98 pW, LVT 971 pW, SLVT
+10,128 pW). C0 as built has 12,393 SLVT cells (15.2%, ``make c0-measure``), and
+sign-off's leakage of all cells at TT is 1.4 mW, within the power budget
+below. ``flow/vt_share.tcl`` counts them by unit (a flat-named logic cell
+counts to the unit of the first register or SRAM down its first fanout
+chain), on C0's final DEF:
+
+=====================  ===========  =======  ======
+Unit                   SLVT cells   Cells    Share
+=====================  ===========  =======  ======
+UMQ search             3,630        19,161   18.9%
+Hazard unit            2,313        9,701    23.8%
+PRQ search             2,172        13,297   16.3%
+Egress                 1,259        6,435    19.6%
+UMQ list               1,223        7,239    16.9%
+PRQ list               991          6,702    14.8%
+UMQ banks (four)       290          6,727    4.3%
+Configuration          227          2,638    8.6%
+PRQ banks (four)       117          6,549    1.8%
+Others                 171          3,241    5.3%
+=====================  ===========  =======  ======
+
+The SLVT cells sit in the match and decision logic, where the budget put the
+register-to-register paths; the banks' own logic, which launches into the
+SRAMs and takes their read data, has 1.8 to 4.3%.
 
 Setup margin
 ~~~~~~~~~~~~
@@ -1678,7 +1701,7 @@ workload run at C0's period (``workload = "test=workload
 +period_ns=0.909"`` in ``signoff/tme_c0.toml``), the specification's 6 and
 0.5 mW per SRAM, and SLVT only where slack needs it. A grid change on M8 and
 M9 would follow only from the IR map, with its via stacks checked against the
-signal route; none was needed (see C0 as built).
+signal route; none was needed (see `C0 as built`_: 91.2 mW, 2.72%).
 
 Hold margins
 ~~~~~~~~~~~~
@@ -1688,11 +1711,12 @@ own, so the hold margins by endpoint class are derived again by A0's rule
 (see Hold margins): ``make c0-hold-margin`` on C0's first layout, built with
 A0's margins, against its whole sign-off (``runs/hold-margin-c0-1.txt``).
 The worst difference of each class among the endpoints near the margin, in
-the global route stage's view (the last repair), in ps:
+the global route stage's view (the last repair), in ps, with the margin that
+the rule gives:
 
 =========================  ========  ==================  ==========  ======  ======
-Endpoint class             Count     Worst difference    Corner,     C0      A0
-                                     (global route       mode        margin  margin
+Endpoint class             Count     Worst difference    Corner,     Rule    A0
+                                     (global route       mode        gives   margin
                                      view, near)
 =========================  ========  ==================  ==========  ======  ======
 SI, same clock leaf        14,118    -8.4                FF, shift   17      11
@@ -1706,12 +1730,36 @@ D from SRAM read data      1,481     none near           -           17      11
 =========================  ========  ==================  ==========  ======  ======
 
 Each margin is the worst difference plus 3 ps, rounded up; D from a register
-sets the base (``HOLD_SLACK_MARGIN`` = 17 in ``flow/c0.mk``), which SI on
-one leaf shares. The SRAM inputs moved most: their difference grew from
--17.9 ps on A0 to -21.5 ps. C0's first layout passed sign-off's hold with
-A0's margins; C0 is built with its own (C0's second layout), which took fewer
-hold cells at the global route stage (1,134 against 1,842) and more after the
-tree (2,763 against 2,345), at the same utilization and setup slack.
+would set the base, which SI on one leaf shares. The SRAM inputs moved most:
+their difference grew from -17.9 ps on A0 to -21.5 ps.
+
+These margins were tried and are not applied. C0's second layout, built with
+them (base 17 ps, 23 across leaves, 19 at ports, 25 at SRAM inputs), routed
+without overflow and took fewer hold cells at the global route stage (1,134
+against 1,842) and more after the tree (2,763 against 2,345), but its whole
+sign-off failed the electrical check: four clock-gate test-enable pins (``SE``
+of the PRQ banks' partner gates) had a slew of up to 0.328 ns at SS against
+0.32 ns, on the scan-enable nets that the changed hold repair had moved. The
+run was stopped there, since one whole sign-off of a further layout could not
+end in the time left, and C0 keeps A0's margins (``flow/c0.mk`` sets none):
+its first layout, built with them, has sign-off hold +11.1 ps at FF, every
+sign-off check passed but ``record`` on its first run, and the derived margins
+stay an open item with that slew miss as their cause
+(``runs/c0-signoff-1.rst``).
+
+C0 as built
+~~~~~~~~~~~
+
+C0 is the first layout (attempt 3a of ``runs/c0-trial.rst``): ``make c0``
+with ``flow/c0.mk`` (synthesis at 909 ps, LVT, RVT and SLVT, setup margin
+20 ps, density 0.55 with one site of padding in global placement, A0's hold
+margins and SRAM clock lead). No ECO stage was needed: its whole sign-off met
+setup at +43.8 ps and hold at +11.1 ps. Its figures, from the whole sign-off
+and the project's checks, are in ``runs/c0-signoff-1.rst``: 81,690 cells,
+12,393 of them SLVT (15.2%), 12,988.5 um2 of standard cells, insertion delay
+325.5 ps and skew 61.5 ps at SS with the SRAM pins, 91.2 mW (the SRAMs
+77.7 mW of it), IR drop 2.72% on VDD and 2.66% on VSS, and the shortest period
+that meets setup at SS 863.9 ps.
 
 Cell count by unit
 ------------------

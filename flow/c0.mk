@@ -30,13 +30,3 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # applies in global placement only, so legalization still packs rows as A0's does
 TME_PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-
-# Hold margins by endpoint class, derived for C0 as A0's were (doc/plan.rst, Hold margins): the worst difference between
-# the global route stage's view and sign-off at any mode and corner among the endpoints within 50 ps of the margin,
-# plus a guard of 3 ps, rounded up. make c0-hold-margin on C0's first layout (A0's margins) and its whole sign-off
-# (runs/hold-margin-c0-1.txt), all at FF: D from a register -13.3 ps (func) and SI on one clock leaf -8.4 (shift) set
-# the base; SI across clock leaves -19.1 (shift), input ports -15.6 (func), SRAM inputs -21.5 (shift)
-export HOLD_SLACK_MARGIN      = 17
-export TME_HOLD_MARGIN_ACROSS = 23
-export TME_HOLD_MARGIN_PORT   = 19
-export TME_HOLD_MARGIN_SRAM   = 25
