@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The tag-matching engine ``tme`` is delivered as one flat hard block, once for
-each revision (A0 at 960 MHz, B0 at 1.0 GHz). It has one clock, one
+each revision (A0 at 960 MHz, B0 at 1.0 GHz, C0 at 1.1 GHz). It has one clock, one
 asynchronous reset, three valid/ready interfaces on three edges and full scan
 on the fourth. The ports and their behaviour are specified in *Interface of the
 tag-matching engine*. These notes give what you need to place the block in the
@@ -311,3 +311,30 @@ A0's clock tree: insertion delay 324.3 ps and skew 50.6 ps at SS, 244.4 and
 42.0 ps at TT, 199.4 and 39.8 ps at FF (``make b0-measure``), the same as A0.
 It changed 2,033 logic instances (2.11%): 49 resized and 1,984 swapped to
 another Vt; 2,000 of its cells (2.1%) are SLVT, and no cell was added.
+
+Revision C0
+-----------
+
+C0 is the same block for a faster part, at 1.1 GHz (909 ps): a new
+implementation of the same RTL in the A0 outline, with A0's pins (edge, order
+and place), SRAM places, power grid and bump sites, so the LEF abstract's
+outline and pins are A0's. Its cells, tree, wires, Liberty, netlist, SPEF and
+GDS are its own and must be taken from C0's views.
+
+Constraints
+   ``constraints/tme_c0_func.sdc`` (909 ps, setup uncertainty 27.3 ps, hold
+   uncertainty 8 ps) and ``constraints/tme_c0_shift.sdc`` (the 100 MHz shift
+   clock, as in A0). Every port keeps its share of the period (40, 50 and 45%),
+   so the absolute budgets are 909/1041.6 of A0's.
+Clock
+   From C0's routed layout (``make c0-measure``, ``runs/c0-signoff-1.rst``):
+   the earliest sink is an SRAM clock pin and the latest a register, at
+   264.0 and 325.5 ps at SS (skew 61.5 ps), 200.4 and 241.6 ps at TT, 165.7
+   and 197.5 ps at FF.
+Power
+   Sign-off power 91.2 mW at C0's workload (SRAMs 77.7 mW, standard cells
+   13.5 mW) and static drop 2.72% on VDD and 2.66% on VSS from the same bump
+   sites.
+Building the views
+   ``make c0-views`` writes them into ``build/c0/views``, ``make
+   views-check-c0`` reads them back; sign-off of C0 is ``make signoff-c0``.

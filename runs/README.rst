@@ -233,6 +233,38 @@ routing count is the sign-off routing check's. Area is standard cells only.
      - 0
      - 13,147
      - release-1.1.rst
+   * - C0 trial
+     - 78d3618, A0's settings at 909 ps
+     - global route stage (its repair done)
+     - -2.5 (-36.5 after the tree)
+     - -
+     - 11.0 after the tree
+     - 2 (M2 1, M4 1)
+     - -
+     - 13,553
+     - c0-trial.rst
+   * - C0 layout 1
+     - 78d3618 (attempt 3a)
+     - GDS, whole sign-off: all passed but record (no C0 row yet); the
+       second run with ``--record``: SIGNOFF PASS
+     - 45.9
+     - 0
+     - 11.6
+     - 0
+     - 0
+     - 12,989
+     - c0-signoff-1.rst
+   * - C0 layout 2
+     - 2a3086d (C0's hold margins)
+     - GDS, whole sign-off stopped after electrical failed (4 clock-gate
+       test-enable pins over the slew limit at SS); not kept
+     - 39.3
+     - 0
+     - 13.7
+     - 0
+     - 0
+     - 12,990
+     - c0-signoff-1.rst
 
 Bench runs that decided something are in ``bench-r2-2.rst`` and
 ``bench-r2-3.rst``. Layout breakdowns by class are ``breakdown-1.0.txt`` and ``breakdown-1.1.txt``
@@ -240,7 +272,10 @@ Bench runs that decided something are in ``bench-r2-2.rst`` and
 ``hold-margin-1.1.txt`` (``make hold-margin``), the repair buffers of release
 1.0 ``repair-buffers-1.0.txt``; the records of the area recovery's trials are
 ``a0-scan-order-1.rst``, ``a0-sram-clock-1.rst`` and
-``repair-placement-1.rst``. The cell count by unit is in ``doc/cell_count.rst``
+``repair-placement-1.rst``; C0's trial and placement attempts are in
+``c0-trial.rst`` (placed picture ``c0-trial-placed.png``), its layouts and
+checks in ``c0-signoff-1.rst``, its hold margin comparison in
+``hold-margin-c0-1.txt``. The cell count by unit is in ``doc/cell_count.rst``
 (``make cell-count``). Pictures:
 ``placed.png`` (placement of run recovery A0), ``layout.png`` and
 ``layout-small.png`` (routed, run recovery A0) and ``congestion.png`` (the RUDY
@@ -250,6 +285,7 @@ estimate of routing congestion over the routed layout of recovery A0); release
 1.1),
 ``recovery-1-a0-excerpt.txt`` and ``recovery-1-b0-excerpt.txt`` (run recovery),
 ``release-1.0-a0-excerpt.txt`` and ``release-1.0-b0-excerpt.txt`` (release
-1.0), ``signoff-excerpt.txt``, ``signoff-b0-excerpt.txt`` and
+1.0), ``c0-layout1-excerpt.txt`` and ``c0-layout2-excerpt.txt`` (C0's two
+whole runs), ``signoff-excerpt.txt``, ``signoff-b0-excerpt.txt`` and
 ``early-excerpt.txt`` (earlier runs), and the recorded figures in
 ``signoff.csv``.

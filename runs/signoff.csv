@@ -33,3 +33,20 @@ tme_b0,setup_slack_ns,0.057192
 tme_b0,synth_cells,63711
 tme_b0,timed_endpoints,69811
 tme_b0,wire_length_um,1.14704e+06
+tme_c0,bench_hdr_latency_excess_cycles,-1
+tme_c0,bench_pair_interval_cycles,4.343
+tme_c0,bench_spread_bin_pair_interval_cycles,4.616
+tme_c0,bench_spread_bin_settle_pairs,16
+tme_c0,cell_area_um2,12988.5
+tme_c0,core_area_um2,75528.7
+tme_c0,die_area_um2,77942.2
+tme_c0,excepted_endpoints,4
+tme_c0,exceptions,6
+tme_c0,hold_slack_ns,0.011144
+tme_c0,max_delays_ns,10.909
+tme_c0,period_ns,0.909
+tme_c0,power_mw,91.2425
+tme_c0,setup_slack_ns,0.043847
+tme_c0,synth_cells,67965
+tme_c0,timed_endpoints,69811
+tme_c0,wire_length_um,1.22519e+06

@@ -6,8 +6,9 @@ two ordered lists in eight 256x256 SRAMs, matches each incoming header against
 the posted receives in at most 7 cycles plus one per further row, and serves
 post, probe, matched probe, matched receive, cancel and configuration commands
 from the host. It is implemented flat in ASAP7, from Verilog RTL to GDS:
-revision A0 at 960 MHz, and revision B0 at 1.0 GHz by timing ECO rounds on the
-routed A0 database.
+revision A0 at 960 MHz, revision B0 at 1.0 GHz by timing ECO rounds on the
+routed A0 database, and revision C0 at 1.1 GHz (909 ps), a new implementation
+of the same RTL in the A0 outline.
 
 ![Routed A0 layout of release 1.1](runs/layout-small.png)
 
@@ -26,6 +27,20 @@ to 13,144.2 um2 (-9.0%) (`runs/breakdown-1.0.txt`,
 The RTL, the bench and the floorplan are release 1.0's. The table's figures
 come from the release run at commit 322e6da unless a row names another.
 
+**Revision C0 (release 1.2 in progress).** C0 is built by `make c0` from the
+same RTL with its own settings (`flow/c0.mk`: synthesis at 909 ps, LVT, RVT
+and SLVT, setup margin 20 ps, placement density 0.55 with one site of
+padding, C0's own hold margins) in `build/c0`; A0 and B0 keep theirs, and A0's
+final DEF from this tree equals release 1.1's byte for byte. C0's whole
+sign-off passes: SIGNOFF PASS tme_c0 (28 checks) with setup +43.8 ps at SS
+at 909 ps, hold +11.1 ps, 91.2 mW and IR drop 2.72% (VDD) and 2.66% (VSS),
+and every project check of C0 passes (measure, 16 scan chains, reset
+simulation, routed netlist proof, views); no ECO stage was needed, and the
+routed layout meets setup at SS down to 863.9 ps.
+Its figures in the table's C0 column come from development runs in the working
+checkout (`runs/c0-signoff-1.rst`, `runs/c0-trial.rst`), not yet from a
+release run; release 1.2's run from a fresh clone is open.
+
 **Release 1.1 is commit 66adf01** (`66adf010b99b2119c981d95657dbc1df743f3205`), which adds
 the records of this run to commit 322e6da, whose flow, scripts and
 configuration made it. Release 1.0 is commit 1e9c860. Releases are named by
@@ -36,9 +51,9 @@ commit in [doc/releases.rst](doc/releases.rst).
 | Document | Contents |
 |---|---|
 | [doc/interface.rst](doc/interface.rst) | Ports, operations, results, ordering rules, registers, reset: the contract to verify against |
-| [doc/plan.rst](doc/plan.rst) | The specification: pipeline, hazards, entry move, SRAM port schedule, clock tree as built, scan, floorplan, power grid, B0 rounds, cell count |
+| [doc/plan.rst](doc/plan.rst) | The specification: pipeline, hazards, entry move, SRAM port schedule, clock tree as built, scan, floorplan, power grid, B0 rounds, revision C0, cell count |
 | [doc/design_review.rst](doc/design_review.rst) | Review table: every finding, its fix and the test or run that shows it |
-| [doc/integration.rst](doc/integration.rst) | Notes for chip integration of both revisions: edges, budgets, clock, supplies and bump sites, scan, views |
+| [doc/integration.rst](doc/integration.rst) | Notes for chip integration of the three revisions: edges, budgets, clock, supplies and bump sites, scan, views |
 | [doc/releases.rst](doc/releases.rst) | Releases by commit: the runs their figures come from, what each closes and leaves open |
 | [runs/](runs/) | Run table and records, layout pictures, sign-off excerpts |
 | [tools/README.rst](tools/README.rst) | Which tool runs each step, and their versions |
@@ -46,36 +61,38 @@ commit in [doc/releases.rst](doc/releases.rst).
 ## Targets against measured results
 
 "Sign-off" is the whole `signoff` run of the release unless the row names
-another; "measure" is `make measure` (A0) or `make b0-measure` (B0) on the
-flow's extraction, in the same run.
+another; "measure" is `make measure` (A0), `make b0-measure` (B0) or `make
+c0-measure` (C0) on the flow's extraction, in the same run. C0's column comes
+from the development runs of `runs/c0-signoff-1.rst` on the layout that the
+flow of commit 78d3618 builds.
 
-| Target (statement of work) | A0, release 1.1 (322e6da) | B0, release 1.1 (rounds on that A0) | Release 1.0 (A0 / B0) | State |
-|---|---|---|---|---|
-| Clock: A0 1041.6 ps, B0 1000 ps, at SS 0.63 V 100 C with OCV, setup | sign-off +67.3 ps (36 of 36 slack items); measure +60.8 ps at SS | sign-off +57.2 ps at 1000 ps; measure +47.2 ps at SS | +69.1 / +41.1 ps | A0 met; B0 met |
-| Hold at FF and every corner | sign-off +14.0 ps; measure +14.3 ps at FF | sign-off +14.0 ps; measure +14.3 ps at FF | +12.6 / +13.5 ps | A0 met; B0 met |
-| B0 margin: A0's worst slack at 1000 ps, endpoints under 42 ps | +19.2 ps, 97 endpoints under 42 ps (measure) | - | +20.1 ps, 243 endpoints | reported |
-| Insertion delay <= 350 ps, skew <= 80 ps, SRAM clock pins included | 311.9 / 63.6 ps at SS, 233.8 / 46.1 at TT, 189.7 / 35.4 at FF (measure) | the same (b0-measure) | 324.3 / 50.6 ps at SS | met |
-| Rectangle near 1.3:1 at 48% utilization; die at most 79,000 um2 | core 313.25 x 241.11 um (1.299:1), die 77,942 um2; 47.1% routed (measure), down 1.7 points with the area | the A0 outline | 48.8% routed | met |
-| Hold-repair cells at most 9,356 and 753 um2 (release 1.1) | 3,390 cells, 207.2 um2 (`make breakdown` on the release layout, `runs/breakdown-1.1.txt`) | - | 18,712, 1,505.7 um2 | met |
-| Standard-cell area at most 13,725 um2, taps and fill left out (release 1.1) | 13,144.2 um2, 81,125 logic instances | 13,146.6 um2 (sign-off size) | 14,448.3 um2, 96,459 | met |
-| Power no higher than release 1.0's | sign-off 85.6 mW | sign-off 87.2 mW | 85.8 / 87.3 mW | met |
-| SLVT at most 25% of cells | 0 of 81,125 cells | 2,000 of 81,125 (2.5%) | 0 / 2.1% | met |
-| At most 4% of instances changed by the ECO rounds | - | 2,062 of 81,125 logic instances (2.54%), limit 3,245 (`make eco-count`) | 2,033 of 96,459 (2.11%) | met |
-| Signals on M1 to M7, grid on M8 and M9 | routing check passes | routing check passes | passes | met |
-| DRC (kit deck, no class beyond a stock block's) | no marker (sign-off drc, 160 of 800 windows); on the same layout seeds 1 to 4: PASS for each, 160 windows each, 314 distinct windows of 800 with the default draw (`runs/drc-windows-1.1.txt`, run recovery) | no marker (sign-off drc) | no marker | met |
-| Global route without overflow before detailed routing | 0 tracks; the flow stops otherwise | - | 0 | met |
-| Static IR drop within 3% per rail, also at B0's power | VDD 2.46%, VSS 2.41% (`scripts/ir_report.py`) | VDD 2.55%, VSS 2.49% at B0's 87.2 mW | 2.47 / 2.41%; 2.55 / 2.49% | met |
-| Slew, capacitance, fanout limits, port buffers | electrical 13 of 13 in both modes at every corner | electrical 13 of 13 | 13 of 13 | met |
-| Full scan, 16 chains | 16 chains of 1,013 or 1,014 flops shift a pattern through (`make scan-test`) | the same chains (the rounds resize, swap and move cells, none added or removed) | 16 chains | met |
-| No control output unknown after reset (four-state simulation) | `make reset-sim` passes on the RTL and the final netlist | - | passes | met |
-| Netlist proved equal | `make equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); sign-off equiv and rtl pass | rounds 1 and 2 equal to A0's routed netlist, register by register (`make eco-equiv`) | as now | met |
-| About 50,000 cells | 63,711 after flat synthesis at `N_SEARCH` = 3, the allowed value nearest 50,000 (plan corrected; by unit in `doc/cell_count.rst`) | same netlist | same | corrected |
-| One header and one post every 5 cycles (bins up to 16 entries) | 4.343 cycles per pair (sign-off bench) | same RTL | same | met |
-| The same rate on a bin spread over eight rows (R2-3) | 4.616 cycles per pair over the steady window, settled after 16 pairs (entry move) | same RTL | same | met |
-| Header result within 7 + rows - 1 cycles | worst excess -1 (sign-off bench) | same RTL | same | met |
-| Port budgets 40/50/45% of the period, drivers and loads | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass | pass | met |
-| Bench, coverage, mutants | bench 15 of 15 items (12 runs), coverage passes; mutants 28 of 30 over all modules and 18 of 20 in control logic; the four survivors have the argument why no input tells them from the design (rows MUT-1, MUT-17, MUT-91, MUT-107 in `doc/design_review.rst`) | same RTL | 28 of 30, 18 of 20 | met |
-| Whole sign-off | SIGNOFF PASS, 27 checks, fresh clone (`runs/release-1.1-a0-excerpt.txt`) | SIGNOFF PASS, 28 checks, fresh clone (`runs/release-1.1-b0-excerpt.txt`) | SIGNOFF PASS both, fresh clone | met |
+| Target (statement of work) | A0, release 1.1 (322e6da) | B0, release 1.1 (rounds on that A0) | C0, 909 ps (development run, commit 78d3618) | Release 1.0 (A0 / B0) | State |
+|---|---|---|---|---|---|
+| Clock: A0 1041.6 ps, B0 1000 ps, C0 909 ps, at SS 0.63 V 100 C with OCV, setup | sign-off +67.3 ps (36 of 36 slack items); measure +60.8 ps at SS | sign-off +57.2 ps at 1000 ps; measure +47.2 ps at SS | sign-off +43.8 ps at 909 ps (36 of 36 slack items); measure +45.9 ps at SS; shortest period met at SS 863.9 ps (`make c0-shortest-period`) | +69.1 / +41.1 ps | A0 met; B0 met; C0 met |
+| Hold at FF and every corner | sign-off +14.0 ps; measure +14.3 ps at FF | sign-off +14.0 ps; measure +14.3 ps at FF | sign-off +11.1 ps; measure +11.6 ps at FF | +12.6 / +13.5 ps | A0 met; B0 met; C0 met |
+| B0 margin: A0's worst slack at 1000 ps, endpoints under 42 ps | +19.2 ps, 97 endpoints under 42 ps (measure) | - | - | +20.1 ps, 243 endpoints | reported |
+| Insertion delay <= 350 ps, skew <= 80 ps, SRAM clock pins included | 311.9 / 63.6 ps at SS, 233.8 / 46.1 at TT, 189.7 / 35.4 at FF (measure) | the same (b0-measure) | 325.5 / 61.5 ps at SS, 241.6 / 41.2 at TT, 197.5 / 31.8 at FF (c0-measure) | 324.3 / 50.6 ps at SS | met; C0 met |
+| Rectangle near 1.3:1 at 48% utilization; die at most 79,000 um2 | core 313.25 x 241.11 um (1.299:1), die 77,942 um2; 47.1% routed (measure), down 1.7 points with the area | the A0 outline | the A0 outline, die 77,942 um2; 47.2% routed (sign-off), 46.9% (c0-measure) | 48.8% routed | met; C0 met |
+| Hold-repair cells at most 9,356 and 753 um2 (release 1.1) | 3,390 cells, 207.2 um2 (`make breakdown` on the release layout, `runs/breakdown-1.1.txt`) | - | 4,208 cells, 255.7 um2 (`make c0-breakdown`, `runs/breakdown-c0-1.txt`; reported, not bound for C0) | 18,712, 1,505.7 um2 | met; C0 reported |
+| Standard-cell area at most 13,725 um2, taps and fill left out (release 1.1) | 13,144.2 um2, 81,125 logic instances | 13,146.6 um2 (sign-off size) | 12,988.5 um2, 81,690 cells (c0-measure; reported, not bound for C0) | 14,448.3 um2, 96,459 | met; C0 reported |
+| Power no higher than release 1.0's | sign-off 85.6 mW | sign-off 87.2 mW | sign-off 91.2 mW: SRAMs 77.7 (29.2 from their Liberty at the workload, 48.5 the specification's fixed figures), standard cells 13.5 | 85.8 / 87.3 mW | met; C0 reported (plan: 93 mW or less) |
+| SLVT at most 25% of cells | 0 of 81,125 cells | 2,000 of 81,125 (2.5%) | 12,393 of 81,690 cells (15.2%, c0-measure) | 0 / 2.1% | met; C0 met |
+| At most 4% of instances changed by the ECO rounds | - | 2,062 of 81,125 logic instances (2.54%), limit 3,245 (`make eco-count`) | - (C0 is a new implementation, not an ECO) | 2,033 of 96,459 (2.11%) | met |
+| Signals on M1 to M7, grid on M8 and M9 | routing check passes | routing check passes | routing check passes | passes | met; C0 met |
+| DRC (kit deck, no class beyond a stock block's) | no marker (sign-off drc, 160 of 800 windows); on the same layout seeds 1 to 4: PASS for each, 160 windows each, 314 distinct windows of 800 with the default draw (`runs/drc-windows-1.1.txt`, run recovery) | no marker (sign-off drc) | no marker (sign-off drc, 160 of 800 windows) | no marker | met; C0 met |
+| Global route without overflow before detailed routing | 0 tracks; the flow stops otherwise | - | 0 tracks (attempt 3a of `runs/c0-trial.rst`); the flow stops otherwise | 0 | met; C0 met |
+| Static IR drop within 3% per rail, also at B0's power | VDD 2.46%, VSS 2.41% (`scripts/ir_report.py`) | VDD 2.55%, VSS 2.49% at B0's 87.2 mW | VDD 2.72%, VSS 2.66% at C0's 91.2 mW | 2.47 / 2.41%; 2.55 / 2.49% | met; C0 met |
+| Slew, capacitance, fanout limits, port buffers | electrical 13 of 13 in both modes at every corner | electrical 13 of 13 | electrical 13 of 13 | 13 of 13 | met; C0 met |
+| Full scan, 16 chains | 16 chains of 1,013 or 1,014 flops shift a pattern through (`make scan-test`) | the same chains (the rounds resize, swap and move cells, none added or removed) | 16 chains shift a pattern through (`make c0-scan-test`) | 16 chains | met; C0 met |
+| No control output unknown after reset (four-state simulation) | `make reset-sim` passes on the RTL and the final netlist | - | `make c0-reset-sim` passes on the RTL and the final netlist | passes | met; C0 met |
+| Netlist proved equal | `make equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); sign-off equiv and rtl pass | rounds 1 and 2 equal to A0's routed netlist, register by register (`make eco-equiv`) | `make c0-equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); sign-off equiv and rtl pass | as now | met; C0 met |
+| About 50,000 cells | 63,711 after flat synthesis at `N_SEARCH` = 3, the allowed value nearest 50,000 (plan corrected; by unit in `doc/cell_count.rst`) | same netlist | 67,965 after flat synthesis at 909 ps (sign-off size) | same | corrected |
+| One header and one post every 5 cycles (bins up to 16 entries) | 4.343 cycles per pair (sign-off bench) | same RTL | 4.343 cycles per pair (sign-off bench at C0) | same | met; C0 met |
+| The same rate on a bin spread over eight rows (R2-3) | 4.616 cycles per pair over the steady window, settled after 16 pairs (entry move) | same RTL | 4.616 cycles per pair (sign-off bench at C0) | same | met; C0 met |
+| Header result within 7 + rows - 1 cycles | worst excess -1 (sign-off bench) | same RTL | worst excess -1 (sign-off bench at C0) | same | met; C0 met |
+| Port budgets 40/50/45% of the period, drivers and loads | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass at 909 ps | pass | met; C0 met |
+| Bench, coverage, mutants | bench 15 of 15 items (12 runs), coverage passes; mutants 28 of 30 over all modules and 18 of 20 in control logic; the four survivors have the argument why no input tells them from the design (rows MUT-1, MUT-17, MUT-91, MUT-107 in `doc/design_review.rst`) | same RTL | bench 15 of 15, coverage, mutants 28 of 30 and 18 of 20 (C0 sign-off) | 28 of 30, 18 of 20 | met; C0 met |
+| Whole sign-off | SIGNOFF PASS, 27 checks, fresh clone (`runs/release-1.1-a0-excerpt.txt`) | SIGNOFF PASS, 28 checks, fresh clone (`runs/release-1.1-b0-excerpt.txt`) | SIGNOFF PASS, 28 checks (`make signoff-c0 SIGNOFF_FLAGS=--record`, `runs/c0-layout1-record-excerpt.txt`); in the working checkout, not yet a release run | SIGNOFF PASS both, fresh clone | met; C0 met (development run) |
 
 ## Building
 
@@ -97,7 +114,16 @@ when they change.
 | `make signoff-all` | A0: the whole sign-off run, then the proof of the routed netlist against the RTL, the measurements, the scan test, the reset simulation and the IR report per rail |
 | `make signoff-b0` | The whole sign-off run of B0 |
 | `make signoff-all-b0` | B0: the ECO rounds from A0's layout and sign-off parasitics, the count, the proof, the whole sign-off run, the measurements and the IR report |
-| `make signoff` | Both revisions from the RTL to GDS, both sign-off runs, the project's checks, and the views of both read back |
+| `make signoff` | All three revisions from the RTL to GDS: the A0 and B0 chain (A0's build and sign-off, then B0's rounds, sign-off and checks with A0's checks beside them, then the views of both read back) and C0's build, sign-off, checks and views check side by side, each step printed with its start and end; the logs are `build/signoff-chain.log` and `build/signoff-c0-chain.log` |
+| `make c0` | Revision C0 from the RTL to GDS in `build/c0` (`C0_BUILD`) at 7 threads (`C0_THREADS`) |
+| `make c0-TARGET` | Any target above for C0, in its build folder with its settings, constraints and sign-off configuration: `c0-synth`, `c0-place`, `c0-grt`, `c0-route`, `c0-views`, `c0-measure`, `c0-scan-test`, `c0-reset-sim`, `c0-equiv-routed`, `c0-hold-margin`, `c0-sram-timing`, `c0-shortest-period`, `c0-breakdown`, `c0-picture` ... |
+| `make signoff-c0` | The whole sign-off run of C0 (`signoff/tme_c0.toml`) into `build/signoff-c0` |
+| `make signoff-all-c0` | C0: the whole sign-off run and the checks after it (`make checks`: routed netlist proof, measurements, scan test, reset simulation, IR report) |
+| `make views-check-c0` | Every view of C0 read back by the tool that uses it |
+| `make grt` | The global route stage alone (its repair and the overflow check), for trials judged before detailed routing |
+| `make path-classes` | Worst setup slack at SS by path class (register, SRAM, port to register, SRAM, port) of a stage database, routed again as the global route stage routes it (`PATH_CLASSES_ODB`, `PATH_CLASSES_PARASITICS`) |
+| `make shortest-period` | The shortest period at which the routed layout meets setup at SS, by bisection on sign-off's SS parasitics (else the hand-off SPEF) |
+| `make grt-picture` | Pictures of the tree stage's DEF with the global router's congestion map |
 | `make grt-check-fault` | The global route overflow check, seen to stop on a route with half of every layer held back |
 | `make equiv-routed` | The routed netlist (`6_final.odb`) proved equal to the RTL; `make equiv-routed-fault` shows the check finding an inverted register input |
 | `make reset-sim` | Four-state reset simulation of the RTL and of the final netlist |
@@ -125,7 +151,8 @@ TME_SCAN_ORDER=0 TME_HOLD_CELLS=` build release 1.0's layout again (one hold
 margin of 25 ps, the SRAM clock buffers beside the nearest leaf buffer, the
 scan order of the stitch, buffers only for hold).
 `TME_PLACE_DENSITY` and `TME_GPL_NET_WEIGHT_MAX` are placement trials whose
-defaults are release 1.0's (`runs/repair-placement-1.rst`).
+defaults are release 1.0's (`runs/repair-placement-1.rst`); C0 sets its own
+density in `flow/c0.mk`.
 
 ## Test
 
@@ -139,13 +166,36 @@ breakdown on a small layout and on its bad inputs (`make breakdown-tiny`,
 `make breakdown-fault`), the hold margin comparison on a sign-off folder
 with a corner missing (`make hold-margin-fault`), and the four-state reset
 simulation of the RTL with its fault case. CI in a fresh clone of commit
-322e6da with an empty HOME: 12 passed, 0 failed, 1,430 s
-(`runs/release-1.1.rst`).
+105c640 with an empty HOME: 12 passed, 0 failed, 17 min 36 s; in a fresh
+clone of 322e6da for release 1.1: 12 passed, 0 failed,
+1,430 s (`runs/release-1.1.rst`). CI builds only A0; C0's checks run with
+`make signoff-all-c0`.
 
 ## Open items
 
 What is open, with its reason:
 
+- **Release 1.2's run has not been made**: C0's figures come from
+  development runs in the working checkout (`runs/c0-signoff-1.rst`); the
+  fresh-clone `make signoff SIGNOFF_FLAGS=--record` of all three revisions,
+  with A0's final DEF compared byte for byte with release 1.1's and B0's
+  `frozen` on its committed list (review rows CR-2 and CR-3), is open. The
+  new `make signoff` (the A0 and B0 chain and C0 side by side) has been run
+  only in its parts, not as a whole.
+- **C0's own hold margins are not applied**: `make c0-hold-margin` on C0's
+  layout gives base 17 ps, 23 across clock leaves, 19 at input ports and
+  25 at SRAM inputs (doc/plan.rst, Revision C0, Hold margins); the layout
+  built with them failed sign-off's electrical check on four clock-gate
+  test-enable pins (slew 0.328 ns at SS against 0.32 ns), and its sign-off
+  was stopped there. C0 keeps A0's margins, with which its sign-off hold is
+  +11.1 ps.
+- **C0's power is mostly the SRAMs**: of 91.2 mW, 77.7 mW is the SRAMs'
+  (29.2 mW from their Liberty views at the workload, 48.5 mW the
+  specification's fixed figures that sign-off adds) and 13.5 mW the
+  standard cells.
+- **C0's sign-off rtl is not a full proof either**: 56 of 50,982 compare
+  points rest on random cycles; `make c0-equiv-routed` decides every point
+  (EQUIVALENT).
 - **B0's list of moved cells is a committed file**: `[frozen] except` in
   `signoff/tme_b0.toml` names the cells that B0's rounds may move; `make
   b0-frozen` writes it and it is committed, but `make signoff` does not write
@@ -206,7 +256,9 @@ What is open, with its reason:
   --only drc --seed N` for seeds 1 to 4 gave PASS for each, 160 windows
   each, 314 distinct windows of 800 with the default draw
   (`runs/drc-windows-1.1.txt`, `runs/recovery-1.rst`); 486 windows have not
-  been checked.
+  been checked. C0's sign-off drc ran 160 windows with the default draw, and
+  `signoff run signoff/tme_c0.toml --only drc --seed 2` another draw of 160:
+  PASS (`runs/c0-signoff-1.rst`).
 - A whole sign-off run takes 70 to 100 minutes here, most of it in drc and in
   the timing audit of the constraints; the configurations set `patience = 6`
   since that audit ran past 60 minutes on a loaded machine. `make signoff`
@@ -223,7 +275,9 @@ drop per rail (`scripts/ir_report.py`), the global route overflow check
 layout breakdown by class (`make breakdown`), the hold margin comparison
 (`make hold-margin`), the SRAM timing report (`make sram-timing`), the repair
 buffer report (`make repair-buffers`), the windows of a drc run (`make
-drc-windows`) and the views check (`make views-check`). Each of them is seen
+drc-windows`), the views check (`make views-check`, `make views-check-c0`),
+the slack by path class (`make path-classes`) and the shortest period met
+(`make shortest-period`). Each of them is seen
 to fail on a bad input (`make test-checks`, `make scan-test-fault`, `make
 reset-sim-fault`, `tests/cases/ir_over`, `make grt-check-fault`, `make
 eco-count-fault`, `make views-check-fault`, `make breakdown-fault`, `make
