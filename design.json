@@ -45,11 +45,11 @@
       "+test=one_comm",
       "+test=random",
       "+test=random +seed=2",
-      "+test=backpressure+egress_order",
+      "+test=backpressure+egress_order+stall_latency",
       "+test=backpressure +seed=2",
       "+test=full_bins",
-      "+test=handles",
-      "+test=config",
+      "+test=handles+cancel_stream",
+      "+test=config+cancel_fair",
       "+test=seq_wrap+urgent_order+merge_forward",
       "+test=reset +seed=2"
     ],

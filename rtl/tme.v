@@ -54,6 +54,7 @@ module tme #(
 
   // Ingress
   wire           hdr_admit;
+  wire           hdr_refused;
   wire           hdr_accept;
   wire           hdr_pending;
   wire [4:0]     hdr_bin_q;
@@ -401,6 +402,7 @@ module tme #(
     .cmd_arg       (cmd_arg),
     .hdr_admit     (hdr_admit),
     .hdr_accept    (hdr_accept),
+    .hdr_refused   (hdr_refused),
     .hdr_pending   (hdr_pending),
     .hdr_bin_q     (hdr_bin_q),
     .hdr_comm_q    (hdr_comm_q),
@@ -430,6 +432,7 @@ module tme #(
     .hdr_tag              (hdr_tag_q),
     .hdr_msg_id           (hdr_msg_id_q),
     .hdr_admit            (hdr_admit),
+    .hdr_refused          (hdr_refused),
     .cmd_pending          (cmd_pending),
     .cmd_bin              (cmd_bin_q),
     .cmd_op               (cmd_op_q),

@@ -43,7 +43,7 @@ module tme_egress #(
   input             cmd_issued,
   output reg        cmd_credit,
   input             hdr_issued,
-  output reg        hdr_room,
+  output            hdr_room,
   input      [31:0] urgent_bins,
 
   // Result port
@@ -89,7 +89,13 @@ module tme_egress #(
   reg                    new_eligible;
   reg                    pick_new;
   reg                    pick_side;
-  reg                    any_header;
+  reg  [SLOTS-1:0]       oldest_header;
+  reg  [SLOTS-1:0]       header_blocker;
+  reg  [SLOTS-1:0]       new_blocker;
+  reg                    header_waiting;
+  reg                    oldest_eligible;
+  reg                    new_header;
+  reg                    new_header_blocked;
   reg                    any_command;
   reg                    any_urgent;
   reg                    new_command_class;
@@ -118,6 +124,7 @@ module tme_egress #(
   reg  [1:0]             cmd_count_next;
   reg  [2:0]             hdr_count;
   reg  [2:0]             hdr_count_next;
+  reg                    hdr_slots_free;
 
   // Pack the decision
   assign dec_header_payload = {dec_kind[1:0], dec_comm, dec_src, dec_tag, dec_msg_id, dec_seq};
@@ -211,18 +218,33 @@ module tme_egress #(
     end
   end
 
-  // Pick the oldest header
+  // Header results leave in decision order. When the oldest waiting header
+  // result is held back by older command results of its bin, the oldest of
+  // those goes first, ahead of later header results.
   always @(*) begin
-    any_header = new_eligible & dec_is_header;
-    for (i = 0; i < HEADER_SLOTS; i = i + 1) begin
-      header_taken[i] = slot_eligible[i];
-      for (j = 0; j < HEADER_SLOTS; j = j + 1) begin
-        header_taken[i] = header_taken[i] & ~(slot_older[i*SLOTS+j] & slot_eligible[j]);
+    header_waiting = |slot_valid[HEADER_SLOTS-1:0];
+    for (i = 0; i < SLOTS; i = i + 1) begin
+      oldest_header[i] = 1'b0;
+      if (i < HEADER_SLOTS) begin
+        oldest_header[i] = slot_valid[i];
+        for (j = 0; j < HEADER_SLOTS; j = j + 1) begin
+          oldest_header[i] = oldest_header[i] & ~(slot_older[i*SLOTS+j] & slot_valid[j]);
+        end
       end
-      any_header = any_header | slot_eligible[i];
     end
-    for (i = HEADER_SLOTS; i < SLOTS; i = i + 1) begin
-      header_taken[i] = 1'b0;
+    oldest_eligible = |(oldest_header & slot_eligible);
+    new_header = dec_valid & dec_is_header;
+    new_header_blocked = new_header & new_blocked;
+    for (i = 0; i < SLOTS; i = i + 1) begin
+      header_blocker[i] = 1'b0;
+      new_blocker[i] = 1'b0;
+      if (i >= HEADER_SLOTS) begin
+        for (j = 0; j < HEADER_SLOTS; j = j + 1) begin
+          header_blocker[i] = header_blocker[i] | (oldest_header[j] & blocks[j*SLOTS+i]);
+        end
+        header_blocker[i] = header_blocker[i] & slot_eligible[i];
+        new_blocker[i] = new_header_blocked & slot_eligible[i] & (slot_bin[i*5 +: 5] == dec_bin);
+      end
     end
   end
 
@@ -249,12 +271,21 @@ module tme_egress #(
     end
   end
 
-  // Rank headers, urgent commands, side results, other commands.
-  // A new decision with nothing ahead of it goes straight to the output.
+  // Rank header results and the command results that hold them back, then
+  // urgent commands, side results, other commands. A new decision with
+  // nothing ahead of it goes straight to the output.
   always @(*) begin
-    if (any_header) begin
-      pick_slot = header_taken;
-      pick_new = new_eligible & dec_is_header & ~(|slot_eligible[HEADER_SLOTS-1:0]);
+    if (header_waiting) begin
+      pick_slot = oldest_eligible ? oldest_header : header_blocker;
+      pick_new = 1'b0;
+      pick_side = 1'b0;
+    end else if (new_header & ~new_blocked) begin
+      pick_slot = {SLOTS{1'b0}};
+      pick_new = 1'b1;
+      pick_side = 1'b0;
+    end else if (new_header_blocked) begin
+      pick_slot = new_blocker;
+      pick_new = 1'b0;
       pick_side = 1'b0;
     end else if (any_urgent | (any_command & ~side_valid)) begin
       pick_slot = command_taken;
@@ -277,9 +308,9 @@ module tme_egress #(
   end
 
   assign out_free = ~res_valid | res_ready;
-  assign load = out_free & (any_header | any_command | side_valid);
-  assign header_leaves = load & any_header;
-  assign command_leaves = load & ~any_header & (any_command | side_valid);
+  assign load = out_free & (header_waiting | new_header | any_command | side_valid);
+  assign header_leaves = load & (header_waiting ? oldest_eligible : (new_header & ~new_blocked));
+  assign command_leaves = load & ~header_leaves;
 
   // Choose free slots for a decision
   always @(*) begin
@@ -427,11 +458,15 @@ module tme_egress #(
   always @(posedge clk) begin
     if (rst) begin
       hdr_count <= 3'd0;
-      hdr_room <= 1'b1;
+      hdr_slots_free <= 1'b1;
     end else begin
       hdr_count <= hdr_count_next;
-      hdr_room <= hdr_count_next < HEADER_SLOTS;
+      hdr_slots_free <= hdr_count_next < HEADER_SLOTS;
     end
   end
+
+  // A header is admitted only while no header result waits in the slots, so
+  // that at most the command results and the headers in flight go ahead of it.
+  assign hdr_room = hdr_slots_free & ~header_waiting;
 
 endmodule

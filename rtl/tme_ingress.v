@@ -27,6 +27,7 @@ module tme_ingress (
   // Header to issue
   input             hdr_admit,
   output            hdr_accept,
+  output reg        hdr_refused,
   output reg        hdr_pending,
   output reg [4:0]  hdr_bin_q,
   output reg [15:0] hdr_comm_q,
@@ -61,11 +62,13 @@ module tme_ingress (
   always @(posedge clk) begin
     if (rst) begin
       hdr_ready <= 1'b0;
+      hdr_refused <= 1'b0;
       hdr_pending <= 1'b0;
       cmd_ready <= 1'b0;
       cmd_pending <= 1'b0;
     end else begin
       hdr_ready <= hdr_admit & ~hdr_accept;
+      hdr_refused <= hdr_valid & ~hdr_ready;
       hdr_pending <= hdr_accept;
       cmd_ready <= ~cmd_pending_next;
       cmd_pending <= cmd_pending_next;

@@ -14,6 +14,7 @@ module tme_issue #(
   input      [31:0]         hdr_tag,
   input      [27:0]         hdr_msg_id,
   output                    hdr_admit,
+  input                     hdr_refused,
 
   // Command register
   input                     cmd_pending,
@@ -123,6 +124,8 @@ module tme_issue #(
   localparam OP_CONFIG_WRITE = 3'd6;
   localparam OP_HEADER = 3'd7;
 
+  localparam HOLD_LIMIT = 4'd8;
+
   localparam CMD_ERROR = 4'd0;
   localparam MPROBE_NO_HANDLE = 4'd10;
 
@@ -132,6 +135,9 @@ module tme_issue #(
   reg  [2:0] prq_free_count;
   reg        umq_free;
   reg        cancel_in_flight;
+  reg        header_turn;
+  reg  [3:0] refused_count;
+  reg        commands_held;
 
   wire       hdr_overflow;
   wire       cmd_overflow;
@@ -147,6 +153,7 @@ module tme_issue #(
   wire       umq_issue;
   wire       prq_alloc_now;
   wire       move_hold;
+  wire       cancel_waiting;
 
   // Free contexts
   always @(*) begin
@@ -186,17 +193,57 @@ module tme_issue #(
 
   // A configuration command waits for every earlier command to be decided
   // and for the counter events of the last decision to land.
-  // A cancel leaves one context for a header and never issues beside one.
+  // A cancel leaves one context for a header, never issues beside one, and
+  // after a cancel the next waits until hdr_ready has been high once.
   assign can_issue = no_handle
                    | (is_search & umq_free & (~is_mprobe | reserve_ok))
-                   | (is_cancel & (prq_free_count >= 3'd2) & ~hdr_pending)
+                   | (is_cancel & (prq_free_count >= 3'd2) & ~hdr_pending & ~header_turn)
                    | (cmd_op == OP_MRECV)
                    | (is_config & ~(|umq_ctx_valid) & ~cancel_in_flight & ~events_pending)
                    | (cmd_op == 3'd7);
   // A search of the list and bin that waits for a move's switch stays here
   assign move_hold = move_hold_commands & (cmd_bin == move_bin) & (move_list ? is_search : is_cancel);
-  assign cmd_issue = cmd_pending & cmd_credit & ~side_busy & ~prq_seq_write_busy & ~umq_seq_write_busy & can_issue & ~move_hold;
+  assign cmd_issue = cmd_pending & cmd_credit & ~side_busy & ~prq_seq_write_busy & ~umq_seq_write_busy & can_issue & ~move_hold
+                   & ~(commands_held & ~is_cancel);
   assign cancel_issue = cmd_issue & is_cancel;
+
+  // A cancel that waits only for PRQ contexts or for the header of the last
+  // cycle, and whose turn it is, holds headers back until it issues.
+  assign cancel_waiting = cmd_pending & is_cancel & cmd_credit & ~side_busy & ~prq_seq_write_busy & ~umq_seq_write_busy & ~move_hold & ~header_turn;
+
+  // A header refused for HOLD_LIMIT cycles in a row stops the issue of
+  // commands other than cancels until hdr_ready has been high for a cycle.
+  always @(posedge clk) begin
+    if (rst) begin
+      refused_count <= 4'd0;
+    end else if (~hdr_refused) begin
+      refused_count <= 4'd0;
+    end else if (refused_count != HOLD_LIMIT) begin
+      refused_count <= refused_count + 4'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      commands_held <= 1'b0;
+    end else if (hdr_admit) begin
+      commands_held <= 1'b0;
+    end else if (refused_count == HOLD_LIMIT) begin
+      commands_held <= 1'b1;
+    end
+  end
+
+  // Headers and cancels take turns: a cancel gives the turn to the headers,
+  // and the headers give it back once hdr_ready has been high for a cycle.
+  always @(posedge clk) begin
+    if (rst) begin
+      header_turn <= 1'b0;
+    end else if (cancel_issue) begin
+      header_turn <= 1'b1;
+    end else if (hdr_admit) begin
+      header_turn <= 1'b0;
+    end
+  end
   assign umq_issue = cmd_issue & is_search & ~no_handle;
 
   assign cmd_pop = cmd_issue;
@@ -258,7 +305,7 @@ module tme_issue #(
                    & umq_pending_low
                    & hdr_room
                    & ~prq_command_waiting
-                   & ~cancel_issue
+                   & ~cancel_waiting
                    & ~move_hold_headers;
 
   // At most two rows

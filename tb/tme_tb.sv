@@ -37,7 +37,9 @@ class tme_bench;
   int command_gap_percent;
   int result_stall_percent;
   int result_long_stall_percent;
+  int result_burst_percent;
   bit result_force_stall;
+  bit trace_cases;
 
   // BIN_SELECT once every queued command is taken
   bit [5:0] queued_select;
@@ -65,6 +67,10 @@ class tme_bench;
   int command_wait_run;
   int command_wait_worst;
 
+  // Longest run of cycles with a header offered and not taken
+  int header_wait_run;
+  int header_wait_worst;
+
   function new(int seed, string name);
     sb = new();
     cycle = 0;
@@ -81,6 +87,8 @@ class tme_bench;
     command_valid_cycles = 0;
     command_wait_run = 0;
     command_wait_worst = 0;
+    header_wait_run = 0;
+    header_wait_worst = 0;
     for (int g = 0; g < 17; g++) begin
       race_header_first[g] = 0;
       race_post_first[g] = 0;
@@ -93,7 +101,9 @@ class tme_bench;
     command_gap_percent = 0;
     result_stall_percent = 0;
     result_long_stall_percent = 0;
+    result_burst_percent = 0;
     result_force_stall = 0;
+    trace_cases = $test$plusargs("trace_cases");
     reset_request = 0;
     traffic_defaults();
   endfunction
@@ -2397,6 +2407,247 @@ class tme_bench;
     $display("merge_forward: 8 gaps between a stored post and a header of seven PRQ rows");
   endtask
 
+
+  // ---------------------------------------------------------------------------
+  // Header admission under command streams and after result stalls
+  // (tests cancel_stream, cancel_fair and stall_latency)
+  // ---------------------------------------------------------------------------
+
+  // Longest time, in cycles, that commands may keep hdr_ready low while a
+  // header is offered (interface, Headers)
+  localparam int HEADER_HOLD_BOUND = 32;
+
+  // Longest time from a cancel's acceptance to its result while headers are
+  // offered at the full rate and res_ready is high (interface, Commands)
+  localparam int CANCEL_BOUND = 40;
+
+  // Drawn cases of a header accepted around the end of a result stall
+  localparam int STALL_CASES = 1000;
+
+  // PRQ bin 3 holds receives in the given number of rows; a receive of
+  // communicator 0x0801, source 1 and tags from 0 fills the rows in order
+  task cancel_bin_setup(int rows);
+    drain_bin(3);
+    for (int i = 0; i < ROW_ENTRIES * (rows - 1) + 1; i++) void'(post(16'h0801, 24'h1, 32'(i)));
+    wait_idle();
+  endtask
+
+  // A cancel of bin 3 every given number of cycles, each of communicator
+  // 0x1007, which no receive holds, while headers of bins 8 to 15 with
+  // communicators that no receive holds are offered in every cycle.
+  task cancel_stream_case(int rows, int every, int cancels);
+    int sent;
+    int serials[$];
+    int accepted_headers;
+    int first_header;
+    longint start;
+    result_t r;
+    cancel_bin_setup(rows);
+    for (int b = 8; b < 16; b++) drain_bin(b);
+    start = cycle;
+    first_header = sb.headers.size();
+    for (int i = 0; i < cancels; i++) serials.push_back(cancel(16'h1007, 22'(rng.range(0, 4000)), every * i));
+    header_wait_run = 0;
+    header_wait_worst = 0;
+    sent = 0;
+    while (sb.commands.size() == 0 || !command_ids.exists(serials[cancels - 1])) begin
+      if (header_fifo.size() < 2) begin
+        void'(header(comm_in_bin(8 + sent % 8, 16'h4000 + 16'(sent)), 24'h1, 32'(sent)));
+        sent++;
+      end
+      tick();
+    end
+    foreach (serials[i]) expect_command(serials[i], CANCEL_NOT_FOUND, "cancel_stream: cancel of a communicator that no receive holds");
+    wait_idle();
+    accepted_headers = sb.headers.size() - first_header;
+    $display("cancel_stream: PRQ bin 3 of %0d rows, a cancel every %0d cycles: %0d cancels and %0d headers in %0d cycles, headers waited at most %0d cycles (bound %0d)",
+             rows, every, cancels, accepted_headers, cycle - start, header_wait_worst, HEADER_HOLD_BOUND);
+    if (header_wait_worst > HEADER_HOLD_BOUND) begin
+      sb.fail($sformatf("cancel_stream: a header offered for %0d cycles under a cancel stream on %0d rows, one every %0d cycles (bound %0d)",
+                        header_wait_worst, rows, every, HEADER_HOLD_BOUND));
+    end
+    drain_bin(3);
+    for (int b = 8; b < 16; b++) drain_bin(b);
+  endtask
+
+  // Posts of bins 0 to 7 that find no message, one offered in every cycle,
+  // while headers of bins 8 to 15 are offered in every cycle: the PRQ
+  // inserts of the posts must not keep hdr_ready low without a bound.
+  task post_stream_case(int posts);
+    int first_header;
+    longint start;
+    int sent;
+    for (int b = 0; b < 16; b++) drain_bin(b);
+    start = cycle;
+    first_header = sb.headers.size();
+    header_wait_run = 0;
+    header_wait_worst = 0;
+    sent = 0;
+    for (int i = 0; i < posts; i++) begin
+      while (command_fifo.size() >= 2) begin
+        if (header_fifo.size() < 2) begin
+          void'(header(comm_in_bin(8 + sent % 8, 16'h4400 + 16'(sent)), 24'h1, 32'(sent)));
+          sent++;
+        end
+        tick();
+      end
+      void'(post(comm_in_bin(i % 8, 16'h4800), 24'h1, 32'(i)));
+    end
+    wait_idle();
+    $display("command_stream: %0d posts of eight bins that find no message: %0d headers in %0d cycles, headers waited at most %0d cycles (bound %0d)",
+             posts, sb.headers.size() - first_header, cycle - start, header_wait_worst, HEADER_HOLD_BOUND);
+    if (header_wait_worst > HEADER_HOLD_BOUND) begin
+      sb.fail($sformatf("command_stream: a header offered for %0d cycles under a stream of posts (bound %0d)", header_wait_worst, HEADER_HOLD_BOUND));
+    end
+    for (int b = 0; b < 16; b++) drain_bin(b);
+  endtask
+
+  task test_cancel_stream();
+    $display("cancel_stream: headers offered in every cycle under a steady stream of cancels");
+    cancel_stream_case(4, 4, 120);
+    for (int every = 1; every <= 4; every++) cancel_stream_case(3, every, 60);
+    cancel_stream_case(5, 6, 50);
+    cancel_stream_case(8, 9, 40);
+    cancel_stream_case(1, 1, 60);
+    cancel_stream_case(1, 2, 60);
+    post_stream_case(300);
+  endtask
+
+  // Headers of PRQ bins of eight rows offered in every cycle, and one cancel
+  // at a time of PRQ bin 3 of four rows: each cancel completes within
+  // CANCEL_BOUND cycles of its acceptance.
+  task test_cancel_fair();
+    int worst;
+    int sent;
+    int serial;
+    int latency;
+    int index;
+    result_t r;
+    $display("cancel_fair: one cancel at a time under headers of eight-row bins at the full rate");
+    for (int b = 16; b < 20; b++) begin
+      drain_bin(b);
+      for (int i = 0; i < BIN_ENTRIES; i++) void'(post(comm_in_bin(b, 16'h2100), 24'h2, 32'(i)));
+    end
+    cancel_bin_setup(4);
+    header_wait_run = 0;
+    header_wait_worst = 0;
+    worst = 0;
+    sent = 0;
+    for (int k = 0; k < 40; k++) begin
+      serial = cancel(16'h1007, 22'(rng.range(0, 4000)));
+      while (!(command_ids.exists(serial) && sb.commands[command_ids[serial]].done)) begin
+        if (header_fifo.size() < 2) begin
+          void'(header(comm_in_bin(16 + sent % 4, 16'h2200), 24'h3, 32'(sent)));
+          sent++;
+        end
+        tick();
+      end
+      index = command_ids[serial];
+      if (sb.commands[index].seen.kind != CANCEL_NOT_FOUND) sb.fail("cancel_fair: cancel of a communicator that no receive holds not answered CANCEL_NOT_FOUND");
+      latency = int'(sb.commands[index].finished - sb.commands[index].accepted);
+      if (latency > worst) worst = latency;
+    end
+    wait_idle();
+    $display("cancel_fair: 40 cancels beside %0d headers of eight-row bins: a cancel took at most %0d cycles (bound %0d), headers waited at most %0d cycles",
+             sent, worst, CANCEL_BOUND, header_wait_worst);
+    if (worst > CANCEL_BOUND) sb.fail($sformatf("cancel_fair: a cancel took %0d cycles beside headers at the full rate (bound %0d)", worst, CANCEL_BOUND));
+    for (int b = 16; b < 20; b++) drain_bin(b);
+    drain_bin(3);
+  endtask
+
+  // Results held while headers and commands of bins 22 to 25
+  // 25 fill the egress; res_ready rises and stays high, a header of bin 22
+  // is offered from a drawn cycle around the rise, and sometimes a header of
+  // bin 30 after it. The latency check of every header whose res_ready stayed
+  // high applies (module tme_tb).
+  task stall_latency_case();
+    int serial;
+    int id;
+    int headers;
+    int commands;
+    int offset;
+    longint release_cycle;
+    bit [15:0] comm;
+    drain_bin(22);
+    result_force_stall = 1;
+    headers = rng.range(0, 3);
+    commands = rng.range(0, 4);
+    for (int i = 0; i < headers; i++) void'(header(comm_in_bin(22 + rng.range(0, 3), 16'h0417), 24'h1, 32'(i), rng.range(0, 12)));
+    for (int i = 0; i < commands; i++) begin
+      comm = comm_in_bin(22 + rng.range(0, 3), 16'h0814);
+      if (rng.chance(50)) void'(post(comm, 24'h1, 32'(i), 0, 0, rng.range(0, 12)));
+      else void'(probe(comm, 24'h1, 32'(i), 0, 0, rng.range(0, 12)));
+    end
+    tick(rng.range(16, 40));
+    offset = rng.range(-2, 4);
+    serial = header(comm_in_bin(22, 16'h0417), 24'h2, 32'h0, offset + 1);
+    if (rng.chance(50)) void'(header(comm_in_bin(30, 16'h0417), 24'h3, 32'h0, offset + 1 + rng.range(0, 3)));
+    tick(2);
+    result_force_stall = 0;
+    release_cycle = cycle + 2;
+    wait_idle();
+    id = header_ids[serial];
+    if (trace_cases) begin
+      $display("stall_latency: %0d headers, %0d commands, offset %0d: res_ready high from %0d, header accepted at %0d, result at %0d",
+               headers, commands, offset, release_cycle, sb.headers[id].accepted, sb.headers[id].finished);
+    end
+  endtask
+
+  // Results held from the start; headers of bins 22 and up, one every
+  // second cycle, and posts of bin 22 are taken; res_ready rises after the
+  // stall and stays high, and a header of bin 22 with R = 1 is offered from
+  // a swept cycle around the rise.
+  task stall_fill_case(int headers, int posts, int offset);
+    int serial;
+    int id;
+    longint release_cycle;
+    drain_bin(22);
+    for (int i = 0; i < headers; i++) drain_bin(22 + i);
+    result_force_stall = 1;
+    tick(4);
+    for (int i = 0; i < headers; i++) void'(header(comm_in_bin(22 + i, 16'h0417 ^ 16'(i << 10)), 24'h1, 32'h0, 2 * i));
+    for (int i = 0; i < posts; i++) void'(post(comm_in_bin(22, 16'h0814), 24'h1, 32'(i)));
+    tick(76);
+    serial = header(comm_in_bin(22, 16'h0417), 24'h2, 32'h0, offset + 1);
+    tick(2);
+    result_force_stall = 0;
+    release_cycle = cycle + 2;
+    wait_idle();
+    id = header_ids[serial];
+    if (trace_cases) begin
+      $display("stall_latency: %0d headers, %0d posts, offset %0d: res_ready high from %0d, header accepted at %0d, result at %0d",
+               headers, posts, offset, release_cycle, sb.headers[id].accepted, sb.headers[id].finished);
+    end
+  endtask
+
+  task test_stall_latency();
+    bit check_latency;
+    $display("stall_latency: a header accepted as the result port resumes after a stall that filled the egress");
+    check_latency = sb.check_latency;
+    sb.check_latency = 0;
+    for (int b = 22; b < 31; b++) drain_bin(b);
+    for (int headers = 1; headers <= 6; headers++) begin
+      for (int offset = -2; offset <= 4; offset++) stall_fill_case(headers, 4, offset);
+    end
+    for (int k = 0; k < STALL_CASES; k++) stall_latency_case();
+    for (int b = 22; b < 31; b++) drain_bin(b);
+
+    // random traffic on three bins with res_ready low for a few cycles at a time
+    $display("stall_latency: random traffic on three bins with short result stalls");
+    traffic_defaults();
+    for (int b = 0; b < 3; b++) begin
+      traffic_comms.push_back(comm_of_bin(b * 9 + 1));
+      traffic_comms.push_back(comm_of_bin(b * 9 + 1));
+    end
+    result_burst_percent = 4;
+    header_gap_percent = 5;
+    random_traffic(10000);
+    result_burst_percent = 0;
+    header_gap_percent = 0;
+    wait_idle();
+    sb.check_latency = check_latency;
+  endtask
+
   // Run one test by name
   task run(string name);
     case (name)
@@ -2413,6 +2664,9 @@ class tme_bench;
       "egress_order": test_egress_order();
       "urgent_order": test_urgent_order();
       "merge_forward": test_merge_forward();
+      "cancel_stream": test_cancel_stream();
+      "cancel_fair": test_cancel_fair();
+      "stall_latency": test_stall_latency();
       default: sb.fail($sformatf("no test named %s", name));
     endcase
     wait_idle();
@@ -2523,6 +2777,13 @@ module tme_tb;
   bit command_armed;
   bit [31:0] armed_bins;
 
+  // Headers accepted and not yet answered, for the latency check while
+  // res_ready stays high, and whether res_ready has been low since
+  int latency_ids[$];
+  bit latency_stalled[int];
+  int latency_checked;
+  int latency_worst_excess;
+
   // Reset checks
   bit reset_quiet_check;
   bit result_held;
@@ -2613,6 +2874,9 @@ module tme_tb;
       if (cmd_valid && !cmd_ready) bench.command_wait_run++;
       else bench.command_wait_run = 0;
       if (bench.command_wait_run > bench.command_wait_worst) bench.command_wait_worst = bench.command_wait_run;
+      if (hdr_valid && !hdr_ready) bench.header_wait_run++;
+      else bench.header_wait_run = 0;
+      if (bench.header_wait_run > bench.header_wait_worst) bench.header_wait_worst = bench.header_wait_run;
 
       // quiet ports while the engine is in reset
       if (reset_quiet_check && (hdr_ready || cmd_ready || res_valid)) begin
@@ -2633,12 +2897,38 @@ module tme_tb;
         last_progress = cycle;
       end
 
+      // Interface, Headers: with res_ready high from a header's acceptance in
+      // cycle 0 until its result is offered, the result is offered no later
+      // than cycle 7 + R - 1
+      for (int i = latency_ids.size() - 1; i >= 0; i--) begin
+        int id;
+        int excess;
+        id = latency_ids[i];
+        if (sb.headers[id].done) begin
+          if (!latency_stalled[id]) begin
+            excess = int'(sb.headers[id].finished - sb.headers[id].accepted) - (6 + sb.rows_during(sb.headers[id].bin, sb.headers[id].accepted));
+            latency_checked++;
+            if (excess > latency_worst_excess) latency_worst_excess = excess;
+            if (excess > 0) begin
+              sb.fail($sformatf("header msg_id %h bin %0d accepted at %0d with res_ready high since: result at %0d, %0d cycles over the bound",
+                                sb.headers[id].h.msg_id, sb.headers[id].bin, sb.headers[id].accepted, sb.headers[id].finished, excess));
+            end
+          end
+          latency_stalled.delete(id);
+          latency_ids.delete(i);
+        end else if (!res_ready) begin
+          latency_stalled[id] = 1;
+        end
+      end
+
       // acceptances
       if (hdr_valid && hdr_ready) begin
         if (trace) $display("trace %0d header bin %0d comm %h src %h tag %h msg_id %h", cycle, bin_of(offered_header.h.comm),
                             offered_header.h.comm, offered_header.h.src, offered_header.h.tag, offered_header.h.msg_id);
         sb.header_accepted(cycle, offered_header.h);
         bench.header_ids[offered_header.serial] = sb.headers.size() - 1;
+        latency_ids.push_back(sb.headers.size() - 1);
+        latency_stalled[sb.headers.size() - 1] = !res_ready;
         last_progress = cycle;
       end
       if (cmd_valid && cmd_ready) begin
@@ -2751,6 +3041,9 @@ module tme_tb;
       end else if (rng.chance(bench.result_long_stall_percent)) begin
         result_stall_left = rng.range(27, 60);
         res_ready <= 0;
+      end else if (rng.chance(bench.result_burst_percent)) begin
+        result_stall_left = rng.range(1, 7);
+        res_ready <= 0;
       end else begin
         res_ready <= !rng.chance(bench.result_stall_percent);
       end
@@ -2800,6 +3093,8 @@ module tme_tb;
     command_armed = 0;
     result_held = 0;
     result_stall_left = 0;
+    latency_ids.delete();
+    latency_stalled.delete();
     bench.clear();
     repeat (low_cycles) @(posedge clk);
 
@@ -2880,6 +3175,8 @@ module tme_tb;
     command_armed = 0;
     reset_quiet_check = 0;
     result_held = 0;
+    latency_checked = 0;
+    latency_worst_excess = -100;
     for (int b = 0; b < BINS; b++) hold_count[b] = 0;
     rst_n = 0;
     hdr_valid = 0;
@@ -2930,6 +3227,7 @@ module tme_tb;
       if (sb.worst_excess > 0) $display("LATENCY above the specification's bound by %0d cycles", sb.worst_excess);
       $display("FIGURE hdr_latency_excess_cycles %0d", sb.worst_excess);
     end
+    $display("latency: %0d headers with res_ready high from acceptance to result, worst excess %0d cycles", latency_checked, latency_worst_excess);
     if (sb.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
