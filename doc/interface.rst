@@ -197,12 +197,20 @@ A header searches the PRQ bin of its communicator.
 * If the UMQ bin is full, or the bin is in overflow (see `Full bins`_), the
   header is not stored and gives ``HDR_DROPPED``.
 
-Header latency: when ``res_ready`` is high, the result of a header accepted in
-cycle 0 is offered (``res_valid`` high) no later than cycle 7 + R - 1, where R
-is the number of occupied rows of its PRQ bin in cycle 1 (at least 1). A row
+Header latency: when ``res_ready`` is high from cycle 0 until the result is
+offered, the result of a header accepted in cycle 0 is offered (``res_valid``
+high) no later than cycle 7 + R - 1, where R is the number of occupied rows of
+its PRQ bin in cycle 1 (at least 1). A row
 holds eight entries, and a bin with L live entries occupies at least
 ceil(L/8) rows. The entry move (see `Entry move`_) keeps a bin of up to 16
 live entries in at most two rows once it has settled.
+
+Header admission under commands: while a header is offered and ``res_ready``
+is high, commands keep ``hdr_ready`` low for at most 32 cycles in a row, apart
+from a PRQ entry move under way (see `Entry move`_). Cancels and headers take
+turns: after a cancel has issued, ``hdr_ready`` is high for at least one cycle
+before the next cancel can hold it low, and a waiting cancel issues after at
+most one more header.
 
 Commands
 --------

@@ -414,8 +414,10 @@ in cycle t only when all of these hold:
 * No header read is booked for cycle t+2 or later.
 * A PRQ search context is free.
 * The PRQ pending insert table holds at most one insert.
-* The egress can take the result of every header in flight plus one more.
-* No cancel is waiting to start its reads.
+* The egress can take the result of every header in flight plus one more,
+  and no header result waits in it.
+* No cancel is reading its rows.
+* No cancel whose turn it is waits to issue (see below).
 * No PRQ entry move is under way, from its choice to its switch.
 
 Headers are therefore accepted at most every second cycle, and a header
@@ -423,11 +425,40 @@ accepted in cycle t reads its rows in cycles t+2 to t+R+1. The pending-table
 condition keeps three places free, one for each command that can be decided
 ahead of the header, so a header never waits for room in the table. It also
 holds headers back while PRQ inserts are waiting, which gives the write engine
-port cycles. A waiting cancel drops ``hdr_ready`` for one cycle, so that its
-reads can be booked without meeting a header's. The PRQ move condition lets
+port cycles. The egress condition bounds what can leave ahead of the header's
+result (see `Result order, credit and urgency`_). The PRQ move condition lets
 booked header reads end, so that the copy read finds a port cycle, keeps the
 copy that a move pushes out of the three places, and lets the searches of the
 moving bin drain before the switch.
+
+Cancels and headers take turns. A cancel issues with two free PRQ contexts and
+no header accepted in the last cycle, and its reads have the last priority on
+the PRQ port, so it needs headers held back to start and to read. A cancel at
+issue whose turn it is, and that waits only for contexts or for that header,
+holds ``hdr_ready`` low until it issues; its reads then hold ``hdr_ready`` low
+until they are done. When a cancel issues, the turn passes to the headers: the
+next cancel neither issues nor holds headers until ``hdr_ready`` has been high
+for a cycle. A stream of cancels therefore lets a header in after each cancel,
+and a stream of headers lets a waiting cancel in after at most one header.
+
+Other commands hold headers back through the PRQ pending insert table (posts
+that find no message). A header refused for eight cycles in a row
+(``hdr_valid`` high, ``hdr_ready`` low) stops the issue of every command other
+than a cancel until ``hdr_ready`` has been high for a cycle, so that the
+inserts drain.
+
+This gives the bound of *Interface of the tag-matching engine*, section
+Headers: with ``res_ready`` high, commands keep ``hdr_ready`` low for at most
+32 cycles while a header is offered, apart from a PRQ move. A cancel with the
+turn waits for two contexts, which the headers in flight free by their
+decisions, at most R + 4 = 12 cycles after the last header's acceptance; its
+reads take at most eight port cycles after at most four pending inserts of
+two port cycles each, 16 cycles; ``hdr_ready`` rises one cycle later: 29
+cycles. Under other commands, the eight refused cycles are followed by at most
+seven inserts (four in the table, three from the commands in flight) of two
+port cycles each: 22 cycles. The bench measures the longest wait of an offered
+header under cancel, post and random command streams (test
+``cancel_stream``).
 
 The UMQ pending table needs no such condition. UMQ inserts come only from
 headers, at most one every second cycle, and the write engine goes first on
@@ -750,22 +781,33 @@ Result order, credit and urgency
 --------------------------------
 
 The egress holds a header queue of ``N_SEARCH + 1`` entries and a command
-queue of 3 entries. Results of one bin leave in decision order (DR-8). Across
-bins a header result goes before a command result. Side results leave in any
-order.
+queue of 3 entries. Results of one bin leave in decision order (DR-8). Header
+results leave in decision order: when the oldest waiting header result is
+held back by older command results of its bin, the oldest of those leaves
+first, ahead of later header results. Otherwise a header result goes before a
+command result. Side results leave in any order.
 
 Command issue is held by a credit. Queued command results plus commands issued
 and not yet resulted are at most 3 (``CMD_LIMIT``). Among command results, those
 of a bin with an issued, undecided header go first (urgent bins). A decision
-therefore never waits for queue space, and a header can wait in the egress
-only behind command results of its own bin (R2-4).
+therefore never waits for queue space.
 
-The latency bound rests on three facts. At most three command results can be
-ahead of a header. Header results of other bins take at most every second
-output cycle. Between a header's issue and its decision there are R + 3 output
-cycles, and at least two of them are open to urgent command results. The
-cycle of margin in the header pipeline takes the third. The bench measures the
-bound in every run (``hdr_latency_excess_cycles``).
+The latency bound holds when ``res_ready`` is high from the header's
+acceptance (cycle 0) until its result is offered. A header is admitted only
+while no header result waits in the egress, so the results that can leave
+ahead of it are the one in the output register in cycle 0, at most three
+command results (the credit), and the results of the headers accepted before
+it and not yet decided. Those headers were accepted at least two cycles apart
+and each read its rows before the next one's reads began, so at most three of
+them are undecided in cycle 0. Headers accepted after it are decided after it
+and leave after it. At most seven results leave before it, in cycles 0 to 6,
+and it is decided in cycle R + 4, or R + 5 when it waits for the oldest command
+of its bin, so it is offered no later than cycle max(7, R + 6) = R + 6 for
+R >= 1. A stall before the acceptance leaves results in the egress; admission
+waits until the header results among them have left. The bench checks the
+bound for every header whose ``res_ready`` stays high (every run), and
+measures it in the runs without result back-pressure
+(``hdr_latency_excess_cycles``).
 
 Sequence numbers and the lap rule
 ---------------------------------

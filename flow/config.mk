@@ -62,6 +62,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 # (runs/repair-placement-1.rst), so the default stays release 1.0's 0.60
 TME_PLACE_DENSITY ?= 0.60
 export PLACE_DENSITY          = $(TME_PLACE_DENSITY)
+# One site of padding on each side of every cell, in global placement only. With this RTL, the placement at 0.60
+# without it left one M2 track over at a single gcell edge at (219.5, 111.2) um, where the band's logic meets the
+# south-east SRAM column's pins (tightest area 117% at (240.5, 103.7) um); 0.58 without it left one track over as
+# well; with it the global route ends without overflow (runs/mend-1.rst). TME_CELL_PAD=0 builds without it
+TME_CELL_PAD ?= 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = $(TME_CELL_PAD)
 # TME_GPL_NET_WEIGHT_MAX, when given, sets how strongly timing-driven global placement weights nets by slack (the
 # placer's default is 5): 10 took fewer repair buffers and more slack after the clock tree, but also left an overflow
 # in global routing (runs/repair-placement-1.rst). Empty keeps the placer's default (release 1.0)

@@ -2502,6 +2502,40 @@ class tme_bench;
     for (int b = 0; b < 16; b++) drain_bin(b);
   endtask
 
+  // Random commands of every kind on bins 0 to 7, one offered in every
+  // cycle, while headers of bins 8 to 15 are offered in every cycle.
+  task mixed_stream_case(int commands);
+    int first_header;
+    longint start;
+    int sent;
+    for (int b = 0; b < 16; b++) drain_bin(b);
+    traffic_defaults();
+    for (int b = 0; b < 8; b++) traffic_comms.push_back(comm_of_bin(b));
+    start = cycle;
+    first_header = sb.headers.size();
+    header_wait_run = 0;
+    header_wait_worst = 0;
+    sent = 0;
+    for (int i = 0; i < commands; i++) begin
+      while (command_fifo.size() >= 2) begin
+        if (header_fifo.size() < 2) begin
+          void'(header(comm_in_bin(8 + sent % 8, 16'h4c00 + 16'(sent % 64)), 24'h1, 32'(sent)));
+          sent++;
+        end
+        tick();
+      end
+      random_command();
+    end
+    wait_idle();
+    $display("command_stream: %0d random commands of eight bins: %0d headers in %0d cycles, headers waited at most %0d cycles (bound %0d)",
+             commands, sb.headers.size() - first_header, cycle - start, header_wait_worst, HEADER_HOLD_BOUND);
+    if (header_wait_worst > HEADER_HOLD_BOUND) begin
+      sb.fail($sformatf("command_stream: a header offered for %0d cycles under random commands (bound %0d)", header_wait_worst, HEADER_HOLD_BOUND));
+    end
+    release_handles();
+    for (int b = 0; b < 16; b++) drain_bin(b);
+  endtask
+
   task test_cancel_stream();
     $display("cancel_stream: headers offered in every cycle under a steady stream of cancels");
     cancel_stream_case(4, 4, 120);
@@ -2511,6 +2545,7 @@ class tme_bench;
     cancel_stream_case(1, 1, 60);
     cancel_stream_case(1, 2, 60);
     post_stream_case(300);
+    mixed_stream_case(1500);
   endtask
 
   // Headers of PRQ bins of eight rows offered in every cycle, and one cancel
@@ -3228,6 +3263,7 @@ module tme_tb;
       $display("FIGURE hdr_latency_excess_cycles %0d", sb.worst_excess);
     end
     $display("latency: %0d headers with res_ready high from acceptance to result, worst excess %0d cycles", latency_checked, latency_worst_excess);
+    $display("summary: longest wait of an offered header %0d cycles in the last test", bench.header_wait_worst);
     if (sb.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
