@@ -59,8 +59,8 @@ Clock
 ``clk`` enters at the centre of the south edge. The block's own tree reaches
 every register and SRAM with an insertion delay of at most 350 ps and a skew of
 at most 80 ps at every corner. ``make measure`` (``flow/clock_report.tcl``)
-gives, for the A0 layout of the release 1.1 flow (commit 3957057) and for B0,
-which keeps A0's tree, the arrival of ``clk`` after the port:
+gives, for the A0 layout of the release 1.1 flow (commit 3957057), the arrival
+of ``clk`` after the port:
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +85,10 @@ which keeps A0's tree, the arrival of ``clk`` after the port:
      - 189.7 ps
      - 35.4 ps
      - 154.3 to 175.0 ps
+
+B0 keeps A0's tree: ``make b0-measure`` on B0's layout of @LAYOUT_RUN@ gives
+an insertion delay of @B0_INSERTION_SS@ ps and a skew of @B0_SKEW_SS@ ps at
+SS.
 
 The SRAM clock pins are fed from tree nets that bring them about 20 ps before
 the earliest register at SS (the macros' inputs need 50 ps of hold); in release
@@ -174,10 +178,29 @@ every 10 um, with VDD and VSS 5 um apart. Straps on M8 run horizontally below
 them, one over every standard-cell rail and SRAM supply stripe. The LEF
 abstract shows the M9 straps as the supply pins.
 
-The static IR drop of the block is held within 3% per rail, which is 18.9 mV
-at the 0.63 V of the SS corner, with 6 mW in each of the eight 256x256 SRAMs
-and 0.5 mW in the 64x28 SRAM. This figure rests on one assumption about the
-chip.
+The limit on the block's static IR drop is 21 mV per rail, 3% of the 0.7 V
+supply against which sign-off measures the drop. Sign-off takes the power of
+its workload run, the SRAMs' from their typical view plus the specification's
+fixed 6 mW per 256x256 SRAM and 0.5 mW for the 64x28 SRAM, so the drops below
+are estimates (sign-off's ir and ``scripts/ir_report.py``, @IR_RUN@):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - VDD drop (estimate)
+     - VSS drop (estimate)
+   * - A0
+     - @A0_IR_VDD_MV@ mV (@A0_IR_VDD@)
+     - @A0_IR_VSS_MV@ mV (@A0_IR_VSS@)
+   * - B0
+     - @B0_IR_VDD_MV@ mV (@B0_IR_VDD@)
+     - @B0_IR_VSS_MV@ mV (@B0_IR_VSS@)
+   * - C0
+     - @C0_IR_VDD_MV@ mV (@C0_IR_VDD@)
+     - @C0_IR_VSS_MV@ mV (@C0_IR_VSS@)
+
+These figures rest on one assumption about the chip.
 
 * The block lies under a staggered bump array centred on the die: rows 25 um
   apart, sites 50 um apart in each row, every second row shifted by 25 um. VDD
@@ -187,7 +210,7 @@ chip.
   Each site lands on the nearest M9 strap of its rail. ``make bumps`` prints
   the sites as sign-off's supply points.
 
-The 3% is the block's share, measured from the bump sites down to the cells.
+The limit is the block's share, measured from the bump sites down to the cells.
 The drop above the bump sites (package and chip grid) adds to it, and the
 chip's IR budget must leave room for both. A sparser array, or one in which a
 rail has no site within about 25 um of a die edge, raises the block's drop,
@@ -209,7 +232,8 @@ chains to the chip's test controller on the south side.
    * - Chains
      - 16, stitched by location
    * - Length
-     - about 1,150 registers each, fixed by the stitching
+     - @SCAN_CHAIN_FLOPS@ registers each in every revision, fixed by the
+       stitching (``make scan-test``, ``make c0-scan-test``, @LAYOUT_RUN@)
    * - Shift clock
      - 100 MHz on ``clk``
    * - Shift enable
@@ -253,7 +277,8 @@ input driver enters the arcs and no other corner leaks into them.
    * - Liberty
      - ``tme_slow.lib``, ``tme_typical.lib``, ``tme_fast.lib``
      - Timing model of the ports, with the clock insertion delay
-     - SS 0.63 V 100 C, TT, FF
+     - SS 0.63 V 100 C, TT, FF; at SS and FF estimates for paths through the
+       SRAMs (below)
    * - Netlist
      - ``tme.v``
      - Routed Verilog netlist with the scan chains stitched, without taps,
@@ -275,6 +300,40 @@ LEF, each Liberty, the netlist linked to the kit's cells, each SPEF on it and
 each SDC in OpenROAD, the GDS in KLayout (``scripts/gds_check.py``). A view
 that is missing or is not read fails; ``make views-check-fault`` shows it
 failing on a folder with a Liberty cut short and no other view.
+
+SRAM timing these views rest on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs inside the block (``fakeram7_256x256``, ``fakeram7_64x28``) have
+only one Liberty view, at typical conditions (0.7 V, 25 C): clock to
+``rd_out`` 218 ps, setup and hold 50 ps. The flow, sign-off and the views read
+it at SS, TT and FF alike. The functional constraints derate only its cell
+delay, by 10% (1.10 late, 0.90 early, a 240 ps read), and not its setup and
+hold checks. The block's views at SS and FF are therefore estimates for every
+path through an SRAM. DRC and LVS treat the SRAMs as abstracts (LEF only) and
+do not see inside them.
+
+Each revision's SRAM paths still close at SS up to the SRAM read access time
+and setup time below, taken from its sign-off reports (@SRAM_RUN@). The read
+access time is 240 ps plus the worst setup slack at SS of the paths launched
+by the SRAMs' ``rd_out``, and the setup time is 50 ps plus the worst setup
+slack at SS of the paths into the SRAM inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - SRAM read access time at SS
+     - SRAM setup time at SS
+   * - A0
+     - @A0_SRAM_READ@ ps
+     - @A0_SRAM_SETUP@ ps
+   * - B0
+     - @B0_SRAM_READ@ ps
+     - @B0_SRAM_SETUP@ ps
+   * - C0
+     - @C0_SRAM_READ@ ps
+     - @C0_SRAM_SETUP@ ps
 
 Revision B0
 -----------
@@ -306,11 +365,10 @@ Building the views
    comparison. Sign-off of B0 is ``signoff run signoff/tme_b0.toml -D
    a0=<A0 build folder> -D b0=<B0 build folder>``.
 
-B0 as built (record ``runs/b0-eco-2.rst``, on the A0 layout of route 9) kept
-A0's clock tree: insertion delay 324.3 ps and skew 50.6 ps at SS, 244.4 and
-42.0 ps at TT, 199.4 and 39.8 ps at FF (``make b0-measure``), the same as A0.
-It changed 2,033 logic instances (2.11%): 49 resized and 1,984 swapped to
-another Vt; 2,000 of its cells (2.1%) are SLVT, and no cell was added.
+B0 keeps A0's clock tree (insertion delay and skew in `Clock`_). Its rounds
+changed @B0_CHANGED@ of A0's @B0_LOGIC_INSTANCES@ standard-cell logic
+instances (@B0_CHANGED_PCT@; ``make eco-count``, @LAYOUT_RUN@), at most 2,000
+of them swapped to SLVT (``ECO_SLVT_MAX``).
 
 Revision C0
 -----------
@@ -332,9 +390,9 @@ Clock
    264.0 and 325.5 ps at SS (skew 61.5 ps), 200.4 and 241.6 ps at TT, 165.7
    and 197.5 ps at FF.
 Power
-   Sign-off power 91.2 mW at C0's workload (SRAMs 77.7 mW, standard cells
-   13.5 mW) and static drop 2.72% on VDD and 2.66% on VSS from the same bump
-   sites.
+   Sign-off power at C0's workload (``runs/c0-signoff-1.rst``), an estimate:
+   91.2 mW (SRAMs 77.7 mW, standard cells 13.5 mW). The static drop is in
+   `Power`_.
 Building the views
    ``make c0-views`` writes them into ``build/c0/views``, ``make
    views-check-c0`` reads them back; sign-off of C0 is ``make signoff-c0``.

@@ -85,6 +85,7 @@ Ports
      - 32
      - in
      - Tag. For a configuration command, bits 7:0 hold the register address.
+       The other bits are ignored.
    * - ``cmd_tag_ign``
      - 32
      - in
@@ -375,7 +376,7 @@ The cases below follow from these rules.
    * - A matched receive and a matched probe on one handle
      - A matched receive names a handle that the host received in an
        ``MPROBE_FOUND`` result, so it comes after that probe. A matched
-       receive of a handle that is reserved but not yet reported gives
+       receive of a handle that is reserved and not yet decided gives
        ``MRECV_BAD_HANDLE``.
    * - A header and a command in the same cycle
      - Both are accepted; their order follows the rules above.
@@ -391,12 +392,13 @@ The cases below follow from these rules.
 Full bins
 ---------
 
-A bin is *full* when it holds 64 entries. A header whose UMQ bin is full is
-dropped (``HDR_DROPPED``) and a post whose PRQ bin is full is refused
-(``POST_FULL``). Either event puts the bin into *overflow*: from then on every
-header of the bin gives ``HDR_DROPPED`` and every post of the bin gives
-``POST_FULL`` without a search, while probes, matched probes and cancels still
-work on the entries that are stored. This keeps MPI order on every
+A bin is *full* when it holds 64 entries. A header that finds no receive
+while its UMQ bin is full is dropped (``HDR_DROPPED``), and a post that finds
+no message while its PRQ bin is full is refused (``POST_FULL``). Either event
+puts the bin into *overflow*: from then on every header of the bin gives
+``HDR_DROPPED`` and every post of the bin gives ``POST_FULL`` without a
+search, while probes, matched probes and cancels still work on the entries
+that are stored. This keeps MPI order on every
 communicator of the bin: the host takes over matching for them in software
 (it holds the dropped messages and refused receives in order) until it has
 drained the bin, and then clears the overflow bit in ``OVERFLOW``.
@@ -470,8 +472,9 @@ new value. Any other address, and a write to a read-only register (``ID``,
    * - 0x01
      - ``STATUS``
      - read, write
-     - bit 0 ``lap``: a store was refused by the sequence check; a write of
-       bit 0 as one clears it. Bits 14:8: handles in use (read only).
+     - bit 0 ``lap``: a store was refused by the sequence check. A store
+       refused by a full bin does not set it. A write of bit 0 as one clears
+       it. Bits 14:8: handles in use (read only).
    * - 0x02
      - ``HEADERS``
      - read, write
@@ -492,7 +495,8 @@ new value. Any other address, and a write to a read-only register (``ID``,
      - ``BIN_SELECT``
      - read, write
      - Bits 4:0: bin; bit 5: list (0 PRQ, 1 UMQ). Selects the bin for
-       ``BIN_COUNT`` and ``BIN_SEQ``.
+       ``BIN_COUNT`` and ``BIN_SEQ``. Bits 31:6 are ignored on a write and
+       read as zero.
    * - 0x07
      - ``BIN_COUNT``
      - read
@@ -503,8 +507,9 @@ new value. Any other address, and a write to a read-only register (``ID``,
      - read, write
      - Bits 21:0: the selected bin's sequence counter. A write sets the
        counter; stored entries keep their numbers and the lap rule still
-       applies. The host must not set the counter so that a later store can
-       take the number of an entry that is still stored.
+       applies. While the bin holds entries, a write may only advance the
+       counter, and not past the start of a half (bits 20:0 zero) in which
+       the bin holds a live entry.
    * - 0x09
      - ``OVERFLOW``
      - read, write

@@ -826,9 +826,12 @@ two cycles later. Event counters count decisions. ``BIN_COUNT`` and
 sets that counter.
 
 A ``BIN_SEQ`` write is not checked by the lap rule, which acts only when the
-counter crosses into a half. Written on a bin that holds entries, it can give
-two live entries one number, or put a live entry out of range of the age
-compare. The bench therefore writes ``BIN_SEQ`` only on empty bins.
+counter crosses into a half. On a bin that holds entries, a write that moves
+the counter back can give two live entries one number, and one past the start
+of a half in which the bin holds a live entry can put that entry out of range
+of the age compare. The host's duty in *Interface of the
+tag-matching engine* (``BIN_SEQ``) rules out both. The bench writes
+``BIN_SEQ`` only on empty bins.
 
 Reset
 -----
@@ -939,7 +942,19 @@ uncertainty, less the 42 ps repair margin of `Revision B0`_, which is 968 ps.
 The SRAM read is the fixed part. Its clock-to-data delay of 240 ps (derated)
 leaves 728 ps for the wire along the channel, the masked compare and the hit
 qualification of cycle 3. An address or write-data path into an SRAM has
-968 ps less the 55 ps setup of the SRAM (derated), which is 913 ps.
+968 ps less the 50 ps setup of the SRAM, which is 918 ps.
+
+Every figure of this specification that rests on the SRAMs' timing or power
+is an estimate: these budgets, the margin of `Revision B0`_, the SRAM clock
+lead, the budget and the as-built figures of `Revision C0`_, and the power
+and IR figures. The kit gives ``fakeram7_256x256`` and ``fakeram7_64x28`` one
+Liberty view, at 0.7 V and 25 C (clock to ``rd_out`` 218 ps, setup and hold
+50 ps), which the flow and sign-off read at SS, TT and FF alike. The
+functional constraints derate only the SRAMs' cell delay, by 10% (1.10 late,
+0.90 early); their setup and hold checks are not derated. The SRAM power is
+that view's at the workload plus the fixed 6 or 0.5 mW per macro. The SRAM
+read and setup times up to which each revision's SRAM paths still close are
+in *Integration notes*, section SRAM timing these views rest on.
 
 Hold margins
 ~~~~~~~~~~~~
@@ -1044,9 +1059,9 @@ equal count from west to east. Chain i runs through strip i from
 south edge. The two synchronizer registers stay together and in order in one
 chain.
 
-With about 18,000 registers a chain is about 1,150 registers long, and one load
-takes about 11.5 us at the 100 MHz shift clock. ``scan_en`` is buffered as a
-tree from its south-edge pin. The RTL forces the chip enables of all nine SRAMs
+The chain lengths are in *Integration notes*, section Scan; one load takes
+one cycle of the 100 MHz shift clock per register of the longest chain.
+``scan_en`` is buffered as a tree from its south-edge pin. The RTL forces the chip enables of all nine SRAMs
 low while ``scan_en`` is high, so that shifting never writes an SRAM.
 
 A scan shift simulation drives a pattern through every chain.
@@ -1320,7 +1335,8 @@ VSS starting 50 um from the west and south edges; the corner SRAMs then lay
 Static IR budget
 ~~~~~~~~~~~~~~~~
 
-The limit is 3% per rail, which is 18.9 mV at the 0.63 V of the SS corner.
+The limit and each revision's drop are in *Integration notes*, section
+Power.
 
 .. list-table::
    :header-rows: 1
@@ -1345,7 +1361,7 @@ The limit is 3% per rail, which is 18.9 mV at the 0.63 V of the SS corner.
        times the mean cell current density)
      - below 0.5 mV
    * - Left for the M8 and M9 mesh from the bump sites
-     - about 17 mV
+     - about 19 mV
 
 The figures above are estimates. The sign-off's IR analysis measures the drop
 with the sources at the assumed bump sites; ``scripts/ir_report.py`` gives the
@@ -1560,13 +1576,13 @@ slack of each class and its endpoints under 0 and under 42 ps.
      - about 62 ps on the worst path, from the command register to the
        hazard unit's decision bin; 2,935 endpoints
    * - Register to SRAM input
-     - +16.5 ps
+     - +16.5 ps (estimate)
      - 0
      - 2 of 2,164
      - none, but little to spend: an earlier SRAM clock or slower launching
        registers take it
    * - SRAM output to register
-     - -22.1 ps
+     - -22.1 ps (estimate)
      - 7
      - 14 of 1,522
      - about 22 ps after the SRAM's access, in the bank's hit compare
@@ -1667,15 +1683,15 @@ A0's lead of 20 ps. ``make c0-sram-timing`` at 909 ps gives:
      - Hold cells at SRAM inputs
    * - Tree stage (``4_cts.odb``, placement estimates)
      - 269.2 to 283.3 ps against 293.5 to 322.5 ps; skew 53.4 ps
-     - +82.4 ps
-     - +57.5 ps
-     - +28.5 ps worst (the 50 ps requirement met)
+     - +82.4 ps (estimate)
+     - +57.5 ps (estimate)
+     - +28.5 ps worst (the 50 ps requirement met; estimate)
      - 307
    * - Routed (``6_final.odb``, the hand-off SPEF of each corner)
      - 264.2 to 283.0 ps against 280.6 to 325.6 ps; skew 61.4 ps
-     - +101.7 ps
-     - +47.8 ps
-     - +20.3 ps worst
+     - +101.7 ps (estimate)
+     - +47.8 ps (estimate)
+     - +20.3 ps worst (estimate)
      - 364
 
 Setup into the SRAMs is not what binds: it has 80 to 100 ps where the budget
@@ -1695,9 +1711,9 @@ IR budget (CR-4)
 The worst static drop grows about 0.4 mV per mW of standard-cell power (A0 to
 B0 in release 1.1: 1.56 mW more gave 0.6 mV more on VDD), not in proportion
 to the total, since the SRAMs' fixed share is drawn elsewhere. From B0's
-17.8 mV (2.55% of 0.7 V), the 3% limit (21 mV) leaves about 8 mW over B0's
-87.2 mW, so C0 is planned at about 93 mW or less at sign-off, with the
-workload run at C0's period (``workload = "test=workload
+17.8 mV (2.55% of 0.7 V), the limit (*Integration notes*, section Power)
+leaves 3.2 mV, about 8 mW over B0's 87.2 mW, so C0 is planned at about 93 mW
+or less at sign-off, with the workload run at C0's period (``workload = "test=workload
 +period_ns=0.909"`` in ``signoff/tme_c0.toml``), the specification's 6 and
 0.5 mW per SRAM, and SLVT only where slack needs it. A grid change on M8 and
 M9 would follow only from the IR map, with its via stacks checked against the
@@ -1754,12 +1770,12 @@ C0 is the first layout (attempt 3a of ``runs/c0-trial.rst``): ``make c0``
 with ``flow/c0.mk`` (synthesis at 909 ps, LVT, RVT and SLVT, setup margin
 20 ps, density 0.55 with one site of padding in global placement, A0's hold
 margins and SRAM clock lead). No ECO stage was needed: its whole sign-off met
-setup at +43.8 ps and hold at +11.1 ps. Its figures, from the whole sign-off
+setup at +43.8 ps and hold at +11.1 ps (estimates, see `Timing budgets`_). Its figures, from the whole sign-off
 and the project's checks, are in ``runs/c0-signoff-1.rst``: 81,690 cells,
 12,393 of them SLVT (15.2%), 12,988.5 um2 of standard cells, insertion delay
-325.5 ps and skew 61.5 ps at SS with the SRAM pins, 91.2 mW (the SRAMs
-77.7 mW of it), IR drop 2.72% on VDD and 2.66% on VSS, and the shortest period
-that meets setup at SS 863.9 ps.
+325.5 ps and skew 61.5 ps at SS with the SRAM pins, and, as estimates,
+91.2 mW (the SRAMs 77.7 mW of it), IR drop 2.72% on VDD and 2.66% on VSS, and
+the shortest period that meets setup at SS 863.9 ps.
 
 Cell count by unit
 ------------------

@@ -34,9 +34,10 @@ padding, C0's own hold margins) in `build/c0`; A0 and B0 keep theirs, and A0's
 final DEF from this tree equals release 1.1's byte for byte. C0's whole
 sign-off passes: SIGNOFF PASS tme_c0 (28 checks) with setup +43.8 ps at SS
 at 909 ps, hold +11.1 ps, 91.2 mW and IR drop 2.72% (VDD) and 2.66% (VSS),
-and every project check of C0 passes (measure, 16 scan chains, reset
-simulation, routed netlist proof, views); no ECO stage was needed, and the
-routed layout meets setup at SS down to 863.9 ps.
+all estimates (see below the targets table), and every project check of C0
+passes (measure, 16 scan chains, reset simulation, routed netlist proof,
+views); no ECO stage was needed, and the routed layout meets setup at SS down
+to 863.9 ps (an estimate).
 Its figures in the table's C0 column come from development runs in the working
 checkout (`runs/c0-signoff-1.rst`, `runs/c0-trial.rst`), not yet from a
 release run; release 1.2's run from a fresh clone is open.
@@ -68,21 +69,21 @@ flow of commit 78d3618 builds.
 
 | Target (statement of work) | A0, release 1.1 (322e6da) | B0, release 1.1 (rounds on that A0) | C0, 909 ps (development run, commit 78d3618) | Release 1.0 (A0 / B0) | State |
 |---|---|---|---|---|---|
-| Clock: A0 1041.6 ps, B0 1000 ps, C0 909 ps, at SS 0.63 V 100 C with OCV, setup | sign-off +67.3 ps (36 of 36 slack items); measure +60.8 ps at SS | sign-off +57.2 ps at 1000 ps; measure +47.2 ps at SS | sign-off +43.8 ps at 909 ps (36 of 36 slack items); measure +45.9 ps at SS; shortest period met at SS 863.9 ps (`make c0-shortest-period`) | +69.1 / +41.1 ps | A0 met; B0 met; C0 met |
-| Hold at FF and every corner | sign-off +14.0 ps; measure +14.3 ps at FF | sign-off +14.0 ps; measure +14.3 ps at FF | sign-off +11.1 ps; measure +11.6 ps at FF | +12.6 / +13.5 ps | A0 met; B0 met; C0 met |
-| B0 margin: A0's worst slack at 1000 ps, endpoints under 42 ps | +19.2 ps, 97 endpoints under 42 ps (measure) | - | - | +20.1 ps, 243 endpoints | reported |
+| Clock: A0 1041.6 ps, B0 1000 ps, C0 909 ps, at SS 0.63 V 100 C with OCV, setup | estimate: sign-off +67.3 ps (36 of 36 slack items); measure +60.8 ps at SS | estimate: sign-off +57.2 ps at 1000 ps; measure +47.2 ps at SS | estimate: sign-off +43.8 ps at 909 ps (36 of 36 slack items); measure +45.9 ps at SS; shortest period met at SS 863.9 ps (`make c0-shortest-period`) | estimate: +69.1 / +41.1 ps | A0, B0, C0 met (estimate) |
+| Hold at FF and every corner | estimate: sign-off +14.0 ps; measure +14.3 ps at FF | estimate: sign-off +14.0 ps; measure +14.3 ps at FF | estimate: sign-off +11.1 ps; measure +11.6 ps at FF | estimate: +12.6 / +13.5 ps | A0, B0, C0 met (estimate) |
+| B0 margin: A0's worst slack at 1000 ps, endpoints under 42 ps | estimate: +19.2 ps, 97 endpoints under 42 ps (measure) | - | - | estimate: +20.1 ps, 243 endpoints | reported |
 | Insertion delay <= 350 ps, skew <= 80 ps, SRAM clock pins included | 311.9 / 63.6 ps at SS, 233.8 / 46.1 at TT, 189.7 / 35.4 at FF (measure) | the same (b0-measure) | 325.5 / 61.5 ps at SS, 241.6 / 41.2 at TT, 197.5 / 31.8 at FF (c0-measure) | 324.3 / 50.6 ps at SS | met; C0 met |
 | Rectangle near 1.3:1 at 48% utilization; die at most 79,000 um2 | core 313.25 x 241.11 um (1.299:1), die 77,942 um2; 47.1% routed (measure), down 1.7 points with the area | the A0 outline | the A0 outline, die 77,942 um2; 47.2% routed (sign-off), 46.9% (c0-measure) | 48.8% routed | met; C0 met |
 | Hold-repair cells at most 9,356 and 753 um2 (release 1.1) | 3,390 cells, 207.2 um2 (`make breakdown` on the release layout, `runs/breakdown-1.1.txt`) | - | 4,208 cells, 255.7 um2 (`make c0-breakdown`, `runs/breakdown-c0-1.txt`; reported, not bound for C0) | 18,712, 1,505.7 um2 | met; C0 reported |
 | Standard-cell area at most 13,725 um2, taps and fill left out (release 1.1) | 13,144.2 um2, 81,125 logic instances | 13,146.6 um2 (sign-off size) | 12,988.5 um2, 81,690 cells (c0-measure; reported, not bound for C0) | 14,448.3 um2, 96,459 | met; C0 reported |
-| Power no higher than release 1.0's | sign-off 85.6 mW | sign-off 87.2 mW | sign-off 91.2 mW: SRAMs 77.7 (29.2 from their Liberty at the workload, 48.5 the specification's fixed figures), standard cells 13.5 | 85.8 / 87.3 mW | met; C0 reported (plan: 93 mW or less) |
+| Power no higher than release 1.0's | estimate: sign-off 85.6 mW | estimate: sign-off 87.2 mW | estimate: sign-off 91.2 mW: SRAMs 77.7 (29.2 from their Liberty at the workload, 48.5 the specification's fixed figures), standard cells 13.5 | estimate: 85.8 / 87.3 mW | met (estimate); C0 reported (plan: 93 mW or less) |
 | SLVT at most 25% of cells | 0 of 81,125 cells | 2,000 of 81,125 (2.5%) | 12,393 of 81,690 cells (15.2%, c0-measure) | 0 / 2.1% | met; C0 met |
 | At most 4% of instances changed by the ECO rounds | - | 2,062 of 81,125 logic instances (2.54%), limit 3,245 (`make eco-count`) | - (C0 is a new implementation, not an ECO) | 2,033 of 96,459 (2.11%) | met |
 | Signals on M1 to M7, grid on M8 and M9 | routing check passes | routing check passes | routing check passes | passes | met; C0 met |
-| DRC (kit deck, no class beyond a stock block's) | no marker (sign-off drc, 160 of 800 windows); on the same layout seeds 1 to 4: PASS for each, 160 windows each, 314 distinct windows of 800 with the default draw (`runs/drc-windows-1.1.txt`, run recovery) | no marker (sign-off drc) | no marker (sign-off drc, 160 of 800 windows) | no marker | met; C0 met |
+| DRC (kit deck, no class beyond a stock block's) | estimate (SRAMs are abstracts): no marker (sign-off drc, 160 of 800 windows); on the same layout seeds 1 to 4: PASS for each, 160 windows each, 314 distinct windows of 800 with the default draw (`runs/drc-windows-1.1.txt`, run recovery) | estimate (SRAMs are abstracts): no marker (sign-off drc) | estimate (SRAMs are abstracts): no marker (sign-off drc, 160 of 800 windows) | estimate: no marker | met (estimate); C0 met (estimate) |
 | Global route without overflow before detailed routing | 0 tracks; the flow stops otherwise | - | 0 tracks (attempt 3a of `runs/c0-trial.rst`); the flow stops otherwise | 0 | met; C0 met |
-| Static IR drop within 3% per rail, also at B0's power | VDD 2.46%, VSS 2.41% (`scripts/ir_report.py`) | VDD 2.55%, VSS 2.49% at B0's 87.2 mW | VDD 2.72%, VSS 2.66% at C0's 91.2 mW | 2.47 / 2.41%; 2.55 / 2.49% | met; C0 met |
-| Slew, capacitance, fanout limits, port buffers | electrical 13 of 13 in both modes at every corner | electrical 13 of 13 | electrical 13 of 13 | 13 of 13 | met; C0 met |
+| Static IR drop within 3% per rail (the limit in doc/integration.rst, Power), also at B0's power | estimate: VDD 2.46%, VSS 2.41% (`scripts/ir_report.py`) | estimate: VDD 2.55%, VSS 2.49% at B0's 87.2 mW | estimate: VDD 2.72%, VSS 2.66% at C0's 91.2 mW | estimate: 2.47 / 2.41%; 2.55 / 2.49% | met (estimate); C0 met (estimate) |
+| Slew, capacitance, fanout limits, port buffers | electrical 13 of 13 in both modes at every corner (estimate at the SRAM pins) | electrical 13 of 13 (estimate at the SRAM pins) | electrical 13 of 13 (estimate at the SRAM pins) | 13 of 13 | met (estimate); C0 met (estimate) |
 | Full scan, 16 chains | 16 chains of 1,013 or 1,014 flops shift a pattern through (`make scan-test`) | the same chains (the rounds resize, swap and move cells, none added or removed) | 16 chains shift a pattern through (`make c0-scan-test`) | 16 chains | met; C0 met |
 | No control output unknown after reset (four-state simulation) | `make reset-sim` passes on the RTL and the final netlist | - | `make c0-reset-sim` passes on the RTL and the final netlist | passes | met; C0 met |
 | Netlist proved equal | `make equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); sign-off equiv and rtl pass | rounds 1 and 2 equal to A0's routed netlist, register by register (`make eco-equiv`) | `make c0-equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); sign-off equiv and rtl pass | as now | met; C0 met |
@@ -92,7 +93,20 @@ flow of commit 78d3618 builds.
 | Header result within 7 + rows - 1 cycles | worst excess -1 (sign-off bench) | same RTL | worst excess -1 (sign-off bench at C0) | same | met; C0 met |
 | Port budgets 40/50/45% of the period, drivers and loads | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass at 909 ps | pass | met; C0 met |
 | Bench, coverage, mutants | bench 15 of 15 items (12 runs), coverage passes; mutants 28 of 30 over all modules and 18 of 20 in control logic; the four survivors have the argument why no input tells them from the design (rows MUT-1, MUT-17, MUT-91, MUT-107 in `doc/design_review.rst`) | same RTL | bench 15 of 15, coverage, mutants 28 of 30 and 18 of 20 (C0 sign-off) | 28 of 30, 18 of 20 | met; C0 met |
-| Whole sign-off | SIGNOFF PASS, 27 checks, fresh clone (`runs/release-1.1-a0-excerpt.txt`) | SIGNOFF PASS, 28 checks, fresh clone (`runs/release-1.1-b0-excerpt.txt`) | SIGNOFF PASS, 28 checks (`make signoff-c0 SIGNOFF_FLAGS=--record`, `runs/c0-layout1-record-excerpt.txt`); in the working checkout, not yet a release run | SIGNOFF PASS both, fresh clone | met; C0 met (development run) |
+| Whole sign-off | SIGNOFF PASS, 27 checks, fresh clone (`runs/release-1.1-a0-excerpt.txt`); its timing, power, IR, DRC and LVS are estimates | SIGNOFF PASS, 28 checks, fresh clone (`runs/release-1.1-b0-excerpt.txt`); estimates as A0's | SIGNOFF PASS, 28 checks (`make signoff-c0 SIGNOFF_FLAGS=--record`, `runs/c0-layout1-record-excerpt.txt`); in the working checkout, not yet a release run; estimates as A0's | SIGNOFF PASS both, fresh clone | met (estimate); C0 met (estimate, development run) |
+
+"Estimate" marks a figure that rests on the SRAMs' models. The kit gives
+`fakeram7_256x256` and `fakeram7_64x28` one Liberty view, at typical
+conditions (0.7 V, 25 C: clock to `rd_out` 218 ps, setup and hold 50 ps),
+which the flow, sign-off, B0's rounds and the views read at SS, TT and FF
+alike; the functional constraints derate only the SRAMs' cell delay, by 10%
+(a 240 ps read), not their setup and hold checks. The SRAMs' power is that
+view's at the workload plus the specification's fixed figure per macro, and
+the IR drop rests on that power. In the layout the SRAMs are abstracts (LEF only), so DRC
+and LVS do not see inside them. The SRAM read access and setup times at SS up
+to which each revision's SRAM paths still close are in
+[doc/integration.rst](doc/integration.rst), section SRAM timing these views
+rest on.
 
 ## Building
 
@@ -189,7 +203,7 @@ What is open, with its reason:
   test-enable pins (slew 0.328 ns at SS against 0.32 ns), and its sign-off
   was stopped there. C0 keeps A0's margins, with which its sign-off hold is
   +11.1 ps.
-- **C0's power is mostly the SRAMs**: of 91.2 mW, 77.7 mW is the SRAMs'
+- **C0's power is mostly the SRAMs**: of 91.2 mW (an estimate), 77.7 mW is the SRAMs'
   (29.2 mW from their Liberty views at the workload, 48.5 mW the
   specification's fixed figures that sign-off adds) and 13.5 mW the
   standard cells.
