@@ -2345,6 +2345,57 @@ class tme_bench;
         if (urgent_checked == 0) sb.fail("urgent_order: no round set up the case");
       end
     end
+    for (int extra = 0; extra < 2; extra++) urgent_stale_case(extra);
+  endtask
+
+  // urgent_order, second case: a bin whose header has been decided is not
+  // urgent. After a reset the header of bin 6 takes PRQ context 0 and is
+  // decided; no other header follows, so the context keeps its bin and op.
+  // With the result port held, a probe of bin 12 takes the output register,
+  // `extra` probes of bins 13 and up and a probe of bin 9 are decided next,
+  // and a probe of bin 6 after the header. No bin has an undecided header, so
+  // the command results must leave in decision order, which puts each of
+  // them in turn into a different command slot.
+  task urgent_stale_case(int extra);
+    int pf;
+    int serials[$];
+    int hx;
+    result_t r;
+    bit latency_checked;
+    reset_engine(6, 0);
+    latency_checked = sb.check_latency;
+    sb.check_latency = 0;
+    result_force_stall = 1;
+    pf = probe(comm_of_bin(12), 24'h9, 32'h2);
+    while (!command_ids.exists(pf)) tick();
+    tick(12);
+    for (int k = 0; k < extra; k++) begin
+      serials.push_back(probe(comm_of_bin(13 + k), 24'h9, 32'h2));
+      while (!command_ids.exists(serials[k])) tick();
+      tick(12);
+    end
+    serials.push_back(probe(comm_of_bin(9), 24'h9, 32'h2));
+    while (!command_ids.exists(serials[extra])) tick();
+    tick(12);
+    hx = header(comm_of_bin(6), 24'h9, 32'h1);
+    while (!header_ids.exists(hx)) tick();
+    tick(12);
+    serials.push_back(probe(comm_of_bin(6), 24'h9, 32'h2));
+    while (!command_ids.exists(serials[extra + 1])) tick();
+    tick(20);
+    result_force_stall = 0;
+    foreach (serials[k]) wait_command(serials[k], r);
+    wait_header(hx, r);
+    wait_idle();
+    sb.check_latency = latency_checked;
+    for (int k = 1; k < serials.size(); k++) begin
+      if (sb.commands[command_ids[serials[k]]].finished < sb.commands[command_ids[serials[k - 1]]].finished) begin
+        sb.fail($sformatf("urgent_order: with %0d extra probes, command result %0d of %0d left at cycle %0d before the older one at cycle %0d, no bin urgent",
+                          extra, k, serials.size(), sb.commands[command_ids[serials[k]]].finished,
+                          sb.commands[command_ids[serials[k - 1]]].finished));
+      end
+    end
+    $display("urgent_order: decided header's bin, %0d extra probes: order of the command results checked", extra);
   endtask
 
   // merge_forward: a search that already holds all its candidates meets an
@@ -2420,6 +2471,11 @@ class tme_bench;
   // Longest time from a cancel's acceptance to its result while headers are
   // offered at the full rate and res_ready is high (interface, Commands)
   localparam int CANCEL_BOUND = 40;
+
+  // Most headers accepted after a cancel and before its result while headers
+  // are offered in every cycle: one before it issues, two while it is decided
+  // and its result leaves (plan, Header admission)
+  localparam int CANCEL_HEADERS_BOUND = 3;
 
   // Drawn cases of a header accepted around the end of a result stall
   localparam int STALL_CASES = 1000;
@@ -2548,31 +2604,28 @@ class tme_bench;
     mixed_stream_case(1500);
   endtask
 
-  // Headers of PRQ bins of eight rows offered in every cycle, and one cancel
-  // at a time of PRQ bin 3 of four rows: each cancel completes within
+  // One cancel at a time of PRQ bin 3 of four rows while headers of the
+  // given bins are offered in every cycle: each cancel completes within
   // CANCEL_BOUND cycles of its acceptance.
-  task test_cancel_fair();
+  task cancel_fair_case(int first_bin, bit [15:0] upper, string what);
     int worst;
     int sent;
     int serial;
     int latency;
     int index;
-    result_t r;
-    $display("cancel_fair: one cancel at a time under headers of eight-row bins at the full rate");
-    for (int b = 16; b < 20; b++) begin
-      drain_bin(b);
-      for (int i = 0; i < BIN_ENTRIES; i++) void'(post(comm_in_bin(b, 16'h2100), 24'h2, 32'(i)));
-    end
-    cancel_bin_setup(4);
+    int first_header;
+    int passed;
+    int most_passed;
     header_wait_run = 0;
     header_wait_worst = 0;
     worst = 0;
     sent = 0;
+    most_passed = 0;
     for (int k = 0; k < 40; k++) begin
       serial = cancel(16'h1007, 22'(rng.range(0, 4000)));
       while (!(command_ids.exists(serial) && sb.commands[command_ids[serial]].done)) begin
         if (header_fifo.size() < 2) begin
-          void'(header(comm_in_bin(16 + sent % 4, 16'h2200), 24'h3, 32'(sent)));
+          void'(header(comm_in_bin(first_bin + sent % 4, upper), 24'h3, 32'(sent)));
           sent++;
         end
         tick();
@@ -2581,12 +2634,37 @@ class tme_bench;
       if (sb.commands[index].seen.kind != CANCEL_NOT_FOUND) sb.fail("cancel_fair: cancel of a communicator that no receive holds not answered CANCEL_NOT_FOUND");
       latency = int'(sb.commands[index].finished - sb.commands[index].accepted);
       if (latency > worst) worst = latency;
+      passed = 0;
+      foreach (sb.headers[h]) begin
+        if (sb.headers[h].accepted > sb.commands[index].accepted && sb.headers[h].accepted < sb.commands[index].finished) passed++;
+      end
+      if (passed > most_passed) most_passed = passed;
     end
     wait_idle();
-    $display("cancel_fair: 40 cancels beside %0d headers of eight-row bins: a cancel took at most %0d cycles (bound %0d), headers waited at most %0d cycles",
-             sent, worst, CANCEL_BOUND, header_wait_worst);
-    if (worst > CANCEL_BOUND) sb.fail($sformatf("cancel_fair: a cancel took %0d cycles beside headers at the full rate (bound %0d)", worst, CANCEL_BOUND));
-    for (int b = 16; b < 20; b++) drain_bin(b);
+    $display("cancel_fair: 40 cancels beside %0d headers of %s: a cancel took at most %0d cycles (bound %0d), at most %0d headers accepted while one waited, headers waited at most %0d cycles",
+             sent, what, worst, CANCEL_BOUND, most_passed, header_wait_worst);
+    if (worst > CANCEL_BOUND) sb.fail($sformatf("cancel_fair: a cancel took %0d cycles beside headers of %s (bound %0d)", worst, what, CANCEL_BOUND));
+    if (most_passed > CANCEL_HEADERS_BOUND) begin
+      sb.fail($sformatf("cancel_fair: %0d headers accepted after a cancel and before its result, beside headers of %s (bound %0d)",
+                        most_passed, what, CANCEL_HEADERS_BOUND));
+    end
+  endtask
+
+  // Headers of PRQ bins of eight rows, then of two rows, offered in every
+  // cycle beside one cancel at a time
+  task test_cancel_fair();
+    $display("cancel_fair: one cancel at a time under headers at the full rate");
+    for (int b = 16; b < 24; b++) drain_bin(b);
+    for (int b = 16; b < 20; b++) begin
+      for (int i = 0; i < BIN_ENTRIES; i++) void'(post(comm_in_bin(b, 16'h2100), 24'h2, 32'(i)));
+    end
+    for (int b = 20; b < 24; b++) begin
+      for (int i = 0; i < ROW_ENTRIES + 1; i++) void'(post(comm_in_bin(b, 16'h2100), 24'h2, 32'(i)));
+    end
+    cancel_bin_setup(4);
+    cancel_fair_case(16, 16'h2200, "eight-row bins");
+    cancel_fair_case(20, 16'h2300, "two-row bins");
+    for (int b = 16; b < 24; b++) drain_bin(b);
     drain_bin(3);
   endtask
 
