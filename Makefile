@@ -386,13 +386,13 @@ signoff-c0-chain:
 	exit $$status
 
 # All three revisions from the RTL to GDS, their sign-offs, the project's checks and the views: the A0 and B0 chain
-# (8 threads) and C0 (C0_THREADS) side by side, each with its log in the build folder, printed when both have ended
+# (8 threads), then C0 (C0_THREADS), each with its log in the build folder, printed when both have ended. The two
+# chains run one after the other: a whole sign-off run holds up to about 28 GB here (its own process and one timer a
+# mode and corner), and two side by side exceeded the machine's 47 GB, which stopped one of them (runs/mend-1.rst)
 signoff:
 	@mkdir -p $(BUILD); status=0; \
-	$(MAKE) --no-print-directory signoff-chain > $(BUILD)/signoff-chain.log 2>&1 & chain=$$!; \
-	$(MAKE) --no-print-directory signoff-c0-chain > $(BUILD)/signoff-c0-chain.log 2>&1 & c0=$$!; \
-	wait $$chain || status=1; \
-	wait $$c0 || status=1; \
+	$(MAKE) --no-print-directory signoff-chain > $(BUILD)/signoff-chain.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory signoff-c0-chain > $(BUILD)/signoff-c0-chain.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff-chain.log $(BUILD)/signoff-c0-chain.log; \
 	grep -h "^step \|SIGNOFF" $(BUILD)/signoff-chain.log $(BUILD)/signoff-c0-chain.log; \
 	exit $$status

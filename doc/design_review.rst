@@ -13,6 +13,8 @@ argument for each. Rows AR-1 to AR-10 hold the findings of the area recovery
 of release 1.1 (hold repair, scan links, SRAM clock, repair buffers), each with
 the run that measured it. Rows CR-1 to CR-5 hold the findings of the review of
 the plan for revision C0 (1.1 GHz), each with the test or run that shows it.
+Rows ADM-1 and ADM-2 hold two faults of the header admission found at the
+ports after release 1.1, with the tests that show them.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the bench run or flow run that
 covers it. The bench runs are described in *Tag-matching engine
@@ -604,4 +606,41 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        macro, channel or grid change.
      - ``runs/c0-trial.rst``: the trial and five attempts at the global route
        stage, each with overflow per layer and slack
+     - closed
+   * - ADM-1
+     - A steady stream of cancels keeps ``hdr_ready`` low: each cancel holds
+       headers while it reads its rows, and the next one issues as soon as
+       two PRQ contexts are free. With 25 receives in four rows of a bin and a
+       cancel every four cycles, a header offered in every cycle waited 540
+       cycles. Taking the hold away instead starves cancels beside headers at
+       the full rate (2,090 cycles).
+     - high
+     - Cancels and headers take turns (*Tag-matching engine specification*,
+       section Header admission): a waiting cancel with the turn holds
+       headers until it issues, and after it ``hdr_ready`` is high for a
+       cycle before the next cancel may hold it. A header refused for eight
+       cycles in a row stops the issue of every other command until it is
+       taken. The interface states the bound: 32 cycles.
+     - bench run ``test=handles+cancel_stream`` (cancels every 1 to 9 cycles
+       on bins of 1 to 8 rows, posts and random commands at the full rate,
+       headers offered in every cycle) and ``test=config+cancel_fair`` (one
+       cancel at a time beside headers of eight-row and two-row bins, at
+       most 3 headers taken while a cancel waits); ``runs/mend-1.rst``
+     - closed
+   * - ADM-2
+     - After a stall of ``res_ready`` that filled the egress, a header taken
+       as the port resumes waits behind every queued result, and behind
+       later headers of other bins while command results of its own bin hold
+       it back: with ``N_SEARCH`` = 6 a header with R = 1 was offered in
+       cycle 9 against a bound of 7.
+     - high
+     - A header is admitted only while no header result waits in the egress,
+       header results leave in decision order, and the command result that
+       holds back the oldest header leaves before later header results
+       (section Result order, credit and urgency). The interface's bound
+       holds when ``res_ready`` is high from acceptance to the result.
+     - bench run ``test=backpressure+egress_order+stall_latency`` (headers
+       taken around the end of stalls that filled the egress, random
+       traffic with short stalls) and the latency check of every header
+       whose ``res_ready`` stays high, in every run; ``runs/mend-1.rst``
      - closed

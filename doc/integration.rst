@@ -59,7 +59,7 @@ Clock
 ``clk`` enters at the centre of the south edge. The block's own tree reaches
 every register and SRAM with an insertion delay of at most 350 ps and a skew of
 at most 80 ps at every corner. ``make measure`` (``flow/clock_report.tcl``)
-gives, for the A0 layout of the release 1.1 flow (commit 3957057), the arrival
+gives, for the A0 layout of ``runs/mend-1.rst``, the arrival
 of ``clk`` after the port:
 
 .. list-table::
@@ -71,22 +71,22 @@ of ``clk`` after the port:
      - Skew
      - SRAM clock pins
    * - SS
-     - 248.3 ps
-     - 311.9 ps
-     - 63.6 ps
-     - 248.3 to 265.6 ps
+     - 275.7 ps
+     - 335.3 ps
+     - 59.6 ps
+     - 275.7 to 294.3 ps
    * - TT
-     - 187.7 ps
-     - 233.8 ps
-     - 46.1 ps
-     - 187.7 to 206.2 ps
+     - 210.7 ps
+     - 250.5 ps
+     - 39.8 ps
+     - 210.7 to 229.1 ps
    * - FF
-     - 154.3 ps
-     - 189.7 ps
-     - 35.4 ps
-     - 154.3 to 175.0 ps
+     - 173.6 ps
+     - 203.5 ps
+     - 29.9 ps
+     - 173.6 to 192.4 ps
 
-B0 keeps A0's tree: ``make b0-measure`` on B0's layout of @LAYOUT_RUN@ gives
+B0 keeps A0's tree: ``make b0-measure`` on B0's layout of ``runs/mend-1.rst`` gives
 an insertion delay of @B0_INSERTION_SS@ ps and a skew of @B0_SKEW_SS@ ps at
 SS.
 
@@ -232,8 +232,8 @@ chains to the chip's test controller on the south side.
    * - Chains
      - 16, stitched by location
    * - Length
-     - @SCAN_CHAIN_FLOPS@ registers each in every revision, fixed by the
-       stitching (``make scan-test``, ``make c0-scan-test``, @LAYOUT_RUN@)
+     - 1,014 or 1,015 registers each in every revision, fixed by the
+       stitching (``make scan-test``, ``make c0-scan-test``, ``runs/mend-1.rst``)
    * - Shift clock
      - 100 MHz on ``clk``
    * - Shift enable
@@ -366,8 +366,8 @@ Building the views
    a0=<A0 build folder> -D b0=<B0 build folder>``.
 
 B0 keeps A0's clock tree (insertion delay and skew in `Clock`_). Its rounds
-changed @B0_CHANGED@ of A0's @B0_LOGIC_INSTANCES@ standard-cell logic
-instances (@B0_CHANGED_PCT@; ``make eco-count``, @LAYOUT_RUN@), at most 2,000
+changed 2,000 of A0's 81,415 standard-cell logic
+instances (2.46%; ``make eco-count``, ``runs/mend-1.rst``), at most 2,000
 of them swapped to SLVT (``ECO_SLVT_MAX``).
 
 Revision C0

@@ -87,40 +87,6 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placeme
 layers = ["V7", "M8", "V8", "M9"]
 except = [
   # begin: what the rounds moved or added, written by scripts/eco_count.py (make b0-frozen); do not edit
-  "_102500_",
-  "_104641_",
-  "_105355_",
-  "_105389_",
-  "_105390_",
-  "_108792_",
-  "_110740_",
-  "rebuffer10121",
-  "rebuffer14504",
-  "rebuffer16663",
-  "rebuffer21236",
-  "rebuffer22284",
-  "rebuffer22903",
-  "rebuffer22969",
-  "rebuffer22996",
-  "rebuffer23228",
-  "rebuffer28963",
-  "rebuffer29606",
-  "rebuffer33677",
-  "rebuffer33833",
-  "rebuffer36649",
-  "rebuffer36843",
-  "rebuffer36854",
-  "rebuffer36909",
-  "rebuffer6996",
-  "rebuffer9921",
-  "remap17473",
-  "remap31143",
-  "remap31794",
-  "remap31805",
-  "remap31825",
-  "remap31829",
-  "remap32430",
-  "remap32609",
   # end: what the rounds moved or added
 ]
 reason = "the ECO rounds move cells along late paths in round 1, legalization moves a resized cell that no longer fits its sites (the start cells listed), and cells that a round adds are named eco<round>_* (a pattern for each round that added some); make b0-frozen writes the list from the B0 and A0 DEFs"

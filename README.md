@@ -128,7 +128,7 @@ when they change.
 | `make signoff-all` | A0: the whole sign-off run, then the proof of the routed netlist against the RTL, the measurements, the scan test, the reset simulation and the IR report per rail |
 | `make signoff-b0` | The whole sign-off run of B0 |
 | `make signoff-all-b0` | B0: the ECO rounds from A0's layout and sign-off parasitics, the count, the proof, the whole sign-off run, the measurements and the IR report |
-| `make signoff` | All three revisions from the RTL to GDS: the A0 and B0 chain (A0's build and sign-off, then B0's rounds, sign-off and checks with A0's checks beside them, then the views of both read back) and C0's build, sign-off, checks and views check side by side, each step printed with its start and end; the logs are `build/signoff-chain.log` and `build/signoff-c0-chain.log` |
+| `make signoff` | All three revisions from the RTL to GDS: the A0 and B0 chain (A0's build and sign-off, then B0's rounds, sign-off and checks with A0's checks beside them, then the views of both read back) then C0's build, sign-off, checks and views check, one chain after the other (two whole sign-off runs side by side exceed the machine's memory), each step printed with its start and end; the logs are `build/signoff-chain.log` and `build/signoff-c0-chain.log` |
 | `make c0` | Revision C0 from the RTL to GDS in `build/c0` (`C0_BUILD`) at 7 threads (`C0_THREADS`) |
 | `make c0-TARGET` | Any target above for C0, in its build folder with its settings, constraints and sign-off configuration: `c0-synth`, `c0-place`, `c0-grt`, `c0-route`, `c0-views`, `c0-measure`, `c0-scan-test`, `c0-reset-sim`, `c0-equiv-routed`, `c0-hold-margin`, `c0-sram-timing`, `c0-shortest-period`, `c0-breakdown`, `c0-picture` ... |
 | `make signoff-c0` | The whole sign-off run of C0 (`signoff/tme_c0.toml`) into `build/signoff-c0` |
