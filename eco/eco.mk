@@ -174,7 +174,8 @@ views-check-fault:
 	@echo "views-check-fault: PASS: the bad views failed"
 
 # The project's measurements on B0: insertion delay and skew, slack at each corner, Vt share; and the
-# slow-corner slack of A0 (its final DEF and hand-off SPEF) under B0's constraints, the figure before the rounds
+# slow-corner slack of A0 (its final DEF and hand-off SPEF) under B0's constraints, the figure before the rounds,
+# which is reported and not judged (A0 need not meet 1000 ps; a missing report fails)
 B0_MEASURE = LAYOUT_DEF=$(B0_BUILD)/final.def $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
 b0-measure: $(B0_VIEWS)/tme.lef
 	@status=0; \
@@ -185,9 +186,10 @@ b0-measure: $(B0_VIEWS)/tme.lef
 	  TME_CORNER=$$corner SPEF=$(B0_VIEWS)/tme_$$corner.spef SDC=$(B0_SDC_FUNC) $(B0_MEASURE) flow/slack_report.tcl > $(B0_BUILD)/slack_$$corner.log 2>&1 || status=1; \
 	done; \
 	LAYOUT_DEF=$(A0_BUILD)/final.def TME_CORNER=slow SPEF=$(A0_BUILD)/views/tme_slow.spef SDC=$(B0_SDC_FUNC) \
-	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) flow/slack_report.tcl > $(B0_BUILD)/slack_a0_slow.log 2>&1 || status=1; \
+	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) flow/slack_report.tcl > $(B0_BUILD)/slack_a0_slow.log 2>&1; \
+	grep -q "^setup worst" $(B0_BUILD)/slack_a0_slow.log || { echo "FAIL: no slack report of A0 under B0's constraints"; status=1; }; \
 	grep -h "^PASS\|^FAIL\|^corner\|^insertion\|^setup\|^hold\|^endpoints\|^cells\|^standard" $(B0_BUILD)/utilization.log $(B0_BUILD)/vt_share.log \
 	  $(B0_BUILD)/clock_*.log $(B0_BUILD)/slack_slow.log $(B0_BUILD)/slack_typical.log $(B0_BUILD)/slack_fast.log | tee $(B0_BUILD)/measure.rpt; \
-	echo "A0 before the rounds, with B0's constraints:" | tee -a $(B0_BUILD)/measure.rpt; \
-	grep -h "^corner\|^setup\|^hold\|^endpoints\|^PASS\|^FAIL" $(B0_BUILD)/slack_a0_slow.log | tee -a $(B0_BUILD)/measure.rpt; \
+	echo "A0 before the rounds, with B0's constraints (a reference, not a check of B0):" | tee -a $(B0_BUILD)/measure.rpt; \
+	grep -h "^corner\|^setup\|^hold\|^endpoints" $(B0_BUILD)/slack_a0_slow.log | sed 's/^/  /' | tee -a $(B0_BUILD)/measure.rpt; \
 	exit $$status

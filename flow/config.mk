@@ -41,6 +41,12 @@ export TME_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFF
 export TME_UTILIZATION     = 0.48
 export TME_ASPECT          = 1.3
 export TME_GROWTH          = 0.20
+# The outline that the chip's floorplan keeps for this engine, as released: core 313.254 x 241.110 um (5,801 sites
+# of 0.054 um, 893 rows of 0.270 um), die 317.574 x 245.430 um = 77,942 um2. The utilization above sized it from
+# the first synthesis; with the mended header admission it would give 314.064 x 241.650 um (runs/mend-1.rst), so
+# the outline is fixed. An empty TME_CORE_SIZE sizes the core from the utilization again
+TME_CORE_SIZE ?= 313.254 241.110
+export TME_CORE_SIZE
 export PRE_FLOORPLAN_TCL   = $(TME_ROOT)/flow/floorplan.tcl
 export FOOTPRINT_TCL       = $(TME_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL  = $(TME_ROOT)/flow/scan_swap.tcl

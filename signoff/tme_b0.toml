@@ -87,6 +87,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placeme
 layers = ["V7", "M8", "V8", "M9"]
 except = [
   # begin: what the rounds moved or added, written by scripts/eco_count.py (make b0-frozen); do not edit
+  "rebuffer19396",
   # end: what the rounds moved or added
 ]
 reason = "the ECO rounds move cells along late paths in round 1, legalization moves a resized cell that no longer fits its sites (the start cells listed), and cells that a round adds are named eco<round>_* (a pattern for each round that added some); make b0-frozen writes the list from the B0 and A0 DEFs"
