@@ -30,3 +30,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # applies in global placement only, so legalization still packs rows as A0's does
 TME_PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+
+# Slew margin 35%, not A0's 20%: with the mended header admission, C0's first whole sign-off failed electrical with
+# 49 pins over the 0.32 ns slew limit at SS (clock-gate test enables up to 0.368 ns, 15% over), which the repair on
+# placement-estimated wires had left with A0's margin (runs/mend-1.rst)
+export SLEW_MARGIN = 35
