@@ -6,10 +6,14 @@ first review was held on the architecture plan against the statement of work
 (DR-1 to DR-14). The second was held on this specification (R2-1 to R2-4).
 The third was held on the entry move that the specification added for R2-3
 (R3-1 to R3-10), before its RTL was written, and R3-10 when its bench case
-was written. Rows MUT-1, MUT-17, MUT-91 and MUT-107 hold mutants of the
-sign-off ``mutants`` check (numbered as in its ``mutants/mutants.csv``) that
-survive every bench run and that no input can tell from the design, with the
-argument for each. Rows AR-1 to AR-10 hold the findings of the area recovery
+was written. Rows MUT-1, MUT-17, MUT-90, MUT-91 and MUT-107 hold mutants of
+the sign-off ``mutants`` check (numbered as in its ``mutants/mutants.csv``)
+that survive every bench run and that no input can tell from the design, with
+the argument for each; MUT-94 holds one that survives and has no test yet.
+Since the RTL of ADM-1 the draw holds MUT-1's mutant as number 2 and no
+longer holds MUT-107's; with the bench of commit cdd1254 the survivors are
+numbers 2, 17, 90, 91 and 94 (28 of 30 caught over all modules, 17 of 20 in
+control logic). Rows AR-1 to AR-10 hold the findings of the area recovery
 of release 1.1 (hold repair, scan links, SRAM clock, repair buffers), each with
 the run that measured it. Rows CR-1 to CR-5 hold the findings of the review of
 the plan for revision C0 (1.1 GHz), each with the test or run that shows it.
@@ -373,8 +377,42 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        at the commit of this row: no cancel in context 2, contexts 0 and 1 took
        4,408 and 2,760 cancels, no error
      - closed: no stimulus shows it
+   * - MUT-90
+     - Sign-off ``mutants`` check (default seed, bench of commit cdd1254),
+       control draw 90: in ``u_prq_search`` (``rtl/tme_search.v:318``) the
+       term ``|rows_left[c*8 +: 8]`` of ``command_reading`` stuck at 0 in one
+       context. It survives every bench run.
+     - none
+     - A mutant in context 0 or 1 would leave a cancel there without reads
+       and stop every run with a cancel, so the draw's instance is context 2
+       (inferred; the mutated netlist was not read), which never
+       holds a cancel: a cancel issues only while two PRQ contexts are free
+       and takes the lowest free one (the argument of MUT-91). For a header
+       in context 2 the term is masked by ``op != OP_HEADER``. No result,
+       ``hdr_ready`` or ``cmd_ready`` changes.
+     - sign-off run ``--only mutants`` in CI of commit 9ac9741 (survivor 90);
+       the argument, not a test
+     - closed: no stimulus shows it
+   * - MUT-94
+     - Sign-off ``mutants`` check (default seed, bench of commit cdd1254),
+       control draw 94: in ``u_hazard`` (``rtl/tme_hazard.v:752``) the bin
+       compare of one context in ``move_bin_busy`` stuck at 0, so an entry
+       move may switch while a search of that context on the moving bin is
+       still in flight. It survives every bench run.
+     - medium
+     - No test yet. The bench's move cases (``move_races``) put the operation
+       on the moving bin in the first free context of its list; a context
+       that is taken only when the others are busy (PRQ context 2 holds only
+       headers, which hold ``hdr_ready`` low and end before a switch; UMQ
+       context 2 takes a third command in flight) is not exercised at the
+       switch. The case that would show it: a move of a UMQ bin waiting to
+       switch while a command of that bin searches in UMQ context 2, behind
+       two long searches of other bins.
+     - sign-off run ``--only mutants`` in CI of commit 9ac9741 (survivor 94)
+     - open
    * - MUT-107
-     - Sign-off ``mutants`` check (default seed, run at commit a46d558),
+     - Sign-off ``mutants`` check (default seed, run at commit a46d558; not
+       in the draw since the RTL of ADM-1),
        control draw 107: ``load & pick_slot[column]`` stuck at 1 as the
        condition that clears ``slot_older[row*SLOTS+column]``
        (``rtl/tme_egress.v:321``), in the instance row 5, column 3 (found in
@@ -401,7 +439,8 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        this row: no error
      - closed: no stimulus shows it
    * - MUT-1
-     - Sign-off mutant (draw 1 over all modules, default seed): in
+     - Sign-off mutant (draw 1 over all modules, default seed; draw 2 since
+       the RTL of ADM-1): in
        ``rtl/tme_hazard.v`` line 881, bit 9 of ``entry_slot`` of the PRQ
        pending insert queue stuck at 1 at pin A of the shift that forms
        ``entry_slot[next*3+1 +: 2]`` for ``next_read``. It survives every

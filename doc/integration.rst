@@ -71,23 +71,23 @@ of ``clk`` after the port:
      - Skew
      - SRAM clock pins
    * - SS
-     - 275.7 ps
-     - 335.3 ps
-     - 59.6 ps
-     - 275.7 to 294.3 ps
+     - 279.3 ps
+     - 343.4 ps
+     - 64.1 ps
+     - 279.3 to 303.9 ps
    * - TT
-     - 210.7 ps
-     - 250.5 ps
-     - 39.8 ps
-     - 210.7 to 229.1 ps
+     - 213.8 ps
+     - 253.5 ps
+     - 39.6 ps
+     - 213.8 to 237.3 ps
    * - FF
-     - 173.6 ps
-     - 203.5 ps
-     - 29.9 ps
-     - 173.6 to 192.4 ps
+     - 177.1 ps
+     - 205.7 ps
+     - 28.5 ps
+     - 177.1 to 201.5 ps
 
 B0 keeps A0's tree: ``make b0-measure`` on B0's layout of ``runs/mend-1.rst`` gives
-an insertion delay of @B0_INSERTION_SS@ ps and a skew of @B0_SKEW_SS@ ps at
+an insertion delay of 343.4 ps and a skew of 64.1 ps at
 SS.
 
 The SRAM clock pins are fed from tree nets that bring them about 20 ps before
@@ -182,7 +182,7 @@ The limit on the block's static IR drop is 21 mV per rail, 3% of the 0.7 V
 supply against which sign-off measures the drop. Sign-off takes the power of
 its workload run, the SRAMs' from their typical view plus the specification's
 fixed 6 mW per 256x256 SRAM and 0.5 mW for the 64x28 SRAM, so the drops below
-are estimates (sign-off's ir and ``scripts/ir_report.py``, @IR_RUN@):
+are estimates (sign-off's ir and ``scripts/ir_report.py``, the whole sign-off runs of ``runs/mend-1.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -191,14 +191,14 @@ are estimates (sign-off's ir and ``scripts/ir_report.py``, @IR_RUN@):
      - VDD drop (estimate)
      - VSS drop (estimate)
    * - A0
-     - @A0_IR_VDD_MV@ mV (@A0_IR_VDD@)
-     - @A0_IR_VSS_MV@ mV (@A0_IR_VSS@)
+     - 17.2 mV (2.46%)
+     - 16.8 mV (2.40%)
    * - B0
-     - @B0_IR_VDD_MV@ mV (@B0_IR_VDD@)
-     - @B0_IR_VSS_MV@ mV (@B0_IR_VSS@)
+     - 17.8 mV (2.54%)
+     - 17.3 mV (2.48%)
    * - C0
-     - @C0_IR_VDD_MV@ mV (@C0_IR_VDD@)
-     - @C0_IR_VSS_MV@ mV (@C0_IR_VSS@)
+     - 19.1 mV (2.73%, layout 1, not signed off)
+     - 18.7 mV (2.67%, layout 1)
 
 These figures rest on one assumption about the chip.
 
@@ -314,10 +314,11 @@ path through an SRAM. DRC and LVS treat the SRAMs as abstracts (LEF only) and
 do not see inside them.
 
 Each revision's SRAM paths still close at SS up to the SRAM read access time
-and setup time below, taken from its sign-off reports (@SRAM_RUN@). The read
-access time is 240 ps plus the worst setup slack at SS of the paths launched
-by the SRAMs' ``rd_out``, and the setup time is 50 ps plus the worst setup
-slack at SS of the paths into the SRAM inputs.
+and setup time below, taken from its sign-off reports (``timing/func/SS/sta.tsv``
+of its whole run, ``runs/mend-1.rst``). The read access time is the 239.8 ps
+that is timed (218 ps derated by 1.10) plus the worst setup slack at SS of an
+endpoint whose worst path starts at an SRAM clock pin, and the setup time is
+50 ps plus the worst setup slack at SS of the SRAM inputs.
 
 .. list-table::
    :header-rows: 1
@@ -326,14 +327,14 @@ slack at SS of the paths into the SRAM inputs.
      - SRAM read access time at SS
      - SRAM setup time at SS
    * - A0
-     - @A0_SRAM_READ@ ps
-     - @A0_SRAM_SETUP@ ps
+     - 333.7 ps
+     - 190.0 ps
    * - B0
-     - @B0_SRAM_READ@ ps
-     - @B0_SRAM_SETUP@ ps
+     - 293.4 ps
+     - 149.7 ps
    * - C0
-     - @C0_SRAM_READ@ ps
-     - @C0_SRAM_SETUP@ ps
+     - 288.9 (not signed off) ps
+     - 164.8 (not signed off) ps
 
 Revision B0
 -----------
@@ -366,8 +367,8 @@ Building the views
    a0=<A0 build folder> -D b0=<B0 build folder>``.
 
 B0 keeps A0's clock tree (insertion delay and skew in `Clock`_). Its rounds
-changed 2,000 of A0's 81,415 standard-cell logic
-instances (2.46%; ``make eco-count``, ``runs/mend-1.rst``), at most 2,000
+changed 2,007 of A0's 80,642 standard-cell logic
+instances (2.49%; ``make eco-count``, ``runs/mend-1.rst``), at most 2,000
 of them swapped to SLVT (``ECO_SLVT_MAX``).
 
 Revision C0
@@ -385,14 +386,14 @@ Constraints
    clock, as in A0). Every port keeps its share of the period (40, 50 and 45%),
    so the absolute budgets are 909/1041.6 of A0's.
 Clock
-   From C0's routed layout (``make c0-measure``, ``runs/c0-signoff-1.rst``):
-   the earliest sink is an SRAM clock pin and the latest a register, at
-   264.0 and 325.5 ps at SS (skew 61.5 ps), 200.4 and 241.6 ps at TT, 165.7
-   and 197.5 ps at FF.
+   From C0's routed layout (``make c0-measure``, ``runs/mend-1.rst``): the
+   earliest sink is an SRAM clock pin and the latest a register, at
+   283.2 and 346.8 ps at SS (skew 63.6 ps), 216.4 and 259.6 ps at TT, 175.5
+   and 212.7 ps at FF.
 Power
-   Sign-off power at C0's workload (``runs/c0-signoff-1.rst``), an estimate:
-   91.2 mW (SRAMs 77.7 mW, standard cells 13.5 mW). The static drop is in
-   `Power`_.
+   Sign-off power at C0's workload (``runs/mend-1.rst``), an estimate:
+   91.39 mW on layout 1 (SRAMs 77.71 mW, standard cells 13.68 mW); C0
+   is not signed off (``runs/mend-1.rst``). The static drop is in `Power`_.
 Building the views
    ``make c0-views`` writes them into ``build/c0/views``, ``make
    views-check-c0`` reads them back; sign-off of C0 is ``make signoff-c0``.

@@ -1505,10 +1505,10 @@ Round 3 (``eco/round3.tcl``)
    not need it (``ECO_ROUNDS`` = 2): B0's hold at FF is 17.3 ps (``make
    b0-measure``).
 
-B0 as built (record ``runs/b0-eco-2.rst``) took the routed A0 layout of route 9
-(commit 2adfa3f) with the parasitics of its whole sign-off run, and ran rounds
-1 and 2 (``make b0``, ``ECO_ROUNDS`` = 2, commit b986e5c). All slacks are at
-1000 ps with B0's constraints, from the rounds' own reports.
+B0 as built (record ``runs/mend-1.rst``) took the routed A0 layout of the
+mended header admission with the parasitics of A0's sign-off, and ran rounds 1
+and 2 (``make b0``, ``ECO_ROUNDS`` = 2). All slacks are at 1000 ps with B0's
+constraints, from the rounds' own reports.
 
 .. list-table::
    :header-rows: 1
@@ -1520,53 +1520,34 @@ B0 as built (record ``runs/b0-eco-2.rst``) took the routed A0 layout of route 9
      - Hold WNS at FF
    * - A0, before round 1
      - sign-off's SPEF
-     - 28.6 ps
-     - 956
-     - 14.1 ps
-   * - Round 1, edits placed
-     - sign-off's SPEF, estimates on 134 changed nets
-     - 33.9 ps
-     - 899
-     - 14.1 ps
-   * - Round 1, routed
-     - the rounds' own extraction
-     - 24.2 ps
-     - 1,579
+     - 17.1 ps
+     - 1,290
      - 16.2 ps
+   * - Round 1, after (no edit)
+     - the rounds' own extraction
+     - 8.0 ps
+     - 1,930
+     - 16.6 ps
    * - Round 2, swaps placed (no wire changes)
      - the rounds' own extraction
-     - 31.8 ps
-     - 77
-     - 16.2 ps
+     - 41.6 ps
+     - 204
+     - 16.6 ps
 
-A0 already met 1000 ps (28.6 ps with sign-off's parasitics), so no path had
-to be mended; the rounds widen the margin. Round 1 (``-few_cells``) resized 51
-cells on the paths under 60 ps, added and moved none, and routed 134 nets
-again; the router left one loop, which the round's wiring check found and
-routed again. The rounds' extraction reads about 8 ps worse than sign-off's,
-so round 1's gain is small. Round 2 swapped 2,000 cells to SLVT (its limit,
-``ECO_SLVT_MAX``) and routed none. ``make eco-count`` counts 2,033 changed
-logic instances over both rounds (49 resized, 1,984 swapped to another Vt),
-2.11% of A0's 96,459 standard-cell logic instances, within the 3,858 of the
-4%; with taps, end caps and fill, 3,419 of 284,011 (1.20%). ``make eco-equiv``
-proved each round's netlist equal to A0's. ``make b0-measure`` reads B0 at
-32.4 ps of setup slack at SS and 17.3 ps of hold at FF (A0 under the same
-constraints: 21.4 ps), with insertion delay and skew unchanged: 324.3 and
-50.6 ps at SS, 244.4 and 42.0 at TT, 199.4 and 39.8 at FF.
-
-B0's whole sign-off run (``make signoff-b0 SIGNOFF_FLAGS=--record`` at commit
-e1a02ef, 74 minutes, ``runs/signoff-b0-excerpt.txt``) ended SIGNOFF FAIL with
-27 checks passed: setup slack 41.1 ps and hold 13.5 ps at 1000 ps (slack 36 of
-36 items), electrical, frozen (12 of 12), drc, lvs, routing, gatesim, equiv,
-rtl, sdc, constrained, exceptions, clocks and goals among them. Power and ir
-failed for one cause: the configuration let the power check take the bench's
-workload at A0's 1.0416 ns, which it refuses for a mode signed off at 1 ns.
-``signoff/tme_b0.toml`` now passes ``+period_ns=1.0`` to the workload
-(commit 23f92cb); a run of only those two checks then passed: 87.3 mW, IR
-drop VDD 2.55% and VSS 2.49%. The whole B0 run was repeated with it in
-release 1.0's ``make signoff`` from a fresh clone of commit 43cc6ba
-(``runs/release-1.0.rst``): SIGNOFF PASS tme_b0, 28 checks passed, with the
-same setup and hold slack, 87.3 mW and IR drop VDD 2.55% and VSS 2.49%.
+A0 already met 1000 ps (17.1 ps with sign-off's parasitics), so no path had to
+be mended, and round 1 (``-few_cells``) found no cell to change. The rounds'
+extraction reads about 9 ps worse than sign-off's. Round 2 swapped 2,000
+cells to SLVT (its limit, ``ECO_SLVT_MAX``) and routed none. ``make
+eco-count`` counts 2,000 changed logic instances, 2.46% of A0's 81,415
+standard-cell logic instances, within the 3,257 of the 4%; none moved or
+added, so ``[frozen] except`` is empty. ``make eco-equiv`` proved each
+round's netlist equal to A0's. ``make b0-measure`` reads B0 at 42.2 ps of
+setup slack at SS and 16.6 ps of hold at FF (A0 under the same constraints:
+9.9 ps), with A0's insertion delay and skew. B0's whole sign-off:
+SIGNOFF PASS tme_b0, 29 checks (``make signoff-b0``,
+``runs/mend-1.rst``): setup +41.8 ps and hold +15.7 ps at 1000 ps, 87.68 mW,
+IR drop 2.54% on VDD and 2.48% on VSS (estimates), ``frozen`` passed on the
+list that ``make b0-frozen`` wrote.
 
 An earlier development run on the layout of route 3 (``runs/b0-eco-1.rst``)
 took the setup WNS at 1000 ps from 40.6 to 60.1 ps with 2,266 changed logic
@@ -1672,30 +1653,34 @@ buffers it. The scan flops (``SDF*``) are kept from repair, so the registers
 that launch into the SRAMs are never swapped. Where the SLVT cells are spent
 is counted by ``make c0-measure`` (``flow/vt_share.tcl``). SLVT leaks about ten
 times LVT (INVx2 in the kit's TT Liberty: RVT 98 pW, LVT 971 pW, SLVT
-10,128 pW). C0 as built has 12,393 SLVT cells (15.2%, ``make c0-measure``), and
-sign-off's leakage of all cells at TT is 1.4 mW, within the power budget
-below. ``flow/vt_share.tcl`` counts them by unit (a flat-named logic cell
-counts to the unit of the first register or SRAM down its first fanout
-chain), on C0's final DEF:
+10,128 pW). C0's layout 1 of the mended RTL has 19,505 SLVT cells (23.1%,
+``make c0-measure``, ``runs/mend-1.rst``; layout 2, with the wider slew
+margin, 18,486 or 22.4%), and sign-off's leakage of all cells at TT is
+1.49 mW (layout 1's run), within the power budget
+below. ``flow/vt_share.tcl`` counts them by unit (a flat-named logic
+cell counts to the unit of the first register or SRAM down its first fanout
+chain), on layout 1's final DEF:
 
 =====================  ===========  =======  ======
 Unit                   SLVT cells   Cells    Share
 =====================  ===========  =======  ======
-UMQ search             3,630        19,161   18.9%
-Hazard unit            2,313        9,701    23.8%
-PRQ search             2,172        13,297   16.3%
-Egress                 1,259        6,435    19.6%
-UMQ list               1,223        7,239    16.9%
-PRQ list               991          6,702    14.8%
-UMQ banks (four)       290          6,727    4.3%
-Configuration          227          2,638    8.6%
-PRQ banks (four)       117          6,549    1.8%
-Others                 171          3,241    5.3%
+UMQ search             5,067        18,723   27.1%
+Hazard unit            3,746        9,287    40.3%
+PRQ search             3,587        13,982   25.7%
+UMQ list               2,545        8,137    31.3%
+PRQ list               2,461        8,662    28.4%
+Egress                 924          5,404    17.1%
+UMQ banks (four)       389          7,410    5.2%
+PRQ banks (four)       348          7,253    4.8%
+Configuration          243          2,340    10.4%
+Others                 195          3,070    6.4%
 =====================  ===========  =======  ======
 
 The SLVT cells sit in the match and decision logic, where the budget put the
 register-to-register paths; the banks' own logic, which launches into the
-SRAMs and takes their read data, has 1.8 to 4.3%.
+SRAMs and takes their read data, has 4.8 and 5.2%. With the mended header
+admission the hazard unit, which forms the urgency and the decision, takes
+the largest share, and C0 is 1.9 points under the limit.
 
 Setup margin
 ~~~~~~~~~~~~
@@ -1808,16 +1793,22 @@ stay an open item with that slew miss as their cause
 C0 as built
 ~~~~~~~~~~~
 
-C0 is the first layout (attempt 3a of ``runs/c0-trial.rst``): ``make c0``
-with ``flow/c0.mk`` (synthesis at 909 ps, LVT, RVT and SLVT, setup margin
-20 ps, density 0.55 with one site of padding in global placement, A0's hold
-margins and SRAM clock lead). No ECO stage was needed: its whole sign-off met
-setup at +43.8 ps and hold at +11.1 ps (estimates, see `Timing budgets`_). Its figures, from the whole sign-off
-and the project's checks, are in ``runs/c0-signoff-1.rst``: 81,690 cells,
-12,393 of them SLVT (15.2%), 12,988.5 um2 of standard cells, insertion delay
-325.5 ps and skew 61.5 ps at SS with the SRAM pins, and, as estimates,
-91.2 mW (the SRAMs 77.7 mW of it), IR drop 2.72% on VDD and 2.66% on VSS, and
-the shortest period that meets setup at SS 863.9 ps.
+C0 is built by ``make c0`` with ``flow/c0.mk`` (synthesis at 909 ps, LVT, RVT
+and SLVT, setup margin 20 ps, density 0.55 with one site of padding in global
+placement, A0's hold margins and SRAM clock lead), the settings of attempt 3a
+of ``runs/c0-trial.rst``, and since commit e33c41b a slew margin of 35%,
+from the RTL with the mended header admission. No ECO stage was made. The
+figures of its first layout (with A0's slew margin of 20%), from its whole
+sign-off and the project's checks, are in ``runs/mend-1.rst``: 84,268 cells, 19,505 of them SLVT
+(23.1%), 13,245.4 um2 of standard cells, insertion delay 346.8 ps and skew
+63.6 ps at SS with the SRAM pins, and, as estimates (see `Timing budgets`_),
+91.39 mW (the SRAMs 77.71 mW of it), IR drop 2.73% on VDD and 2.67% on VSS,
+and the shortest period that meets setup at SS 858.2 ps. Its whole sign-off
+failed electrical only: 49 pins over the slew limit at SS, test enables of
+clock gates on nets that the timing repair's rebuffering built. Layout 2, with a slew margin of 35% (``flow/c0.mk``),
+has 82,552 cells, 18,486 of them SLVT (22.4%), 13,096.1 um2, and failed
+electrical again with 29 pins; its insertion delay at SS is 358.0 ps, over
+the limit of 350 ps. C0 is not signed off.
 
 Cell count by unit
 ------------------

@@ -32,6 +32,7 @@ TME_PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 
 # Slew margin 35%, not A0's 20%: with the mended header admission, C0's first whole sign-off failed electrical with
-# 49 pins over the 0.32 ns slew limit at SS (clock-gate test enables up to 0.368 ns, 15% over), which the repair on
-# placement-estimated wires had left with A0's margin (runs/mend-1.rst)
+# 49 pins over the 0.32 ns slew limit at SS (clock-gate test enables up to 0.368 ns). With this margin the layout
+# still fails it with 29 pins (up to 0.336 ns) and its clock insertion delay at SS is 358.0 ps, over the 350 ps
+# limit; C0 is not signed off (runs/mend-1.rst)
 export SLEW_MARGIN = 35

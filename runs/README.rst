@@ -265,9 +265,64 @@ routing count is the sign-off routing check's. Area is standard cells only.
      - 0
      - 12,990
      - c0-signoff-1.rst
+   * - mend A0, first
+     - cb7d7cc (mended RTL, padding, outline from utilization)
+     - GDS, whole sign-off: SIGNOFF PASS; not kept (core 314.064 x
+       241.650 um, not the released outline)
+     - 50.2
+     - 0
+     - 16.6
+     - 0 (1 without padding)
+     - 0
+     - 13,203
+     - mend-1.rst
+   * - mend A0
+     - ca2b851 (released outline fixed)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - 31.1
+     - 0
+     - 15.7
+     - 0
+     - 0
+     - 13,135
+     - mend-1.rst
+   * - mend B0
+     - ca2b851, rounds 1 and 2 on mend A0
+     - GDS, whole sign-off: SIGNOFF PASS (29 checks)
+     - 30.5 at 1000 ps
+     - 0
+     - 15.7
+     - -
+     - 0
+     - 13,135
+     - mend-1.rst
+   * - mend C0, layout 1
+     - ca2b851 (``flow/c0.mk`` of release 1.1's tree)
+     - GDS, whole sign-off: SIGNOFF FAIL, electrical only (49 pins over the
+       slew limit at SS)
+     - 34.1
+     - 0
+     - 11.9
+     - 0
+     - 0
+     - 13,245
+     - mend-1.rst
+   * - mend C0, layout 2
+     - e33c41b (slew margin 35%)
+     - GDS, whole sign-off stopped after electrical failed (29 pins);
+       insertion delay 358.0 ps at SS, over 350
+     - 45.8
+     - 0
+     - 12.0
+     - 0
+     - 0
+     - 13,096
+     - mend-1.rst
 
 Bench runs that decided something are in ``bench-r2-2.rst`` and
-``bench-r2-3.rst``. Layout breakdowns by class are ``breakdown-1.0.txt`` and ``breakdown-1.1.txt``
+``bench-r2-3.rst``; the mend of the header admission, its bench cases before and after, and the three layouts
+of the mended RTL with their sign-offs are in ``mend-1.rst``. Layout breakdowns by class are ``breakdown-1.0.txt``,
+``breakdown-1.1.txt`` and ``breakdown-mend-1.txt``
 (``make breakdown``), hold margin comparisons ``hold-margin-1.0.txt`` and
 ``hold-margin-1.1.txt`` (``make hold-margin``), the repair buffers of release
 1.0 ``repair-buffers-1.0.txt``; the records of the area recovery's trials are
@@ -278,9 +333,10 @@ checks in ``c0-signoff-1.rst``, its hold margin comparison in
 ``hold-margin-c0-1.txt``. The cell count by unit is in ``doc/cell_count.rst``
 (``make cell-count``). Pictures:
 ``placed.png`` (placement of run recovery A0), ``layout.png`` and
-``layout-small.png`` (routed, run recovery A0) and ``congestion.png`` (the RUDY
-estimate of routing congestion over the routed layout of recovery A0); release
-1.1's A0 layout is that layout byte for byte. Sign-off excerpts are in
+``layout-small.png`` (routed A0 of the mended RTL, ``mend-1.rst``),
+``c0-layout.png`` (routed C0 layout 2 of the mended RTL, not signed off) and ``congestion.png`` (the RUDY
+estimate of routing congestion over the routed layout of recovery A0, which
+release 1.1's A0 layout is byte for byte). Sign-off excerpts are in
 ``release-1.1-a0-excerpt.txt`` and ``release-1.1-b0-excerpt.txt`` (release
 1.1),
 ``recovery-1-a0-excerpt.txt`` and ``recovery-1-b0-excerpt.txt`` (run recovery),

@@ -10,42 +10,33 @@ revision A0 at 960 MHz, revision B0 at 1.0 GHz by timing ECO rounds on the
 routed A0 database, and revision C0 at 1.1 GHz (909 ps), a new implementation
 of the same RTL in the A0 outline.
 
-![Routed A0 layout of release 1.1](runs/layout-small.png)
+![Routed A0 layout of the mended RTL](runs/layout-small.png)
 
-**State.** Release 1.1 (commit 66adf01, run at commit 322e6da) signs off both revisions from a
-fresh clone: one `make signoff SIGNOFF_FLAGS=--record` built A0 from the RTL
-to GDS, ran its whole sign-off (SIGNOFF PASS, 27 checks), ran B0's ECO rounds
-on that layout and B0's whole sign-off (SIGNOFF PASS, 28 checks), and every check of the
-project's own passed (`runs/release-1.1.rst`). Release 1.1 recovers area
-against release 1.0 (commit 1e9c860) with four flow defaults: hold margins by
-endpoint class, scan chains ordered by clock leaf after the tree, the
-platform's delay cells for hold repair alone, and the SRAM clock pins fed
-20 ps before the earliest register. The hold-repair cells fell from 18,712
-(1,505.7 um2) to 3,390 (207.2 um2) and the standard-cell area from 14,448.3
-to 13,144.2 um2 (-9.0%) (`runs/breakdown-1.0.txt`,
-`runs/breakdown-1.1.txt`), with both revisions' power below release 1.0's.
-The RTL, the bench and the floorplan are release 1.0's. The table's figures
-come from the release run at commit 322e6da unless a row names another.
+**State.** The RTL has a mended header admission (review rows ADM-1 and
+ADM-2): cancels and headers take turns, a header refused for eight cycles
+stops the issue of other commands, and a header is admitted only while no
+header result waits in the egress, where header results leave in decision
+order. With `res_ready` high, commands now keep `hdr_ready` low for at most 32
+cycles while a header is offered (540 cycles under a cancel stream before),
+and a header's result is offered within 7 + R - 1 cycles also when it is
+accepted as the result port resumes after a stall. The three revisions were
+built again from this RTL in the working checkout, one whole sign-off at a
+time (`runs/mend-1.rst`). A0, by a new run in its released outline with one
+site of global placement padding that its global route needed, and B0, by
+its ECO rounds on that layout, end in SIGNOFF PASS (28 and 29 checks), and
+every project check of both passes. **C0 is not signed off**: its whole
+sign-off failed electrical only (test enables of clock gates over the slew
+limit at SS, on nets that timing repair built), and a second layout with a
+wider slew margin failed it again with fewer pins and missed the insertion
+delay limit (358.0 ps against 350). The table's figures come from these runs
+(A0 and B0 at commit ca2b851, C0 at e33c41b); none is from a release run.
 
-**Revision C0 (release 1.2 in progress).** C0 is built by `make c0` from the
-same RTL with its own settings (`flow/c0.mk`: synthesis at 909 ps, LVT, RVT
-and SLVT, setup margin 20 ps, placement density 0.55 with one site of
-padding, C0's own hold margins) in `build/c0`; A0 and B0 keep theirs, and A0's
-final DEF from this tree equals release 1.1's byte for byte. C0's whole
-sign-off passes: SIGNOFF PASS tme_c0 (28 checks) with setup +43.8 ps at SS
-at 909 ps, hold +11.1 ps, 91.2 mW and IR drop 2.72% (VDD) and 2.66% (VSS),
-all estimates (see below the targets table), and every project check of C0
-passes (measure, 16 scan chains, reset simulation, routed netlist proof,
-views); no ECO stage was needed, and the routed layout meets setup at SS down
-to 863.9 ps (an estimate).
-Its figures in the table's C0 column come from development runs in the working
-checkout (`runs/c0-signoff-1.rst`, `runs/c0-trial.rst`), not yet from a
-release run; release 1.2's run from a fresh clone is open.
-
-**Release 1.1 is commit 66adf01** (`66adf010b99b2119c981d95657dbc1df743f3205`), which adds
-the records of this run to commit 322e6da, whose flow, scripts and
-configuration made it. Release 1.0 is commit 1e9c860. Releases are named by
-commit in [doc/releases.rst](doc/releases.rst).
+**Releases.** Release 1.1 is commit 66adf01
+(`66adf010b99b2119c981d95657dbc1df743f3205`), with the RTL before the mend;
+its records are `runs/release-1.1.rst`. Release 1.0 is commit 1e9c860.
+Release 1.2, with C0, is not made: its run from a fresh clone (`make signoff
+SIGNOFF_FLAGS=--record`) is open. Releases are named by commit in
+[doc/releases.rst](doc/releases.rst).
 
 ## Documents
 
@@ -61,39 +52,42 @@ commit in [doc/releases.rst](doc/releases.rst).
 
 ## Targets against measured results
 
-"Sign-off" is the whole `signoff` run of the release unless the row names
-another; "measure" is `make measure` (A0), `make b0-measure` (B0) or `make
-c0-measure` (C0) on the flow's extraction, in the same run. C0's column comes
-from the development runs of `runs/c0-signoff-1.rst` on the layout that the
-flow of commit 78d3618 builds.
+"Sign-off" is the revision's whole `signoff` run in the working checkout
+(`runs/mend-1.rst`); "measure" is `make measure` (A0), `make b0-measure` (B0)
+or `make c0-measure` (C0) on the flow's extraction of the same layout. A0 and
+B0 are from commit ca2b851; C0's column is its layout 2 (commit e33c41b)
+where it says nothing else, and its layout 1 (commit ca2b851) where it says
+so. The release 1.1 column is from that release's run, with the RTL before
+the mend.
 
-| Target (statement of work) | A0, release 1.1 (322e6da) | B0, release 1.1 (rounds on that A0) | C0, 909 ps (development run, commit 78d3618) | Release 1.0 (A0 / B0) | State |
+| Target (statement of work) | A0, this RTL | B0, rounds on that A0 | C0, 909 ps, this RTL | Release 1.1 (A0 / B0), RTL before the mend | State |
 |---|---|---|---|---|---|
-| Clock: A0 1041.6 ps, B0 1000 ps, C0 909 ps, at SS 0.63 V 100 C with OCV, setup | estimate: sign-off +67.3 ps (36 of 36 slack items); measure +60.8 ps at SS | estimate: sign-off +57.2 ps at 1000 ps; measure +47.2 ps at SS | estimate: sign-off +43.8 ps at 909 ps (36 of 36 slack items); measure +45.9 ps at SS; shortest period met at SS 863.9 ps (`make c0-shortest-period`) | estimate: +69.1 / +41.1 ps | A0, B0, C0 met (estimate) |
-| Hold at FF and every corner | estimate: sign-off +14.0 ps; measure +14.3 ps at FF | estimate: sign-off +14.0 ps; measure +14.3 ps at FF | estimate: sign-off +11.1 ps; measure +11.6 ps at FF | estimate: +12.6 / +13.5 ps | A0, B0, C0 met (estimate) |
-| B0 margin: A0's worst slack at 1000 ps, endpoints under 42 ps | estimate: +19.2 ps, 97 endpoints under 42 ps (measure) | - | - | estimate: +20.1 ps, 243 endpoints | reported |
-| Insertion delay <= 350 ps, skew <= 80 ps, SRAM clock pins included | 311.9 / 63.6 ps at SS, 233.8 / 46.1 at TT, 189.7 / 35.4 at FF (measure) | the same (b0-measure) | 325.5 / 61.5 ps at SS, 241.6 / 41.2 at TT, 197.5 / 31.8 at FF (c0-measure) | 324.3 / 50.6 ps at SS | met; C0 met |
-| Rectangle near 1.3:1 at 48% utilization; die at most 79,000 um2 | core 313.25 x 241.11 um (1.299:1), die 77,942 um2; 47.1% routed (measure), down 1.7 points with the area | the A0 outline | the A0 outline, die 77,942 um2; 47.2% routed (sign-off), 46.9% (c0-measure) | 48.8% routed | met; C0 met |
-| Hold-repair cells at most 9,356 and 753 um2 (release 1.1) | 3,390 cells, 207.2 um2 (`make breakdown` on the release layout, `runs/breakdown-1.1.txt`) | - | 4,208 cells, 255.7 um2 (`make c0-breakdown`, `runs/breakdown-c0-1.txt`; reported, not bound for C0) | 18,712, 1,505.7 um2 | met; C0 reported |
-| Standard-cell area at most 13,725 um2, taps and fill left out (release 1.1) | 13,144.2 um2, 81,125 logic instances | 13,146.6 um2 (sign-off size) | 12,988.5 um2, 81,690 cells (c0-measure; reported, not bound for C0) | 14,448.3 um2, 96,459 | met; C0 reported |
-| Power no higher than release 1.0's | estimate: sign-off 85.6 mW | estimate: sign-off 87.2 mW | estimate: sign-off 91.2 mW: SRAMs 77.7 (29.2 from their Liberty at the workload, 48.5 the specification's fixed figures), standard cells 13.5 | estimate: 85.8 / 87.3 mW | met (estimate); C0 reported (plan: 93 mW or less) |
-| SLVT at most 25% of cells | 0 of 81,125 cells | 2,000 of 81,125 (2.5%) | 12,393 of 81,690 cells (15.2%, c0-measure) | 0 / 2.1% | met; C0 met |
-| At most 4% of instances changed by the ECO rounds | - | 2,062 of 81,125 logic instances (2.54%), limit 3,245 (`make eco-count`) | - (C0 is a new implementation, not an ECO) | 2,033 of 96,459 (2.11%) | met |
+| Clock: A0 1041.6 ps, B0 1000 ps, C0 909 ps, at SS 0.63 V 100 C with OCV, setup | estimate: sign-off +39.2 ps (36 of 36 slack items); measure +31.1 ps at SS | estimate: sign-off +41.8 ps at 1000 ps; measure +30.5 ps at SS | estimate: sign-off +38.3 ps at 909 ps (36 of 36, layout 2's stopped run slack items); measure +45.8 ps at SS; shortest period met at SS 858.2 (layout 1) ps (`make c0-shortest-period`) | +67.3 / +57.2 ps | A0, B0 met (estimate); C0 met on its stopped run (estimate) |
+| Hold at FF and every corner | estimate: sign-off +15.7 ps; measure +15.7 ps at FF | estimate: sign-off +15.7 ps; measure +15.7 ps at FF | estimate: sign-off +11.7 ps; measure +12.0 ps at FF | +14.0 / +14.0 ps | A0, B0 met (estimate); C0 met on its stopped run (estimate) |
+| B0 margin: A0's worst slack at 1000 ps, endpoints under 42 ps | estimate: -10.5 ps, 670 endpoints under 42 ps (measure); -1.5 ps on sign-off's parasitics (B0's round 1 report) | - | - | +19.2 ps, 97 endpoints | reported |
+| Insertion delay <= 350 ps, skew <= 80 ps, SRAM clock pins included | 343.4 / 64.1 ps at SS, 253.5 / 39.6 at TT, 205.7 / 28.5 at FF (measure) | the same (b0-measure) | 358.0 / 71.0 ps at SS (over the limit), 265.4 / 42.8 at TT, 218.1 / 33.5 at FF; layout 1: 346.8 / 63.6 at SS (c0-measure) | 311.9 / 63.6 ps at SS | A0, B0 met; C0 missed (358.0 ps at SS) |
+| Rectangle near 1.3:1 at 48% utilization; die at most 79,000 um2 | core 313.25 x 241.11 um (1.299:1), die 77,942 um2, the released outline, now fixed; 47.1% routed (measure) | the A0 outline | the A0 outline, die 77,942 um2; 47.0% routed (c0-measure) | 47.1% routed | met; C0 met |
+| Hold-repair cells at most 9,356 and 753 um2 (release 1.1) | 3,452 cells, 207.5 um2 (`make breakdown`, `runs/breakdown-mend-1.txt`) | - | layout 1: 4,632 cells, 284.4 um2 (`make c0-breakdown`, `runs/breakdown-c0-mend-1.txt`; reported, not bound for C0) | 3,390, 207.2 um2 | met; C0 reported |
+| Standard-cell area at most 13,725 um2, taps and fill left out (release 1.1) | 13,135.5 um2, 80,642 logic instances (measure) | 13,135.5 um2 (b0-measure) | 13,096.1 um2, 82,552 cells (c0-measure; reported, not bound for C0) | 13,144.2 um2, 81,125 | met; C0 reported |
+| Power no higher than release 1.0's (85.8 / 87.3 mW) | estimate: sign-off 86.11 mW | estimate: sign-off 87.68 mW | estimate: sign-off 91.39 (layout 1) mW | 85.6 / 87.2 mW | missed: A0 +0.33, B0 +0.34 mW (open items); C0 reported (plan: 93 mW or less) |
+| SLVT at most 25% of cells | 0 of 80,642 cells | 2,000 of 80,642 (2.5%) (b0-measure) | 18,486 of 82,552 cells (22.4%) (c0-measure) | 0 / 2.5% | met; C0 met |
+| At most 4% of instances changed by the ECO rounds | - | 2,007 of 80,642 logic instances (2.49%), limit 3,226 (`make eco-count`) | - (C0 is a new implementation, not an ECO) | 2,062 of 81,125 (2.54%) | met |
 | Signals on M1 to M7, grid on M8 and M9 | routing check passes | routing check passes | routing check passes | passes | met; C0 met |
-| DRC (kit deck, no class beyond a stock block's) | estimate (SRAMs are abstracts): no marker (sign-off drc, 160 of 800 windows); on the same layout seeds 1 to 4: PASS for each, 160 windows each, 314 distinct windows of 800 with the default draw (`runs/drc-windows-1.1.txt`, run recovery) | estimate (SRAMs are abstracts): no marker (sign-off drc) | estimate (SRAMs are abstracts): no marker (sign-off drc, 160 of 800 windows) | estimate: no marker | met (estimate); C0 met (estimate) |
-| Global route without overflow before detailed routing | 0 tracks; the flow stops otherwise | - | 0 tracks (attempt 3a of `runs/c0-trial.rst`); the flow stops otherwise | 0 | met; C0 met |
-| Static IR drop within 3% per rail (the limit in doc/integration.rst, Power), also at B0's power | estimate: VDD 2.46%, VSS 2.41% (`scripts/ir_report.py`) | estimate: VDD 2.55%, VSS 2.49% at B0's 87.2 mW | estimate: VDD 2.72%, VSS 2.66% at C0's 91.2 mW | estimate: 2.47 / 2.41%; 2.55 / 2.49% | met (estimate); C0 met (estimate) |
-| Slew, capacitance, fanout limits, port buffers | electrical 13 of 13 in both modes at every corner (estimate at the SRAM pins) | electrical 13 of 13 (estimate at the SRAM pins) | electrical 13 of 13 (estimate at the SRAM pins) | 13 of 13 | met (estimate); C0 met (estimate) |
-| Full scan, 16 chains | 16 chains of 1,013 or 1,014 flops shift a pattern through (`make scan-test`) | the same chains (the rounds resize, swap and move cells, none added or removed) | 16 chains shift a pattern through (`make c0-scan-test`) | 16 chains | met; C0 met |
+| DRC (kit deck, no class beyond a stock block's) | estimate (SRAMs are abstracts): no marker (sign-off drc, 160 of 800 windows) | estimate (SRAMs are abstracts): no marker (sign-off drc) | estimate (SRAMs are abstracts): layout 1 no marker (sign-off drc, 160 of 800 windows) | no marker | met (estimate); C0 layout 1 met (estimate) |
+| Global route without overflow before detailed routing | 0 tracks, with one site of global placement padding (without it 1 track on M2, `runs/mend-1.rst`); the flow stops otherwise | - | 0 tracks; the flow stops otherwise | 0 | met; C0 met |
+| Static IR drop within 3% of the 0.7 V supply per rail (21 mV; doc/integration.rst, Power) | estimate: VDD 17.2 mV (2.46%), VSS 16.8 mV (2.40%) (`scripts/ir_report.py`) | estimate: VDD 17.8 mV (2.54%), VSS 17.3 mV (2.48%) at B0's 87.68 mW | estimate: VDD 19.1 mV (2.73%), VSS 18.7 mV (2.67%), layout 1 at C0's 91.39 (layout 1) mW | 2.46 / 2.41%; 2.55 / 2.49% | met (estimate); C0 layout 1 met (estimate) |
+| Slew, capacitance, fanout limits, port buffers | electrical 13 of 13 in both modes at every corner (estimate at the SRAM pins) | electrical 13 of 13 (estimate at the SRAM pins) | layout 1: electrical 11 of 13, 49 pins over the slew limit at SS; layout 2: 29 pins | 13 of 13 | A0, B0 met (estimate); C0 missed |
+| Full scan, 16 chains | 16 chains of 1,014 or 1,015 flops shift a pattern through (`make scan-test`) | the same chains (the rounds resize and swap cells, none added or removed) | 16 chains shift a pattern through (`make c0-scan-test`) | 16 chains of 1,013 or 1,014 | met; C0 met |
 | No control output unknown after reset (four-state simulation) | `make reset-sim` passes on the RTL and the final netlist | - | `make c0-reset-sim` passes on the RTL and the final netlist | passes | met; C0 met |
 | Netlist proved equal | `make equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); sign-off equiv and rtl pass | rounds 1 and 2 equal to A0's routed netlist, register by register (`make eco-equiv`) | `make c0-equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); sign-off equiv and rtl pass | as now | met; C0 met |
-| About 50,000 cells | 63,711 after flat synthesis at `N_SEARCH` = 3, the allowed value nearest 50,000 (plan corrected; by unit in `doc/cell_count.rst`) | same netlist | 67,965 after flat synthesis at 909 ps (sign-off size) | same | corrected |
-| One header and one post every 5 cycles (bins up to 16 entries) | 4.343 cycles per pair (sign-off bench) | same RTL | 4.343 cycles per pair (sign-off bench at C0) | same | met; C0 met |
-| The same rate on a bin spread over eight rows (R2-3) | 4.616 cycles per pair over the steady window, settled after 16 pairs (entry move) | same RTL | 4.616 cycles per pair (sign-off bench at C0) | same | met; C0 met |
-| Header result within 7 + rows - 1 cycles | worst excess -1 (sign-off bench) | same RTL | worst excess -1 (sign-off bench at C0) | same | met; C0 met |
+| About 50,000 cells | 65,200 after flat synthesis at `N_SEARCH` = 3, the allowed value nearest 50,000 (plan corrected; by unit in `doc/cell_count.rst`) | same netlist | 67,797 after flat synthesis at 909 ps (sign-off size) | 63,711 | corrected |
+| One header and one post every 5 cycles (bins up to 16 entries) | 4.338 cycles per pair (sign-off bench) | same RTL | 4.338 cycles per pair (sign-off bench at C0) | 4.343 | met; C0 met |
+| The same rate on a bin spread over eight rows (R2-3) | 4.616 cycles per pair over the steady window, settled after 16 pairs (entry move) | same RTL | 4.616 cycles per pair (sign-off bench at C0) | 4.616 | met; C0 met |
+| Header result within 7 + rows - 1 cycles with `res_ready` high from acceptance | worst excess -1 (sign-off bench, runs without back-pressure); the bench checks every header whose `res_ready` stays high, in every run, also after stalls (ADM-2) | same RTL | worst excess -1 (sign-off bench at C0) | -1; 2 cycles over after a stall at `N_SEARCH` = 6 (ADM-2) | met; C0 met |
+| Headers not held back without bound by commands (interface: at most 32 cycles) | at most 20 cycles under cancel, post and random command streams; cancels beside headers at the full rate end in at most 17 cycles (bench `cancel_stream`, `cancel_fair`) | same RTL | same RTL | 540 cycles under a cancel stream (ADM-1) | met |
 | Port budgets 40/50/45% of the period, drivers and loads | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass at 909 ps | pass | met; C0 met |
-| Bench, coverage, mutants | bench 15 of 15 items (12 runs), coverage passes; mutants 28 of 30 over all modules and 18 of 20 in control logic; the four survivors have the argument why no input tells them from the design (rows MUT-1, MUT-17, MUT-91, MUT-107 in `doc/design_review.rst`) | same RTL | bench 15 of 15, coverage, mutants 28 of 30 and 18 of 20 (C0 sign-off) | 28 of 30, 18 of 20 | met; C0 met |
-| Whole sign-off | SIGNOFF PASS, 27 checks, fresh clone (`runs/release-1.1-a0-excerpt.txt`); its timing, power, IR, DRC and LVS are estimates | SIGNOFF PASS, 28 checks, fresh clone (`runs/release-1.1-b0-excerpt.txt`); estimates as A0's | SIGNOFF PASS, 28 checks (`make signoff-c0 SIGNOFF_FLAGS=--record`, `runs/c0-layout1-record-excerpt.txt`); in the working checkout, not yet a release run; estimates as A0's | SIGNOFF PASS both, fresh clone | met (estimate); C0 met (estimate, development run) |
+| Bench, coverage, mutants | bench 15 of 15 items (12 runs), coverage passes; mutants 28 of 30 over all modules and 17 of 20 in control logic; survivors in rows MUT-1, MUT-17, MUT-90, MUT-91 (no input tells them from the design) and MUT-94 (open) of `doc/design_review.rst` | same RTL | bench 15 of 15, coverage, mutants 28 of 30 and 17 of 20 (C0 sign-off, layout 1) | 28 of 30, 18 of 20 | met; C0 met |
+| Whole sign-off | SIGNOFF PASS tme_a0, 28 checks (working checkout, `runs/mend-1-a0-excerpt.txt`); its timing, power, IR, DRC and LVS are estimates | SIGNOFF PASS tme_b0, 29 checks (working checkout, `runs/mend-1-b0-excerpt.txt`); estimates as A0's | not signed off: SIGNOFF FAIL, electrical only (layout 1, 27 passed: 49 pins over the slew limit at SS, `runs/mend-1-c0-fail-excerpt.txt`); layout 2 (slew margin 35%) stopped after electrical failed again (29 pins) | SIGNOFF PASS both, fresh clone (`runs/release-1.1.rst`) | A0 met, B0 met (estimates); C0 missed (electrical) |
 
 "Estimate" marks a figure that rests on the SRAMs' models. The kit gives
 `fakeram7_256x256` and `fakeram7_64x28` one Liberty view, at typical
@@ -161,12 +155,16 @@ when they change.
 
 The area recovery of release 1.1 is in the flow's defaults (`flow/config.mk`).
 Given on the command line, `TME_HOLD_MARGINS=uniform TME_SRAM_CLOCK_EARLY=
-TME_SCAN_ORDER=0 TME_HOLD_CELLS=` build release 1.0's layout again (one hold
-margin of 25 ps, the SRAM clock buffers beside the nearest leaf buffer, the
-scan order of the stitch, buffers only for hold).
+TME_SCAN_ORDER=0 TME_HOLD_CELLS= TME_CELL_PAD=0` select release 1.0's flow
+settings (one hold margin of 25 ps, the SRAM clock buffers beside the nearest
+leaf buffer, the scan order of the stitch, buffers only for hold, no
+padding), on the mended RTL; the layouts of releases 1.0 and 1.1 come from
+their own commits.
 `TME_PLACE_DENSITY` and `TME_GPL_NET_WEIGHT_MAX` are placement trials whose
 defaults are release 1.0's (`runs/repair-placement-1.rst`); C0 sets its own
-density in `flow/c0.mk`.
+density in `flow/c0.mk`. `TME_CELL_PAD` (default 1) pads every cell by one
+site in global placement, which A0's global route needs with the mended RTL
+(`runs/mend-1.rst`); `TME_CELL_PAD=0` builds without it.
 
 ## Test
 
@@ -180,68 +178,80 @@ breakdown on a small layout and on its bad inputs (`make breakdown-tiny`,
 `make breakdown-fault`), the hold margin comparison on a sign-off folder
 with a corner missing (`make hold-margin-fault`), and the four-state reset
 simulation of the RTL with its fault case. CI in a fresh clone of commit
-105c640 with an empty HOME: 12 passed, 0 failed, 17 min 36 s; in a fresh
-clone of 322e6da for release 1.1: 12 passed, 0 failed,
-1,430 s (`runs/release-1.1.rst`). CI builds only A0; C0's checks run with
-`make signoff-all-c0`.
+ca2b851 with an empty HOME: 12 passed, 0 failed, 812 s (`runs/mend-1.rst`);
+in a fresh clone of 322e6da for release 1.1: 12 passed, 0 failed, 1,430 s
+(`runs/release-1.1.rst`). CI builds only A0; C0's checks run with `make
+signoff-all-c0`.
 
 ## Open items
 
 What is open, with its reason:
 
-- **Release 1.2's run has not been made**: C0's figures come from
-  development runs in the working checkout (`runs/c0-signoff-1.rst`); the
-  fresh-clone `make signoff SIGNOFF_FLAGS=--record` of all three revisions,
-  with A0's final DEF compared byte for byte with release 1.1's and B0's
-  `frozen` on its committed list (review rows CR-2 and CR-3), is open. The
-  new `make signoff` (the A0 and B0 chain and C0 side by side) has been run
-  only in its parts, not as a whole.
+- **No release run of the mended RTL**: the figures above come from runs in
+  the working checkout, one whole sign-off at a time (`runs/mend-1.rst`).
+  `make signoff` from a fresh clone, which now runs the A0 and B0 chain and
+  then C0, has not been run with this RTL; release 1.2 is not made.
+- **C0 is not signed off** (`runs/mend-1.rst`): layout 1 (the settings of
+  release 1.1's C0) passed 27 checks and failed electrical, 49 pins over the
+  0.32 ns slew limit at SS (up to 0.368 ns), on test-enable nets of clock
+  gates that the timing repair's rebuffering built (for example `net784`
+  from `rebuffer784`, over about 66 um); whether a slew repair ran on them
+  after it was not checked. Layout 2, with a
+  slew margin of 35% (`flow/c0.mk`, the committed flow), failed it with 29
+  pins (up to 0.336 ns) and has an insertion delay of 358.0 ps at SS, over
+  the 350 ps limit (`make c0-measure`). Not tried: a repair of those nets'
+  slew after setup repair in the flow, or a scripted ECO stage that repairs
+  them on the routed database.
+- **A0's power is 0.3 mW over release 1.0's**: 86.11 mW against 85.78 mW
+  (the target "no higher than release 1.0's"). Against release 1.1 the
+  standard cells take 0.48 mW more at TT (clock tree +0.19, repair buffers
+  +0.20, logic +0.13 mW, `runs/breakdown-mend-1.txt`) with 6.6% more wire:
+  the one site of placement padding that A0's global route needs with this
+  RTL spreads the cells. B0 takes 87.68 mW, 0.34 mW over release 1.0's 87.35 mW, for the same reason.
+- **A0 keeps less than its 42 ps for B0**: A0 meets 1041.6 ps (sign-off
+  +39.2 ps), but 16 endpoints are under 42 ps (measure) and at 1000 ps it
+  reads -1.5 ps on sign-off's parasitics (release 1.1: +26.5 ps). B0's round 1
+  resized 15 cells (+0.4 ps on the estimated wires, -7.2 ps on the rounds'
+  own extraction) and round 2's 2,000 SLVT swaps carry B0 to +41.8 ps (sign-off)
+  at 1000 ps.
+- **Margins near their limits**: the clock insertion delay at SS is 343.4 ps
+  for A0 and B0 (limit 350); C0's SLVT share is 22.4% (limit 25%).
+- **Mutant MUT-94 survives without a test** (`doc/design_review.rst`): an
+  entry move's switch that ignores a search of one context on the moving
+  bin; the case that would show it is described there.
+- **The stall latency test shows the old fault only at `N_SEARCH` = 6**:
+  sign-off's bench runs at 3, where the RTL before the mend met the bound
+  in every case drawn (worst excess 0); a build of the same bench at 6
+  failed it (excess 2) and passes now (`runs/mend-1.rst`).
 - **C0's own hold margins are not applied**: `make c0-hold-margin` on C0's
-  layout gives base 17 ps, 23 across clock leaves, 19 at input ports and
+  first layout gave base 17 ps, 23 across clock leaves, 19 at input ports and
   25 at SRAM inputs (doc/plan.rst, Revision C0, Hold margins); the layout
   built with them failed sign-off's electrical check on four clock-gate
-  test-enable pins (slew 0.328 ns at SS against 0.32 ns), and its sign-off
-  was stopped there. C0 keeps A0's margins, with which its sign-off hold is
-  +11.1 ps.
-- **C0's power is mostly the SRAMs**: of 91.2 mW (an estimate), 77.7 mW is the SRAMs'
-  (29.2 mW from their Liberty views at the workload, 48.5 mW the
-  specification's fixed figures that sign-off adds) and 13.5 mW the
-  standard cells.
-- **C0's sign-off rtl is not a full proof either**: 56 of 50,982 compare
-  points rest on random cycles; `make c0-equiv-routed` decides every point
-  (EQUIVALENT).
+  test-enable pins (slew 0.328 ns at SS against 0.32 ns). C0 keeps A0's
+  margins, with which its sign-off hold is +11.7 ps (layout 2's stopped run).
+- **C0's power is mostly the SRAMs**: of 91.39 mW (layout 1's sign-off, an
+  estimate), 77.71 mW is the SRAMs' (their Liberty views at the workload and
+  the specification's fixed figures) and 13.68 mW the standard cells.
 - **B0's list of moved cells is a committed file**: `[frozen] except` in
-  `signoff/tme_b0.toml` names the cells that B0's rounds may move; `make
-  b0-frozen` writes it and it is committed, but `make signoff` does not write
-  it, so any change of the A0 layout needs `make b0` and `make b0-frozen` run
-  and the list committed before a release run (review row AR-10). The list of
-  commit 322e6da matches the rounds of release 1.1 (`frozen` passed, 12 of 12
-  items).
-- **Repair buffers are not cut** (review row AR-8): 12,773 repair buffers and
-  inverters (1,042.2 um2), as many as release 1.0's. Half of them come from
-  the placer's own repair in timing-driven global placement; fewer placement
-  repair passes, densities of 0.70 to 0.80 and a stronger timing weight each
-  overflowed the global route, also with release 1.1's hold settings
-  (`runs/repair-placement-1.rst`). The area target is met without them.
-- **Hold margins on the new layout** (`runs/hold-margin-1.1.txt`): the SRAM
-  inputs' difference moved to -17.9 ps against their 16 ps margin and D from a
-  register to -9.4 ps against the 11 ps base; sign-off hold is +14.0 ps
-  in the release run, and the margins were not changed again (doc/plan.rst, Hold
-  margins).
-- **One global route spot** (review row AR-9): at (239.4, 122.5) um on M4 two
-  partial flows (class margins alone, SRAM clock alone) ended 1 track over;
-  the flow with all of release 1.1's settings routes without overflow.
-- **B0's round 1** gains little: A0 met 1000 ps before the rounds (26.5 ps on
-  sign-off's parasitics in the release 1.1 run, 28.6 ps in release 1.0), its resized
-  cells (102) gained about 10 ps on the estimated wires, and the detailed
-  route took most of it back (28.4 ps after it); round 2's SLVT swaps carry
-  B0's margin.
-- **Global route reserves**: the overflow reached 0 by lowering the router's
-  reserve from the platform's 25% to 15% on M2, 20% on M3, 10% on M4 and M5
-  and none on M6 and M7, and by routing the repaired netlist once more as a
-  whole; keep-outs in front of the SRAM pin faces made it worse
-  (`runs/a0-route-4.rst`). Detailed routing ended clean from route 7 on
-  (route 6 left 9 grid markers, mended in the grid script).
+  `signoff/tme_b0.toml` names the cells that B0's rounds moved (one, a
+  resized cell that legalization moved); `make b0-frozen` writes it, but
+  `make signoff` does not, so any change of the A0 layout needs `make b0`
+  and `make b0-frozen` run and the list committed before a release run
+  (review row AR-10).
+- **Repair buffers are not cut** (review row AR-8): 11,408 repair buffers and
+  inverters (947.6 um2) in A0. Half of them come from the placer's own repair
+  in timing-driven global placement; fewer placement repair passes,
+  densities of 0.70 to 0.80 and a stronger timing weight each overflowed the
+  global route (`runs/repair-placement-1.rst`).
+- **Hold margins not compared again**: `make hold-margin` was not run on the
+  layouts of the mended RTL; on release 1.1's it gave the differences of
+  `runs/hold-margin-1.1.txt`, and sign-off hold is +15.7 ps for A0 now.
+- **Global route reserves**: the overflow reaches 0 with the router's
+  reserve lowered from the platform's 25% to 15% on M2, 20% on M3, 10% on M4
+  and M5 and none on M6 and M7, a route of the repaired netlist once more as
+  a whole, and now one site of padding in A0's global placement;
+  keep-outs in front of the SRAM pin faces made it worse
+  (`runs/a0-route-4.rst`).
 - **Bump sites** are an integration assumption (`doc/integration.rst`): the
   IR figures hold for a staggered array with VDD and VSS alternating along
   every row and column, one site per 2,500 um2 for each rail. A sparser array
@@ -249,35 +259,20 @@ What is open, with its reason:
 - **Designed clock trunk**: the trunk and taps of the first plan gave worse
   slack and hold than the tree builder's tree, which the flow keeps
   (`runs/a0-route-2.rst`); the trunk stays selectable.
-- **Header latency in the bench is a figure, not a failing check**: every run
-  without result back-pressure prints `hdr_latency_excess_cycles`, and
-  sign-off's goals check holds the worst over all runs to 0 or less (-1); a
-  run itself does not fail on an excess, so a mutant whose only effect is a
-  later header result would be caught by no run. None of the four surviving
-  mutants is of that kind (rows MUT-1, MUT-17, MUT-91, MUT-107).
 - **Sign-off rtl is not a full proof**: it leaves the compare points it cannot
-  decide to 64 random runs of 20,000 cycles: 80 of A0's 50,982 compare
-  points and 80 of B0's in the release 1.1 run (105 and 16,221 in
-  release 1.0's; a run at commit a46d558 on release 1.0's layouts left
-  16,221 of A0's and 105 of B0's), so the set it decides differs from run to
-  run.
-  The project's eqcheck proofs decide every point: the routed A0 netlist
-  against the RTL (`make equiv-routed`) and each B0 round against A0
-  (`make eco-equiv`).
+  decide to 64 random runs of 20,000 cycles: 106 of A0's 51,003 compare
+  points in this run (and of B0's; 117 in C0's layout 1), so the set it decides differs from
+  run to run. The project's own equivalence proofs decide every point: the
+  routed A0 and C0 netlists against the RTL (`make equiv-routed`, `make
+  c0-equiv-routed`) and each B0 round against A0 (`make eco-equiv`).
 - **DRC is sampled**: sign-off's drc runs the deck on 160 of the die's 800
-  windows (its note). On the layout of release 1.1 (built byte for byte by
-  the release run and by run recovery), `signoff run signoff/tme_a0.toml
-  --only drc --seed N` for seeds 1 to 4 gave PASS for each, 160 windows
-  each, 314 distinct windows of 800 with the default draw
-  (`runs/drc-windows-1.1.txt`, `runs/recovery-1.rst`); 486 windows have not
-  been checked. C0's sign-off drc ran 160 windows with the default draw, and
-  `signoff run signoff/tme_c0.toml --only drc --seed 2` another draw of 160:
-  PASS (`runs/c0-signoff-1.rst`).
-- A whole sign-off run takes 70 to 100 minutes here, most of it in drc and in
-  the timing audit of the constraints; the configurations set `patience = 6`
-  since that audit ran past 60 minutes on a loaded machine. `make signoff`
-  took 4 h 59 min from a fresh clone for release 1.1 (`runs/release-1.1.rst`)
-  and 4 h 56 min for release 1.0.
+  windows (its note), with the default draw for each revision here; other
+  draws were run on release 1.1's layout (seeds 1 to 4, 314 distinct windows,
+  `runs/drc-windows-1.1.txt`) and on C0's first layout (seed 2), not on the
+  layouts of the mended RTL.
+- A whole sign-off run took 55 to 61 minutes here, run alone; two side by side
+  exceeded the machine's 47 GB. The configurations set `patience = 6` since
+  the timing audit once ran past 60 minutes on a loaded machine.
 
 Sign-off is the machine's `signoff` command; only SIGNOFF PASS counts as signed
 off. The project's own scripts cover what it does not measure: utilization,
