@@ -1,5 +1,5 @@
 Scan order by clock leaf and delay cells for hold repair, on the clock tree stage
-================================================================================
+=================================================================================
 
 Flow: this branch's ``flow/scan_order.tcl`` (``TME_SCAN_ORDER=1``), ``flow/hold_cells.tcl`` (``TME_HOLD_CELLS``)
 and ``flow/hold_count.tcl``; every other file as release 1.0 (1e9c860). Input: release 1.0's ``3_place.odb`` and

@@ -1,5 +1,5 @@
 B0 ECO 1: rounds 1 and 2 on the routed A0 layout of route 3
-==========================================================
+===========================================================
 
 Run: ``make b0 eco-count b0-frozen eco-equiv eco-equiv-fault eco-count-fault b0-views
 views-check views-check-fault b0-measure`` with ``A0_BUILD`` the build folder of A0 route 3
