@@ -378,7 +378,9 @@ C0 is the same block for a faster part, at 1.1 GHz (909 ps): a new
 implementation of the same RTL in the A0 outline, with A0's pins (edge, order
 and place), SRAM places, power grid and bump sites, so the LEF abstract's
 outline and pins are A0's. Its cells, tree, wires, Liberty, netlist, SPEF and
-GDS are its own and must be taken from C0's views.
+GDS are its own and must be taken from C0's views. C0 of the current RTL is
+not signed off (electrical fails at SS, ``runs/mend-1.rst``), so its views are
+not for hand-off yet.
 
 Constraints
    ``constraints/tme_c0_func.sdc`` (909 ps, setup uncertainty 27.3 ps, hold
