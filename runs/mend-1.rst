@@ -249,4 +249,4 @@ reports only.For the first A0 layout (not kept) the same reports gave +95.0 and 
 CI
 --
 
-``HOME= ./.ci/run`` in a fresh clone of commit 9ac9741: 12 passed, 0 failed, 827 s; in a fresh clone of commit ca2b851 (the released outline for A0): 12 passed, 0 failed, 812 s.
+``HOME= ./.ci/run`` in a fresh clone of commit 9ac9741: 12 passed, 0 failed, 827 s; in a fresh clone of commit ca2b851 (the released outline for A0): 12 passed, 0 failed, 812 s; in a fresh clone of commit 7fc9a5b (the records): 12 passed, 0 failed, 791 s.

@@ -178,7 +178,7 @@ breakdown on a small layout and on its bad inputs (`make breakdown-tiny`,
 `make breakdown-fault`), the hold margin comparison on a sign-off folder
 with a corner missing (`make hold-margin-fault`), and the four-state reset
 simulation of the RTL with its fault case. CI in a fresh clone of commit
-ca2b851 with an empty HOME: 12 passed, 0 failed, 812 s (`runs/mend-1.rst`);
+7fc9a5b with an empty HOME: 12 passed, 0 failed, 791 s (`runs/mend-1.rst`);
 in a fresh clone of 322e6da for release 1.1: 12 passed, 0 failed, 1,430 s
 (`runs/release-1.1.rst`). CI builds only A0; C0's checks run with `make
 signoff-all-c0`.
