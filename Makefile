@@ -125,7 +125,7 @@ hold-count:
 # Routing: global route with repair, detailed route, fill cells
 ROUTED := $(RESULTS)/5_route.odb
 $(STAMPS)/route.hash: FORCE | $(CTS_DEF)
-	$(call stamp,$(RESULTS)/4_cts.odb flow/config.mk $(FLOW_EXTRA) flow/grt_layers.tcl flow/grt_check.tcl flow/hold_cells.tcl,TME_HOLD_MARGINS=$(TME_HOLD_MARGINS) TME_HOLD_CELLS=$(TME_HOLD_CELLS))
+	$(call stamp,$(RESULTS)/4_cts.odb flow/config.mk $(FLOW_EXTRA) flow/grt_layers.tcl flow/grt_check.tcl flow/test_enable_repair.tcl flow/hold_cells.tcl,TME_HOLD_MARGINS=$(TME_HOLD_MARGINS) TME_HOLD_CELLS=$(TME_HOLD_CELLS))
 
 $(ROUTED): $(STAMPS)/route.hash
 	@echo "route: from $(RESULTS)/4_cts.odb"
@@ -164,7 +164,7 @@ grt-picture:
 # Fault case of the check after global routing: with half of each layer held back it must stop
 grt-check-fault:
 	@mkdir -p $(BUILD)/grt-check-fault
-	LAYOUT_ODB=$(RESULTS)/5_1_grt.odb TME_ROOT=$(CURDIR) REPORTS_DIR=$(BUILD)/grt-check-fault RESULTS_DIR=$(BUILD)/grt-check-fault \
+	LAYOUT_ODB=$(RESULTS)/5_1_grt.odb TME_ROOT=$(CURDIR) TME_TEST_ENABLE_REPAIR=0 REPORTS_DIR=$(BUILD)/grt-check-fault RESULTS_DIR=$(BUILD)/grt-check-fault \
 	  $(LAYPNR) -exit -no_init -threads 8 tests/grt_check_fault.tcl > $(BUILD)/grt-check-fault/run.log 2>&1 || true
 	@grep -h "^grt-check-fault:" $(BUILD)/grt-check-fault/run.log || { echo "grt-check-fault: FAIL: no verdict"; exit 1; }
 	@grep -q "^grt-check-fault: PASS" $(BUILD)/grt-check-fault/run.log

@@ -31,8 +31,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 TME_PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 
-# Slew margin 35%, not A0's 20%: with the mended header admission, C0's first whole sign-off failed electrical with
-# 49 pins over the 0.32 ns slew limit at SS (clock-gate test enables up to 0.368 ns). With this margin the layout
-# still fails it with 29 pins (up to 0.336 ns) and its clock insertion delay at SS is 358.0 ps, over the 350 ps
-# limit; C0 is not signed off (runs/mend-1.rst)
-export SLEW_MARGIN = 35
+# The scan enable network repaired for slew with scan_en free after the global route's repairs
+# (flow/test_enable_repair.tcl): the constraints hold scan_en at 0, so no other repair sees the slew of that network,
+# which sign-off checks against the 0.32 ns limit at SS; without it C0's layout broke the limit on clock-gate test
+# enables (runs/mend-1.rst)
+export TME_TEST_ENABLE_REPAIR = 1

@@ -142,6 +142,9 @@ export TME_HOLD_MARGIN        = $(HOLD_SLACK_MARGIN)
 # Routing: the flow stops after global routing unless it ends without overflow
 export PRE_GLOBAL_ROUTE_TCL  = $(TME_ROOT)/flow/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TME_ROOT)/flow/grt_check.tcl
+# Slew repair of the scan enable network with scan_en free, after the global route's repairs (flow/test_enable_repair.tcl):
+# 0 for A0, whose sign-off passed the slew limit without it; C0 sets 1
+export TME_TEST_ENABLE_REPAIR ?= 0
 
 # The final stage
 export PRE_FINAL_REPORT_TCL = $(TME_ROOT)/flow/final_report.tcl

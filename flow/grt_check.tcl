@@ -5,6 +5,12 @@
 # netlist, with up to 100 rounds, and the guides for detailed routing are written again from it. The overflow counts
 # the tracks by which gcell edges exceed their adjusted capacity. A route that prints no total stops the flow too,
 # since then nothing was checked.
+
+# C0 first repairs the slew of the scan enable network (flow/test_enable_repair.tcl); A0 and B0 do not
+if {$::env(TME_TEST_ENABLE_REPAIR)} {
+  source $::env(TME_ROOT)/flow/test_enable_repair.tcl
+}
+
 set report $::env(REPORTS_DIR)/congestion_final.rpt
 file delete -force $report
 
