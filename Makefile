@@ -169,6 +169,18 @@ grt-check-fault:
 	@grep -h "^grt-check-fault:" $(BUILD)/grt-check-fault/run.log || { echo "grt-check-fault: FAIL: no verdict"; exit 1; }
 	@grep -q "^grt-check-fault: PASS" $(BUILD)/grt-check-fault/run.log
 
+# Fault case of C0's scan enable repair (flow/test_enable_repair.tcl) on its global route stage's database: it must pass
+# there as it is, and stop once the scan_en port is held to a slew of 1 ps (make c0-test-enable-repair-fault)
+FLOW_SLEW_MARGIN := $(shell sed -n 's/^export SLEW_MARGIN *= *//p' flow/config.mk)
+FLOW_CAP_MARGIN := $(shell sed -n 's/^export CAP_MARGIN *= *//p' flow/config.mk)
+.PHONY: test-enable-repair-fault
+test-enable-repair-fault:
+	@mkdir -p $(BUILD)/test-enable-repair-fault
+	TME_CORNER=slow LAYOUT_ODB=$(RESULTS)/5_1_grt.odb SDC=$(SDC_FUNC) TME_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) SLEW_MARGIN=$(FLOW_SLEW_MARGIN) CAP_MARGIN=$(FLOW_CAP_MARGIN) \
+	  $(LAYPNR) -exit -no_init -threads 4 tests/test_enable_repair_fault.tcl > $(BUILD)/test-enable-repair-fault/run.log 2>&1 || true
+	@grep -h "^test-enable-repair-fault:" $(BUILD)/test-enable-repair-fault/run.log || { echo "test-enable-repair-fault: FAIL: no verdict"; exit 1; }
+	@grep -q "^test-enable-repair-fault: PASS" $(BUILD)/test-enable-repair-fault/run.log
+
 # Final stage: database, DEF, netlist, parasitics, GDS
 FINAL_DEF := $(BUILD)/final.def
 FINAL_GDS := $(BUILD)/final.gds
