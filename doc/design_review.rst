@@ -9,13 +9,15 @@ The third was held on the entry move that the specification added for R2-3
 was written. Rows MUT-1, MUT-17, MUT-90, MUT-91 and MUT-107 hold mutants of
 the sign-off ``mutants`` check (numbered as in its ``mutants/mutants.csv``)
 that survive every bench run and that no input can tell from the design, with
-the argument for each; MUT-94 holds one that survives and has no test yet.
-Since the RTL of ADM-1 the draw holds MUT-1's mutant as number 2 and no
-longer holds MUT-107's; with the bench of commit cdd1254 the survivors are
-numbers 2, 17, 90, 91 and 94 (28 of 30 caught over all modules, 17 of 20 in
-control logic). Rows AR-1 to AR-10 hold the findings of the area recovery
-of release 1.1 (hold repair, scan links, SRAM clock, repair buffers), each with
-the run that measured it. Rows CR-1 to CR-5 hold the findings of the review of
+the argument for each; MUT-94 holds one that survived every bench run
+until test ``move_context``, which fails it. Since the RTL of ADM-1 the draw
+holds MUT-1's mutant as number 2 and no longer holds MUT-107's; with the
+bench of commit cdd1254 the survivors were numbers 2, 17, 90, 91 and 94 (28
+of 30 caught over all modules, 17 of 20 in control logic), and with test
+``move_context`` they are numbers 2, 17, 90 and 91 (28 of 30, 18 of 20).
+Rows AR-1 to AR-10 hold the findings of the area recovery of release 1.1
+(hold repair, scan links, SRAM clock, repair buffers), each with the run that
+measured it. Rows CR-1 to CR-5 hold the findings of the review of
 the plan for revision C0 (1.1 GHz), each with the test or run that shows it.
 Rows ADM-1 and ADM-2 hold two faults of the header admission found at the
 ports after release 1.1, with the tests that show them.
@@ -398,18 +400,67 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        control draw 94: in ``u_hazard`` (``rtl/tme_hazard.v:752``) the bin
        compare of one context in ``move_bin_busy`` stuck at 0, so an entry
        move may switch while a search of that context on the moving bin is
-       still in flight. It survives every bench run.
+       still in flight. It survives every bench run. The sign-off log does
+       not name the context; with ``N_SEARCH`` = 3, contexts 0 to 2 are the
+       PRQ's and 3 to 5 the UMQ's. The draw's instance is context 1, the
+       PRQ's second: with test ``move_context`` the sign-off run fails it in
+       the cases of PRQ context 1 only, at the same cycle as the copy of the
+       RTL with context 1 stuck.
      - medium
-     - No test yet. The bench's move cases (``move_races``) put the operation
-       on the moving bin in the first free context of its list; a context
-       that is taken only when the others are busy (PRQ context 2 holds only
-       headers, which hold ``hdr_ready`` low and end before a switch; UMQ
-       context 2 takes a third command in flight) is not exercised at the
-       switch. The case that would show it: a move of a UMQ bin waiting to
-       switch while a command of that bin searches in UMQ context 2, behind
-       two long searches of other bins.
-     - sign-off run ``--only mutants`` in CI of commit 9ac9741 (survivor 94)
-     - open
+     - No RTL change: the design holds back the switch as specified. The
+       bench's move cases (``move_races``) put the operation on the moving
+       bin in the first free context of its list. Test ``move_context``
+       holds a move waiting to switch while a search of the moving entry has
+       read its rows and waits in decision order for a long search of its
+       bin in the other list, in each context that a search of the list can
+       take with the lower ones busy: a post of the moving message in UMQ context 0, 1 or
+       2 (behind probes of bins 12 and 13 that find nothing) waits for two
+       headers of its bin that read eight PRQ rows; a cancel of the moving
+       receive in PRQ context 0 or 1 (behind a header of bin 14 for context
+       1) waits for a probe of its bin that reads eight UMQ rows after a
+       probe of bin 12. The removal that makes the bin spread follows 32
+       waits of 0 to 62 cycles, each case from a reset. With the compare of
+       the search's context stuck at 0, the switch comes while the search is
+       in flight: the search misses the entry, or removes it at the source
+       while it stays live at the target, where a second probe or cancel
+       finds it. PRQ context 2 has no test. A cancel issues only while two
+       PRQ contexts are free and takes the lowest free one
+       (``rtl/tme_issue.v:200`` and ``:166``), so context 2 holds only
+       headers, and its mutant acts only in a cycle without a decision in
+       which a header of the moving bin in context 2 alone holds back a PRQ
+       switch. ``hdr_ready`` is low from the cycle after the choice
+       (``move_hold_headers``), so that header was accepted by then. Its R
+       reads (R at least 3 on a spread bin) go first on the PRQ port, ahead
+       of the copy's partner read and write (``rtl/tme_search.v:349``), so
+       the switch can come at the earliest in the cycle in which the header
+       is decided in its pipeline, R + 4 cycles after its acceptance. A
+       header still valid after that cycle waits for an earlier operation of
+       its bin or for another decision. No input was found that leaves it a
+       cycle without a decision once the copy is written; that rests on the
+       monitored runs, not on a proof.
+     - bench run ``test=seq_wrap+urgent_order+merge_forward+move_context``
+       (passes, 94,804 cycles). Copies of ``rtl/tme_hazard.v`` with the
+       compare of context i stuck at 0 (build folder only), all 12 bench
+       runs on each (Verilator with local SRAM and clock-gate models): i = 0
+       fails ``full_bins``, ``one_comm`` and the new run; i = 1 only the new
+       run; i = 3 ``full_bins`` and the new run; i = 4 only the new run;
+       i = 5 ``backpressure+egress_order+stall_latency`` and the new run;
+       i = 2 passes all 12. In ``move_context`` each fails in the cases of
+       its own context only, at 5 or 6 of the 32 waits. Sign-off run
+       ``--only mutants`` (default seed) with this bench: 94 caught by the
+       new run; 28 of 30 over all modules and 18 of 20 in control logic,
+       survivors 2, 17, 90 and 91. A copy of the bench with a monitor (build
+       folder only), over the 12 runs and 200 more (tests ``random``,
+       ``one_comm``, ``backpressure``, ``full_bins`` and ``races``, seeds 1
+       to 40): no cycle in which a header alone held back a switch; a header
+       of the moving bin valid after the copy's write in 68 cycles of the 12
+       runs and 718 of the 200, each with a decision. At ``N_SEARCH`` = 4, 5 and 6 the design passes
+       all 12 runs, and the new run fails the copies of PRQ contexts 0 and 1
+       and of the three UMQ contexts, not those of PRQ contexts 2 to
+       ``N_SEARCH`` - 1 (cancels can take those up to ``N_SEARCH`` - 2
+       there).
+     - closed: the draw's instance (context 1) and contexts 0, 3, 4 and 5
+       fail the test; PRQ context 2: no stimulus found, not proved
    * - MUT-107
      - Sign-off ``mutants`` check (default seed, run at commit a46d558; not
        in the draw since the RTL of ADM-1),

@@ -1896,15 +1896,25 @@ design review finding is in the review table.
      - Every register, bad addresses, counters near the wrap, configuration
        during traffic
      - registers
-   * - ``test=seq_wrap+urgent_order+merge_forward``
+   * - ``test=seq_wrap+urgent_order+merge_forward+move_context``
      - ``BIN_SEQ`` across the wrap, the lap rule in each half, the valid-bit
-       case on communicator 0; then two directed cases, each round from a
+       case on communicator 0; then three directed cases, each round from a
        reset: ``urgent_order``, where a command result of a bin whose header
        result waits behind it leaves before an older command result of a bin
-       whose header, decided in PRQ context 0, is no longer in flight; and
+       whose header, decided in PRQ context 0, is no longer in flight;
        ``merge_forward``, where a forwarded insert meets a merge of count four
-       in each list and must be dropped
-     - DR-6, DR-13, urgent bins (sign-off mutant draw 16), MUT-17
+       in each list and must be dropped; and ``move_context``, where an entry
+       move waits to switch while a search of the moving entry, its reads
+       done, waits for a long search of its bin in the other list, in each
+       context that a search of the list can take: a post of the moving
+       message in UMQ context 0, 1 or 2 (behind probes of other bins),
+       waiting for two headers of eight PRQ rows, and a cancel of the moving
+       receive in PRQ context 0 or 1 (behind a header of another bin),
+       waiting for a probe of eight UMQ rows that reads after another; the
+       removal that makes the bin spread comes after 32 waits of 0 to 62
+       cycles. The search must take the entry, and a second search must not
+       find it
+     - DR-6, DR-13, urgent bins (sign-off mutant draw 16), MUT-17, MUT-94
    * - ``test=reset``
      - Three resets in mid-traffic, a transfer in the first ready cycle, and
        a reset in the middle of an entry move with a header and a command in

@@ -2460,6 +2460,131 @@ class tme_bench;
 
 
   // ---------------------------------------------------------------------------
+  // Entry move beside a search in each context (test move_context)
+  // ---------------------------------------------------------------------------
+
+  // Bin of the moves, and the waits swept before the removal that makes it
+  // spread, 0 to 62 cycles in steps of two: in cycles without a decision the
+  // scan moves on by one bin every second cycle and passes a bin once in 64
+  localparam int CONTEXT_BIN = 22;
+  localparam int CONTEXT_WAITS = 32;
+
+  // Entries of a list in a bin that occupy the given rows without being spread
+  function int context_entries(int rows);
+    return rows <= 2 ? ROW_ENTRIES * rows - 4 : ROW_ENTRIES * (rows - 1) + 1;
+  endfunction
+
+  // Receives (PRQ) or messages (UMQ) of source 7 and tags from 0x100 in a bin
+  task context_fill(int l, int bin, int entries, bit [15:0] upper);
+    for (int i = 0; i < entries; i++) begin
+      if (l == PRQ) void'(post(comm_in_bin(bin, upper), 24'h7, 32'h100 + i));
+      else void'(header(comm_in_bin(bin, upper), 24'h7, 32'h100 + i));
+    end
+    wait_idle();
+  endtask
+
+  // As move_setup, on an empty list of a bin: 24 entries fill rows 0 to 2,
+  // and removals leave entry 16 alone in row 2 and slot 1 of row 0 free. The
+  // last removal, which makes the bin spread, comes after the given wait, so
+  // that the scan meets the bin at a swept time.
+  task context_spread_bin(int l, int bin, bit [15:0] comm, int wait_cycles, output entry_t e);
+    bit [21:0] seqs[$];
+    result_t r;
+    int last;
+    for (int i = 0; i < 24; i++) begin
+      if (l == PRQ) void'(post(comm, 24'h5, 32'h2000 + i));
+      else void'(header(comm, 24'h6, 32'h3000 + i));
+    end
+    wait_idle();
+    for (int i = 17; i < 24; i++) seqs.push_back(sb.model.list[l][bin][i].seq);
+    seqs.push_back(sb.model.list[l][bin][1].seq);
+    e = sb.model.list[l][bin][16];
+    foreach (seqs[i]) begin
+      if (i == 7) begin
+        wait_idle();
+        tick(wait_cycles);
+      end
+      if (l == PRQ) last = cancel(comm, seqs[i]);
+      else last = post(comm, 24'h6, 32'h3000 + (i < 7 ? 17 + i : 1));
+    end
+    wait_command(last, r);
+  endtask
+
+  // UMQ move with a post of the moving message in UMQ context c (MUT-94).
+  // The PRQ of the bin holds 60 receives in eight rows. Two headers of the
+  // bin take receives; c probes of bins 12 and 13 that find nothing take the
+  // lower UMQ contexts; the post, offered four cycles after them at the
+  // earliest, reads its three rows and waits for the headers, which read
+  // eight rows each. The switch must wait for the post, whose removal at the
+  // source then ends the move; a probe of its key finds nothing.
+  task move_context_umq(int c, int wait_cycles);
+    bit [15:0] comm;
+    entry_t e;
+    int s;
+    reset_engine(6, 0);
+    for (int b = 12; b < 12 + c; b++) context_fill(UMQ, b, context_entries(1), 16'h5500);
+    context_fill(PRQ, CONTEXT_BIN, 60, 16'h5b00);
+    comm = comm_in_bin(CONTEXT_BIN, 16'h5a00);
+    context_spread_bin(UMQ, CONTEXT_BIN, comm, wait_cycles, e);
+    for (int i = 0; i < 2; i++) void'(header(comm_in_bin(CONTEXT_BIN, 16'h5b00), 24'h7, 32'h100 + i));
+    for (int i = 0; i < c; i++) void'(probe(comm_in_bin(12 + i, 16'h5500), 24'h7, 32'h5555));
+    s = post(comm, 24'h6, e.tag, 0, 0, 4);
+    expect_command(s, POST_MATCHED, $sformatf("move_context: post of the moving message in UMQ context %0d, wait %0d", c, wait_cycles));
+    s = probe(comm, 24'h6, e.tag);
+    expect_command(s, PROBE_EMPTY, $sformatf("move_context: probe of the message taken in UMQ context %0d, wait %0d", c, wait_cycles));
+    wait_idle();
+  endtask
+
+  // PRQ move with a cancel of the moving receive in PRQ context c, 0 or 1.
+  // UMQ bins 12 and 22 hold 57 messages each in eight rows. A probe of bin
+  // 12 and a probe of bin 22, both finding nothing, take UMQ contexts 0 and
+  // 1, so that the second reads its eight rows after the first. For context
+  // 1 a header of bin 14 (one row) takes PRQ context 0 as the cancel comes.
+  // The cancel reads its three rows and waits for the probe of its bin. The
+  // switch must wait for the cancel, whose removal at the source then ends
+  // the move; a second cancel finds nothing.
+  task move_context_prq(int c, int wait_cycles);
+    bit [15:0] comm;
+    entry_t e;
+    int s;
+    reset_engine(6, 0);
+    if (c > 0) context_fill(PRQ, 14, context_entries(1), 16'h5600);
+    context_fill(UMQ, 12, context_entries(8), 16'h5500);
+    context_fill(UMQ, CONTEXT_BIN, context_entries(8), 16'h5c00);
+    comm = comm_in_bin(CONTEXT_BIN, 16'h5a00);
+    context_spread_bin(PRQ, CONTEXT_BIN, comm, wait_cycles, e);
+    void'(probe(comm_in_bin(12, 16'h5500), 24'h7, 32'h5555));
+    void'(probe(comm_in_bin(CONTEXT_BIN, 16'h5c00), 24'h7, 32'h5555));
+    if (c > 0) void'(header(comm_in_bin(14, 16'h5600), 24'h8, 32'h9999, 4));
+    s = cancel(comm, e.seq);
+    expect_command(s, CANCEL_DONE, $sformatf("move_context: cancel of the moving receive in PRQ context %0d, wait %0d", c, wait_cycles));
+    s = cancel(comm, e.seq);
+    expect_command(s, CANCEL_NOT_FOUND, $sformatf("move_context: second cancel of the receive in PRQ context %0d, wait %0d", c, wait_cycles));
+    wait_idle();
+  endtask
+
+  // A move waiting to switch while a search of the moving entry is in flight
+  // in each context that a search of that list can take with the lower ones
+  // busy: UMQ contexts 0 to 2, and PRQ contexts 0 and 1 (a cancel issues with
+  // two PRQ contexts free and takes the lowest free one, so with N_SEARCH = 3
+  // never context 2). Each case starts from a reset.
+  task test_move_context();
+    int errors;
+    $display("move_context: entry moves with a search of the moving entry in each context, %0d waits each", CONTEXT_WAITS);
+    for (int c = 0; c < 3; c++) begin
+      errors = sb.errors;
+      for (int w = 0; w < CONTEXT_WAITS; w++) move_context_umq(c, 2 * w);
+      $display("move_context: UMQ move, post in UMQ context %0d: %0d cases, %0d errors", c, CONTEXT_WAITS, sb.errors - errors);
+    end
+    for (int c = 0; c < 2; c++) begin
+      errors = sb.errors;
+      for (int w = 0; w < CONTEXT_WAITS; w++) move_context_prq(c, 2 * w);
+      $display("move_context: PRQ move, cancel in PRQ context %0d: %0d cases, %0d errors", c, CONTEXT_WAITS, sb.errors - errors);
+    end
+  endtask
+
+
+  // ---------------------------------------------------------------------------
   // Header admission under command streams and after result stalls
   // (tests cancel_stream, cancel_fair and stall_latency)
   // ---------------------------------------------------------------------------
@@ -2780,6 +2905,7 @@ class tme_bench;
       "cancel_stream": test_cancel_stream();
       "cancel_fair": test_cancel_fair();
       "stall_latency": test_stall_latency();
+      "move_context": test_move_context();
       default: sb.fail($sformatf("no test named %s", name));
     endcase
     wait_idle();

@@ -216,9 +216,15 @@ What is open, with its reason:
   at 1000 ps.
 - **Margins near their limits**: the clock insertion delay at SS is 343.4 ps
   for A0 and B0 (limit 350); C0's SLVT share is 22.4% (limit 25%).
-- **Mutant MUT-94 survives without a test** (`doc/design_review.rst`): an
-  entry move's switch that ignores a search of one context on the moving
-  bin; the case that would show it is described there.
+- **Mutant MUT-94 has no test for PRQ context 2** (`doc/design_review.rst`):
+  an entry move's switch that ignores a search of one context on the moving
+  bin. Test `move_context` (run
+  `test=seq_wrap+urgent_order+merge_forward+move_context`) fails the draw's
+  instance (PRQ context 1) and the copies of the RTL with PRQ context 0 or a
+  UMQ context stuck; sign-off `--only mutants` with it: 28 of 30 and 18 of
+  20, survivors 2, 17, 90 and 91. For PRQ context 2, which only headers take,
+  no input was found and the argument there is not a proof; at `N_SEARCH` 4
+  to 6 the test does not reach PRQ contexts 2 and up.
 - **The stall latency test shows the old fault only at `N_SEARCH` = 6**:
   sign-off's bench runs at 3, where the RTL before the mend met the bound
   in every case drawn (worst excess 0); a build of the same bench at 6
