@@ -18,7 +18,8 @@ of 30 caught over all modules, 17 of 20 in control logic), and with test
 Rows AR-1 to AR-10 hold the findings of the area recovery of release 1.1
 (hold repair, scan links, SRAM clock, repair buffers), each with the run that
 measured it. Rows CR-1 to CR-5 hold the findings of the review of
-the plan for revision C0 (1.1 GHz), each with the test or run that shows it.
+the plan for revision C0 (1.1 GHz), and CR-6 one of its sign-off, each with
+the test or run that shows it.
 Rows ADM-1 and ADM-2 hold two faults of the header admission found at the
 ports after release 1.1, with the tests that show them.
 Each row gives the failing case, its severity, the fix now in the
@@ -697,6 +698,25 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
      - ``runs/c0-trial.rst``: the trial and five attempts at the global route
        stage, each with overflow per layer and slack
      - closed
+   * - CR-6
+     - The flow's constraints hold ``scan_en`` at 0 by case analysis, and
+       timing analysis gives a constant net no slew, so no repair of the flow
+       sees the slew of the scan enable network (scan flops' SE pins, clock
+       gates' test enables and the buffers before them), which sign-off
+       checks on every pin. C0's first two layouts of the mended RTL failed
+       sign-off electrical on clock-gate test enables at SS (49 and 29 pins
+       over 0.32 ns); with ``scan_en`` set free the flow's own timer shows the
+       same misses (39 pins on layout 2).
+     - high
+     - C0's flow repairs slew and capacitance with ``scan_en`` free after the
+       global route stage's repairs, and stops if a pin stays over the limit
+       (``flow/test_enable_repair.tcl``, ``TME_TEST_ENABLE_REPAIR`` in
+       ``flow/c0.mk``). A0 and B0 are not built with it: their sign-offs pass
+       electrical without it, on a layout that the flow does not check there.
+     - ``runs/mend-2.rst``: C0's layout 3, sign-off electrical 13 of 13 and
+       SIGNOFF PASS; ``make c0-test-enable-repair-fault`` (stops on a port
+       held to 1 ps)
+     - closed for C0; A0 and B0 rest on their sign-off's electrical check
    * - ADM-1
      - A steady stream of cancels keeps ``hdr_ready`` low: each cancel holds
        headers while it reads its rows, and the next one issues as soon as

@@ -182,7 +182,8 @@ The limit on the block's static IR drop is 21 mV per rail, 3% of the 0.7 V
 supply against which sign-off measures the drop. Sign-off takes the power of
 its workload run, the SRAMs' from their typical view plus the specification's
 fixed 6 mW per 256x256 SRAM and 0.5 mW for the 64x28 SRAM, so the drops below
-are estimates (sign-off's ir and ``scripts/ir_report.py``, the whole sign-off runs of ``runs/mend-1.rst``):
+are estimates (sign-off's ir and ``scripts/ir_report.py``, the whole sign-off runs of ``runs/mend-1.rst`` for A0
+and B0 and of ``runs/mend-2.rst`` for C0):
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +198,8 @@ are estimates (sign-off's ir and ``scripts/ir_report.py``, the whole sign-off ru
      - 17.8 mV (2.54%)
      - 17.3 mV (2.48%)
    * - C0
-     - 19.1 mV (2.73%, layout 1, not signed off)
-     - 18.7 mV (2.67%, layout 1)
+     - 19.1 mV (2.73%)
+     - 18.7 mV (2.67%)
 
 These figures rest on one assumption about the chip.
 
@@ -333,8 +334,8 @@ endpoint whose worst path starts at an SRAM clock pin, and the setup time is
      - 293.4 ps
      - 149.7 ps
    * - C0
-     - 288.9 (not signed off) ps
-     - 164.8 (not signed off) ps
+     - 294.5 ps
+     - 111.9 ps
 
 Revision B0
 -----------
@@ -378,9 +379,8 @@ C0 is the same block for a faster part, at 1.1 GHz (909 ps): a new
 implementation of the same RTL in the A0 outline, with A0's pins (edge, order
 and place), SRAM places, power grid and bump sites, so the LEF abstract's
 outline and pins are A0's. Its cells, tree, wires, Liberty, netlist, SPEF and
-GDS are its own and must be taken from C0's views. C0 of the current RTL is
-not signed off (electrical fails at SS, ``runs/mend-1.rst``), so its views are
-not for hand-off yet.
+GDS are its own and must be taken from C0's views. C0's flow also repairs the
+slew of the scan enable network with ``scan_en`` free (``runs/mend-2.rst``).
 
 Constraints
    ``constraints/tme_c0_func.sdc`` (909 ps, setup uncertainty 27.3 ps, hold
@@ -388,14 +388,14 @@ Constraints
    clock, as in A0). Every port keeps its share of the period (40, 50 and 45%),
    so the absolute budgets are 909/1041.6 of A0's.
 Clock
-   From C0's routed layout (``make c0-measure``, ``runs/mend-1.rst``): the
+   From C0's routed layout (``make c0-measure``, ``runs/mend-2.rst``): the
    earliest sink is an SRAM clock pin and the latest a register, at
-   283.2 and 346.8 ps at SS (skew 63.6 ps), 216.4 and 259.6 ps at TT, 175.5
-   and 212.7 ps at FF.
+   283.4 and 345.1 ps at SS (skew 61.7 ps), 216.6 and 258.5 ps at TT, 175.1
+   and 210.1 ps at FF.
 Power
-   Sign-off power at C0's workload (``runs/mend-1.rst``), an estimate:
-   91.39 mW on layout 1 (SRAMs 77.71 mW, standard cells 13.68 mW); C0
-   is not signed off (``runs/mend-1.rst``). The static drop is in `Power`_.
+   Sign-off power at C0's workload (``runs/mend-2.rst``), an estimate:
+   91.38 mW (SRAMs 77.72 mW, standard cells 13.67 mW). The static drop is in
+   `Power`_.
 Building the views
    ``make c0-views`` writes them into ``build/c0/views``, ``make
    views-check-c0`` reads them back; sign-off of C0 is ``make signoff-c0``.

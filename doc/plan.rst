@@ -1653,25 +1653,23 @@ buffers it. The scan flops (``SDF*``) are kept from repair, so the registers
 that launch into the SRAMs are never swapped. Where the SLVT cells are spent
 is counted by ``make c0-measure`` (``flow/vt_share.tcl``). SLVT leaks about ten
 times LVT (INVx2 in the kit's TT Liberty: RVT 98 pW, LVT 971 pW, SLVT
-10,128 pW). C0's layout 1 of the mended RTL has 19,505 SLVT cells (23.1%,
-``make c0-measure``, ``runs/mend-1.rst``; layout 2, with the wider slew
-margin, 18,486 or 22.4%), and sign-off's leakage of all cells at TT is
-1.49 mW (layout 1's run), within the power budget
-below. ``flow/vt_share.tcl`` counts them by unit (a flat-named logic
-cell counts to the unit of the first register or SRAM down its first fanout
-chain), on layout 1's final DEF:
+10,128 pW). C0 has 19,511 SLVT cells (23.2%, ``make c0-measure``,
+``runs/mend-2.rst``), and sign-off's leakage of all cells at TT is 1.49 mW,
+within the power budget below. ``flow/vt_share.tcl`` counts them by unit (a
+flat-named logic cell counts to the unit of the first register or SRAM down
+its first fanout chain), on C0's final DEF:
 
 =====================  ===========  =======  ======
 Unit                   SLVT cells   Cells    Share
 =====================  ===========  =======  ======
-UMQ search             5,067        18,723   27.1%
+UMQ search             5,068        18,723   27.1%
 Hazard unit            3,746        9,287    40.3%
-PRQ search             3,587        13,982   25.7%
-UMQ list               2,545        8,137    31.3%
-PRQ list               2,461        8,662    28.4%
+PRQ search             3,589        13,982   25.7%
+UMQ list               2,546        8,137    31.3%
+PRQ list               2,462        8,666    28.4%
 Egress                 924          5,404    17.1%
-UMQ banks (four)       389          7,410    5.2%
-PRQ banks (four)       348          7,253    4.8%
+UMQ banks (four)       390          7,413    5.3%
+PRQ banks (four)       348          7,255    4.8%
 Configuration          243          2,340    10.4%
 Others                 195          3,070    6.4%
 =====================  ===========  =======  ======
@@ -1744,7 +1742,7 @@ or less at sign-off, with the workload run at C0's period (``workload = "test=wo
 +period_ns=0.909"`` in ``signoff/tme_c0.toml``), the specification's 6 and
 0.5 mW per SRAM, and SLVT only where slack needs it. A grid change on M8 and
 M9 would follow only from the IR map, with its via stacks checked against the
-signal route; none was needed (see `C0 as built`_: 91.2 mW, 2.72%).
+signal route; none was needed (see `C0 as built`_: 91.38 mW, 2.73%).
 
 Hold margins
 ~~~~~~~~~~~~
@@ -1788,27 +1786,30 @@ end in the time left, and C0 keeps A0's margins (``flow/c0.mk`` sets none):
 its first layout, built with them, has sign-off hold +11.1 ps at FF, every
 sign-off check passed but ``record`` on its first run, and the derived margins
 stay an open item with that slew miss as their cause
-(``runs/c0-signoff-1.rst``).
+(``runs/c0-signoff-1.rst``). That miss lay on the scan enable network, whose
+slew no repair of the flow saw (review row CR-6); the repair that C0's flow
+now makes for it has not been tried with these margins.
 
 C0 as built
 ~~~~~~~~~~~
 
 C0 is built by ``make c0`` with ``flow/c0.mk`` (synthesis at 909 ps, LVT, RVT
 and SLVT, setup margin 20 ps, density 0.55 with one site of padding in global
-placement, A0's hold margins and SRAM clock lead), the settings of attempt 3a
-of ``runs/c0-trial.rst``, and since commit e33c41b a slew margin of 35%,
-from the RTL with the mended header admission. No ECO stage was made. The
-figures of its first layout (with A0's slew margin of 20%), from its whole
-sign-off and the project's checks, are in ``runs/mend-1.rst``: 84,268 cells, 19,505 of them SLVT
-(23.1%), 13,245.4 um2 of standard cells, insertion delay 346.8 ps and skew
-63.6 ps at SS with the SRAM pins, and, as estimates (see `Timing budgets`_),
-91.39 mW (the SRAMs 77.71 mW of it), IR drop 2.73% on VDD and 2.67% on VSS,
-and the shortest period that meets setup at SS 858.2 ps. Its whole sign-off
-failed electrical only: 49 pins over the slew limit at SS, test enables of
-clock gates on nets that the timing repair's rebuffering built. Layout 2, with a slew margin of 35% (``flow/c0.mk``),
-has 82,552 cells, 18,486 of them SLVT (22.4%), 13,096.1 um2, and failed
-electrical again with 29 pins; its insertion delay at SS is 358.0 ps, over
-the limit of 350 ps. C0 is not signed off.
+placement, A0's hold margins, slew margin and SRAM clock lead), the settings
+of attempt 3a of ``runs/c0-trial.rst``, from the RTL with the mended header
+admission. After the global route stage's repairs the flow repairs the slew
+and capacitance of every net once more with ``scan_en`` set free, and stops
+if a pin stays over the limit (``flow/test_enable_repair.tcl``, review row
+CR-6): the constraints hold ``scan_en`` constant, so no other repair sees the
+slew of the scan enable network, which sign-off checks. On C0 it found 15
+pins over the limit and added 9 buffers. No ECO stage was made. The figures,
+from its whole sign-off and the project's checks (``runs/mend-2.rst``): 84,277
+cells, 19,511 of them SLVT (23.2%), 13,246.0 um2 of standard cells, insertion
+delay 345.1 ps and skew 61.7 ps at SS with the SRAM pins, SIGNOFF PASS
+tme_c0 with setup +33.8 ps at 909 ps and hold +11.6 ps, and, as estimates
+(see `Timing budgets`_), 91.38 mW (the SRAMs 77.72 mW of it), IR drop 2.73%
+on VDD and 2.67% on VSS, and the shortest period that meets setup at SS
+852.7 ps.
 
 Cell count by unit
 ------------------
