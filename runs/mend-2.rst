@@ -82,3 +82,13 @@ SRAM timing at SS from the sign-off reports, by the rule of ``runs/mend-1.rst``:
 SRAMs +54.7 ps (``u_umq_bank3.hit[0]``, from ``rd_out[9]`` of its SRAM) and into them +61.9 ps (``wd_in[135]`` of
 ``u_umq_bank0``'s SRAM), so C0's SRAM paths close up to a read access time of 294.5 ps and a setup time of 111.9 ps
 at SS.
+
+A0 with the bench of test ``move_context``
+------------------------------------------
+
+``make signoff-run SIGNOFF_FLAGS=--record`` at commit 0133171 (``runs/mend-2-a0-excerpt.txt``), 05:51 to 06:44 UTC,
+on the A0 layout built again (the flow's stamps took the new ``flow/config.mk`` and ``flow/grt_check.tcl``, whose
+repair A0 leaves off): SIGNOFF PASS tme_a0, 28 checks; setup +39.2 ps, hold +15.7 ps, 86.11 mW, the same figures as
+``runs/mend-1.rst`` in every row of ``runs/signoff.csv``. Bench 15 of 15 items; mutants 28 of 30 over all modules and
+18 of 20 in control logic, survivors 2, 17, 90 and 91, with draw 105 set aside by the check's rule (changes of word
+order, idle pins or scan mode) and redrawn. Draw 94 (review row MUT-94) is caught now by test ``move_context``.
