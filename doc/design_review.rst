@@ -489,14 +489,15 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        ``blocks[5*SLOTS+3]`` set, no header result may leave and no other slot
        blocks slot 5 (build folder only), all 12 bench runs at the commit of
        this row: no error. The draw of the current RTL holds the same change
-       as control number 105 (``rtl/tme_egress.v:352``, column 3 in the
-       mutated netlist; its row was not traced). Sign-off runs set it aside
-       by the check's rule for changes of word order and idle pins
-       (``runs/mend-2.rst``); in CI of commit 4c9fba4 that rule's proof
-       stopped at its 20 s limit, so it counted as a survivor there (17 of
-       20 in control logic, still over the check's 70%)
-     - closed: no stimulus shows it (instance row 5, column 3); draw 105
-       open until its row is traced
+       in the same instance as control number 105 (``rtl/tme_egress.v:352``;
+       in CI's mutated netlist the mutant's bit ORs into ``pick_slot[3]``
+       and clears the register that, ANDed with the compare of the bin
+       registers of slots 3 and 5, gives ``blocks[5*SLOTS+3]``). Sign-off
+       runs set it aside by the check's rule for changes of word order, idle
+       pins or scan mode (``runs/mend-2.rst``); in CI of commit 4c9fba4 that
+       rule's proof stopped at its 20 s limit, so it counted as a survivor
+       there (17 of 20 in control logic, over the check's 70%)
+     - closed: no stimulus shows it
    * - MUT-1
      - Sign-off mutant (draw 1 over all modules, default seed; draw 2 since
        the RTL of ADM-1): in

@@ -316,7 +316,7 @@ do not see inside them.
 
 Each revision's SRAM paths still close at SS up to the SRAM read access time
 and setup time below, taken from its sign-off reports (``timing/func/SS/sta.tsv``
-of its whole run, ``runs/mend-1.rst``). The read access time is the 239.8 ps
+of its whole run, ``runs/mend-1.rst`` for A0 and B0, ``runs/mend-2.rst`` for C0). The read access time is the 239.8 ps
 that is timed (218 ps derated by 1.10) plus the worst setup slack at SS of an
 endpoint whose worst path starts at an SRAM clock pin, and the setup time is
 50 ps plus the worst setup slack at SS of the SRAM inputs.

@@ -21,8 +21,8 @@ All in the working checkout on one machine (15 cores, 47 GB), with ``build/`` li
 * The project's checks: the C0 chain's ``c0-checks`` (``equiv-routed``, ``measure``, ``scan-test``, ``reset-sim``,
   ``scripts/ir_report.py``) and ``views-check-c0``; ``make c0-shortest-period``, ``make c0-breakdown``, ``make
   c0-test-enable-repair-fault``, ``make c0-picture``.
-* Not run: a release run from a fresh clone; C0's whole sign-off with the bench of ``move_context`` (its function
-  checks with that bench: below); sign-off drc with other seeds.
+* Not run: a release run from a fresh clone; C0's whole sign-off with the bench of ``move_context`` (its design,
+  bench and gatesim checks with that bench: below); sign-off drc with other seeds.
 
 Cause of C0's slew misses
 -------------------------
@@ -86,9 +86,30 @@ at SS.
 A0 with the bench of test ``move_context``
 ------------------------------------------
 
+C0's bench and gate-level bench with test ``move_context``: ``signoff run signoff/tme_c0.toml -j 4 -D build=build/c0
+--only design,bench,gatesim --out build/so-c0-bench`` at commit 0133171 on layout 3, 06:53 to 07:10 UTC: design 14 of
+14, bench 15 of 15, gatesim 24 of 24 (SIGNOFF PARTIAL, as any ``--only`` run).
+
+
 ``make signoff-run SIGNOFF_FLAGS=--record`` at commit 0133171 (``runs/mend-2-a0-excerpt.txt``), 05:51 to 06:44 UTC,
 on the A0 layout built again (the flow's stamps took the new ``flow/config.mk`` and ``flow/grt_check.tcl``, whose
 repair A0 leaves off): SIGNOFF PASS tme_a0, 28 checks; setup +39.2 ps, hold +15.7 ps, 86.11 mW, the same figures as
 ``runs/mend-1.rst`` in every row of ``runs/signoff.csv``. Bench 15 of 15 items; mutants 28 of 30 over all modules and
 18 of 20 in control logic, survivors 2, 17, 90 and 91, with draw 105 set aside by the check's rule (changes of word
 order, idle pins or scan mode) and redrawn. Draw 94 (review row MUT-94) is caught now by test ``move_context``.
+
+CI
+--
+
+``HOME= ./.ci/run`` in a fresh clone of commit 4c9fba4 (the code of this record; later commits change records and
+documents only), beside A0's whole sign-off: 12 passed, 0 failed, 801 s (06:23:58 to 06:37:19 UTC). Its sign-off
+``--only lock,design,bench,coverage,mutants`` passed with mutants 28 of 30 and 17 of 20: draw 105 (the change of
+review row MUT-107, in the same instance) was not set aside there, since the rule's proof (``pdr``) stopped at its
+20 s CPU limit after 18.6 s of progress lines, and it counted as a survivor beside 90 and 91.
+
+A0's checks again (``make checks TOOL_THREADS=4 EQUIV_THREADS=4`` after its sign-off, 06:45 to 07:20 UTC):
+``equiv-routed`` EQUIVALENT; ``scan-test`` 16 chains pass; ``reset-sim`` passes on the RTL and the netlist; IR VDD
+17.2 mV (2.46%) and VSS 16.8 mV (2.40%). ``measure`` gives the figures of ``runs/mend-1.rst`` (80,642 cells,
+13,135.5 um2, setup +31.1 ps at SS, hold +15.7 ps at FF, insertion delay 343.4 / 64.1 ps at SS) and fails one of its
+items, as it did there: the slack at 1000 ps at SS, -10.5 ps with 670 endpoints under 42 ps (the README's open item on
+A0's margin for B0); so ``make checks`` exits 2.
