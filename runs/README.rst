@@ -332,7 +332,8 @@ routing count is the sign-off routing check's. Area is standard cells only.
 Bench runs that decided something are in ``bench-r2-2.rst`` and
 ``bench-r2-3.rst``; the mend of the header admission, its bench cases before and after, and the three layouts
 of the mended RTL with their sign-offs are in ``mend-1.rst``; C0's third layout, with the repair of the scan enable
-network's slew, and its sign-off are in ``mend-2.rst``. Layout breakdowns by class are ``breakdown-1.0.txt``,
+network's slew, its sign-off and the sign-offs of A0 and B0 again with the bench test ``move_context`` (the same
+layouts and figures) are in ``mend-2.rst``. Layout breakdowns by class are ``breakdown-1.0.txt``,
 ``breakdown-1.1.txt`` and ``breakdown-mend-1.txt``
 (``make breakdown``), ``breakdown-c0-mend-1.txt`` and ``breakdown-c0-mend-2.txt`` (``make c0-breakdown``), hold margin comparisons ``hold-margin-1.0.txt`` and
 ``hold-margin-1.1.txt`` (``make hold-margin``), the repair buffers of release
@@ -347,7 +348,8 @@ checks in ``c0-signoff-1.rst``, its hold margin comparison in
 ``layout-small.png`` (routed A0 of the mended RTL, ``mend-1.rst``),
 ``c0-layout.png`` (routed C0 layout 3 of the mended RTL, ``mend-2.rst``) and ``congestion.png`` (the RUDY
 estimate of routing congestion over the routed layout of recovery A0, which
-release 1.1's A0 layout is byte for byte). Sign-off excerpts are in ``mend-2-c0-excerpt.txt`` (C0's layout 3),
+release 1.1's A0 layout is byte for byte). Sign-off excerpts are in ``mend-2-c0-excerpt.txt`` (C0's layout 3), ``mend-2-a0-excerpt.txt`` and
+``mend-2-b0-excerpt.txt`` (A0 and B0 with test ``move_context``),
 ``mend-1-a0-excerpt.txt``, ``mend-1-b0-excerpt.txt`` and ``mend-1-c0-fail-excerpt.txt`` (the mended RTL),
 ``release-1.1-a0-excerpt.txt`` and ``release-1.1-b0-excerpt.txt`` (release
 1.1),

@@ -7,8 +7,9 @@ What was run
 All in the working checkout on one machine (15 cores, 47 GB), with ``build/`` linked to an empty folder outside it
 (a new machine: every build was made again).
 
-* Layouts: A0 by ``make views`` (8 threads) at commit 565bda1, the layout of ``runs/mend-1.rst`` again (1,222,573 um of
-  wire, the same as that run's); C0 by ``make c0-views`` (7 threads), first at 565bda1 (layout 2 of
+* Layouts: A0 by ``make views`` (8 threads) at commit 565bda1, and again at 0133171 before its sign-off (the stages'
+  stamps took the changed ``flow/config.mk`` and ``flow/grt_check.tcl``), each time the layout of ``runs/mend-1.rst``
+  (1,222,573 um of wire, the same as that run's); C0 by ``make c0-views`` (7 threads), first at 565bda1 (layout 2 of
   ``runs/mend-1.rst`` again, read for the cause below, not signed off) and then at commit af91fe8 (layout 3, with the
   scan enable repair).
 * The cause: the flow's timer (OpenROAD, the kit's SS Liberty and C0's SRAM views) on layout 2's final database and
@@ -113,3 +114,14 @@ A0's checks again (``make checks TOOL_THREADS=4 EQUIV_THREADS=4`` after its sign
 13,135.5 um2, setup +31.1 ps at SS, hold +15.7 ps at FF, insertion delay 343.4 / 64.1 ps at SS) and fails one of its
 items, as it did there: the slack at 1000 ps at SS, -10.5 ps with 670 endpoints under 42 ps (the README's open item on
 A0's margin for B0); so ``make checks`` exits 2.
+
+B0 again
+--------
+
+``make signoff-all-b0 SIGNOFF_FLAGS=--record`` at commit 0133171, on the A0 layout above with its sign-off's
+parasitics: round 1 resized 15 cells (setup -1.5 ps before, -7.2 ps after on the round's own extraction), round 2
+swapped 2,000 cells to SLVT (+30.0 ps), the same edits as in ``runs/mend-1.rst``; ``eco-count`` 2,007 of 80,642
+logic instances (2.49%, limit 3,226); ``eco-equiv`` EQUIVALENT for both rounds. Whole sign-off
+(``runs/mend-2-b0-excerpt.txt``), 06:47 to 07:44 UTC: SIGNOFF PASS tme_b0, 29 checks, frozen 12 of 12 on the
+committed list; setup +41.8 ps at 1000 ps, hold +15.7 ps, 87.68 mW, the same figures as ``runs/mend-1.rst`` in every
+row of ``runs/signoff.csv``; mutants as A0's.

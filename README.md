@@ -21,15 +21,17 @@ cycles while a header is offered (540 cycles under a cancel stream before),
 and a header's result is offered within 7 + R - 1 cycles also when it is
 accepted as the result port resumes after a stall. The three revisions were
 built again from this RTL in the working checkout, one whole sign-off at a
-time (`runs/mend-1.rst`). A0, by a new run in its released outline with one
-site of global placement padding that its global route needed, and B0, by
-its ECO rounds on that layout, end in SIGNOFF PASS (28 and 29 checks), and
-every project check of both passes. **C0 is not signed off**: its whole
-sign-off failed electrical only (test enables of clock gates over the slew
-limit at SS, on nets that timing repair built), and a second layout with a
-wider slew margin failed it again with fewer pins and missed the insertion
-delay limit (358.0 ps against 350). The table's figures come from these runs
-(A0 and B0 at commit ca2b851, C0 at e33c41b); none is from a release run.
+time. A0, by a new run in its released outline with one site of global
+placement padding that its global route needed, and B0, by its ECO rounds on
+that layout, end in SIGNOFF PASS (28 and 29 checks; `runs/mend-1.rst`, and
+again at commit 0133171 with the bench test `move_context`,
+`runs/mend-2.rst`). C0, built again with a repair of the scan enable
+network's slew that its first two layouts lacked (review row CR-6), ends in
+SIGNOFF PASS (28 checks, `runs/mend-2.rst`). Every project check of the
+three passes but one: `make measure` fails A0's slack at 1000 ps at SS
+(-10.5 ps, an open item below), which B0's rounds then meet. The table's figures come from these runs (A0 and B0 at commit
+0133171, C0 at commit af91fe8, whose sign-off ran the bench before test
+`move_context`); none is from a release run.
 
 **Releases.** Release 1.1 is commit 66adf01
 (`66adf010b99b2119c981d95657dbc1df743f3205`), with the RTL before the mend;
@@ -53,31 +55,31 @@ SIGNOFF_FLAGS=--record`) is open. Releases are named by commit in
 ## Targets against measured results
 
 "Sign-off" is the revision's whole `signoff` run in the working checkout
-(`runs/mend-1.rst`); "measure" is `make measure` (A0), `make b0-measure` (B0)
+(`runs/mend-2.rst`); "measure" is `make measure` (A0), `make b0-measure` (B0)
 or `make c0-measure` (C0) on the flow's extraction of the same layout. A0 and
-B0 are from commit ca2b851; C0's column is its layout 2 (commit e33c41b)
-where it says nothing else, and its layout 1 (commit ca2b851) where it says
-so. The release 1.1 column is from that release's run, with the RTL before
-the mend.
+B0 are from commit 0133171, whose layouts are those of commit ca2b851
+(`runs/mend-1.rst`, the same wire length and sign-off figures); C0 is its
+layout 3 (commit af91fe8). The release 1.1 column is from that release's run,
+with the RTL before the mend.
 
 | Target (statement of work) | A0, this RTL | B0, rounds on that A0 | C0, 909 ps, this RTL | Release 1.1 (A0 / B0), RTL before the mend | State |
 |---|---|---|---|---|---|
-| Clock: A0 1041.6 ps, B0 1000 ps, C0 909 ps, at SS 0.63 V 100 C with OCV, setup | estimate: sign-off +39.2 ps (36 of 36 slack items); measure +31.1 ps at SS | estimate: sign-off +41.8 ps at 1000 ps; measure +30.5 ps at SS | estimate: sign-off +38.3 ps at 909 ps (36 of 36, layout 2's stopped run slack items); measure +45.8 ps at SS; shortest period met at SS 858.2 (layout 1) ps (`make c0-shortest-period`) | +67.3 / +57.2 ps | A0, B0 met (estimate); C0 met on its stopped run (estimate) |
-| Hold at FF and every corner | estimate: sign-off +15.7 ps; measure +15.7 ps at FF | estimate: sign-off +15.7 ps; measure +15.7 ps at FF | estimate: sign-off +11.7 ps; measure +12.0 ps at FF | +14.0 / +14.0 ps | A0, B0 met (estimate); C0 met on its stopped run (estimate) |
+| Clock: A0 1041.6 ps, B0 1000 ps, C0 909 ps, at SS 0.63 V 100 C with OCV, setup | estimate: sign-off +39.2 ps (36 of 36 slack items); measure +31.1 ps at SS | estimate: sign-off +41.8 ps at 1000 ps; measure +30.5 ps at SS | estimate: sign-off +33.8 ps at 909 ps (36 of 36 slack items); measure +34.6 ps at SS; shortest period met at SS 852.7 ps (`make c0-shortest-period`) | +67.3 / +57.2 ps | met (estimate); C0 met (estimate) |
+| Hold at FF and every corner | estimate: sign-off +15.7 ps; measure +15.7 ps at FF | estimate: sign-off +15.7 ps; measure +15.7 ps at FF | estimate: sign-off +11.6 ps; measure +12.0 ps at FF | +14.0 / +14.0 ps | met (estimate); C0 met (estimate) |
 | B0 margin: A0's worst slack at 1000 ps, endpoints under 42 ps | estimate: -10.5 ps, 670 endpoints under 42 ps (measure); -1.5 ps on sign-off's parasitics (B0's round 1 report) | - | - | +19.2 ps, 97 endpoints | reported |
-| Insertion delay <= 350 ps, skew <= 80 ps, SRAM clock pins included | 343.4 / 64.1 ps at SS, 253.5 / 39.6 at TT, 205.7 / 28.5 at FF (measure) | the same (b0-measure) | 358.0 / 71.0 ps at SS (over the limit), 265.4 / 42.8 at TT, 218.1 / 33.5 at FF; layout 1: 346.8 / 63.6 at SS (c0-measure) | 311.9 / 63.6 ps at SS | A0, B0 met; C0 missed (358.0 ps at SS) |
-| Rectangle near 1.3:1 at 48% utilization; die at most 79,000 um2 | core 313.25 x 241.11 um (1.299:1), die 77,942 um2, the released outline, now fixed; 47.1% routed (measure) | the A0 outline | the A0 outline, die 77,942 um2; 47.0% routed (c0-measure) | 47.1% routed | met; C0 met |
-| Hold-repair cells at most 9,356 and 753 um2 (release 1.1) | 3,452 cells, 207.5 um2 (`make breakdown`, `runs/breakdown-mend-1.txt`) | - | layout 1: 4,632 cells, 284.4 um2 (`make c0-breakdown`, `runs/breakdown-c0-mend-1.txt`; reported, not bound for C0) | 3,390, 207.2 um2 | met; C0 reported |
-| Standard-cell area at most 13,725 um2, taps and fill left out (release 1.1) | 13,135.5 um2, 80,642 logic instances (measure) | 13,135.5 um2 (b0-measure) | 13,096.1 um2, 82,552 cells (c0-measure; reported, not bound for C0) | 13,144.2 um2, 81,125 | met; C0 reported |
-| Power no higher than release 1.0's (85.8 / 87.3 mW) | estimate: sign-off 86.11 mW | estimate: sign-off 87.68 mW | estimate: sign-off 91.39 (layout 1) mW | 85.6 / 87.2 mW | missed: A0 +0.33, B0 +0.34 mW (open items); C0 reported (plan: 93 mW or less) |
-| SLVT at most 25% of cells | 0 of 80,642 cells | 2,000 of 80,642 (2.5%) (b0-measure) | 18,486 of 82,552 cells (22.4%) (c0-measure) | 0 / 2.5% | met; C0 met |
+| Insertion delay <= 350 ps, skew <= 80 ps, SRAM clock pins included | 343.4 / 64.1 ps at SS, 253.5 / 39.6 at TT, 205.7 / 28.5 at FF (measure) | the same (b0-measure) | 345.1 / 61.7 ps at SS, 258.5 / 41.9 at TT, 210.1 / 35.0 at FF (c0-measure) | 311.9 / 63.6 ps at SS | met; C0 met |
+| Rectangle near 1.3:1 at 48% utilization; die at most 79,000 um2 | core 313.25 x 241.11 um (1.299:1), die 77,942 um2, the released outline, now fixed; 47.1% routed (measure) | the A0 outline | the A0 outline, die 77,942 um2; 47.2% routed (c0-measure) | 47.1% routed | met; C0 met |
+| Hold-repair cells at most 9,356 and 753 um2 (release 1.1) | 3,452 cells, 207.5 um2 (`make breakdown`, `runs/breakdown-mend-1.txt`) | - | 4,632 cells, 284.4 um2 (`make c0-breakdown`, `runs/breakdown-c0-mend-2.txt`; reported, not bound for C0) | 3,390, 207.2 um2 | met; C0 reported |
+| Standard-cell area at most 13,725 um2, taps and fill left out (release 1.1) | 13,135.5 um2, 80,642 logic instances (measure) | 13,135.5 um2 (b0-measure) | 13,246.0 um2, 84,277 cells (c0-measure; reported, not bound for C0) | 13,144.2 um2, 81,125 | met; C0 reported |
+| Power no higher than release 1.0's (85.8 / 87.3 mW) | estimate: sign-off 86.11 mW | estimate: sign-off 87.68 mW | estimate: sign-off 91.38 mW | 85.6 / 87.2 mW | missed: A0 +0.33, B0 +0.34 mW (open items); C0 reported (plan: 93 mW or less) |
+| SLVT at most 25% of cells | 0 of 80,642 cells | 2,000 of 80,642 (2.5%) (b0-measure) | 19,511 of 84,277 cells (23.2%) (c0-measure) | 0 / 2.5% | met; C0 met |
 | At most 4% of instances changed by the ECO rounds | - | 2,007 of 80,642 logic instances (2.49%), limit 3,226 (`make eco-count`) | - (C0 is a new implementation, not an ECO) | 2,062 of 81,125 (2.54%) | met |
 | Signals on M1 to M7, grid on M8 and M9 | routing check passes | routing check passes | routing check passes | passes | met; C0 met |
-| DRC (kit deck, no class beyond a stock block's) | estimate (SRAMs are abstracts): no marker (sign-off drc, 160 of 800 windows) | estimate (SRAMs are abstracts): no marker (sign-off drc) | estimate (SRAMs are abstracts): layout 1 no marker (sign-off drc, 160 of 800 windows) | no marker | met (estimate); C0 layout 1 met (estimate) |
+| DRC (kit deck, no class beyond a stock block's) | estimate (SRAMs are abstracts): no marker (sign-off drc, 160 of 800 windows) | estimate (SRAMs are abstracts): no marker (sign-off drc) | estimate (SRAMs are abstracts): no marker (sign-off drc, 160 of 800 windows) | no marker | met (estimate); C0 met (estimate) |
 | Global route without overflow before detailed routing | 0 tracks, with one site of global placement padding (without it 1 track on M2, `runs/mend-1.rst`); the flow stops otherwise | - | 0 tracks; the flow stops otherwise | 0 | met; C0 met |
-| Static IR drop within 3% of the 0.7 V supply per rail (21 mV; doc/integration.rst, Power) | estimate: VDD 17.2 mV (2.46%), VSS 16.8 mV (2.40%) (`scripts/ir_report.py`) | estimate: VDD 17.8 mV (2.54%), VSS 17.3 mV (2.48%) at B0's 87.68 mW | estimate: VDD 19.1 mV (2.73%), VSS 18.7 mV (2.67%), layout 1 at C0's 91.39 (layout 1) mW | 2.46 / 2.41%; 2.55 / 2.49% | met (estimate); C0 layout 1 met (estimate) |
-| Slew, capacitance, fanout limits, port buffers | electrical 13 of 13 in both modes at every corner (estimate at the SRAM pins) | electrical 13 of 13 (estimate at the SRAM pins) | layout 1: electrical 11 of 13, 49 pins over the slew limit at SS; layout 2: 29 pins | 13 of 13 | A0, B0 met (estimate); C0 missed |
-| Full scan, 16 chains | 16 chains of 1,014 or 1,015 flops shift a pattern through (`make scan-test`) | the same chains (the rounds resize and swap cells, none added or removed) | 16 chains shift a pattern through (`make c0-scan-test`) | 16 chains of 1,013 or 1,014 | met; C0 met |
+| Static IR drop within 3% of the 0.7 V supply per rail (21 mV; doc/integration.rst, Power) | estimate: VDD 17.2 mV (2.46%), VSS 16.8 mV (2.40%) (`scripts/ir_report.py`) | estimate: VDD 17.8 mV (2.54%), VSS 17.3 mV (2.48%) at B0's 87.68 mW | estimate: VDD 19.1 mV (2.73%), VSS 18.7 mV (2.67%) at C0's 91.38 mW | 2.46 / 2.41%; 2.55 / 2.49% | met (estimate); C0 met (estimate) |
+| Slew, capacitance, fanout limits, port buffers | electrical 13 of 13 in both modes at every corner (estimate at the SRAM pins) | electrical 13 of 13 (estimate at the SRAM pins) | electrical 13 of 13 (estimate at the SRAM pins), with the flow's repair of the scan enable network (review row CR-6) | 13 of 13 | met (estimate); C0 met (estimate) |
+| Full scan, 16 chains | 16 chains of 1,014 or 1,015 flops shift a pattern through (`make scan-test`) | the same chains (the rounds resize and swap cells, none added or removed) | 16 chains of 1,014 or 1,015 flops shift a pattern through (`make c0-scan-test`) | 16 chains of 1,013 or 1,014 | met; C0 met |
 | No control output unknown after reset (four-state simulation) | `make reset-sim` passes on the RTL and the final netlist | - | `make c0-reset-sim` passes on the RTL and the final netlist | passes | met; C0 met |
 | Netlist proved equal | `make equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); sign-off equiv and rtl pass | rounds 1 and 2 equal to A0's routed netlist, register by register (`make eco-equiv`) | `make c0-equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); sign-off equiv and rtl pass | as now | met; C0 met |
 | About 50,000 cells | 65,200 after flat synthesis at `N_SEARCH` = 3, the allowed value nearest 50,000 (plan corrected; by unit in `doc/cell_count.rst`) | same netlist | 67,797 after flat synthesis at 909 ps (sign-off size) | 63,711 | corrected |
@@ -86,8 +88,8 @@ the mend.
 | Header result within 7 + rows - 1 cycles with `res_ready` high from acceptance | worst excess -1 (sign-off bench, runs without back-pressure); the bench checks every header whose `res_ready` stays high, in every run, also after stalls (ADM-2) | same RTL | worst excess -1 (sign-off bench at C0) | -1; 2 cycles over after a stall at `N_SEARCH` = 6 (ADM-2) | met; C0 met |
 | Headers not held back without bound by commands (interface: at most 32 cycles) | at most 20 cycles under cancel, post and random command streams; cancels beside headers at the full rate end in at most 17 cycles (bench `cancel_stream`, `cancel_fair`) | same RTL | same RTL | 540 cycles under a cancel stream (ADM-1) | met |
 | Port budgets 40/50/45% of the period, drivers and loads | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass at 909 ps | pass | met; C0 met |
-| Bench, coverage, mutants | bench 15 of 15 items (12 runs), coverage passes; mutants 28 of 30 over all modules and 17 of 20 in control logic; survivors in rows MUT-1, MUT-17, MUT-90, MUT-91 (no input tells them from the design) and MUT-94 (open) of `doc/design_review.rst` | same RTL | bench 15 of 15, coverage, mutants 28 of 30 and 17 of 20 (C0 sign-off, layout 1) | 28 of 30, 18 of 20 | met; C0 met |
-| Whole sign-off | SIGNOFF PASS tme_a0, 28 checks (working checkout, `runs/mend-1-a0-excerpt.txt`); its timing, power, IR, DRC and LVS are estimates | SIGNOFF PASS tme_b0, 29 checks (working checkout, `runs/mend-1-b0-excerpt.txt`); estimates as A0's | not signed off: SIGNOFF FAIL, electrical only (layout 1, 27 passed: 49 pins over the slew limit at SS, `runs/mend-1-c0-fail-excerpt.txt`); layout 2 (slew margin 35%) stopped after electrical failed again (29 pins) | SIGNOFF PASS both, fresh clone (`runs/release-1.1.rst`) | A0 met, B0 met (estimates); C0 missed (electrical) |
+| Bench, coverage, mutants | bench 15 of 15 items (12 runs, with test `move_context`), coverage passes; mutants 28 of 30 over all modules and 18 of 20 in control logic (one set aside by rule); survivors in rows MUT-1, MUT-17, MUT-90 and MUT-91 (no input tells them from the design) of `doc/design_review.rst`; in CI of commit 4c9fba4 the draw that is set aside (MUT-107's change and instance, draw 105) counted as a survivor: 17 of 20 | same RTL | bench 15 of 15, coverage, mutants 28 of 30 and 17 of 20 (C0 sign-off, bench before test `move_context`) | 28 of 30, 18 of 20 | met; C0 met |
+| Whole sign-off | SIGNOFF PASS tme_a0, 28 checks (working checkout, `runs/mend-2-a0-excerpt.txt`); its timing, power, IR, DRC and LVS are estimates | SIGNOFF PASS tme_b0, 29 checks (working checkout, `runs/mend-2-b0-excerpt.txt`); estimates as A0's | SIGNOFF PASS tme_c0, 28 checks (working checkout, `runs/mend-2-c0-excerpt.txt`; bench before test `move_context`); estimates as A0's | SIGNOFF PASS both, fresh clone (`runs/release-1.1.rst`) | A0, B0, C0 met (estimates) |
 
 "Estimate" marks a figure that rests on the SRAMs' models. The kit gives
 `fakeram7_256x256` and `fakeram7_64x28` one Liberty view, at typical
@@ -133,6 +135,7 @@ when they change.
 | `make shortest-period` | The shortest period at which the routed layout meets setup at SS, by bisection on sign-off's SS parasitics (else the hand-off SPEF) |
 | `make grt-picture` | Pictures of the tree stage's DEF with the global router's congestion map |
 | `make grt-check-fault` | The global route overflow check, seen to stop on a route with half of every layer held back |
+| `make c0-test-enable-repair-fault` | C0's scan enable repair on its global route stage database: it passes as it is, and stops once the `scan_en` port is held to a slew of 1 ps |
 | `make equiv-routed` | The routed netlist (`6_final.odb`) proved equal to the RTL; `make equiv-routed-fault` shows the check finding an inverted register input |
 | `make reset-sim` | Four-state reset simulation of the RTL and of the final netlist |
 | `make early` | Early sign-off of the placed layout: constraints, exceptions, taps |
@@ -178,7 +181,8 @@ breakdown on a small layout and on its bad inputs (`make breakdown-tiny`,
 `make breakdown-fault`), the hold margin comparison on a sign-off folder
 with a corner missing (`make hold-margin-fault`), and the four-state reset
 simulation of the RTL with its fault case. CI in a fresh clone of commit
-7fc9a5b with an empty HOME: 12 passed, 0 failed, 791 s (`runs/mend-1.rst`);
+4c9fba4 with an empty HOME: 12 passed, 0 failed, 801 s, beside a whole
+sign-off run (`runs/mend-2.rst`); of commit 7fc9a5b: 791 s (`runs/mend-1.rst`);
 in a fresh clone of 322e6da for release 1.1: 12 passed, 0 failed, 1,430 s
 (`runs/release-1.1.rst`). CI builds only A0; C0's checks run with `make
 signoff-all-c0`.
@@ -188,20 +192,20 @@ signoff-all-c0`.
 What is open, with its reason:
 
 - **No release run of the mended RTL**: the figures above come from runs in
-  the working checkout, one whole sign-off at a time (`runs/mend-1.rst`).
+  the working checkout, one whole sign-off at a time (`runs/mend-1.rst`,
+  `runs/mend-2.rst`); C0's whole sign-off ran with the bench before test
+  `move_context`, and with that test its bench and gate-level bench pass
+  (`--only design,bench,gatesim`), its mutants were not run on C0 (A0's run
+  and CI ran them on the same RTL).
   `make signoff` from a fresh clone, which now runs the A0 and B0 chain and
   then C0, has not been run with this RTL; release 1.2 is not made.
-- **C0 is not signed off** (`runs/mend-1.rst`): layout 1 (the settings of
-  release 1.1's C0) passed 27 checks and failed electrical, 49 pins over the
-  0.32 ns slew limit at SS (up to 0.368 ns), on test-enable nets of clock
-  gates that the timing repair's rebuffering built (for example `net784`
-  from `rebuffer784`, over about 66 um); whether a slew repair ran on them
-  after it was not checked. Layout 2, with a
-  slew margin of 35% (`flow/c0.mk`, the committed flow), failed it with 29
-  pins (up to 0.336 ns) and has an insertion delay of 358.0 ps at SS, over
-  the 350 ps limit (`make c0-measure`). Not tried: a repair of those nets'
-  slew after setup repair in the flow, or a scripted ECO stage that repairs
-  them on the routed database.
+- **The scan enable repair is C0's only** (review row CR-6): the
+  constraints hold `scan_en` constant, so no repair of the flow sees the
+  slew of the scan enable network, which sign-off checks. C0's flow repairs
+  it with `scan_en` free after the global route stage
+  (`flow/test_enable_repair.tcl`, 15 pins over the limit before, none
+  after, 9 buffers; `runs/mend-2.rst`); A0 and B0 are built without it and
+  rest on their sign-off's electrical check, which they pass.
 - **A0's power is 0.3 mW over release 1.0's**: 86.11 mW against 85.78 mW
   (the target "no higher than release 1.0's"). Against release 1.1 the
   standard cells take 0.48 mW more at TT (clock tree +0.19, repair buffers
@@ -215,7 +219,8 @@ What is open, with its reason:
   own extraction) and round 2's 2,000 SLVT swaps carry B0 to +41.8 ps (sign-off)
   at 1000 ps.
 - **Margins near their limits**: the clock insertion delay at SS is 343.4 ps
-  for A0 and B0 (limit 350); C0's SLVT share is 22.4% (limit 25%).
+  for A0 and B0 and 345.1 ps for C0 (limit 350); C0's SLVT share is 23.2%
+  (limit 25%).
 - **Mutant MUT-94 has no test for PRQ context 2** (`doc/design_review.rst`):
   an entry move's switch that ignores a search of one context on the moving
   bin. Test `move_context` (run
@@ -233,11 +238,12 @@ What is open, with its reason:
   first layout gave base 17 ps, 23 across clock leaves, 19 at input ports and
   25 at SRAM inputs (doc/plan.rst, Revision C0, Hold margins); the layout
   built with them failed sign-off's electrical check on four clock-gate
-  test-enable pins (slew 0.328 ns at SS against 0.32 ns). C0 keeps A0's
-  margins, with which its sign-off hold is +11.7 ps (layout 2's stopped run).
-- **C0's power is mostly the SRAMs**: of 91.39 mW (layout 1's sign-off, an
-  estimate), 77.71 mW is the SRAMs' (their Liberty views at the workload and
-  the specification's fixed figures) and 13.68 mW the standard cells.
+  test-enable pins (slew 0.328 ns at SS against 0.32 ns), the scan enable
+  network that C0's flow now repairs; they were not tried again with that
+  repair. C0 keeps A0's margins, with which its sign-off hold is +11.6 ps.
+- **C0's power is mostly the SRAMs**: of 91.38 mW (its sign-off, an
+  estimate), 77.72 mW is the SRAMs' (their Liberty views at the workload and
+  the specification's fixed figures) and 13.67 mW the standard cells.
 - **B0's list of moved cells is a committed file**: `[frozen] except` in
   `signoff/tme_b0.toml` names the cells that B0's rounds moved (one, a
   resized cell that legalization moved); `make b0-frozen` writes it, but
@@ -267,7 +273,7 @@ What is open, with its reason:
   (`runs/a0-route-2.rst`); the trunk stays selectable.
 - **Sign-off rtl is not a full proof**: it leaves the compare points it cannot
   decide to 64 random runs of 20,000 cycles: 106 of A0's 51,003 compare
-  points in this run (and of B0's; 117 in C0's layout 1), so the set it decides differs from
+  points in this run (and of B0's; 117 in C0's), so the set it decides differs from
   run to run. The project's own equivalence proofs decide every point: the
   routed A0 and C0 netlists against the RTL (`make equiv-routed`, `make
   c0-equiv-routed`) and each B0 round against A0 (`make eco-equiv`).
@@ -276,7 +282,8 @@ What is open, with its reason:
   draws were run on release 1.1's layout (seeds 1 to 4, 314 distinct windows,
   `runs/drc-windows-1.1.txt`) and on C0's first layout (seed 2), not on the
   layouts of the mended RTL.
-- A whole sign-off run took 55 to 61 minutes here, run alone; two side by side
+- A whole sign-off run took 53 to 61 minutes here, run alone, and 70 minutes
+  for C0's with bench simulations and a measurement beside it; two side by side
   exceeded the machine's 47 GB. The configurations set `patience = 6` since
   the timing audit once ran past 60 minutes on a loaded machine.
 
@@ -291,9 +298,11 @@ layout breakdown by class (`make breakdown`), the hold margin comparison
 (`make hold-margin`), the SRAM timing report (`make sram-timing`), the repair
 buffer report (`make repair-buffers`), the windows of a drc run (`make
 drc-windows`), the views check (`make views-check`, `make views-check-c0`),
-the slack by path class (`make path-classes`) and the shortest period met
-(`make shortest-period`). Each of them is seen
+the slack by path class (`make path-classes`), the shortest period met
+(`make shortest-period`) and C0's scan enable repair, which stops the flow
+while a pin stays over the slew limit (`flow/test_enable_repair.tcl`). Each of them is seen
 to fail on a bad input (`make test-checks`, `make scan-test-fault`, `make
 reset-sim-fault`, `tests/cases/ir_over`, `make grt-check-fault`, `make
+c0-test-enable-repair-fault`, `make
 eco-count-fault`, `make views-check-fault`, `make breakdown-fault`, `make
 hold-margin-fault`, `make repair-buffers-fault`, `make drc-windows-fault`).
