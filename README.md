@@ -193,12 +193,12 @@ What is open, with its reason:
 
 - **No release run of the mended RTL**: the figures above come from runs in
   the working checkout, one whole sign-off at a time (`runs/mend-1.rst`,
-  `runs/mend-2.rst`); C0's whole sign-off ran with the bench before test
-  `move_context`, and with that test its bench and gate-level bench pass
-  (`--only design,bench,gatesim`), its mutants were not run on C0 (A0's run
-  and CI ran them on the same RTL).
-  `make signoff` from a fresh clone, which now runs the A0 and B0 chain and
-  then C0, has not been run with this RTL; release 1.2 is not made.
+  `runs/mend-2.rst`). `make signoff` from a fresh clone, which runs the A0
+  and B0 chain and then C0, has not been run with this RTL; release 1.2 is
+  not made. C0's whole sign-off ran with the bench before test
+  `move_context`; with that test its bench and gate-level bench pass
+  (`--only design,bench,gatesim`), and its mutants were not run on C0 (A0's
+  whole run and CI ran them on the same RTL).
 - **The scan enable repair is C0's only** (review row CR-6): the
   constraints hold `scan_en` constant, so no repair of the flow sees the
   slew of the scan enable network, which sign-off checks. C0's flow repairs
@@ -214,7 +214,8 @@ What is open, with its reason:
   RTL spreads the cells. B0 takes 87.68 mW, 0.34 mW over release 1.0's 87.35 mW, for the same reason.
 - **A0 keeps less than its 42 ps for B0**: A0 meets 1041.6 ps (sign-off
   +39.2 ps), but 16 endpoints are under 42 ps (measure) and at 1000 ps it
-  reads -1.5 ps on sign-off's parasitics (release 1.1: +26.5 ps). B0's round 1
+  reads -10.5 ps on the flow's extraction (`make measure`, which fails that
+  item) and -1.5 ps on sign-off's parasitics (release 1.1: +26.5 ps). B0's round 1
   resized 15 cells (+0.4 ps on the estimated wires, -7.2 ps on the rounds'
   own extraction) and round 2's 2,000 SLVT swaps carry B0 to +41.8 ps (sign-off)
   at 1000 ps.
