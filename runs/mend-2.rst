@@ -125,3 +125,5 @@ logic instances (2.49%, limit 3,226); ``eco-equiv`` EQUIVALENT for both rounds. 
 (``runs/mend-2-b0-excerpt.txt``), 06:47 to 07:44 UTC: SIGNOFF PASS tme_b0, 29 checks, frozen 12 of 12 on the
 committed list; setup +41.8 ps at 1000 ps, hold +15.7 ps, 87.68 mW, the same figures as ``runs/mend-1.rst`` in every
 row of ``runs/signoff.csv``; mutants as A0's.
+The chain's checks after the sign-off (``b0-measure`` and the IR report) ended at about 08:02 UTC with exit 0:
+``b0-measure`` passes, and IR VDD 17.8 mV (2.54%) and VSS 17.3 mV (2.48%).
