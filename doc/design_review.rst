@@ -759,6 +759,7 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        holds when ``res_ready`` is high from acceptance to the result.
      - bench run ``test=backpressure+egress_order+stall_latency`` (headers
        taken around the end of stalls that filled the egress, random
-       traffic with short stalls) and the latency check of every header
+       traffic with short stalls, and cancel cases that fail the RTL before
+       the mend at ``N_SEARCH`` = 3: 8 cycles, bound 7) and the latency check of every header
        whose ``res_ready`` stays high, in every run; ``runs/mend-1.rst``
      - closed

@@ -2858,6 +2858,60 @@ class tme_bench;
     end
   endtask
 
+  // Bins 22 to 24 empty. While results are held, headers of bins 23 and 24
+  // are taken with two probes of bin 23, a cancel of bin 24 ahead of its
+  // header, and last a probe and a cancel of bin 22, none of which finds
+  // anything. A probe of bin 22, a probe of bin 23 and a configuration read
+  // follow; res_ready rises and stays high, a header of bin 22 with R = 1 is
+  // offered after the given delay and a header of bin 24 the given gap
+  // later. An admission that counts only the headers in flight takes the
+  // header of bin 22 one cycle after the rise, with the held results still
+  // queued, and the later header of bin 24 passes it while the command
+  // results of bin 22 hold it back: its result comes 8 cycles after its
+  // acceptance, one over the bound.
+  task stall_cancel_case(int header_delay, int other_gap, output bit checked, output int excess);
+    int serial;
+    int id;
+    longint release_cycle;
+
+    // empty bins
+    drain_bin(22);
+    drain_bin(23);
+    drain_bin(24);
+
+    // taken while results are held
+    result_force_stall = 1;
+    void'(header(comm_in_bin(23, 16'h0417), 24'h1, 32'h0, 7));
+    void'(header(comm_in_bin(24, 16'h0417), 24'h1, 32'h1, 1));
+    void'(header(comm_in_bin(23, 16'h0417), 24'h1, 32'h2, 10));
+    void'(probe(comm_in_bin(23, 16'h0814), 24'h1, 32'h0, 0, 0, 2));
+    void'(probe(comm_in_bin(23, 16'h0814), 24'h1, 32'h1, 0, 0, 0));
+    void'(cancel(comm_in_bin(24, 16'h0814), 22'h30007e, 6));
+    void'(probe(comm_in_bin(22, 16'h0814), 24'h1, 32'h3, 0, 0, 11));
+    void'(cancel(comm_in_bin(22, 16'h0814), 22'h3004cf, 12));
+    tick(20);
+
+    // offered around the rise of res_ready
+    void'(probe(comm_in_bin(22, 16'h0814), 24'h1, 32'h0, 0, 0, 2));
+    void'(probe(comm_in_bin(23, 16'h0814), 24'h1, 32'h1, 0, 0, -1));
+    void'(send_command(command_of(OP_CONFIG_READ, 16'h0, 24'h0, 1'b0, 32'(REG_SCRATCH), 32'h0, 32'h0), 3));
+    serial = header(comm_in_bin(22, 16'h0417), 24'h2, 32'h0, header_delay);
+    void'(header(comm_in_bin(24, 16'h0417), 24'h3, 32'h0, header_delay + other_gap));
+    tick(2);
+    result_force_stall = 0;
+    release_cycle = cycle + 2;
+    wait_idle();
+
+    // latency of the header of bin 22
+    id = header_ids[serial];
+    checked = sb.headers[id].accepted >= release_cycle;
+    excess = int'(sb.headers[id].finished - sb.headers[id].accepted) - (6 + sb.rows_during(22, sb.headers[id].accepted));
+    if (trace_cases) begin
+      $display("stall_latency: cancel case %0d %0d: res_ready high from %0d, header accepted at %0d, result at %0d, excess %0d",
+               header_delay, other_gap, release_cycle, sb.headers[id].accepted, sb.headers[id].finished, excess);
+    end
+  endtask
+
   task test_stall_latency();
     bit check_latency;
     $display("stall_latency: a header accepted as the result port resumes after a stall that filled the egress");
@@ -2883,6 +2937,27 @@ class tme_bench;
     result_burst_percent = 0;
     header_gap_percent = 0;
     wait_idle();
+
+    // header behind late command results
+    $display("stall_latency: a header behind late command results of its bin and a later header of another bin");
+    begin
+      bit checked;
+      int excess;
+      int count;
+      int worst;
+      count = 0;
+      worst = -100;
+      for (int delay = 2; delay <= 5; delay++) begin
+        for (int gap = 1; gap <= 3; gap++) begin
+          stall_cancel_case(delay, gap, checked, excess);
+          if (checked) count++;
+          if (checked && excess > worst) worst = excess;
+        end
+      end
+      $display("stall_latency: %0d of 12 cancel cases with res_ready high from the header's acceptance, worst excess %0d cycles", count, worst);
+      if (count == 0) sb.fail("stall_latency: no cancel case took its header with res_ready high");
+    end
+    for (int b = 22; b < 25; b++) drain_bin(b);
     sb.check_latency = check_latency;
   endtask
 

@@ -231,10 +231,12 @@ What is open, with its reason:
   20, survivors 2, 17, 90 and 91. For PRQ context 2, which only headers take,
   no input was found and the argument there is not a proof; at `N_SEARCH` 4
   to 6 the test does not reach PRQ contexts 2 and up.
-- **The stall latency test shows the old fault only at `N_SEARCH` = 6**:
-  sign-off's bench runs at 3, where the RTL before the mend met the bound
-  in every case drawn (worst excess 0); a build of the same bench at 6
-  failed it (excess 2) and passes now (`runs/mend-1.rst`).
+- **The stall latency test shows the old fault at `N_SEARCH` = 3 too**:
+  its drawn cases met the bound at 3 on the RTL before the mend (worst
+  excess 0) and failed only at 6 (excess 2, `runs/mend-1.rst`); its cancel
+  cases (a header behind late command results of its bin and a later
+  header of another bin) fail that RTL at 3 to 6 (a result 8 cycles after
+  acceptance, bound 7), and the mended RTL passes them at 3 to 6.
 - **C0's own hold margins are not applied**: `make c0-hold-margin` on C0's
   first layout gave base 17 ps, 23 across clock leaves, 19 at input ports and
   25 at SRAM inputs (doc/plan.rst, Revision C0, Hold margins); the layout
