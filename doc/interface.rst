@@ -213,6 +213,10 @@ turns: after a cancel has issued, ``hdr_ready`` is high for at least one cycle
 before the next cancel can hold it low, and a waiting cancel issues after at
 most one more header.
 
+``hdr_ready`` is also low while the result of an earlier header waits in the
+engine to leave, so while ``res_ready`` is low the engine stops taking headers
+once a header result is ready.
+
 Commands
 --------
 
