@@ -430,15 +430,24 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        headers, and its mutant acts only in a cycle without a decision in
        which a header of the moving bin in context 2 alone holds back a PRQ
        switch. ``hdr_ready`` is low from the cycle after the choice
-       (``move_hold_headers``), so that header was accepted by then. Its R
-       reads (R at least 3 on a spread bin) go first on the PRQ port, ahead
-       of the copy's partner read and write (``rtl/tme_search.v:349``), so
-       the switch can come at the earliest in the cycle in which the header
-       is decided in its pipeline, R + 4 cycles after its acceptance. A
-       header still valid after that cycle waits for an earlier operation of
-       its bin or for another decision. No input was found that leaves it a
-       cycle without a decision once the copy is written; that rests on the
-       monitored runs, not on a proof.
+       (``move_hold_headers``), so the last header was accepted in the
+       cycle after the choice at the latest. Header reads go first on the
+       PRQ port (``rtl/tme_search.v:349``); the copy's read can come before
+       the reads of that last header, not before those of earlier ones. The
+       switch needs a cycle without a decision after the copy's push
+       (``rtl/tme_hazard.v:745``). In that cycle every header that read
+       before the copy has finished reading, the UMQ insert queue has room
+       (at most three entries follow from the admission of the last header)
+       and so has the PRQ queue, and a ready header whose older work has
+       been decided is always granted, so such a header forces a decision
+       and the move returns to its scan. The header accepted after the
+       choice can wait only for the oldest command of its bin; that command
+       is then the only urgent one and is chosen whenever the PRQ queue has
+       room, so it cannot be held back until the switch. The argument was
+       made by reading the RTL at ``N_SEARCH`` = 3 and is not a proof by a
+       tool: eqcheck in reset mode on the RTL against the copy with the
+       context 2 compare stuck at 0 ended inconclusive after 2,218 s (3
+       threads, no difference and no invariant found).
      - bench run ``test=seq_wrap+urgent_order+merge_forward+move_context``
        (passes, 94,804 cycles). Copies of ``rtl/tme_hazard.v`` with the
        compare of context i stuck at 0 (build folder only), all 12 bench
@@ -455,13 +464,20 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        ``one_comm``, ``backpressure``, ``full_bins`` and ``races``, seeds 1
        to 40): no cycle in which a header alone held back a switch; a header
        of the moving bin valid after the copy's write in 68 cycles of the 12
-       runs and 718 of the 200, each with a decision. At ``N_SEARCH`` = 4, 5 and 6 the design passes
+       runs and 718 of the 200, each with a decision. A second monitor in a
+       copy of ``rtl/tme_hazard.v``, over the 12 runs and 406 more (seeds 3
+       to 60 of seven tests, 14.0 million cycles): 23,618 PRQ switches,
+       37,351 cycles in which a switch waited on the busy check alone, none
+       of them with a PRQ header valid, and no non-header in context 2; the
+       same monitor counts headers at the switch in 10 of the 12 runs of a
+       copy with ``move_hold_headers`` tied to 0. At ``N_SEARCH`` = 4, 5 and 6 the design passes
        all 12 runs, and the new run fails the copies of PRQ contexts 0 and 1
        and of the three UMQ contexts, not those of PRQ contexts 2 to
        ``N_SEARCH`` - 1 (cancels can take those up to ``N_SEARCH`` - 2
        there).
      - closed: the draw's instance (context 1) and contexts 0, 3, 4 and 5
-       fail the test; PRQ context 2: no stimulus found, not proved
+       fail the test; PRQ context 2: no stimulus found, an argument from
+       the RTL, not proved by a tool
    * - MUT-107
      - Sign-off ``mutants`` check (default seed, run at commit a46d558; not
        in the draw since the RTL of ADM-1),

@@ -229,8 +229,11 @@ What is open, with its reason:
   instance (PRQ context 1) and the copies of the RTL with PRQ context 0 or a
   UMQ context stuck; sign-off `--only mutants` with it: 28 of 30 and 18 of
   20, survivors 2, 17, 90 and 91. For PRQ context 2, which only headers take,
-  no input was found and the argument there is not a proof; at `N_SEARCH` 4
-  to 6 the test does not reach PRQ contexts 2 and up.
+  no input was found: an argument from the RTL (review row MUT-94) says that
+  no header is in flight when that compare decides a switch, and a monitor
+  over 14.0 million bench cycles saw none, but eqcheck on the RTL against
+  that copy ended inconclusive after 2,218 s, so it is not proved. At
+  `N_SEARCH` 4 to 6 the test does not reach PRQ contexts 2 and up.
 - **The stall latency test shows the old fault at `N_SEARCH` = 3 too**:
   its drawn cases met the bound at 3 on the RTL before the mend (worst
   excess 0) and failed only at 6 (excess 2, `runs/mend-1.rst`); its cancel
