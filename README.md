@@ -230,7 +230,8 @@ What is open, with its reason:
   UMQ context stuck; sign-off `--only mutants` with it: 28 of 30 and 18 of
   20, survivors 2, 17, 90 and 91. For PRQ context 2, which only headers take,
   no input was found: an argument from the RTL (review row MUT-94) says that
-  no header is in flight when that compare decides a switch, and a monitor
+  no header holds context 2 in a cycle in which that compare alone could
+  hold back a switch, and a monitor
   over 14.0 million bench cycles saw none, but eqcheck on the RTL against
   that copy ended inconclusive after 2,218 s, so it is not proved. At
   `N_SEARCH` 4 to 6 the test does not reach PRQ contexts 2 and up.
