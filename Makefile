@@ -40,18 +40,20 @@ all: place
 
 # Inputs of each stage, hashed by content: a stage runs again only when its hash changes. A stage that deletes a
 # later stage's results deletes that stage's hash too, so that the later stage runs again even when its inputs come
-# out the same
+# out the same. The release run checks A0 from two makes at once, so each writes its own temporary file
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+	@new=$$(mktemp $@.XXXXXX); \
+	{ echo '$(2)'; cat $(1); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
 # RTL file list, from rtl/ unless RTL_LIST is given
 $(BUILD)/rtl_files.txt: FORCE
 	@mkdir -p $(@D)
-	@ls rtl/*.v | sort > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); \
+	ls rtl/*.v | sort > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else chmod 644 $$new; mv -f $$new $@; fi
 rtl-list: $(BUILD)/rtl_files.txt
 
 # Sign-off's design description takes the same files
