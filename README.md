@@ -193,9 +193,12 @@ What is open, with its reason:
 
 - **No release run of the mended RTL**: the figures above come from runs in
   the working checkout, one whole sign-off at a time (`runs/mend-1.rst`,
-  `runs/mend-2.rst`). `make signoff` from a fresh clone, which runs the A0
-  and B0 chain and then C0, has not been run with this RTL; release 1.2 is
-  not made. C0's whole sign-off ran with the bench before test
+  `runs/mend-2.rst`). `make signoff` from a fresh clone of commit f173b98
+  (`runs/clean-run-1.rst`) gave SIGNOFF PASS for A0 and C0 with the same
+  figures, and C0's checks pass, but B0's count, proof and sign-off stopped
+  at once: A0's checks beside them wrote the same temporary hash file.
+  Commit e2d270a gives each make its own file; `make signoff` has not been
+  run again with it, and release 1.2 is not made. C0's whole sign-off ran with the bench before test
   `move_context`; with that test its bench and gate-level bench pass
   (`--only design,bench,gatesim`), and its mutants were not run on C0 (A0's
   whole run and CI ran them on the same RTL).
