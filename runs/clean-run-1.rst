@@ -74,3 +74,9 @@ Not run
 B0's sign-off, ``eco-count`` and ``eco-equiv`` in this clone; the bench of commit 2fcc66a (cancel cases of test
 ``stall_latency``), which came after f173b98, ran in CI and ``--only lock,design,bench`` runs, not in this run's
 sign-offs.
+
+CI of the mend
+--------------
+
+``HOME= ./.ci/run`` in a fresh clone of commit e2d270a, 16:41:10 to 17:02:07 UTC: 12 passed, 0 failed (1,257 s). Its
+mutants check passed with survivors 2, 17, 90, 91 and 105, as in CI of commit 4c9fba4 (``runs/mend-2.rst``).

@@ -181,6 +181,8 @@ breakdown on a small layout and on its bad inputs (`make breakdown-tiny`,
 `make breakdown-fault`), the hold margin comparison on a sign-off folder
 with a corner missing (`make hold-margin-fault`), and the four-state reset
 simulation of the RTL with its fault case. CI in a fresh clone of commit
+e2d270a with an empty HOME: 12 passed, 0 failed, 1,257 s, beside C0's
+views check (`runs/clean-run-1.rst`); of commit
 4c9fba4 with an empty HOME: 12 passed, 0 failed, 801 s, beside a whole
 sign-off run (`runs/mend-2.rst`); of commit 7fc9a5b: 791 s (`runs/mend-1.rst`);
 in a fresh clone of 322e6da for release 1.1: 12 passed, 0 failed, 1,430 s
