@@ -21,7 +21,9 @@ measured it. Rows CR-1 to CR-5 hold the findings of the review of
 the plan for revision C0 (1.1 GHz), and CR-6 one of its sign-off, each with
 the test or run that shows it.
 Rows ADM-1 and ADM-2 hold two faults of the header admission found at the
-ports after release 1.1, with the tests that show them.
+ports after release 1.1, with the tests that show them. Row SET-1 holds a
+fault of the entry move's settling under traffic, with the probe that shows
+it.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the bench run or flow run that
 covers it. The bench runs are described in *Tag-matching engine
@@ -779,3 +781,22 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
        the mend at ``N_SEARCH`` = 3: 8 cycles, bound 7) and the latency check of every header
        whose ``res_ready`` stays high, in every run; ``runs/mend-1.rst``
      - closed
+   * - SET-1
+     - A list of 16 live entries that an entry move has brought to three
+       rows is spread only while no other entry of its bin is stored, so
+       under header and post pairs on the bin it can stay at three rows, and
+       a chosen move is abandoned when a pair's store takes its target slot.
+       Pairs on such a bin took up to 5.596 cycles each (``N_SEARCH`` = 3)
+       and 5.586 (6), against the 5-cycle rate; with the bin idle the list
+       reaches two rows.
+     - medium
+     - None in the RTL yet: the interface (Entry move, Settling) states the
+       rate at two rows only and that a list can stay at three. A fix would
+       keep the unit on a bin until it reaches two rows, or let a move's
+       target differ from a store's slot; either changes the move's RTL
+       (``tme_list_mgr``, ``tme_hazard``) and needs the whole sign-offs
+       again.
+     - a probe copy of the bench, not committed (``runs/settle-probe-1.rst``,
+       48 starts at each ``N_SEARCH``): 24 and 18 windows at three rows,
+       15 and 2 of them above 5 cycles
+     - open

@@ -203,8 +203,8 @@ offered, the result of a header accepted in cycle 0 is offered (``res_valid``
 high) no later than cycle 7 + R - 1, where R is the number of occupied rows of
 its PRQ bin in cycle 1 (at least 1). A row
 holds eight entries, and a bin with L live entries occupies at least
-ceil(L/8) rows. The entry move (see `Entry move`_) keeps a bin of up to 16
-live entries in at most two rows once it has settled.
+ceil(L/8) rows. The entry move (see `Entry move`_) packs a list of up to 16
+live entries into two rows once its bin is idle.
 
 Header admission under commands: while a header is offered and ``res_ready``
 is high, commands keep ``hdr_ready`` low for at most 32 cycles in a row, apart
@@ -213,9 +213,9 @@ turns: after a cancel has issued, ``hdr_ready`` is high for at least one cycle
 before the next cancel can hold it low, and a waiting cancel issues after at
 most one more header.
 
-``hdr_ready`` is also low while the result of an earlier header waits in the
-engine to leave, so while ``res_ready`` is low the engine stops taking headers
-once a header result is ready.
+``hdr_ready`` is also low while a header result waits in the engine behind
+the result offered on the port, so while ``res_ready`` is low the engine stops
+taking headers once a header result waits behind the one offered.
 
 Commands
 --------
@@ -358,8 +358,10 @@ therefore treated as the earlier message, as MPI requires of a message that was
 already on the wire. Operations of different bins do not affect each other.
 
 Results of one bin leave in decision order. Results of different bins may pass
-each other; when a header result and a command result of different bins are
-both waiting, the header result goes first. Matched receive, configuration, error
+each other. Header results leave in decision order. When the oldest waiting
+header result waits for older command results of its bin, those leave first;
+otherwise a header result goes before a waiting command result of another bin.
+Matched receive, configuration, error
 and ``MPROBE_NO_HANDLE`` results belong to no bin and may pass, or be passed
 by, any other result.
 
@@ -456,11 +458,14 @@ A move is not an operation and gives no result. What it changes at the ports:
 * Reset stops a move. No entry survives a reset, and a command or header in
   the first ready cycle after it is served normally.
 
-Settling: with header and post pairs on one bin, at most four in flight, and
-both lists of that bin holding 16 live entries two to a row over eight rows,
-both lists are back at two rows within 100 pairs. Over the 100 pairs that
-follow, the pairs complete at the rate of the statement of work, one every 5
-cycles or faster.
+Settling: a list of 16 live entries in four rows or more stays spread while
+up to eight more entries of its bin are stored, and moves go on. At three rows it
+is spread only while no other entry of its bin is stored, so it can stay at
+three rows while operations on the bin continue. It reaches two rows once the
+bin is idle. Header and post pairs on the bin, at most four in flight,
+complete at the rate of the statement of work, one every 5 cycles or faster,
+with both lists at two rows. With a list held at three rows the rate is not
+ensured: pairs took up to 5.6 cycles each (design review, row SET-1).
 
 Configuration registers
 -----------------------

@@ -399,8 +399,8 @@ ahead of posts.
 
 Removals can leave a bin's entries spread over more rows than they need, and
 every search of that bin then reads every one of those rows. The entry move
-(see `Entry move`_) packs such a bin back into two rows, after which the budget
-above holds again for it.
+(see `Entry move`_) packs such a bin into fewer rows; `Settling`_ gives the
+rows that it reaches and the budget there.
 
 Header admission
 ----------------
@@ -678,8 +678,12 @@ the switch follows.
 A move is abandoned, and nothing is switched, when between its choice and its
 switch a decision removes the source entry, or inserts into the target slot or
 into the target slot's partner. The copy then lies in a free slot. After a
-switch or an abandoned move the unit makes its next choice on the same bin,
-so a bin settles before the pointer moves on.
+switch or an abandoned move the unit chooses again on the same bin only while
+that bin still reads as spread; otherwise the pointer moves on, and it comes
+back to the bin after passing every other bin. A store's row choice and a
+move's target choice pick the same slot (the lowest occupied row with room,
+and its lowest free slot), so a store into the moving list of the bin
+abandons the move.
 
 SRAM port share
 ~~~~~~~~~~~~~~~
@@ -764,16 +768,30 @@ puts it into the lowest row with room. A bin of 16 entries, two in each of its
 eight rows, fills row 0 from rows 7, 6 and 5 and then row 1 from rows 4, 3 and
 2, which is 12 moves. Each move takes at least 9 cycles and, under traffic on
 the bin, waits for a free port cycle, an empty pending table, a copy push
-cycle without a decision and the searches of the bin to drain. The settling
-time of the spread-bin bench case is therefore given in pairs: with
-one header and one post of the bin offered per pair, at most four pairs in
-flight, and both lists of the bin holding 16 live entries spread two to a row
-over all eight rows, both lists must be back at two rows within 100 pairs.
+cycle without a decision and the searches of the bin to drain.
 
-The steady window is the 100 pairs that follow the settling point, which is
-the end of the first group of four pairs after which both lists of the bin
-read two rows or fewer in ``BIN_COUNT``. The bench reads ``BIN_COUNT`` only
-between groups before that point, and not at all in the steady window. The
+Under header and post pairs on the bin, a list of 16 live entries in four rows
+or more stays spread whether or not pairs' entries are stored (16 and at most
+four more fit 8 x 3), so the unit stays on the bin. At three rows the list is spread only
+while no pair's entry is stored (17 is more than 8 x 2), so the scan leaves
+the bin whenever one is, and a chosen move is abandoned when a pair's store
+takes its target slot. Such a list can stay at three rows while the pairs go
+on; it reaches two rows once the bin is idle. At three rows a pair's search
+of that list reads three rows, and with the insert of a request stored there
+the budget's 5 port cycles are all used. A move's copy read goes ahead of
+command reads, so moves chosen in cycles without a stored entry can take
+cycles that a post's search needs, and the rate there is not ensured by the
+budget. In ``runs/settle-probe-1.rst`` pairs on a bin whose UMQ list stayed at
+three rows took 4.848 to 5.596 cycles each, against 4.616 (``N_SEARCH`` = 3)
+and 4.960 (6) at two rows (design review, row SET-1).
+
+The spread-bin bench case starts the pairs (one header and one post of the
+bin per pair, at most four in flight) while the removals that thin both lists
+of the bin to 16 live entries, two to a row over eight rows, are still
+queued, and reads ``BIN_COUNT`` between groups of four pairs. Its settling
+point is the end of the first group after which both lists read two rows or
+fewer; the case fails unless that point comes within 100 pairs. The steady
+window is the 100 pairs after the settling point, with no register reads. The
 spread-bin figure is the mean interval between the matches of the steady
 window, and its limit is the rate of the statement of work, 5 cycles.
 
@@ -1502,13 +1520,14 @@ Round 3 (``eco/round3.tcl``)
    (``eco3_*``) and resized 64 cells, raised the hold WNS at FF from 2.8 to
    6.6 ps on the rounds' extraction, left setup at 60.1 ps, routed clean and
    was proved equal to A0; with it the count would be 2,515 (2.92%). B0 does
-   not need it (``ECO_ROUNDS`` = 2): B0's hold at FF is 17.3 ps (``make
+   not need it (``ECO_ROUNDS`` = 2): B0's hold at FF is 15.7 ps (``make
    b0-measure``).
 
-B0 as built (record ``runs/mend-1.rst``) took the routed A0 layout of the
-mended header admission with the parasitics of A0's sign-off, and ran rounds 1
-and 2 (``make b0``, ``ECO_ROUNDS`` = 2). All slacks are at 1000 ps with B0's
-constraints, from the rounds' own reports.
+B0 as built (record ``runs/mend-1.rst``, whole sign-off again in
+``runs/mend-2.rst``) took the routed A0 layout of the mended header admission
+with the parasitics of A0's sign-off, and ran rounds 1 and 2 (``make b0``,
+``ECO_ROUNDS`` = 2). All slacks are at 1000 ps with B0's constraints, from the
+rounds' own reports.
 
 .. list-table::
    :header-rows: 1
@@ -1520,34 +1539,36 @@ constraints, from the rounds' own reports.
      - Hold WNS at FF
    * - A0, before round 1
      - sign-off's SPEF
-     - 17.1 ps
-     - 1,290
-     - 16.2 ps
-   * - Round 1, after (no edit)
+     - -1.5 ps
+     - 1,262
+     - 15.6 ps
+   * - Round 1, edits placed
+     - sign-off's SPEF, estimates on 33 changed nets
+     - +0.4 ps
+     - 1,261
+     - 15.6 ps
+   * - Round 1, routed
      - the rounds' own extraction
-     - 8.0 ps
-     - 1,930
-     - 16.6 ps
-   * - Round 2, swaps placed (no wire changes)
+     - -7.2 ps
+     - 1,841
+     - 15.7 ps
+   * - Round 2, 2,000 SLVT swaps placed (no wire changes)
      - the rounds' own extraction
-     - 41.6 ps
-     - 204
-     - 16.6 ps
+     - +30.0 ps
+     - 438
+     - 15.7 ps
 
-A0 already met 1000 ps (17.1 ps with sign-off's parasitics), so no path had to
-be mended, and round 1 (``-few_cells``) found no cell to change. The rounds'
-extraction reads about 9 ps worse than sign-off's. Round 2 swapped 2,000
-cells to SLVT (its limit, ``ECO_SLVT_MAX``) and routed none. ``make
-eco-count`` counts 2,000 changed logic instances, 2.46% of A0's 81,415
-standard-cell logic instances, within the 3,257 of the 4%; none moved or
-added, so ``[frozen] except`` is empty. ``make eco-equiv`` proved each
-round's netlist equal to A0's. ``make b0-measure`` reads B0 at 42.2 ps of
-setup slack at SS and 16.6 ps of hold at FF (A0 under the same constraints:
-9.9 ps), with A0's insertion delay and skew. B0's whole sign-off:
-SIGNOFF PASS tme_b0, 29 checks (``make signoff-b0``,
-``runs/mend-1.rst``): setup +41.8 ps and hold +15.7 ps at 1000 ps, 87.68 mW,
-IR drop 2.54% on VDD and 2.48% on VSS (estimates), ``frozen`` passed on the
-list that ``make b0-frozen`` wrote.
+Round 1 resized 15 cells and routed 33 nets again. Round 2 swapped 2,000
+cells to SLVT (its limit, ``ECO_SLVT_MAX``). ``make eco-count`` counts 2,007
+changed logic instances, 2.49% of A0's 80,642, within the 3,226 of the 4%: 13
+resized and 1,994 swapped, none added. One resized cell moved in legalization,
+and ``make b0-frozen`` lists it under ``[frozen] except``. ``make eco-equiv``
+proved each round's netlist equal to A0's. ``make b0-measure`` reads B0 at
+30.5 ps of setup slack at SS and 15.7 ps of hold at FF (A0 under the same
+constraints: -9.2 ps), with A0's insertion delay and skew. B0's whole
+sign-off: SIGNOFF PASS tme_b0, 29 checks (``make signoff-b0``): setup +41.8 ps
+and hold +15.7 ps at 1000 ps, 87.68 mW, IR drop 2.54% on VDD and 2.48% on VSS
+(estimates), ``frozen`` passed on the list that ``make b0-frozen`` wrote.
 
 An earlier development run on the layout of route 3 (``runs/b0-eco-1.rst``)
 took the setup WNS at 1000 ps from 40.6 to 60.1 ps with 2,266 changed logic

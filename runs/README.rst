@@ -332,6 +332,8 @@ routing count is the sign-off routing check's. Area is standard cells only.
 The fresh-clone ``make signoff`` of commit f173b98 (A0 and C0 signed off; B0's steps after its rounds stopped
 when two makes wrote one temporary file) is in ``clean-run-1.rst``.
 
+A probe of the entry move's settling under traffic (review row SET-1) is in ``settle-probe-1.rst``.
+
 Bench runs that decided something are in ``bench-r2-2.rst`` and
 ``bench-r2-3.rst``; the mend of the header admission, its bench cases before and after, and the three layouts
 of the mended RTL with their sign-offs are in ``mend-1.rst``; C0's third layout, with the repair of the scan enable

@@ -84,7 +84,7 @@ with the RTL before the mend.
 | Netlist proved equal | `make equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); sign-off equiv and rtl pass | rounds 1 and 2 equal to A0's routed netlist, register by register (`make eco-equiv`) | `make c0-equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); sign-off equiv and rtl pass | as now | met; C0 met |
 | About 50,000 cells | 65,200 after flat synthesis at `N_SEARCH` = 3, the allowed value nearest 50,000 (plan corrected; by unit in `doc/cell_count.rst`) | same netlist | 67,797 after flat synthesis at 909 ps (sign-off size) | 63,711 | corrected |
 | One header and one post every 5 cycles (bins up to 16 entries) | 4.338 cycles per pair (sign-off bench) | same RTL | 4.338 cycles per pair (sign-off bench at C0) | 4.343 | met; C0 met |
-| The same rate on a bin spread over eight rows (R2-3) | 4.616 cycles per pair over the steady window, settled after 16 pairs (entry move) | same RTL | 4.616 cycles per pair (sign-off bench at C0) | 4.616 | met; C0 met |
+| The same rate on a bin spread over eight rows (R2-3) | 4.616 cycles per pair over the steady window, settled after 16 pairs (entry move) | same RTL | 4.616 cycles per pair (sign-off bench at C0) | 4.616 | met; C0 met; a list held at three rows by traffic misses it (SET-1, open) |
 | Header result within 7 + rows - 1 cycles with `res_ready` high from acceptance | worst excess -1 (sign-off bench, runs without back-pressure); the bench checks every header whose `res_ready` stays high, in every run, also after stalls (ADM-2) | same RTL | worst excess -1 (sign-off bench at C0) | -1; 2 cycles over after a stall at `N_SEARCH` = 6 (ADM-2) | met; C0 met |
 | Headers not held back without bound by commands (interface: at most 32 cycles) | at most 20 cycles under cancel, post and random command streams; cancels beside headers at the full rate end in at most 17 cycles (bench `cancel_stream`, `cancel_fair`) | same RTL | same RTL | 540 cycles under a cancel stream (ADM-1) | met |
 | Port budgets 40/50/45% of the period, drivers and loads | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass at 909 ps | pass | met; C0 met |
@@ -240,6 +240,16 @@ What is open, with its reason:
   over 14.0 million bench cycles saw none, but eqcheck on the RTL against
   that copy ended inconclusive after 2,218 s, so it is not proved. At
   `N_SEARCH` 4 to 6 the test does not reach PRQ contexts 2 and up.
+- **A list can stay at three rows under traffic, and the rate is then
+  missed** (review row SET-1): a list of 16 live entries at three rows is
+  spread only while no other entry of its bin is stored, so under header and
+  post pairs on the bin the entry move can leave it at three rows until the
+  bin is idle. A probe copy of the bench (`runs/settle-probe-1.rst`, not
+  committed as a test) saw pairs at up to 5.596 cycles each (`N_SEARCH` = 3)
+  and 5.586 (6) in that state, in 15 of 24 and 2 of 18 such windows above the
+  5-cycle rate. No RTL change is made; the interface states the rate at two
+  rows only. The bench's spread-bin case settles to two rows and meets the
+  rate, and no committed test holds a list at three rows.
 - **The stall latency test shows the old fault at `N_SEARCH` = 3 too**:
   its drawn cases met the bound at 3 on the RTL before the mend (worst
   excess 0) and failed only at 6 (excess 2, `runs/mend-1.rst`); its cancel
