@@ -330,7 +330,10 @@ routing count is the sign-off routing check's. Area is standard cells only.
      - mend-2.rst
 
 The fresh-clone ``make signoff`` of commit f173b98 (A0 and C0 signed off; B0's steps after its rounds stopped
-when two makes wrote one temporary file) is in ``clean-run-1.rst``.
+when two makes wrote one temporary file) is in ``clean-run-1.rst``. The sign-off of all three revisions from fresh
+clones of commit b916009 (SIGNOFF PASS for A0, B0 and C0, the figures of ``mend-2.rst``; release 1.2) is in
+``clean-run-2.rst``, with excerpts ``clean-run-2-a0-excerpt.txt``, ``clean-run-2-b0-excerpt.txt`` and
+``clean-run-2-c0-excerpt.txt``.
 
 A probe of the entry move's settling under traffic (review row SET-1) is in ``settle-probe-1.rst``.
 
