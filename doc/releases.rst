@@ -15,6 +15,28 @@ is not needed to find it.
      - Runs its figures come from
      - Closes
      - Leaves open
+   * - 1.2
+     - 340b43c (``340b43ceb095624b76bc733159a803383c416364``)
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of b916009
+       with an empty build folder for A0 and B0, and C0's chain as the same
+       steps in a second fresh clone (``runs/clean-run-2.rst``, excerpts
+       ``runs/clean-run-2-a0-excerpt.txt``, ``-b0-`` and ``-c0-``, rows in
+       ``runs/signoff.csv`` unchanged); CI (``.ci/run``) in a fresh clone of
+       a023877: 12 passed, 0 failed. b916009 is the last commit that changes
+       the design, bench or flow; a023877 changes documents and 340b43c adds
+       the records of that run.
+     - The mended header admission (ADM-1, ADM-2) in all three revisions,
+       each signed off (SIGNOFF PASS for ``tme_a0``, ``tme_b0`` and
+       ``tme_c0``); C0 at 909 ps (setup +33.8 ps, hold +11.6 ps, 91.38 mW);
+       B0 at 1000 ps (+41.8 ps, 2,007 changed logic instances, 2.49%); the
+       scan enable repair of C0 (CR-6); test ``move_context`` (MUT-94's
+       draw).
+     - The README's open items at 340b43c: A0's slack at 1000 ps
+       (``signoff/pending``), a list held at three rows missing the rate
+       (SET-1), ``make signoff`` not run as one command to its end, the scan
+       enable repair only in C0, A0 and B0 power 0.3 mW over release 1.0,
+       MUT-94's PRQ context 2 not proved, C0's own hold margins not applied,
+       repair buffers not cut, and those of release 1.1.
    * - 1.1
      - 66adf01 (``66adf010b99b2119c981d95657dbc1df743f3205``)
      - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 322e6da

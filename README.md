@@ -38,8 +38,8 @@ figures come from these runs.
 **Releases.** Release 1.1 is commit 66adf01
 (`66adf010b99b2119c981d95657dbc1df743f3205`), with the RTL before the mend;
 its records are `runs/release-1.1.rst`. Release 1.0 is commit 1e9c860.
-Release 1.2, with C0, rests on the run of `runs/clean-run-2.rst` and is named
-in [doc/releases.rst](doc/releases.rst). Releases are named by commit in
+Release 1.2, with C0, is commit 340b43c (`340b43ceb095624b76bc733159a803383c416364`), the records of the run of
+`runs/clean-run-2.rst` on commit b916009. Releases are named by commit in
 [doc/releases.rst](doc/releases.rst).
 
 ## Documents
