@@ -13,7 +13,7 @@ folders, on 2026-12-22:
   sign-off had ended (22:56:16), the steps of ``signoff-c0-chain`` run by a script of the same commands:
   ``make signoff-c0 SIGNOFF_FLAGS=--record``, with ``c0-equiv-routed``, ``c0-measure``, ``c0-scan-test`` and
   ``c0-reset-sim`` beside it (as the chain runs A0's checks beside B0), then ``scripts/ir_report.py
-  build/signoff-c0`` and ``make views-check-c0``. C0 was moved to clone 2 to end the run within the session;
+  build/signoff-c0`` and ``make views-check-c0``. C0 was moved to clone 2 so that it started during B0's steps, which shortened the run;
   ``make signoff`` runs the same steps one after the other.
 
 One whole sign-off ran at a time. Beside the first hour of A0's sign-off ran CI of commit a023877 (documents only

@@ -199,8 +199,8 @@ What is open, with its reason:
 - **`make signoff` did not run as one command to its end**
   (`runs/clean-run-2.rst`): A0 and B0 ran inside it in a fresh clone of
   b916009; its C0 chain was stopped at its start and run as the same steps in
-  a second fresh clone, with C0's checks beside its sign-off, to end within the
-  session. Mutants counted draw 105 (review row MUT-107's change) a survivor
+  a second fresh clone, with C0's checks beside its sign-off, to shorten the
+  run by about an hour. Mutants counted draw 105 (review row MUT-107's change) a survivor
   in that run, whose proof stops at its CPU limit under load: 28 of 30 and
   17 of 20.
 - **The scan enable repair is C0's only** (review row CR-6): the
