@@ -50,7 +50,7 @@
       "+test=full_bins",
       "+test=handles+cancel_stream",
       "+test=config+cancel_fair",
-      "+test=seq_wrap+urgent_order+merge_forward+move_context",
+      "+test=seq_wrap+urgent_order+merge_forward+move_context+move_traffic",
       "+test=reset +seed=2"
     ],
     "timescale": "1ns/1ps"

@@ -159,6 +159,8 @@ module tme #(
   wire           umq_move_read_grant;
   wire [127:0]   prq_move_entry;
   wire [127:0]   umq_move_entry;
+  wire           prq_move_reserve;
+  wire           umq_move_reserve;
   wire           move_hold_headers;
   wire           move_hold_commands;
   wire [4*128-1:0] prq_bank_partner;
@@ -547,6 +549,7 @@ module tme #(
     .move_source_slot      (move_source_slot),
     .move_target_row       (move_target_row),
     .move_target_slot      (move_target_slot),
+    .move_reserve          (prq_move_reserve),
     .seq_write_valid       (seq_write_valid),
     .seq_write_list        (sel_list),
     .seq_write_bin         (sel_bin),
@@ -590,6 +593,7 @@ module tme #(
     .move_source_slot      (move_source_slot),
     .move_target_row       (move_target_row),
     .move_target_slot      (move_target_slot),
+    .move_reserve          (umq_move_reserve),
     .seq_write_valid       (seq_write_valid),
     .seq_write_list        (sel_list),
     .seq_write_bin         (sel_bin),
@@ -1177,6 +1181,8 @@ module tme #(
     .umq_move_read_grant       (umq_move_read_grant),
     .prq_move_entry            (prq_move_entry),
     .umq_move_entry            (umq_move_entry),
+    .prq_move_reserve          (prq_move_reserve),
+    .umq_move_reserve          (umq_move_reserve),
     .move_hold_headers         (move_hold_headers),
     .move_hold_commands        (move_hold_commands),
     .prq_update_insert         (prq_update_insert),

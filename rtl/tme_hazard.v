@@ -137,6 +137,8 @@ module tme_hazard #(
   input                        umq_move_read_grant,
   input      [127:0]           prq_move_entry,
   input      [127:0]           umq_move_entry,
+  output                       prq_move_reserve,
+  output                       umq_move_reserve,
   output                       move_hold_headers,
   output                       move_hold_commands,
 
@@ -340,6 +342,7 @@ module tme_hazard #(
   wire           move_hit;
   wire           move_stop;
   wire           move_read_grant;
+  wire           move_copy_next;
   wire           move_copy_due;
   wire           move_push_due;
   wire           move_push_now;
@@ -451,7 +454,7 @@ module tme_hazard #(
   // oldest first.
   always @(*) begin
     for (i = 0; i < M; i = i + 1) begin
-      eligible[i] = ctx_done_next[i] & ((waits_for[i*M +: M] & ~grant) == {M{1'b0}});
+      eligible[i] = ctx_done_next[i] & ((waits_for[i*M +: M] & ~grant) == {M{1'b0}}) & ~move_copy_next;
       if (ctx_header[i]) begin
         eligible[i] = eligible[i] & room[UMQ];
       end
@@ -725,10 +728,15 @@ module tme_hazard #(
   assign move_present_bin = (move_step == MOVE_SCAN) ? move_pointer : move_bin;
   assign move_choose = (move_step == MOVE_SCAN) & ~dec_active & (prq_move_spread | umq_move_spread);
 
-  // A removal at the source, or an insert beside or into the target, ends the move
+  // From the choice to the end of the move, a store into the moving list and
+  // bin does not choose the target slot unless it is the bin's last free one
+  assign prq_move_reserve = (move_step != MOVE_SCAN) & ~move_list & (dec_bin == move_bin);
+  assign umq_move_reserve = (move_step != MOVE_SCAN) & move_list & (dec_bin == move_bin);
+
+  // A removal at the source, or a store into the target, ends the move
   assign move_hit = update_valid & (update_list == move_list) & (update_bin == move_bin)
                   & ((~update_insert & (update_row == move_source_row) & (update_slot == move_source_slot))
-                   | (update_insert & (update_row == move_target_row) & (update_slot[2:1] == move_target_slot[2:1])));
+                   | (update_insert & (update_row == move_target_row) & (update_slot == move_target_slot)));
   assign move_stop = move_abandon | move_hit;
 
   // Copy read while the list's pending table is empty
@@ -738,8 +746,11 @@ module tme_hazard #(
   assign move_read_grant = move_list ? umq_move_read_grant : prq_move_read_grant;
 
   // The source entry is in the partner register three cycles after the
-  // read. It is pushed only in a cycle without a decision, so that the
-  // insert data path selects it from registers, not from the decision.
+  // read. It is pushed in a cycle without a decision, so that the insert
+  // data path selects it from registers, not from the decision: no
+  // decision is granted for that cycle, so that traffic at a steady rate
+  // cannot meet every copy of a move with a decision and end it each time.
+  assign move_copy_next = (move_step == MOVE_COPY) & (move_wait == 2'd1) & ~move_abandon;
   assign move_copy_due = (move_step == MOVE_COPY) & (move_wait == 2'd2);
   assign move_push_due = move_copy_due & ~move_abandon;
   assign move_push_now = move_copy_due & ~move_stop & ~dec_active;

@@ -50,6 +50,7 @@ module tme_list_mgr #(
   input      [2:0]  move_source_slot,
   input      [2:0]  move_target_row,
   input      [2:0]  move_target_slot,
+  input             move_reserve,
 
   // Counter write from the configuration registers
   input             seq_write_valid,
@@ -76,6 +77,13 @@ module tme_list_mgr #(
 
   reg  [7:0]       row_used;
   reg  [7:0]       row_open;
+  reg  [63:0]      reserve_bit;
+  reg  [63:0]      choice_mask;
+  reg  [7:0]       choice_open;
+  reg  [2:0]       choice_row;
+  reg  [2:0]       choice_slot;
+  wire             choice_full;
+  reg  [7:0]       fill_hot;
   reg  [7:0]       row_slots;
   reg  [63:0]      insert_bit;
   reg  [63:0]      remove_bit;
@@ -130,36 +138,54 @@ module tme_list_mgr #(
     end
   end
 
+  // A store does not choose the target slot of a move on this bin and list,
+  // so that the bin's own stores never undo the move, and it reads the target
+  // as a live partner, so that a store beside it keeps the copy. Only when
+  // the target is the last free slot does the store take it, and that ends
+  // the move.
+  always @(*) begin
+    reserve_bit = 64'd0;
+    reserve_bit[{move_target_row, move_target_slot}] = move_reserve;
+    choice_mask = bin_mask | reserve_bit;
+    for (r = 0; r < 8; r = r + 1) begin
+      choice_open[r] = ~&choice_mask[r*8 +: 8];
+    end
+  end
+
+  assign choice_full = &choice_mask;
+
   // Prefer the first used row with room, else the first empty row
   always @(*) begin
-    insert_row = 3'd0;
+    choice_row = 3'd0;
     for (r = 7; r >= 0; r = r - 1) begin
       if (~row_used[r]) begin
-        insert_row = r[2:0];
+        choice_row = r[2:0];
       end
     end
     for (r = 7; r >= 0; r = r - 1) begin
-      if (row_used[r] & row_open[r]) begin
-        insert_row = r[2:0];
+      if (row_used[r] & choice_open[r]) begin
+        choice_row = r[2:0];
       end
     end
   end
 
   // First free slot of the chosen row
   always @(*) begin
-    row_slots = bin_mask[insert_row*8 +: 8];
-    insert_slot = 3'd0;
+    row_slots = choice_mask[choice_row*8 +: 8];
+    choice_slot = 3'd0;
     for (s = 7; s >= 0; s = s - 1) begin
       if (~row_slots[s]) begin
-        insert_slot = s[2:0];
+        choice_slot = s[2:0];
       end
     end
+    insert_row = choice_full ? move_target_row : choice_row;
+    insert_slot = choice_full ? move_target_slot : choice_slot;
   end
 
   assign insert_full = &bin_mask;
   assign insert_seq = bin_counter;
   assign insert_half = bin_counter[21];
-  assign insert_partner_live = row_slots[{insert_slot[2:1], ~insert_slot[0]}];
+  assign insert_partner_live = row_slots[{choice_slot[2:1], ~choice_slot[0]}];
 
   // A store that starts a half of the number space is refused while the bin
   // still holds an entry of that half, so ages stay exact.
@@ -183,16 +209,23 @@ module tme_list_mgr #(
   assign fit_live = {1'b0, rows_used[2:0] - 3'd1, 3'b000};
   assign move_spread = (rows_used >= 4'd3) & (bin_live <= fit_live);
 
-  // Take the source from the emptiest occupied row, the highest on a tie.
-  // Every pair of rows is compared at once to keep the choice shallow.
+  // The row that stores fill: the first occupied row with room
+  always @(*) begin
+    fill_hot = row_used & row_open & (~(row_used & row_open) + 8'd1);
+  end
+
+  // Take the source from the emptiest occupied row other than the one that
+  // stores fill, the highest on a tie, so that the source is not an entry
+  // that an operation in flight has just stored. Every pair of rows is
+  // compared at once to keep the choice shallow.
   always @(*) begin
     for (r = 0; r < 8; r = r + 1) begin
-      source_hot[r] = row_used[r];
+      source_hot[r] = row_used[r] & ~fill_hot[r];
       for (q = 0; q < 8; q = q + 1) begin
-        if ((q < r) & row_used[q] & (row_counts[q*4 +: 4] < row_counts[r*4 +: 4])) begin
+        if ((q < r) & row_used[q] & ~fill_hot[q] & (row_counts[q*4 +: 4] < row_counts[r*4 +: 4])) begin
           source_hot[r] = 1'b0;
         end
-        if ((q > r) & row_used[q] & (row_counts[q*4 +: 4] <= row_counts[r*4 +: 4])) begin
+        if ((q > r) & row_used[q] & ~fill_hot[q] & (row_counts[q*4 +: 4] <= row_counts[r*4 +: 4])) begin
           source_hot[r] = 1'b0;
         end
       end
@@ -213,7 +246,8 @@ module tme_list_mgr #(
     end
   end
 
-  // Put it into the lowest other occupied row with room
+  // Put it into the lowest other occupied row with room, which is the row
+  // that stores fill
   always @(*) begin
     target_open = row_used & row_open & ~source_hot;
     target_hot = target_open & (~target_open + 8'd1);

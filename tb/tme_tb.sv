@@ -21,6 +21,9 @@ class tme_bench;
   event tick_event;
   longint cycle;
 
+  // Random starts of the move_traffic test after its fixed cases
+  localparam int MOVE_TRAFFIC_STARTS = 16;
+
   // Operations waiting for the ports
   header_item_t header_fifo[$];
   command_item_t command_fifo[$];
@@ -2961,6 +2964,110 @@ class tme_bench;
     sb.check_latency = check_latency;
   endtask
 
+  // Header and post pairs on a bin right after removals left it spread (statement of work: one
+  // header and one post every 5 cycles with bins of up to 16 live entries). After reset, 64
+  // receives (communicator comm_r) and 64 messages (comm_m) fill rows 0 to 7 of both lists of
+  // the bin; a post of comm_m and a cancel of comm_r for every entry but slot 2 of each row and
+  // slot 6 of rows 4 to 7 leave 12 live entries in each list. In the cycle after the last
+  // removal's result is taken, and idle cycles after it, pairs of a header and a post of comm_p start, offered together,
+  // a new one whenever fewer than four are unfinished (a pair is finished when both of its
+  // results are taken), so neither list holds more than 16 live entries. The figure is the mean
+  // interval between the finishing of pairs 100 and 299.
+  task move_traffic_case(int bin, bit [15:0] comm_r, bit [15:0] comm_m, bit [15:0] comm_p, bit [63:0] kept, int idle, output real interval);
+    int h_serial[300];
+    int c_serial[300];
+    longint finish[300];
+    int started;
+    int finished;
+    longint pairs_start;
+    int header_wait;
+    int prq_rows;
+    int umq_rows;
+    reset_engine(6, 0);
+    for (int i = 0; i < BIN_ENTRIES; i++) void'(post(comm_r, 24'h1, 32'(i)));
+    for (int i = 0; i < BIN_ENTRIES; i++) void'(header(comm_m, 24'h1, 32'(i)));
+    wait_idle();
+    for (int i = 0; i < BIN_ENTRIES; i++) begin
+      if (!kept[i]) begin
+        void'(post(comm_m, 24'h1, 32'(i)));
+        void'(cancel(comm_r, 22'(i)));
+      end
+    end
+    while (command_fifo.size() > 0 || command_offered || sb.outstanding() > 0) tick();
+    if (sb.model.live(PRQ, bin) != $countones(kept) || sb.model.live(UMQ, bin) != $countones(kept)) begin
+      sb.fail($sformatf("move_traffic: bin %0d holds %0d receives and %0d messages, not %0d each", bin,
+                        sb.model.live(PRQ, bin), sb.model.live(UMQ, bin), $countones(kept)));
+    end
+    repeat (idle) tick();
+    started = 0;
+    finished = 0;
+    header_wait = 0;
+    pairs_start = cycle;
+    while (finished < 300) begin
+      if (started < 300 && started - finished < 4) begin
+        h_serial[started] = header(comm_p, 24'h7, 32'h100000 + started);
+        c_serial[started] = post(comm_p, 24'h7, 32'h100000 + started);
+        started++;
+      end
+      tick();
+      if (header_offered && !hdr_ready_now) header_wait++;
+      while (finished < started && header_ids.exists(h_serial[finished]) && sb.headers[header_ids[h_serial[finished]]].done
+             && command_ids.exists(c_serial[finished]) && sb.commands[command_ids[c_serial[finished]]].done) begin
+        finish[finished] = cycle;
+        finished++;
+      end
+    end
+    interval = real'(finish[299] - finish[100]) / 199.0;
+    wait_idle();
+    bin_rows(bin, prq_rows, umq_rows);
+    $display("move_traffic: bin %0d, kept %h, %0d idle cycles, pairs 100 to 299 finish one every %0.3f cycles; header offered with hdr_ready low in %0d cycles over %0d cycles; then %0d PRQ rows and %0d UMQ rows",
+             bin, kept, idle, interval, header_wait, finish[299] - pairs_start, prq_rows, umq_rows);
+    if (interval > 5.0) begin
+      sb.fail($sformatf("move_traffic: bin %0d, %0d idle cycles: pairs take %0.3f cycles each, over the 5 of the statement of work", bin, idle, interval));
+    end
+  endtask
+
+  // Cases of header and post pairs on a bin that removals left spread: slot 2 of every row and
+  // slot 6 of rows 4 to 7 kept, on bins 27 and 20, each with 0 to 4 idle cycles between the last
+  // removal and the first pair; then random bins, each row keeping one or two random slots (12
+  // in all), with 0 to 4 idle cycles
+  task test_move_traffic();
+    bit [63:0] kept;
+    int row_keep[8];
+    int extra;
+    int r;
+    int bin;
+    real interval;
+    real worst;
+    worst = 0.0;
+    kept = 64'h4444_4444_0404_0404;
+    for (int idle = 0; idle <= 4; idle++) begin
+      move_traffic_case(27, 16'h8818, 16'h901E, 16'h440A, kept, idle, interval);
+      if (interval > worst) worst = interval;
+      move_traffic_case(20, 16'h8817, 16'h9011, 16'h4405, kept, idle, interval);
+      if (interval > worst) worst = interval;
+    end
+    for (int start = 0; start < MOVE_TRAFFIC_STARTS; start++) begin
+      foreach (row_keep[i]) row_keep[i] = 1;
+      extra = 0;
+      while (extra < 4) begin
+        r = rng.range(0, 7);
+        if (row_keep[r] == 1) begin
+          row_keep[r] = 2;
+          extra++;
+        end
+      end
+      kept = 64'd0;
+      foreach (row_keep[i]) begin
+        while ($countones(kept[i * ROW_ENTRIES +: ROW_ENTRIES]) < row_keep[i]) kept[i * ROW_ENTRIES + rng.range(0, 7)] = 1'b1;
+      end
+      bin = rng.range(0, 31);
+      move_traffic_case(bin, comm_in_bin(bin, 16'h8800), comm_in_bin(bin, 16'h9000), comm_in_bin(bin, 16'h4400), kept, rng.range(0, 4), interval);
+      if (interval > worst) worst = interval;
+    end
+    $display("FIGURE move_traffic_pair_interval_cycles %0.3f", worst);
+  endtask
+
   // Run one test by name
   task run(string name);
     case (name)
@@ -2981,6 +3088,7 @@ class tme_bench;
       "cancel_fair": test_cancel_fair();
       "stall_latency": test_stall_latency();
       "move_context": test_move_context();
+      "move_traffic": test_move_traffic();
       default: sb.fail($sformatf("no test named %s", name));
     endcase
     wait_idle();
