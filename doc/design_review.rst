@@ -21,9 +21,10 @@ measured it. Rows CR-1 to CR-5 hold the findings of the review of
 the plan for revision C0 (1.1 GHz), and CR-6 one of its sign-off, each with
 the test or run that shows it.
 Rows ADM-1 and ADM-2 hold two faults of the header admission found at the
-ports after release 1.1, with the tests that show them. Row SET-1 holds a
-fault of the entry move's settling under traffic, with the probe that shows
-it.
+ports after release 1.1, with the tests that show them. Rows SET-1 and
+MOVE-1 hold faults of the entry move under header and post traffic on its bin,
+with the probe and the test that show them, and MOVE-2 the cost of their fix
+to the header latency margin.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the bench run or flow run that
 covers it. The bench runs are described in *Tag-matching engine
@@ -785,18 +786,55 @@ specification*, section Bench runs. A row is closed when its run passes; the sta
      - A list of 16 live entries that an entry move has brought to three
        rows is spread only while no other entry of its bin is stored, so
        under header and post pairs on the bin it can stay at three rows, and
-       a chosen move is abandoned when a pair's store takes its target slot.
+       a chosen move was abandoned when a pair's store took its target slot.
        Pairs on such a bin took up to 5.596 cycles each (``N_SEARCH`` = 3)
        and 5.586 (6), against the 5-cycle rate; with the bin idle the list
-       reaches two rows.
+       reaches two rows. With the pairs' entries the list holds up to 20
+       live entries, more than the statement of work's 16.
      - medium
-     - None in the RTL yet: the interface (Entry move, Settling) states the
-       rate at two rows only and that a list can stay at three. A fix would
-       keep the unit on a bin until it reaches two rows, or let a move's
-       target differ from a store's slot; either changes the move's RTL
-       (``tme_list_mgr``, ``tme_hazard``) and needs the whole sign-offs
-       again.
-     - a probe copy of the bench, not committed (``runs/settle-probe-1.rst``,
-       48 starts at each ``N_SEARCH``): 24 and 18 windows at three rows,
-       15 and 2 of them above 5 cycles
+     - The fix of MOVE-1: a store no longer takes a move's target slot, so
+       a move chosen in a cycle with no pair's entry stored ends with its
+       switch. The list is still spread at three rows only in such cycles,
+       so the interface states the rate for this bin at two rows and does
+       not ensure it at three.
+     - the same probe on the mended RTL (``runs/move-traffic-1.rst``, 48
+       starts at each ``N_SEARCH``): every window of 100 pairs began with
+       both lists at two rows, 4.616 cycles a pair (``N_SEARCH`` = 3) and
+       4.960 (6); before the mend 24 and 18 windows were at three rows,
+       15 and 2 of them above 5 cycles (``runs/settle-probe-1.rst``)
+     - closed
+   * - MOVE-1
+     - Header and post pairs on a bin that removals left spread, with at
+       most 16 live entries in each list, pairs included, took 8 to 11
+       cycles each. The move unit chose the same move again and again, and
+       the bin's own pairs ended it each time: a store took the target slot
+       or the slot beside it (a store's slot choice and a move's target
+       choice were the same), the source was an entry that a pair had just
+       stored and then took, or a decision fell in the copy push cycle.
+       Every attempt held the bin's headers (PRQ move) or commands (UMQ
+       move).
+     - high
+     - A store treats a move's target slot as taken and as a live partner,
+       and takes it only as the bin's last free slot; the source comes from
+       a row other than the one that stores fill; no decision is granted for
+       the copy push cycle (section Entry move, Steps of a move). A chosen
+       move now ends with its switch unless a search removes its source.
+     - bench test ``move_traffic`` in the run
+       ``test=seq_wrap+urgent_order+merge_forward+move_context+move_traffic``:
+       12 entries kept in each list on bins 27 and 20 with 0 to 4 idle
+       cycles, and 16 random kept patterns, 300 pairs each. Before the mend
+       the fixed cases took 7.955 to 7.970 cycles a pair and random ones up
+       to 5.995; after it the worst case takes 4.965 (also 420 more random
+       starts, ``runs/move-traffic-1.rst``)
+     - closed
+   * - MOVE-2
+     - The arbiter grants no decision for a move's copy push cycle, so a
+       decision can come one cycle later than before. The worst header
+       latency excess in the bench runs rose from -1 to 0 cycles in six of
+       the twelve runs: the bound holds, with no cycle to spare.
+     - low
+     - None: the bound is shown by the bench's check of every header whose
+       ``res_ready`` stays high, in every run, not proved. A move's copy
+       push comes at least nine cycles after the previous one.
+     - every bench run (``FIGURE hdr_latency_excess_cycles``, worst 0)
      - open

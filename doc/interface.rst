@@ -436,8 +436,9 @@ Entry move
 Removals can leave the live entries of a bin in more rows than they need. A
 bin of one list is *spread* when it occupies R rows, R is at least 3, and its
 L live entries number at most 8 x (R - 1). The engine then moves entries of
-that bin, one at a time, from its emptiest occupied row into free slots of its
-other occupied rows, until the bin is no longer spread. A bin of up to 16 live
+that bin, one at a time, into the lowest occupied row with a free slot, where
+stores go, from the emptiest of its other occupied rows, until the bin is no
+longer spread. A bin of up to 16 live
 entries then occupies at most two rows. A moved entry keeps its sequence
 number and its fields.
 
@@ -450,6 +451,11 @@ A move is not an operation and gives no result. What it changes at the ports:
   ``cmd_ready`` can fall when a command that searches the moving list
   and bin waits at issue. The header latency bound counts from acceptance, with
   R taken in cycle 1, and a move never adds a row.
+* A move takes one cycle of the decisions, the cycle of its copy, in which
+  no operation is decided. The header latency bound holds with it.
+* A store into the moving list and bin does not take the slot that the move
+  fills, unless that slot is the last free one of the bin, so the bin's own
+  stores do not undo a move.
 * The occupied rows of ``BIN_COUNT`` can fall between two reads with no
   operation on the bin. The live count never changes by a move.
 * A move uses the list's SRAM port after header reads and inserts and before
@@ -458,14 +464,19 @@ A move is not an operation and gives no result. What it changes at the ports:
 * Reset stops a move. No entry survives a reset, and a command or header in
   the first ready cycle after it is served normally.
 
-Settling: a list of 16 live entries in four rows or more stays spread while
-up to eight more entries of its bin are stored, and moves go on. At three rows it
-is spread only while no other entry of its bin is stored, so it can stay at
-three rows while operations on the bin continue. It reaches two rows once the
-bin is idle. Header and post pairs on the bin, at most four in flight,
+Settling: header and post pairs on a bin whose lists hold at most 16 live
+entries, the pairs' own entries included, at most four pairs in flight,
 complete at the rate of the statement of work, one every 5 cycles or faster,
-with both lists at two rows. With a list held at three rows the rate is not
-ensured: pairs took up to 5.6 cycles each (design review, row SET-1).
+whatever rows the removals before them left: the moves pack both lists into
+two rows while the pairs go on.
+
+A list of 16 live entries with pairs in flight holds up to 20. In four rows or
+more it stays spread, and moves go on. At three rows it is spread only while
+no entry of a pair is stored, so it can stay at three rows while the pairs
+go on, and it reaches two rows once the bin is idle. With both lists at two
+rows such pairs complete one every 4.66 cycles at ``N_SEARCH`` = 3 and one
+every 5.00 cycles at 4 to 6; with a list held at three rows the rate is not
+ensured (design review, row SET-1).
 
 Configuration registers
 -----------------------

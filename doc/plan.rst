@@ -641,10 +641,12 @@ are the following.
        pointer moves to the next bin.
    * - Choice
      - The same cycle, when list X of b is spread (PRQ first)
-     - Source: the occupied row with the fewest live entries, the highest such
-       row on a tie, and its highest live slot. Target: the lowest occupied row
-       other than the source row that has a free slot, and its lowest free
-       slot. Both are registered.
+     - Target: the row that stores fill (the lowest occupied row with a free
+       slot), and its lowest free slot. Source: of the other occupied rows,
+       the one with the fewest live entries, the highest such row on a tie,
+       and its highest live slot. Both are registered. From the choice until
+       the move ends, the list manager's store choice for b treats the
+       target slot as taken and as a live partner.
    * - Copy read
      - A port cycle of X that no header read and no write engine access
        takes, ahead of command reads, while X's pending insert table is
@@ -655,9 +657,9 @@ are the following.
      - Three cycles after the copy read
      - The source entry is pushed into X's pending insert table for the
        target row and slot. The copy is never preloaded into a search and
-       always reads its partner slot. If that cycle has a decision, the move
-       is abandoned, so that the table's one push and the insert data never
-       wait for the decision logic.
+       always reads its partner slot. No decision is granted for that cycle,
+       so the table's one push and the insert data never wait for the
+       decision logic, and the push always happens.
    * - Write
      - Write engine, in table order
      - Read-modify-write of the target row like any insert.
@@ -676,14 +678,24 @@ the copy read from the port. The searches already in flight decide in their turn
 the switch follows.
 
 A move is abandoned, and nothing is switched, when between its choice and its
-switch a decision removes the source entry, or inserts into the target slot or
-into the target slot's partner. The copy then lies in a free slot. After a
-switch or an abandoned move the unit chooses again on the same bin only while
-that bin still reads as spread; otherwise the pointer moves on, and it comes
-back to the bin after passing every other bin. A store's row choice and a
-move's target choice pick the same slot (the lowest occupied row with room,
-and its lowest free slot), so a store into the moving list of the bin
-abandons the move.
+switch a decision removes the source entry, or a store takes the target slot.
+The copy then lies in a free slot. A store takes the target slot only when it
+is the last free slot of the bin; any other store into the moving list of the
+bin goes to another slot, and a store beside the target reads the target as
+its live partner, so that its read-modify-write keeps the copy. The source is
+never in the row that stores fill, so an entry that a pair in flight has just
+stored is the source only if the fill row has changed since it was stored.
+After a switch or an abandoned move the unit chooses again on the same bin
+only while that bin still reads as spread; otherwise the pointer moves on, and
+it comes back to the bin after passing every other bin.
+
+The copy push takes the decision slot of its cycle: the arbiter grants no
+decision for the cycle in which the copy is due. Before, a decision in that
+cycle abandoned the move, and pairs at a steady rate could meet every copy of
+the same move with a decision, so that the move was chosen again and again and
+every attempt held headers or commands of the bin. A decision delayed by this
+cycle still meets the header latency bound in every bench run (worst excess 0
+cycles); that is a bench result, not a proof (design review, row MOVE-2).
 
 SRAM port share
 ~~~~~~~~~~~~~~~
@@ -730,8 +742,10 @@ or a removal.
        abandoned when that is the source.
    * - Store into bin b of X (a post's receive for the PRQ, a header's
        message for the UMQ)
-     - The entry is stored by the usual row choice. If it takes the target
-       slot or its partner, the move is abandoned.
+     - The entry is stored by the usual row choice with the target slot
+       taken, and reads the target as a live partner. Only when the target
+       is the bin's last free slot does the store take it, and the move is
+       abandoned.
    * - Probe
      - As any search. Nothing is removed.
    * - Matched receive, configuration
@@ -752,8 +766,9 @@ reasons:
   write has landed and the SRAM holds the entry. The switch waits until no
   pending insert names the target row, so the copy has been written, and no
   write that was queued before the switch can later overwrite that bank row
-  half. A write queued after the copy into the target slot or its partner
-  abandons the move.
+  half. A store queued after the choice beside the target reads the target
+  as a live partner, so its write carries the copy; a store into the target
+  itself abandons the move.
 * The entry keeps its sequence number, so its age against any snapshot, the
   exclusion of fresh entries and the lap rule's half counts are unchanged.
 * A removal of the entry clears the mask bit where it is live, and a removal
@@ -770,20 +785,30 @@ eight rows, fills row 0 from rows 7, 6 and 5 and then row 1 from rows 4, 3 and
 the bin, waits for a free port cycle, an empty pending table, a copy push
 cycle without a decision and the searches of the bin to drain.
 
-Under header and post pairs on the bin, a list of 16 live entries in four rows
-or more stays spread whether or not pairs' entries are stored (16 and at most
-four more fit 8 x 3), so the unit stays on the bin. At three rows the list is spread only
-while no pair's entry is stored (17 is more than 8 x 2), so the scan leaves
-the bin whenever one is, and a chosen move is abandoned when a pair's store
-takes its target slot. Such a list can stay at three rows while the pairs go
-on; it reaches two rows once the bin is idle. At three rows a pair's search
-of that list reads three rows, and with the insert of a request stored there
-the budget's 5 port cycles are all used. A move's copy read goes ahead of
-command reads, so moves chosen in cycles without a stored entry can take
-cycles that a post's search needs, and the rate there is not ensured by the
-budget. In ``runs/settle-probe-1.rst`` pairs on a bin whose UMQ list stayed at
-three rows took 4.848 to 5.596 cycles each, against 4.616 (``N_SEARCH`` = 3)
-and 4.960 (6) at two rows (design review, row SET-1).
+Under header and post pairs on the bin, the pairs' stores go to the row that
+stores fill, which is the move's target row, and never to the target slot, and
+the move's source is in another row. A chosen move therefore ends with its
+switch unless a search removes its source, which a pair does only to an entry
+that it stored itself. Each move costs the bin a few cycles of header
+admission (PRQ) or command issue (UMQ), and the moves end once the lists are
+not spread. For a bin whose lists hold at most 16 live entries with the
+pairs' entries included, both lists reach two rows while the pairs go on, and
+the pairs keep the rate of the statement of work. The bench's
+``move_traffic`` test shows it: 12 entries kept in each list by removals, then
+300 pairs with at most four in flight (see `Bench runs`_).
+
+A list of 16 live entries holds up to 20 with four pairs in flight. In four
+rows or more it stays spread whether or not pairs' entries are stored (16 and
+at most four more fit 8 x 3), so the unit stays on the bin. At three rows the
+list is spread only while no pair's entry is stored (17 is more than 8 x 2),
+so a move is chosen only in such a cycle; the list can stay at three rows
+while the pairs go on, and it reaches two rows once the bin is idle. At three
+rows a pair's search of that list reads three rows, and with the insert of a
+request stored there the budget's 5 port cycles are all used, so the rate is
+not ensured there (design review, row SET-1). Such a bin is larger than the
+statement of work's 16 live entries. With both lists at two rows its pairs
+take 4.66 cycles at ``N_SEARCH`` = 3 and 5.00 at 4 to 6
+(``runs/move-traffic-1.rst``).
 
 The spread-bin bench case starts the pairs (one header and one post of the
 bin per pair, at most four in flight) while the removals that thin both lists
@@ -1918,7 +1943,7 @@ design review finding is in the review table.
      - Every register, bad addresses, counters near the wrap, configuration
        during traffic
      - registers
-   * - ``test=seq_wrap+urgent_order+merge_forward+move_context``
+   * - ``test=seq_wrap+urgent_order+merge_forward+move_context+move_traffic``
      - ``BIN_SEQ`` across the wrap, the lap rule in each half, the valid-bit
        case on communicator 0; then three directed cases, each round from a
        reset: ``urgent_order``, where a command result of a bin whose header
@@ -1935,8 +1960,17 @@ design review finding is in the review table.
        waiting for a probe of eight UMQ rows that reads after another; the
        removal that makes the bin spread comes after 32 waits of 0 to 62
        cycles. The search must take the entry, and a second search must not
-       find it
-     - DR-6, DR-13, urgent bins (sign-off mutant draw 16), MUT-17, MUT-94
+       find it. Then ``move_traffic``, each case from a reset: 64 receives and
+       64 messages in one bin, then a post and a cancel for every entry but
+       slot 2 of each row and slot 6 of rows 4 to 7, which leaves 12 live
+       entries in each list over eight rows, then 300 header and post pairs
+       of the bin with at most four unfinished, started 0 to 4 cycles after
+       the last removal's result; on bins 27 and 20 with fixed communicators,
+       then 16 random bins with one or two random slots kept in each row (12
+       in all). Pairs 100 to 299 must finish at one every 5 cycles or faster
+       (prints ``move_traffic_pair_interval_cycles``, the worst case)
+     - DR-6, DR-13, urgent bins (sign-off mutant draw 16), MUT-17, MUT-94,
+       MOVE-2
    * - ``test=reset``
      - Three resets in mid-traffic, a transfer in the first ready cycle, and
        a reset in the middle of an entry move with a header and a command in

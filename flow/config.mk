@@ -65,10 +65,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement. TME_PLACE_DENSITY is the global placement's target density. A higher one packs the logic closer and
 # needs fewer repair buffers, but with release 1.0's hold buffers 0.70 and 0.75 left an overflow in global routing
-# (runs/repair-placement-1.rst), so the default stays release 1.0's 0.60
-TME_PLACE_DENSITY ?= 0.60
+# (runs/repair-placement-1.rst). Release 1.0 to 1.2 used 0.60; with the entry move's store reservation the global
+# route at 0.60 ended 2 tracks over at two gcell edges, near (224.6, 153.3) and (240.5, 115.7) um, and at 0.58 without
+# overflow (runs/a0-route-10.rst)
+TME_PLACE_DENSITY ?= 0.58
 export PLACE_DENSITY          = $(TME_PLACE_DENSITY)
-# One site of padding on each side of every cell, in global placement only. With this RTL, the placement at 0.60
+# One site of padding on each side of every cell, in global placement only. With the RTL of release 1.2, placement at 0.60
 # without it left one M2 track over at a single gcell edge at (219.5, 111.2) um, where the band's logic meets the
 # south-east SRAM column's pins (tightest area 117% at (240.5, 103.7) um); 0.58 without it left one track over as
 # well; with it the global route ends without overflow (runs/mend-1.rst). TME_CELL_PAD=0 builds without it

@@ -12,7 +12,16 @@ of the same RTL in the A0 outline.
 
 ![Routed A0 layout of the mended RTL](runs/layout-small.png)
 
-**State.** The RTL has a mended header admission (review rows ADM-1 and
+**State.** Commit b744f76 changed the entry move (review rows MOVE-1 and
+SET-1): a store no longer takes a move's target slot, the source is not in the
+row that stores fill, and no decision is granted in a move's copy push cycle,
+so header and post pairs on a bin that removals left spread meet the rate
+(bench test `move_traffic`, worst 4.965 cycles a pair; `runs/move-traffic-1.rst`).
+A0, B0 and C0 are being laid out again from it, with A0's global placement
+density lowered to 0.58 (`runs/a0-route-10.rst`); until their sign-offs land,
+the layout figures below are of the RTL before it.
+
+The RTL before b744f76 has a mended header admission (review rows ADM-1 and
 ADM-2): cancels and headers take turns, a header refused for eight cycles
 stops the issue of other commands, and a header is admitted only while no
 header result waits in the egress, where header results leave in decision
@@ -239,16 +248,19 @@ What is open, with its reason:
   over 14.0 million bench cycles saw none, but eqcheck on the RTL against
   that copy ended inconclusive after 2,218 s, so it is not proved. At
   `N_SEARCH` 4 to 6 the test does not reach PRQ contexts 2 and up.
-- **A list can stay at three rows under traffic, and the rate is then
-  missed** (review row SET-1): a list of 16 live entries at three rows is
-  spread only while no other entry of its bin is stored, so under header and
-  post pairs on the bin the entry move can leave it at three rows until the
-  bin is idle. A probe copy of the bench (`runs/settle-probe-1.rst`, not
-  committed as a test) saw pairs at up to 5.596 cycles each (`N_SEARCH` = 3)
-  and 5.586 (6) in that state, in 15 of 24 and 2 of 18 such windows above the
-  5-cycle rate. No RTL change is made; the interface states the rate at two
-  rows only. The bench's spread-bin case settles to two rows and meets the
-  rate, and no committed test holds a list at three rows.
+- **A list of 16 live entries with pairs in flight is outside the rate's
+  figure** (review row SET-1): with four pairs in flight such a list holds up
+  to 20 live entries, more than the statement of work's 16. At three rows it
+  is spread only in cycles in which no pair's entry is stored, so it can stay
+  at three rows while pairs go on, and the interface does not ensure the rate
+  there. In the probe that found it (`runs/settle-probe-1.rst`, 48 starts at
+  each of `N_SEARCH` 3 and 6) every window now began at two rows, at 4.616
+  and 4.960 cycles a pair (`runs/move-traffic-1.rst`). At two rows such pairs
+  take 4.66 cycles at `N_SEARCH` = 3 and 5.00 at 4 to 6.
+- **The header latency bound holds with no cycle to spare** (review row
+  MOVE-2): a move's copy push now takes a decision cycle, and the worst
+  excess in six of the twelve bench runs rose from -1 to 0 cycles. The bound
+  is shown by the bench's check of every header, not proved.
 - **The stall latency test shows the old fault at `N_SEARCH` = 3 too**:
   its drawn cases met the bound at 3 on the RTL before the mend (worst
   excess 0) and failed only at 6 (excess 2, `runs/mend-1.rst`); its cancel
