@@ -127,7 +127,7 @@ hold-count:
 # Routing: global route with repair, detailed route, fill cells
 ROUTED := $(RESULTS)/5_route.odb
 $(STAMPS)/route.hash: FORCE | $(CTS_DEF)
-	$(call stamp,$(RESULTS)/4_cts.odb flow/config.mk $(FLOW_EXTRA) flow/grt_layers.tcl flow/grt_check.tcl flow/test_enable_repair.tcl flow/hold_cells.tcl,TME_HOLD_MARGINS=$(TME_HOLD_MARGINS) TME_HOLD_CELLS=$(TME_HOLD_CELLS))
+	$(call stamp,$(RESULTS)/4_cts.odb flow/config.mk $(FLOW_EXTRA) flow/grt_layers.tcl flow/grt_check.tcl flow/test_enable_repair.tcl flow/vt_recover.tcl flow/hold_cells.tcl,TME_HOLD_MARGINS=$(TME_HOLD_MARGINS) TME_HOLD_CELLS=$(TME_HOLD_CELLS))
 
 $(ROUTED): $(STAMPS)/route.hash
 	@echo "route: from $(RESULTS)/4_cts.odb"
@@ -182,6 +182,24 @@ test-enable-repair-fault:
 	  $(LAYPNR) -exit -no_init -threads 4 tests/test_enable_repair_fault.tcl > $(BUILD)/test-enable-repair-fault/run.log 2>&1 || true
 	@grep -h "^test-enable-repair-fault:" $(BUILD)/test-enable-repair-fault/run.log || { echo "test-enable-repair-fault: FAIL: no verdict"; exit 1; }
 	@grep -q "^test-enable-repair-fault: PASS" $(BUILD)/test-enable-repair-fault/run.log
+
+# Fault case of C0's SLVT share step (flow/vt_recover.tcl) on its global route stage's database: it must pass there as
+# it is, and stop once cells are swapped to SLVT over 25% with no slack that allows a swap back (make
+# c0-vt-recover-fault)
+C0_VT_SETTING = $(shell sed -n 's/^export $(1) *?*= *//p' flow/c0.mk)
+C0_VT_SETTING_TME_SLVT_TARGET_PCT := $(call C0_VT_SETTING,TME_SLVT_TARGET_PCT)
+C0_VT_SETTING_TME_VT_RECOVER_SLACK := $(call C0_VT_SETTING,TME_VT_RECOVER_SLACK)
+C0_VT_SETTING_TME_VT_RECOVER_BATCH := $(call C0_VT_SETTING,TME_VT_RECOVER_BATCH)
+C0_VT_SETTING_SETUP_SLACK_MARGIN := $(call C0_VT_SETTING,SETUP_SLACK_MARGIN)
+.PHONY: vt-recover-fault
+vt-recover-fault:
+	@mkdir -p $(BUILD)/vt-recover-fault
+	TME_CORNER=slow LAYOUT_ODB=$(RESULTS)/5_1_grt.odb SDC=$(SDC_FUNC) TME_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	  TME_SLVT_TARGET_PCT=$(C0_VT_SETTING_TME_SLVT_TARGET_PCT) TME_VT_RECOVER_SLACK=$(C0_VT_SETTING_TME_VT_RECOVER_SLACK) \
+	  TME_VT_RECOVER_BATCH=$(C0_VT_SETTING_TME_VT_RECOVER_BATCH) SETUP_SLACK_MARGIN=$(C0_VT_SETTING_SETUP_SLACK_MARGIN) \
+	  $(LAYPNR) -exit -no_init -threads 4 tests/vt_recover_fault.tcl > $(BUILD)/vt-recover-fault/run.log 2>&1 || true
+	@grep -h "^vt-recover-fault:" $(BUILD)/vt-recover-fault/run.log || { echo "vt-recover-fault: FAIL: no verdict"; exit 1; }
+	@grep -q "^vt-recover-fault: PASS" $(BUILD)/vt-recover-fault/run.log
 
 # Final stage: database, DEF, netlist, parasitics, GDS
 FINAL_DEF := $(BUILD)/final.def

@@ -36,3 +36,12 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # which sign-off checks against the 0.32 ns limit at SS; without it C0's layout broke the limit on clock-gate test
 # enables (runs/mend-1.rst)
 export TME_TEST_ENABLE_REPAIR = 1
+
+# SLVT share: the specification allows 25% of the standard cells. With the entry move's store reservation C0's
+# repairs left 27.1% (22,997 of 84,909 cells, make c0-measure). After the global route's repairs, flow/vt_recover.tcl
+# swaps the SLVT cells with at least TME_VT_RECOVER_SLACK ps of setup slack back to LVT, most slack first, at most
+# TME_VT_RECOVER_BATCH a pass, until the share is TME_SLVT_TARGET_PCT, and the flow stops if it stays over 25%
+# (runs/c0-route-4.rst)
+export TME_SLVT_TARGET_PCT ?= 23
+export TME_VT_RECOVER_SLACK ?= 60
+export TME_VT_RECOVER_BATCH ?= 1000

@@ -6,7 +6,11 @@
 # the tracks by which gcell edges exceed their adjusted capacity. A route that prints no total stops the flow too,
 # since then nothing was checked.
 
-# C0 first repairs the slew of the scan enable network (flow/test_enable_repair.tcl); A0 and B0 do not
+# C0 first brings its SLVT share down (flow/vt_recover.tcl) and repairs the slew of the scan enable network
+# (flow/test_enable_repair.tcl); A0 and B0 do neither
+if {[info exists ::env(TME_SLVT_TARGET_PCT)] && $::env(TME_SLVT_TARGET_PCT) ne ""} {
+  source $::env(TME_ROOT)/flow/vt_recover.tcl
+}
 if {$::env(TME_TEST_ENABLE_REPAIR)} {
   source $::env(TME_ROOT)/flow/test_enable_repair.tcl
 }
