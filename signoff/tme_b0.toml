@@ -87,7 +87,34 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placeme
 layers = ["V7", "M8", "V8", "M9"]
 except = [
   # begin: what the rounds moved or added, written by scripts/eco_count.py (make b0-frozen); do not edit
-  "rebuffer19396",
+  "_082529_",
+  "_090315_",
+  "_095686_",
+  "_097947_",
+  "_098457_",
+  "_102160_",
+  "_104735_",
+  "_112845_",
+  "rebuffer13770",
+  "rebuffer13816",
+  "rebuffer16745",
+  "rebuffer16859",
+  "rebuffer19097",
+  "rebuffer21577",
+  "rebuffer21621",
+  "rebuffer21631",
+  "rebuffer21638",
+  "rebuffer21647",
+  "rebuffer2185",
+  "rebuffer24599",
+  "rebuffer26667",
+  "rebuffer27058",
+  "rebuffer27985",
+  "rebuffer27995",
+  "rebuffer27999",
+  "remap18108",
+  "remap18172",
+  "remap34162",
   # end: what the rounds moved or added
 ]
 reason = "the ECO rounds move cells along late paths in round 1, legalization moves a resized cell that no longer fits its sites (the start cells listed), and cells that a round adds are named eco<round>_* (a pattern for each round that added some); make b0-frozen writes the list from the B0 and A0 DEFs"
