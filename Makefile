@@ -437,11 +437,13 @@ early: $(PLACED_DEF)
 bumps: $(PLACED_DEF)
 	LAYOUT_DEF=$(PLACED_DEF) $(OPENROAD) -exit -no_init -threads $(TOOL_THREADS) flow/bumps.tcl | grep '^sources'
 
-# Pictures of the placed layout (PICTURE_DEF: another DEF of the build, such as the final one, into PICTURE_DIR)
+# Pictures of the placed layout (PICTURE_DEF: another DEF of the build, such as the final one, into PICTURE_DIR;
+# PICTURE_RESOLUTION: microns per pixel, 0.25 when empty)
 PICTURE_DEF ?= $(PLACED_DEF)
 PICTURE_DIR ?= $(BUILD)/pictures
+PICTURE_RESOLUTION ?=
 picture: $(PICTURE_DEF)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_DEF) PICTURE_DIR=$(PICTURE_DIR) \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_DEF) PICTURE_DIR=$(PICTURE_DIR) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  $(OPENROAD) -exit -no_init -threads $(TOOL_THREADS) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 	@ls $(PICTURE_DIR)/*.png
 

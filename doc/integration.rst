@@ -59,7 +59,7 @@ Clock
 ``clk`` enters at the centre of the south edge. The block's own tree reaches
 every register and SRAM with an insertion delay of at most 350 ps and a skew of
 at most 80 ps at every corner. ``make measure`` (``flow/clock_report.tcl``)
-gives, for the A0 layout of ``runs/mend-1.rst``, the arrival
+gives, for the A0 layout of ``runs/move-signoff-1.rst``, the arrival
 of ``clk`` after the port:
 
 .. list-table::
@@ -71,31 +71,30 @@ of ``clk`` after the port:
      - Skew
      - SRAM clock pins
    * - SS
-     - 279.3 ps
-     - 343.4 ps
-     - 64.1 ps
-     - 279.3 to 303.9 ps
+     - 266.9 ps
+     - 333.4 ps
+     - 66.5 ps
+     - 266.9 to 291.3 ps
    * - TT
-     - 213.8 ps
-     - 253.5 ps
-     - 39.6 ps
-     - 213.8 to 237.3 ps
+     - 200.3 ps
+     - 249.7 ps
+     - 49.4 ps
+     - 200.3 to 222.6 ps
    * - FF
-     - 177.1 ps
-     - 205.7 ps
-     - 28.5 ps
-     - 177.1 to 201.5 ps
+     - 163.2 ps
+     - 202.2 ps
+     - 39.0 ps
+     - 163.2 to 184.7 ps
 
-B0 keeps A0's tree: ``make b0-measure`` on B0's layout of ``runs/mend-1.rst`` gives
-an insertion delay of 343.4 ps and a skew of 64.1 ps at
+B0 keeps A0's tree: ``make b0-measure`` on B0's layout of ``runs/move-signoff-1.rst`` gives
+an insertion delay of 333.4 ps and a skew of 66.5 ps at
 SS.
 
 The SRAM clock pins are fed from tree nets that bring them about 20 ps before
 the earliest register at SS (the macros' inputs need 50 ps of hold); in release
 1.0 they were among the latest sinks. Balance the clocks of the three
-neighbours to the arrival at this block's registers, 255 to 290 ps at SS in
-sign-off's timing of this layout (A0 sign-off run at commit 3957057, its
-sink arrivals); the Liberty views carry
+neighbours to the arrival at this block's registers, up to 333.4 ps at SS on
+the flow's extraction of this layout (``make measure``); the Liberty views carry
 the latency of each port's registers, and the port budgets below count from
 the built tree.
 
@@ -182,8 +181,7 @@ The limit on the block's static IR drop is 21 mV per rail, 3% of the 0.7 V
 supply against which sign-off measures the drop. Sign-off takes the power of
 its workload run, the SRAMs' from their typical view plus the specification's
 fixed 6 mW per 256x256 SRAM and 0.5 mW for the 64x28 SRAM, so the drops below
-are estimates (sign-off's ir and ``scripts/ir_report.py``, the whole sign-off runs of ``runs/mend-1.rst`` for A0
-and B0 and of ``runs/mend-2.rst`` for C0):
+are estimates (sign-off's ir and ``scripts/ir_report.py``, the whole sign-off runs of ``runs/move-signoff-1.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -192,14 +190,14 @@ and B0 and of ``runs/mend-2.rst`` for C0):
      - VDD drop (estimate)
      - VSS drop (estimate)
    * - A0
-     - 17.2 mV (2.46%)
-     - 16.8 mV (2.40%)
+     - 17.1 mV (2.45%)
+     - 16.7 mV (2.39%)
    * - B0
-     - 17.8 mV (2.54%)
-     - 17.3 mV (2.48%)
+     - 17.7 mV (2.53%)
+     - 17.3 mV (2.47%)
    * - C0
-     - 19.1 mV (2.73%)
-     - 18.7 mV (2.67%)
+     - C0 sign-off not ended at this commit
+     - C0 sign-off not ended at this commit
 
 These figures rest on one assumption about the chip.
 
@@ -234,7 +232,7 @@ chains to the chip's test controller on the south side.
      - 16, stitched by location
    * - Length
      - 1,014 or 1,015 registers each in every revision, fixed by the
-       stitching (``make scan-test``, ``make c0-scan-test``, ``runs/mend-1.rst``)
+       stitching (``make scan-test``, ``make c0-scan-test``, ``runs/move-signoff-1.rst``)
    * - Shift clock
      - 100 MHz on ``clk``
    * - Shift enable
@@ -316,7 +314,7 @@ do not see inside them.
 
 Each revision's SRAM paths still close at SS up to the SRAM read access time
 and setup time below, taken from its sign-off reports (``timing/func/SS/sta.tsv``
-of its whole run, ``runs/mend-1.rst`` for A0 and B0, ``runs/mend-2.rst`` for C0). The read access time is the 239.8 ps
+of its whole run, ``runs/move-signoff-1.rst``). The read access time is the 239.8 ps
 that is timed (218 ps derated by 1.10) plus the worst setup slack at SS of an
 endpoint whose worst path starts at an SRAM clock pin, and the setup time is
 50 ps plus the worst setup slack at SS of the SRAM inputs.
@@ -328,14 +326,14 @@ endpoint whose worst path starts at an SRAM clock pin, and the setup time is
      - SRAM read access time at SS
      - SRAM setup time at SS
    * - A0
-     - 333.7 ps
-     - 190.0 ps
+     - 336.8 ps
+     - 214.0 ps
    * - B0
-     - 293.4 ps
-     - 149.7 ps
+     - 296.9 ps
+     - 173.7 ps
    * - C0
-     - 294.5 ps
-     - 111.9 ps
+     - C0 sign-off not ended at this commit
+     - C0 sign-off not ended at this commit
 
 Revision B0
 -----------
@@ -368,8 +366,8 @@ Building the views
    a0=<A0 build folder> -D b0=<B0 build folder>``.
 
 B0 keeps A0's clock tree (insertion delay and skew in `Clock`_). Its rounds
-changed 2,007 of A0's 80,642 standard-cell logic
-instances (2.49%; ``make eco-count``, ``runs/mend-1.rst``), at most 2,000
+changed 2,094 of A0's 81,860 standard-cell logic
+instances (2.56%; ``make eco-count``, ``runs/move-signoff-1.rst``), at most 2,000
 of them swapped to SLVT (``ECO_SLVT_MAX``).
 
 Revision C0
@@ -380,7 +378,8 @@ implementation of the same RTL in the A0 outline, with A0's pins (edge, order
 and place), SRAM places, power grid and bump sites, so the LEF abstract's
 outline and pins are A0's. Its cells, tree, wires, Liberty, netlist, SPEF and
 GDS are its own and must be taken from C0's views. C0's flow also repairs the
-slew of the scan enable network with ``scan_en`` free (``runs/mend-2.rst``).
+slew of the scan enable network with ``scan_en`` free (``runs/mend-2.rst``), and swaps SLVT cells with
+setup slack to spare back to LVT so that at most 25% of its cells are SLVT (``runs/c0-route-4.rst``).
 
 Constraints
    ``constraints/tme_c0_func.sdc`` (909 ps, setup uncertainty 27.3 ps, hold
@@ -388,13 +387,13 @@ Constraints
    clock, as in A0). Every port keeps its share of the period (40, 50 and 45%),
    so the absolute budgets are 909/1041.6 of A0's.
 Clock
-   From C0's routed layout (``make c0-measure``, ``runs/mend-2.rst``): the
+   From C0's routed layout (``make c0-measure``, ``runs/move-signoff-1.rst``): the
    earliest sink is an SRAM clock pin and the latest a register, at
-   283.4 and 345.1 ps at SS (skew 61.7 ps), 216.6 and 258.5 ps at TT, 175.1
-   and 210.1 ps at FF.
+   265.0 and 333.7 ps at SS (skew 68.7 ps), 202.1 and 248.2 ps at TT, 165.2
+   and 203.4 ps at FF.
 Power
-   Sign-off power at C0's workload (``runs/mend-2.rst``), an estimate:
-   91.38 mW (SRAMs 77.72 mW, standard cells 13.67 mW). The static drop is in
+   Sign-off power at C0's workload (``runs/move-signoff-1.rst``), an estimate:
+   layout 4c's sign-off had not ended at this commit (release 1.2's C0: 91.38 mW, SRAMs 77.72 mW). The static drop is in
    `Power`_.
 Building the views
    ``make c0-views`` writes them into ``build/c0/views``, ``make

@@ -1545,14 +1545,13 @@ Round 3 (``eco/round3.tcl``)
    (``eco3_*``) and resized 64 cells, raised the hold WNS at FF from 2.8 to
    6.6 ps on the rounds' extraction, left setup at 60.1 ps, routed clean and
    was proved equal to A0; with it the count would be 2,515 (2.92%). B0 does
-   not need it (``ECO_ROUNDS`` = 2): B0's hold at FF is 15.7 ps (``make
+   not need it (``ECO_ROUNDS`` = 2): B0's hold at FF is 14.5 ps (``make
    b0-measure``).
 
-B0 as built (record ``runs/mend-1.rst``, whole sign-off again in
-``runs/mend-2.rst``) took the routed A0 layout of the mended header admission
-with the parasitics of A0's sign-off, and ran rounds 1 and 2 (``make b0``,
-``ECO_ROUNDS`` = 2). All slacks are at 1000 ps with B0's constraints, from the
-rounds' own reports.
+B0 as built (record ``runs/move-signoff-1.rst``) took the routed A0 layout of
+the entry move's store reservation with the parasitics of A0's sign-off, and
+ran rounds 1 and 2 (``make b0``, ``ECO_ROUNDS`` = 2). All slacks are at
+1000 ps with B0's constraints, from the rounds' own reports.
 
 .. list-table::
    :header-rows: 1
@@ -1564,36 +1563,37 @@ rounds' own reports.
      - Hold WNS at FF
    * - A0, before round 1
      - sign-off's SPEF
-     - -1.5 ps
-     - 1,262
-     - 15.6 ps
+     - +26.0 ps
+     - 1,733
+     - 14.4 ps
    * - Round 1, edits placed
-     - sign-off's SPEF, estimates on 33 changed nets
-     - +0.4 ps
-     - 1,261
-     - 15.6 ps
+     - sign-off's SPEF, estimates on 307 changed nets
+     - +29.9 ps
+     - 1,651
+     - 14.4 ps
    * - Round 1, routed
      - the rounds' own extraction
-     - -7.2 ps
-     - 1,841
-     - 15.7 ps
+     - +21.0 ps
+     - 2,299
+     - 14.5 ps
    * - Round 2, 2,000 SLVT swaps placed (no wire changes)
      - the rounds' own extraction
-     - +30.0 ps
-     - 438
-     - 15.7 ps
+     - +40.8 ps
+     - 673
+     - 14.5 ps
 
-Round 1 resized 15 cells and routed 33 nets again. Round 2 swapped 2,000
-cells to SLVT (its limit, ``ECO_SLVT_MAX``). ``make eco-count`` counts 2,007
-changed logic instances, 2.49% of A0's 80,642, within the 3,226 of the 4%: 13
-resized and 1,994 swapped, none added. One resized cell moved in legalization,
-and ``make b0-frozen`` lists it under ``[frozen] except``. ``make eco-equiv``
-proved each round's netlist equal to A0's. ``make b0-measure`` reads B0 at
-30.5 ps of setup slack at SS and 15.7 ps of hold at FF (A0 under the same
-constraints: -9.2 ps), with A0's insertion delay and skew. B0's whole
-sign-off: SIGNOFF PASS tme_b0, 29 checks (``make signoff-b0``): setup +41.8 ps
-and hold +15.7 ps at 1000 ps, 87.68 mW, IR drop 2.54% on VDD and 2.48% on VSS
-(estimates), ``frozen`` passed on the list that ``make b0-frozen`` wrote.
+Round 1 resized 151 cells and routed 307 nets again. Round 2 swapped 2,000
+cells to SLVT (its limit, ``ECO_SLVT_MAX``). ``make eco-count`` counts 2,094
+changed logic instances, 2.56% of A0's 81,860, within the 3,274 of the 4%: 132
+resized and 1,962 swapped, none added. 28 resized cells moved in
+legalization, and ``make b0-frozen`` lists them under ``[frozen] except``.
+``make eco-equiv`` proved each round's netlist equal to A0's. ``make
+b0-measure`` reads B0 at 41.5 ps of setup slack at SS and 14.5 ps of hold at
+FF (A0 under the same constraints: +17.3 ps), with A0's insertion delay and
+skew. B0's whole sign-off: SIGNOFF PASS tme_b0, 29 checks (``make signoff-b0``):
+setup +49.6 ps and hold +14.4 ps at 1000 ps, 87.35 mW, IR drop 2.53% on VDD
+and 2.47% on VSS (estimates), ``frozen`` passed on the list that ``make
+b0-frozen`` wrote.
 
 An earlier development run on the layout of route 3 (``runs/b0-eco-1.rst``)
 took the setup WNS at 1000 ps from 40.6 to 60.1 ps with 2,266 changed logic
@@ -1699,32 +1699,37 @@ buffers it. The scan flops (``SDF*``) are kept from repair, so the registers
 that launch into the SRAMs are never swapped. Where the SLVT cells are spent
 is counted by ``make c0-measure`` (``flow/vt_share.tcl``). SLVT leaks about ten
 times LVT (INVx2 in the kit's TT Liberty: RVT 98 pW, LVT 971 pW, SLVT
-10,128 pW). C0 has 19,511 SLVT cells (23.2%, ``make c0-measure``,
-``runs/mend-2.rst``), and sign-off's leakage of all cells at TT is 1.49 mW,
-within the power budget below. ``flow/vt_share.tcl`` counts them by unit (a
+10,128 pW). After the global route stage's repairs, ``flow/vt_recover.tcl``
+swaps SLVT cells with at least 60 ps of setup slack at every output back to
+their LVT cells, most slack first, until 23% of the cells are SLVT, and stops
+the flow if more than 25% stay SLVT: with the entry move's store reservation
+the repairs left 27.1%, and 19,588 of the 22,994 SLVT cells had that slack
+(``runs/c0-route-4.rst``). C0 has 19,531 SLVT cells (23.0%, ``make
+c0-measure``, ``runs/move-signoff-1.rst``). ``flow/vt_share.tcl`` counts them by unit (a
 flat-named logic cell counts to the unit of the first register or SRAM down
 its first fanout chain), on C0's final DEF:
 
 =====================  ===========  =======  ======
 Unit                   SLVT cells   Cells    Share
 =====================  ===========  =======  ======
-UMQ search             5,068        18,723   27.1%
-Hazard unit            3,746        9,287    40.3%
-PRQ search             3,589        13,982   25.7%
-UMQ list               2,546        8,137    31.3%
-PRQ list               2,462        8,666    28.4%
-Egress                 924          5,404    17.1%
-UMQ banks (four)       390          7,413    5.3%
-PRQ banks (four)       348          7,255    4.8%
-Configuration          243          2,340    10.4%
-Others                 195          3,070    6.4%
+UMQ search             5,101        18,918   27.0%
+PRQ search             3,595        13,456   26.7%
+Hazard unit            3,565        10,238   34.8%
+PRQ list               3,337        9,896    33.7%
+UMQ list               2,258        8,453    26.7%
+Egress                 860          5,299    16.2%
+Configuration          338          2,805    12.0%
+PRQ banks (four)       205          6,410    3.2%
+UMQ banks (four)       180          6,644    2.7%
+Others                 92           2,790    3.3%
 =====================  ===========  =======  ======
 
 The SLVT cells sit in the match and decision logic, where the budget put the
 register-to-register paths; the banks' own logic, which launches into the
-SRAMs and takes their read data, has 4.8 and 5.2%. With the mended header
-admission the hazard unit, which forms the urgency and the decision, takes
-the largest share, and C0 is 1.9 points under the limit.
+SRAMs and takes their read data, has 3.2 and 2.7%. The hazard unit, which
+forms the urgency and the decision, and the list managers, whose store choice
+reads a move's target slot, take the largest shares, and C0 is 2.0 points
+under the limit.
 
 Setup margin
 ~~~~~~~~~~~~
@@ -1788,7 +1793,7 @@ or less at sign-off, with the workload run at C0's period (``workload = "test=wo
 +period_ns=0.909"`` in ``signoff/tme_c0.toml``), the specification's 6 and
 0.5 mW per SRAM, and SLVT only where slack needs it. A grid change on M8 and
 M9 would follow only from the IR map, with its via stacks checked against the
-signal route; none was needed (see `C0 as built`_: 91.38 mW, 2.73%).
+signal route; none was needed (see `C0 as built`_: the figures of layout 4c's sign-off, which had not ended at this commit).
 
 Hold margins
 ~~~~~~~~~~~~
@@ -1842,20 +1847,21 @@ C0 as built
 C0 is built by ``make c0`` with ``flow/c0.mk`` (synthesis at 909 ps, LVT, RVT
 and SLVT, setup margin 20 ps, density 0.55 with one site of padding in global
 placement, A0's hold margins, slew margin and SRAM clock lead), the settings
-of attempt 3a of ``runs/c0-trial.rst``, from the RTL with the mended header
-admission. After the global route stage's repairs the flow repairs the slew
-and capacitance of every net once more with ``scan_en`` set free, and stops
-if a pin stays over the limit (``flow/test_enable_repair.tcl``, review row
-CR-6): the constraints hold ``scan_en`` constant, so no other repair sees the
-slew of the scan enable network, which sign-off checks. On C0 it found 15
-pins over the limit and added 9 buffers. No ECO stage was made. The figures,
-from its whole sign-off and the project's checks (``runs/mend-2.rst``): 84,277
-cells, 19,511 of them SLVT (23.2%), 13,246.0 um2 of standard cells, insertion
-delay 345.1 ps and skew 61.7 ps at SS with the SRAM pins, SIGNOFF PASS
-tme_c0 with setup +33.8 ps at 909 ps and hold +11.6 ps, and, as estimates
-(see `Timing budgets`_), 91.38 mW (the SRAMs 77.72 mW of it), IR drop 2.73%
-on VDD and 2.67% on VSS, and the shortest period that meets setup at SS
-852.7 ps.
+of attempt 3a of ``runs/c0-trial.rst``. After the global route stage's repairs
+the flow swaps SLVT cells with setup slack to spare back to LVT until 23% of
+the cells are SLVT (``flow/vt_recover.tcl``, see `SLVT budget`_), and repairs
+the slew and capacitance of every net once more with ``scan_en`` set free,
+stopping if a pin stays over the limit (``flow/test_enable_repair.tcl``,
+review row CR-6): the constraints hold ``scan_en`` constant, so no other
+repair sees the slew of the scan enable network, which sign-off checks. On
+C0's layout of the entry move's store reservation (layout 4c,
+``runs/c0-route-4.rst``) the first swapped 3,466 cells back, and the second
+found no pin over the limit and added 2 cells. No ECO stage was made. The
+figures, from the project's checks and C0's whole sign-off
+(``runs/move-signoff-1.rst``): 84,909 cells, 19,531 of them SLVT (23.0%),
+13,436.0 um2 of standard cells, insertion delay 333.7 ps and skew 68.7 ps at
+SS with the SRAM pins, setup +25.8 ps at SS at 909 ps on the flow's extraction
+(``make c0-measure``), and a whole sign-off that had not ended at this commit.
 
 Cell count by unit
 ------------------

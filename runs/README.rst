@@ -328,6 +328,56 @@ routing count is the sign-off routing check's. Area is standard cells only.
      - 0
      - 13,246
      - mend-2.rst
+   * - route 10a (A0, density 0.60)
+     - b744f76 (store reservation)
+     - global route: 2 tracks over, stopped
+     - -
+     - -
+     - -
+     - 2
+     - -
+     - -
+     - a0-route-10.rst
+   * - move A0 (density 0.58)
+     - 5a013c9
+     - GDS, whole sign-off: SIGNOFF PASS (28 checks)
+     - 57.6
+     - 0
+     - 14.5
+     - 0
+     - 0
+     - 13,184
+     - move-signoff-1.rst
+   * - move B0 (rounds 1 and 2)
+     - ed40e40
+     - whole sign-off: SIGNOFF PASS (29 checks)
+     - 41.5 (1000 ps)
+     - 0
+     - 14.5
+     - -
+     - 0
+     - 13,185
+     - move-signoff-1.rst
+   * - move C0, layout 4a
+     - b744f76
+     - GDS; ``make c0-measure`` failed the SLVT share (27.1%)
+     - 45.7
+     - 0
+     - 11.7
+     - 0
+     - -
+     - 13,436
+     - c0-route-4.rst
+   * - move C0, layout 4c
+     - 9c178ac (SLVT swap back)
+     - GDS; whole sign-off not ended at this commit
+     - 25.8
+     - 0
+     - 11.7
+     - 0
+     - -
+     - 13,436
+     - c0-route-4.rst, move-signoff-1.rst
 
 The fresh-clone ``make signoff`` of commit f173b98 (A0 and C0 signed off; B0's steps after its rounds stopped
 when two makes wrote one temporary file) is in ``clean-run-1.rst``. The sign-off of all three revisions from fresh
@@ -335,7 +385,11 @@ clones of commit b916009 (SIGNOFF PASS for A0, B0 and C0, the figures of ``mend-
 ``clean-run-2.rst``, with excerpts ``clean-run-2-a0-excerpt.txt``, ``clean-run-2-b0-excerpt.txt`` and
 ``clean-run-2-c0-excerpt.txt``.
 
-A probe of the entry move's settling under traffic (review row SET-1) is in ``settle-probe-1.rst``.
+A probe of the entry move's settling under traffic (review row SET-1) is in ``settle-probe-1.rst``. The bench test
+``move_traffic`` and the probes of the entry move with its store reservation (review rows MOVE-1, MOVE-2, SET-1) are
+in ``move-traffic-1.rst``; the layouts of that RTL are in ``a0-route-10.rst`` (A0's global placement density),
+``c0-route-4.rst`` (C0's SLVT share) and ``move-signoff-1.rst`` (the three layouts, their sign-offs and checks, with
+excerpts ``move-signoff-1-a0-excerpt.txt``, ``move-signoff-1-b0-excerpt.txt`` and ``move-signoff-1-c0-excerpt.txt``), and the layout breakdown in ``breakdown-move-1.txt``.
 
 Bench runs that decided something are in ``bench-r2-2.rst`` and
 ``bench-r2-3.rst``; the mend of the header admission, its bench cases before and after, and the three layouts
@@ -353,8 +407,9 @@ checks in ``c0-signoff-1.rst``, its hold margin comparison in
 ``hold-margin-c0-1.txt``. The cell count by unit is in ``doc/cell_count.rst``
 (``make cell-count``). Pictures:
 ``placed.png`` (placement of run recovery A0), ``layout.png`` and
-``layout-small.png`` (routed A0 of the mended RTL, ``mend-1.rst``),
-``c0-layout.png`` (routed C0 layout 3 of the mended RTL, ``mend-2.rst``) and ``congestion.png`` (the RUDY
+``layout-small.png`` (routed A0 of the entry move's store reservation, ``move-signoff-1.rst``; ``make picture
+PICTURE_DEF=build/flow/final.def`` with ``PICTURE_RESOLUTION`` 0.4275 and 0.95),
+``c0-layout.png`` (routed C0 layout 4c, ``move-signoff-1.rst``; ``make c0-picture PICTURE_DEF=build/c0/final.def``) and ``congestion.png`` (the RUDY
 estimate of routing congestion over the routed layout of recovery A0, which
 release 1.1's A0 layout is byte for byte). Sign-off excerpts are in ``mend-2-c0-excerpt.txt`` (C0's layout 3), ``mend-2-a0-excerpt.txt`` and
 ``mend-2-b0-excerpt.txt`` (A0 and B0 with test ``move_context``),

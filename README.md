@@ -10,39 +10,26 @@ revision A0 at 960 MHz, revision B0 at 1.0 GHz by timing ECO rounds on the
 routed A0 database, and revision C0 at 1.1 GHz (909 ps), a new implementation
 of the same RTL in the A0 outline.
 
-![Routed A0 layout of the mended RTL](runs/layout-small.png)
+![Routed A0 layout of the RTL with the entry move's store reservation](runs/layout-small.png)
 
-**State.** Commit b744f76 changed the entry move (review rows MOVE-1 and
-SET-1): a store no longer takes a move's target slot, the source is not in the
-row that stores fill, and no decision is granted in a move's copy push cycle,
-so header and post pairs on a bin that removals left spread meet the rate
-(bench test `move_traffic`, worst 4.965 cycles a pair; `runs/move-traffic-1.rst`).
-A0, B0 and C0 are being laid out again from it, with A0's global placement
-density lowered to 0.58 (`runs/a0-route-10.rst`); until their sign-offs land,
-the layout figures below are of the RTL before it.
-
-The RTL before b744f76 has a mended header admission (review rows ADM-1 and
-ADM-2): cancels and headers take turns, a header refused for eight cycles
-stops the issue of other commands, and a header is admitted only while no
-header result waits in the egress, where header results leave in decision
-order. With `res_ready` high, commands now keep `hdr_ready` low for at most 32
-cycles while a header is offered (540 cycles under a cancel stream before),
-and a header's result is offered within 7 + R - 1 cycles also when it is
-accepted as the result port resumes after a stall. The three revisions were
-built again from this RTL in the working checkout, one whole sign-off at a
-time. A0, by a new run in its released outline with one site of global
-placement padding that its global route needed, and B0, by its ECO rounds on
-that layout, end in SIGNOFF PASS (28 and 29 checks; `runs/mend-1.rst`, and
-again at commit 0133171 with the bench test `move_context`,
-`runs/mend-2.rst`). C0, built again with a repair of the scan enable
-network's slew that its first two layouts lacked (review row CR-6), ends in
-SIGNOFF PASS (28 checks, `runs/mend-2.rst`). Every project check of the
-three passes but one: `make measure` fails A0's slack at 1000 ps at SS
-(-10.5 ps, an open item below), which B0's rounds then meet. A run from fresh clones of commit b916009 with empty build
-folders (`runs/clean-run-2.rst`: `make signoff` for A0 and B0, C0's chain as
-the same steps in a second clone) ended in SIGNOFF PASS for all three with the
-same figures, and every project check passed but that item. The table's
-figures come from these runs.
+**State.** The RTL of commit b744f76 mends the entry move under traffic
+(review rows MOVE-1 and SET-1): a store into the moving bin no longer takes a
+move's target slot, the move's source is not in the row that stores fill, and
+no decision is granted in a move's copy push cycle. Header and post pairs on a
+bin that removals left spread now meet the 5-cycle rate (bench test
+`move_traffic`: 4.965 cycles a pair at worst, against 7.97 before;
+`runs/move-traffic-1.rst`), and the header latency bound holds with no cycle
+to spare (row MOVE-2). The three revisions were laid out again from it in the
+working checkout, one whole sign-off at a time (`runs/move-signoff-1.rst`):
+A0, with its global placement density lowered from 0.60 to 0.58 so that its
+global route ends without overflow (`runs/a0-route-10.rst`), ends in SIGNOFF
+PASS (28 checks); B0, by its two ECO rounds on that layout, ends in SIGNOFF PASS (29 checks); C0,
+whose flow now swaps SLVT cells with slack to spare back to LVT so that its
+SLVT share stays under the 25% (`runs/c0-route-4.rst`), is built and passes every project check run on it; its whole sign-off had not ended at this commit. Every
+project check of A0, B0 and C0 run so far passes, A0's slack at 1000 ps
+among them (+16.0 ps on the flow's extraction, -10.5 ps before). The
+table's figures come from these runs; the RTL before b744f76 and its
+figures are in release 1.2 (`runs/clean-run-2.rst`).
 
 **Releases.** Release 1.1 is commit 66adf01
 (`66adf010b99b2119c981d95657dbc1df743f3205`), with the RTL before the mend;
@@ -66,42 +53,41 @@ Release 1.2, with C0, is commit 340b43c (`340b43ceb095624b76bc733159a803383c4163
 ## Targets against measured results
 
 "Sign-off" is the revision's whole `signoff` run in the working checkout
-(`runs/mend-2.rst`), with the same figures from fresh clones of commit b916009
-(`runs/clean-run-2.rst`); "measure" is `make measure` (A0), `make b0-measure` (B0)
-or `make c0-measure` (C0) on the flow's extraction of the same layout. A0 and
-B0 are from commit 0133171, whose layouts are those of commit ca2b851
-(`runs/mend-1.rst`, the same wire length and sign-off figures); C0 is its
-layout 3 (commit af91fe8). The release 1.1 column is from that release's run,
-with the RTL before the mend.
+(`runs/move-signoff-1.rst`); "measure" is `make measure` (A0), `make
+b0-measure` (B0) or `make c0-measure` (C0) on the flow's extraction of the same
+layout. A0 is the layout of commit 5a013c9's flow, B0 the rounds on it
+(`[frozen] except` of commit ed40e40), C0 its layout 4c (commit 9c178ac), all
+from the RTL of b744f76. The release 1.2 column is from that release's run
+(`runs/clean-run-2.rst`), with the RTL before b744f76.
 
-| Target (statement of work) | A0, this RTL | B0, rounds on that A0 | C0, 909 ps, this RTL | Release 1.1 (A0 / B0), RTL before the mend | State |
+| Target (statement of work) | A0, this RTL | B0, rounds on that A0 | C0, 909 ps, this RTL | Release 1.2 (A0 / B0 / C0) | State |
 |---|---|---|---|---|---|
-| Clock: A0 1041.6 ps, B0 1000 ps, C0 909 ps, at SS 0.63 V 100 C with OCV, setup | estimate: sign-off +39.2 ps (36 of 36 slack items); measure +31.1 ps at SS | estimate: sign-off +41.8 ps at 1000 ps; measure +30.5 ps at SS | estimate: sign-off +33.8 ps at 909 ps (36 of 36 slack items); measure +34.6 ps at SS; shortest period met at SS 852.7 ps (`make c0-shortest-period`) | +67.3 / +57.2 ps | met (estimate); C0 met (estimate) |
-| Hold at FF and every corner | estimate: sign-off +15.7 ps; measure +15.7 ps at FF | estimate: sign-off +15.7 ps; measure +15.7 ps at FF | estimate: sign-off +11.6 ps; measure +12.0 ps at FF | +14.0 / +14.0 ps | met (estimate); C0 met (estimate) |
-| B0 margin: A0's worst slack at 1000 ps, endpoints under 42 ps | estimate: -10.5 ps, 670 endpoints under 42 ps (measure); -1.5 ps on sign-off's parasitics (B0's round 1 report) | - | - | +19.2 ps, 97 endpoints | reported |
-| Insertion delay <= 350 ps, skew <= 80 ps, SRAM clock pins included | 343.4 / 64.1 ps at SS, 253.5 / 39.6 at TT, 205.7 / 28.5 at FF (measure) | the same (b0-measure) | 345.1 / 61.7 ps at SS, 258.5 / 41.9 at TT, 210.1 / 35.0 at FF (c0-measure) | 311.9 / 63.6 ps at SS | met; C0 met |
-| Rectangle near 1.3:1 at 48% utilization; die at most 79,000 um2 | core 313.25 x 241.11 um (1.299:1), die 77,942 um2, the released outline, now fixed; 47.1% routed (measure) | the A0 outline | the A0 outline, die 77,942 um2; 47.2% routed (c0-measure) | 47.1% routed | met; C0 met |
-| Hold-repair cells at most 9,356 and 753 um2 (release 1.1) | 3,452 cells, 207.5 um2 (`make breakdown`, `runs/breakdown-mend-1.txt`) | - | 4,632 cells, 284.4 um2 (`make c0-breakdown`, `runs/breakdown-c0-mend-2.txt`; reported, not bound for C0) | 3,390, 207.2 um2 | met; C0 reported |
-| Standard-cell area at most 13,725 um2, taps and fill left out (release 1.1) | 13,135.5 um2, 80,642 logic instances (measure) | 13,135.5 um2 (b0-measure) | 13,246.0 um2, 84,277 cells (c0-measure; reported, not bound for C0) | 13,144.2 um2, 81,125 | met; C0 reported |
-| Power no higher than release 1.0's (85.8 / 87.3 mW) | estimate: sign-off 86.11 mW | estimate: sign-off 87.68 mW | estimate: sign-off 91.38 mW | 85.6 / 87.2 mW | missed: A0 +0.33, B0 +0.34 mW (open items); C0 reported (plan: 93 mW or less) |
-| SLVT at most 25% of cells | 0 of 80,642 cells | 2,000 of 80,642 (2.5%) (b0-measure) | 19,511 of 84,277 cells (23.2%) (c0-measure) | 0 / 2.5% | met; C0 met |
-| At most 4% of instances changed by the ECO rounds | - | 2,007 of 80,642 logic instances (2.49%), limit 3,226 (`make eco-count`) | - (C0 is a new implementation, not an ECO) | 2,062 of 81,125 (2.54%) | met |
-| Signals on M1 to M7, grid on M8 and M9 | routing check passes | routing check passes | routing check passes | passes | met; C0 met |
-| DRC (kit deck, no class beyond a stock block's) | estimate (SRAMs are abstracts): no marker (sign-off drc, 160 of 800 windows) | estimate (SRAMs are abstracts): no marker (sign-off drc) | estimate (SRAMs are abstracts): no marker (sign-off drc, 160 of 800 windows) | no marker | met (estimate); C0 met (estimate) |
-| Global route without overflow before detailed routing | 0 tracks, with one site of global placement padding (without it 1 track on M2, `runs/mend-1.rst`); the flow stops otherwise | - | 0 tracks; the flow stops otherwise | 0 | met; C0 met |
-| Static IR drop within 3% of the 0.7 V supply per rail (21 mV; doc/integration.rst, Power) | estimate: VDD 17.2 mV (2.46%), VSS 16.8 mV (2.40%) (`scripts/ir_report.py`) | estimate: VDD 17.8 mV (2.54%), VSS 17.3 mV (2.48%) at B0's 87.68 mW | estimate: VDD 19.1 mV (2.73%), VSS 18.7 mV (2.67%) at C0's 91.38 mW | 2.46 / 2.41%; 2.55 / 2.49% | met (estimate); C0 met (estimate) |
-| Slew, capacitance, fanout limits, port buffers | electrical 13 of 13 in both modes at every corner (estimate at the SRAM pins) | electrical 13 of 13 (estimate at the SRAM pins) | electrical 13 of 13 (estimate at the SRAM pins), with the flow's repair of the scan enable network (review row CR-6) | 13 of 13 | met (estimate); C0 met (estimate) |
-| Full scan, 16 chains | 16 chains of 1,014 or 1,015 flops shift a pattern through (`make scan-test`) | the same chains (the rounds resize and swap cells, none added or removed) | 16 chains of 1,014 or 1,015 flops shift a pattern through (`make c0-scan-test`) | 16 chains of 1,013 or 1,014 | met; C0 met |
-| No control output unknown after reset (four-state simulation) | `make reset-sim` passes on the RTL and the final netlist | - | `make c0-reset-sim` passes on the RTL and the final netlist | passes | met; C0 met |
-| Netlist proved equal | `make equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); sign-off equiv and rtl pass | rounds 1 and 2 equal to A0's routed netlist, register by register (`make eco-equiv`) | `make c0-equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); sign-off equiv and rtl pass | as now | met; C0 met |
-| About 50,000 cells | 65,200 after flat synthesis at `N_SEARCH` = 3, the allowed value nearest 50,000 (plan corrected; by unit in `doc/cell_count.rst`) | same netlist | 67,797 after flat synthesis at 909 ps (sign-off size) | 63,711 | corrected |
-| One header and one post every 5 cycles (bins up to 16 entries) | 4.338 cycles per pair (sign-off bench) | same RTL | 4.338 cycles per pair (sign-off bench at C0) | 4.343 | met; C0 met |
-| The same rate on a bin spread over eight rows (R2-3) | 4.616 cycles per pair over the steady window, settled after 16 pairs (entry move) | same RTL | 4.616 cycles per pair (sign-off bench at C0) | 4.616 | met; C0 met; a list held at three rows by traffic misses it (SET-1, open) |
-| Header result within 7 + rows - 1 cycles with `res_ready` high from acceptance | worst excess -1 (sign-off bench, runs without back-pressure); the bench checks every header whose `res_ready` stays high, in every run, also after stalls (ADM-2) | same RTL | worst excess -1 (sign-off bench at C0) | -1; 2 cycles over after a stall at `N_SEARCH` = 6 (ADM-2) | met; C0 met |
-| Headers not held back without bound by commands (interface: at most 32 cycles) | at most 20 cycles under cancel, post and random command streams; cancels beside headers at the full rate end in at most 17 cycles (bench `cancel_stream`, `cancel_fair`) | same RTL | same RTL | 540 cycles under a cancel stream (ADM-1) | met |
-| Port budgets 40/50/45% of the period, drivers and loads | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass at 909 ps | pass | met; C0 met |
-| Bench, coverage, mutants | bench 15 of 15 items (12 runs, with test `move_context`), coverage passes; mutants 28 of 30 over all modules and 18 of 20 in control logic (one set aside by rule); survivors in rows MUT-1, MUT-17, MUT-90 and MUT-91 (no input tells them from the design) of `doc/design_review.rst`; in CI of commit 4c9fba4 the draw that is set aside (MUT-107's change and instance, draw 105) counted as a survivor: 17 of 20 | same RTL | bench 15 of 15, coverage, mutants 28 of 30 and 17 of 20 (C0 sign-off, bench before test `move_context`) | 28 of 30, 18 of 20 | met; C0 met |
-| Whole sign-off | SIGNOFF PASS tme_a0, 28 checks (working checkout, `runs/mend-2-a0-excerpt.txt`); its timing, power, IR, DRC and LVS are estimates | SIGNOFF PASS tme_b0, 29 checks (working checkout, `runs/mend-2-b0-excerpt.txt`); estimates as A0's | SIGNOFF PASS tme_c0, 28 checks (working checkout, `runs/mend-2-c0-excerpt.txt`; bench before test `move_context`); estimates as A0's | SIGNOFF PASS both, fresh clone (`runs/release-1.1.rst`) | A0, B0, C0 met (estimates) |
+| Clock: A0 1041.6 ps, B0 1000 ps, C0 909 ps, at SS 0.63 V 100 C with OCV, setup | estimate: sign-off +66.4 ps (36 of 36 slack items); measure +57.6 ps at SS | estimate: sign-off +49.6 ps at 1000 ps; measure +41.5 ps at SS | C0 sign-off not ended at this commit; measure +25.8 ps at SS | +39.2 / +41.8 / +33.8 ps | A0 met (estimate); B0 met; C0 open (its sign-off had not ended at this commit) |
+| Hold at FF and every corner | estimate: sign-off +14.4 ps; measure +14.5 ps at FF | estimate: sign-off +14.4 ps; measure +14.5 ps at FF | C0 sign-off not ended at this commit; measure +11.7 ps at FF | +15.7 / +15.7 / +11.6 ps | A0 met (estimate); B0 met; C0 open (its sign-off had not ended at this commit) |
+| B0 margin: A0's worst slack at 1000 ps, endpoints under 42 ps | +16.0 ps, 1,109 endpoints under 42 ps (measure); +26.0 ps on sign-off's parasitics (B0's round 1 report) | - | - | -10.5 ps, 670 endpoints | reported |
+| Insertion delay <= 350 ps, skew <= 80 ps, SRAM clock pins included | 333.4 / 66.5 ps at SS, 249.7 / 49.4 at TT, 202.2 / 39.0 at FF (measure) | the same (b0-measure) | 333.7 / 68.7 ps at SS, 248.2 / 46.1 at TT, 203.4 / 38.2 at FF (c0-measure) | 343.4 / 64.1, 343.4 / 64.1, 345.1 / 61.7 ps at SS | met |
+| Rectangle near 1.3:1 at 48% utilization; die at most 79,000 um2 | core 313.25 x 241.11 um (1.299:1), die 77,942 um2, the released outline; 47.2% routed (measure) | the A0 outline | the A0 outline; 47.5% routed (c0-measure) | 47.1 / 47.1 / 47.2% | met |
+| Hold-repair cells at most 9,356 and 753 um2 (release 1.1) | 4,065 cells, 247.96 um2 (`make breakdown`, `runs/breakdown-move-1.txt`) | - | not run (it reads C0's sign-off power table) | 3,452 cells, 207.5 um2 (A0) | A0 met; C0 reported |
+| Standard-cell area at most 13,725 um2, taps and fill left out (release 1.1) | 13,183.9 um2, 81,860 logic instances (measure) | 13,185.0 um2 (b0-measure) | 13,436.0 um2, 84,909 cells (c0-measure; reported, not bound for C0) | 13,135.5 / 13,135.5 / 13,246.0 um2 | A0 met; C0 reported |
+| Power no higher than release 1.0's (85.78 / 87.35 mW) | estimate: sign-off 85.79 mW | estimate: sign-off 87.35 mW | C0 sign-off not ended at this commit | 86.11 / 87.68 / 91.38 mW | A0 missed by 0.01 mW; B0 missed by 0.01 mW; C0 reported (plan: 93 mW or less) |
+| SLVT at most 25% of cells | 0 of 81,860 cells | 2,000 of 81,860 (2.4%) (b0-measure) | 19,531 of 84,909 cells (23.0%) (c0-measure), after `flow/vt_recover.tcl` (27.1% without it) | 0 / 2.5% / 23.2% | met |
+| At most 4% of instances changed by the ECO rounds | - | 2,094 of 81,860 logic instances (2.56%), limit 3,274 (`make eco-count`) | - (C0 is a new implementation, not an ECO) | 2,007 of 80,642 (2.49%) | met |
+| Signals on M1 to M7, grid on M8 and M9 | routing check passes | routing check passes | C0 sign-off not ended at this commit | passes | A0 met; B0 met; C0 open (its sign-off had not ended at this commit) |
+| DRC (kit deck, no class beyond a stock block's) | estimate (SRAMs are abstracts): no marker (sign-off drc, 160 of 800 windows) | estimate (SRAMs are abstracts): no marker (sign-off drc) | C0 sign-off not ended at this commit | no marker | A0 met (estimate); B0 met; C0 open (its sign-off had not ended at this commit) |
+| Global route without overflow before detailed routing | 0 tracks at a global placement density of 0.58 (2 tracks at 0.60, `runs/a0-route-10.rst`); the flow stops otherwise | - | 0 tracks; the flow stops otherwise | 0 | met |
+| Static IR drop within 3% of the 0.7 V supply per rail (21 mV; doc/integration.rst, Power) | estimate: VDD 17.1 mV (2.45%), VSS 16.7 mV (2.39%) (`scripts/ir_report.py`) | estimate: VDD 17.7 mV (2.53%), VSS 17.3 mV (2.47%) at B0's 87.35 mW | C0 sign-off not ended at this commit | 2.46 / 2.40%; 2.54 / 2.48%; 2.73 / 2.67% | A0 met (estimate); B0 met; C0 open (its sign-off had not ended at this commit) |
+| Slew, capacitance, fanout limits, port buffers | electrical 13 of 13 in both modes at every corner (estimate at the SRAM pins) | electrical 13 of 13 (estimate at the SRAM pins) | C0 sign-off not ended at this commit | 13 of 13 | A0 met (estimate); B0 met; C0 open (its sign-off had not ended at this commit) |
+| Full scan, 16 chains | 16 chains of 1,014 or 1,015 flops shift a pattern through (`make scan-test`) | the same chains (the rounds resize and swap cells, none added or removed) | 16 chains shift a pattern through (`make c0-scan-test`) | the same | met |
+| No control output unknown after reset (four-state simulation) | `make reset-sim` passes on the RTL and the final netlist | - | `make c0-reset-sim` passes on the RTL and the final netlist | passes | met |
+| Netlist proved equal | `make equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); sign-off equiv and rtl pass | rounds 1 and 2 equal to A0's routed netlist, register by register (`make eco-equiv`) | `make c0-equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); C0 sign-off not ended at this commit | as now | met |
+| About 50,000 cells | 64,008 after flat synthesis at `N_SEARCH` = 3, the allowed value nearest 50,000 (plan corrected; by unit in `doc/cell_count.rst`) | same netlist | C0 sign-off not ended at this commit | 65,200 / 67,797 | corrected |
+| One header and one post every 5 cycles (bins up to 16 entries) | 4.338 cycles per pair (sign-off bench, workload); 4.965 at worst on bins that removals left spread (`move_traffic`, review row MOVE-1) | same RTL | C0 sign-off not ended at this commit | 4.338; the `move_traffic` cases took up to 7.97 | met |
+| The same rate on a bin spread over eight rows (R2-3) | 4.616 cycles per pair over the steady window, settled after 16 pairs (entry move) | same RTL | C0 sign-off not ended at this commit | 4.616 | met |
+| Header result within 7 + rows - 1 cycles with `res_ready` high from acceptance | worst excess 0 over the bench runs, -1 in the workload (sign-off bench); the bench checks every header whose `res_ready` stays high, in every run, also after stalls (ADM-2); no cycle to spare (review row MOVE-2) | same RTL | C0 sign-off not ended at this commit | -1 | met |
+| Headers not held back without bound by commands (interface: at most 32 cycles) | at most 20 cycles under cancel, post and random command streams; cancels beside headers at the full rate end in at most 17 cycles (bench `cancel_stream`, `cancel_fair`) | same RTL | same RTL | the same | met |
+| Port budgets 40/50/45% of the period, drivers and loads | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass | C0 sign-off not ended at this commit | pass | A0 met; B0 met; C0 open (its sign-off had not ended at this commit) |
+| Bench, coverage, mutants | bench 15 of 15 items (12 runs, with test `move_traffic`), coverage passes; mutants 28 of 30 over all modules and 17 of 20 in control logic, survivors 2, 17, 90, 91 and 105 (rows MUT-1, MUT-17, MUT-90, MUT-91 of `doc/design_review.rst`; 105, MUT-107's change, counted a survivor under load as in CI of commit 4c9fba4) | same RTL; B0's run: 28 of 30 and 18 of 20, survivors 2, 17, 90 and 91 | C0 sign-off not ended at this commit | 28 of 30, 17 of 20 | met |
+| Whole sign-off | SIGNOFF PASS tme_a0, 28 checks (working checkout, `runs/move-signoff-1-a0-excerpt.txt`); its timing, power, IR, DRC and LVS are estimates | SIGNOFF PASS tme_b0, 29 checks (working checkout, `runs/move-signoff-1-b0-excerpt.txt`); estimates as A0's | C0 sign-off not ended at this commit | SIGNOFF PASS all three (fresh clones) | A0 met (estimate); B0 met; C0 open (its sign-off had not ended at this commit) |
 
 "Estimate" marks a figure that rests on the SRAMs' models. The kit gives
 `fakeram7_256x256` and `fakeram7_64x28` one Liberty view, at typical
@@ -148,6 +134,7 @@ when they change.
 | `make grt-picture` | Pictures of the tree stage's DEF with the global router's congestion map |
 | `make grt-check-fault` | The global route overflow check, seen to stop on a route with half of every layer held back |
 | `make c0-test-enable-repair-fault` | C0's scan enable repair on its global route stage database: it passes as it is, and stops once the `scan_en` port is held to a slew of 1 ps |
+| `make c0-vt-recover-fault` | C0's SLVT share step (`flow/vt_recover.tcl`) on its global route stage database: it passes as it is, and stops once cells are swapped to SLVT over 25% with no slack allowed for a swap back |
 | `make equiv-routed` | The routed netlist (`6_final.odb`) proved equal to the RTL; `make equiv-routed-fault` shows the check finding an inverted register input |
 | `make reset-sim` | Four-state reset simulation of the RTL and of the final netlist |
 | `make early` | Early sign-off of the placed layout: constraints, exceptions, taps |
@@ -175,9 +162,10 @@ settings (one hold margin of 25 ps, the SRAM clock buffers beside the nearest
 leaf buffer, the scan order of the stitch, buffers only for hold, no
 padding), on the mended RTL; the layouts of releases 1.0 and 1.1 come from
 their own commits.
-`TME_PLACE_DENSITY` and `TME_GPL_NET_WEIGHT_MAX` are placement trials whose
-defaults are release 1.0's (`runs/repair-placement-1.rst`); C0 sets its own
-density in `flow/c0.mk`. `TME_CELL_PAD` (default 1) pads every cell by one
+`TME_PLACE_DENSITY` (A0's default 0.58 since the entry move's store
+reservation, 0.60 before, `runs/a0-route-10.rst`) and `TME_GPL_NET_WEIGHT_MAX`
+(release 1.0's default) are placement trials (`runs/repair-placement-1.rst`);
+C0 sets its own density in `flow/c0.mk`. `TME_CELL_PAD` (default 1) pads every cell by one
 site in global placement, which A0's global route needs with the mended RTL
 (`runs/mend-1.rst`); `TME_CELL_PAD=0` builds without it.
 
@@ -193,6 +181,9 @@ breakdown on a small layout and on its bad inputs (`make breakdown-tiny`,
 `make breakdown-fault`), the hold margin comparison on a sign-off folder
 with a corner missing (`make hold-margin-fault`), and the four-state reset
 simulation of the RTL with its fault case. CI in a fresh clone of commit
+ed40e40 (this RTL, before the records of its sign-offs) with an empty HOME:
+12 passed, 0 failed, 1,629 s, beside B0's whole sign-off
+(`runs/move-signoff-1.rst`); of commit
 e2d270a with an empty HOME: 12 passed, 0 failed, 1,257 s, beside C0's
 views check (`runs/clean-run-1.rst`); of commit
 4c9fba4 with an empty HOME: 12 passed, 0 failed, 801 s, beside a whole
@@ -205,36 +196,32 @@ signoff-all-c0`.
 
 What is open, with its reason:
 
-- **`make signoff` did not run as one command to its end**
-  (`runs/clean-run-2.rst`): A0 and B0 ran inside it in a fresh clone of
-  b916009; its C0 chain was stopped at its start and run as the same steps in
-  a second fresh clone, with C0's checks beside its sign-off, to shorten the
-  run by about an hour. Mutants counted draw 105 (review row MUT-107's change) a survivor
-  in that run, whose proof stops at its CPU limit under load: 28 of 30 and
-  17 of 20.
+- **This RTL's layouts were not built by `make signoff`, nor from a fresh
+  clone** (`runs/move-signoff-1.rst`): each stage ran by its own make target
+  in the working checkout, one whole sign-off at a time, B0's rounds and the
+  project's checks beside A0's sign-off. Release 1.2's run
+  (`runs/clean-run-2.rst`) did not run `make signoff` to its end either: its
+  C0 chain ran as the same steps in a second clone.
 - **The scan enable repair is C0's only** (review row CR-6): the
   constraints hold `scan_en` constant, so no repair of the flow sees the
   slew of the scan enable network, which sign-off checks. C0's flow repairs
   it with `scan_en` free after the global route stage
-  (`flow/test_enable_repair.tcl`, 15 pins over the limit before, none
-  after, 9 buffers; `runs/mend-2.rst`); A0 and B0 are built without it and
-  rest on their sign-off's electrical check, which they pass.
-- **A0's power is 0.3 mW over release 1.0's**: 86.11 mW against 85.78 mW
-  (the target "no higher than release 1.0's"). Against release 1.1 the
-  standard cells take 0.48 mW more at TT (clock tree +0.19, repair buffers
-  +0.20, logic +0.13 mW, `runs/breakdown-mend-1.txt`) with 6.6% more wire:
-  the one site of placement padding that A0's global route needs with this
-  RTL spreads the cells. B0 takes 87.68 mW, 0.34 mW over release 1.0's 87.35 mW, for the same reason.
+  (`flow/test_enable_repair.tcl`; on layout 4c no pin was over the limit and
+  it added 2 cells); A0 and B0 are built without it and rest on their
+  sign-off's electrical check.
+- **A0's power is 0.01 mW over release 1.0's**: 85.79 mW against 85.78 mW
+  (the target "no higher than release 1.0's"; release 1.2: 86.11 mW).
+  B0 takes 87.35 mW, 0.01 mW over release 1.0's (87.353 against 87.345 mW; release 1.2: 87.68 mW).
 - **A0 keeps less than its 42 ps for B0**: A0 meets 1041.6 ps (sign-off
-  +39.2 ps), but 16 endpoints are under 42 ps (measure) and at 1000 ps it
-  reads -10.5 ps on the flow's extraction (`make measure`, which fails that
-  item) and -1.5 ps on sign-off's parasitics (release 1.1: +26.5 ps). B0's round 1
-  resized 15 cells (+0.4 ps on the estimated wires, -7.2 ps on the rounds'
-  own extraction) and round 2's 2,000 SLVT swaps carry B0 to +41.8 ps (sign-off)
-  at 1000 ps.
-- **Margins near their limits**: the clock insertion delay at SS is 343.4 ps
-  for A0 and B0 and 345.1 ps for C0 (limit 350); C0's SLVT share is 23.2%
-  (limit 25%).
+  +66.4 ps) and 1000 ps (+16.0 ps on the flow's extraction, `make measure`;
+  +26.0 ps on sign-off's parasitics), but 1,109 endpoints are under 42 ps at
+  1000 ps. B0's round 1 resized 151 cells (+21.0 ps on the rounds' own
+  extraction) and round 2's 2,000 SLVT swaps carry B0 to +40.8 ps
+  (round 2's report) and +49.6 ps (sign-off) at 1000 ps.
+- **Margins near their limits**: the clock insertion delay at SS is 333.4 ps
+  for A0 and B0 and 333.7 ps for C0 (limit 350), C0's skew at SS 68.7 ps
+  (limit 80); C0's SLVT share is 23.0% (limit 25%) only after
+  `flow/vt_recover.tcl` swaps 3,466 cells back to LVT.
 - **Mutant MUT-94 has no test for PRQ context 2** (`doc/design_review.rst`):
   an entry move's switch that ignores a search of one context on the moving
   bin. Test `move_context` (run
@@ -273,29 +260,28 @@ What is open, with its reason:
   built with them failed sign-off's electrical check on four clock-gate
   test-enable pins (slew 0.328 ns at SS against 0.32 ns), the scan enable
   network that C0's flow now repairs; they were not tried again with that
-  repair. C0 keeps A0's margins, with which its sign-off hold is +11.6 ps.
-- **C0's power is mostly the SRAMs**: of 91.38 mW (its sign-off, an
-  estimate), 77.72 mW is the SRAMs' (their Liberty views at the workload and
-  the specification's fixed figures) and 13.67 mW the standard cells.
+  repair. C0 keeps A0's margins, with which its sign-off hold is +11.7 ps on the flow's extraction (make c0-measure; its sign-off had not ended at this commit).
+- **C0's power is mostly the SRAMs**: in release 1.2's C0 (layout 3, 91.38 mW at sign-off, an estimate) 77.72 mW was the SRAMs' and 13.67 mW the standard cells'; layout 4c's sign-off had not ended at this commit.
 - **B0's list of moved cells is a committed file**: `[frozen] except` in
-  `signoff/tme_b0.toml` names the cells that B0's rounds moved (one, a
-  resized cell that legalization moved); `make b0-frozen` writes it, but
+  `signoff/tme_b0.toml` names the cells that B0's rounds moved (28 resized
+  cells that legalization moved); `make b0-frozen` writes it, but
   `make signoff` does not, so any change of the A0 layout needs `make b0`
   and `make b0-frozen` run and the list committed before a release run
   (review row AR-10).
-- **Repair buffers are not cut** (review row AR-8): 11,408 repair buffers and
-  inverters (947.6 um2) in A0. Half of them come from the placer's own repair
+- **Repair buffers are not cut** (review row AR-8): 12,307 repair buffers and
+  inverters (1,008.3 um2) in A0 (`runs/breakdown-move-1.txt`). Half of them come from the placer's own repair
   in timing-driven global placement; fewer placement repair passes,
   densities of 0.70 to 0.80 and a stronger timing weight each overflowed the
   global route (`runs/repair-placement-1.rst`).
 - **Hold margins not compared again**: `make hold-margin` was not run on the
-  layouts of the mended RTL; on release 1.1's it gave the differences of
-  `runs/hold-margin-1.1.txt`, and sign-off hold is +15.7 ps for A0 now.
+  layouts of the mended RTL or of this RTL; on release 1.1's it gave the
+  differences of `runs/hold-margin-1.1.txt`, and sign-off hold is +14.4 ps
+  for A0 now.
 - **Global route reserves**: the overflow reaches 0 with the router's
   reserve lowered from the platform's 25% to 15% on M2, 20% on M3, 10% on M4
   and M5 and none on M6 and M7, a route of the repaired netlist once more as
-  a whole, and now one site of padding in A0's global placement;
-  keep-outs in front of the SRAM pin faces made it worse
+  a whole, one site of padding in A0's global placement, and now a density
+  of 0.58 (`runs/a0-route-10.rst`); keep-outs in front of the SRAM pin faces made it worse
   (`runs/a0-route-4.rst`).
 - **Bump sites** are an integration assumption (`doc/integration.rst`): the
   IR figures hold for a staggered array with VDD and VSS alternating along
@@ -305,18 +291,18 @@ What is open, with its reason:
   slack and hold than the tree builder's tree, which the flow keeps
   (`runs/a0-route-2.rst`); the trunk stays selectable.
 - **Sign-off rtl is not a full proof**: it leaves the compare points it cannot
-  decide to 64 random runs of 20,000 cycles: 106 of A0's 51,003 compare
-  points in this run (and of B0's; 117 in C0's), so the set it decides differs from
-  run to run. The project's own equivalence proofs decide every point: the
+  decide to 64 random runs of 20,000 cycles: 83 of A0's 51,003 compare
+  points in this run (16,223 of B0's, the SRAM macros' pins among them; C0 sign-off not ended at this commit), so the set it decides differs
+  from run to run. The project's own equivalence proofs decide every point: the
   routed A0 and C0 netlists against the RTL (`make equiv-routed`, `make
   c0-equiv-routed`) and each B0 round against A0 (`make eco-equiv`).
 - **DRC is sampled**: sign-off's drc runs the deck on 160 of the die's 800
   windows (its note), with the default draw for each revision here; other
   draws were run on release 1.1's layout (seeds 1 to 4, 314 distinct windows,
   `runs/drc-windows-1.1.txt`) and on C0's first layout (seed 2), not on the
-  layouts of the mended RTL.
-- A whole sign-off run took 53 to 61 minutes here, run alone, and 70 minutes
-  for C0's with bench simulations and a measurement beside it; two side by side
+  layouts of the mended RTL or of this RTL.
+- A whole sign-off run took 53 to 61 minutes here, run alone, and 108 minutes
+  for A0's of this RTL with B0's rounds, layouts and checks beside it; two side by side
   exceeded the machine's 47 GB. The configurations set `patience = 6` since
   the timing audit once ran past 60 minutes on a loaded machine.
 
@@ -332,10 +318,12 @@ layout breakdown by class (`make breakdown`), the hold margin comparison
 buffer report (`make repair-buffers`), the windows of a drc run (`make
 drc-windows`), the views check (`make views-check`, `make views-check-c0`),
 the slack by path class (`make path-classes`), the shortest period met
-(`make shortest-period`) and C0's scan enable repair, which stops the flow
-while a pin stays over the slew limit (`flow/test_enable_repair.tcl`). Each of them is seen
+(`make shortest-period`), C0's scan enable repair, which stops the flow
+while a pin stays over the slew limit (`flow/test_enable_repair.tcl`), and
+C0's SLVT share step, which stops the flow while more than 25% of the cells
+are SLVT (`flow/vt_recover.tcl`). Each of them is seen
 to fail on a bad input (`make test-checks`, `make scan-test-fault`, `make
 reset-sim-fault`, `tests/cases/ir_over`, `make grt-check-fault`, `make
-c0-test-enable-repair-fault`, `make
+c0-test-enable-repair-fault`, `make c0-vt-recover-fault`, `make
 eco-count-fault`, `make views-check-fault`, `make breakdown-fault`, `make
 hold-margin-fault`, `make repair-buffers-fault`, `make drc-windows-fault`).
