@@ -196,8 +196,8 @@ are estimates (sign-off's ir and ``scripts/ir_report.py``, the whole sign-off ru
      - 17.7 mV (2.53%)
      - 17.3 mV (2.47%)
    * - C0
-     - C0 sign-off not ended at this commit
-     - C0 sign-off not ended at this commit
+     - 19.2 mV (2.74%)
+     - 18.8 mV (2.68%)
 
 These figures rest on one assumption about the chip.
 
@@ -332,8 +332,8 @@ endpoint whose worst path starts at an SRAM clock pin, and the setup time is
      - 296.9 ps
      - 173.7 ps
    * - C0
-     - C0 sign-off not ended at this commit
-     - C0 sign-off not ended at this commit
+     - 281.4 ps
+     - 133.8 ps
 
 Revision B0
 -----------
@@ -393,7 +393,7 @@ Clock
    and 203.4 ps at FF.
 Power
    Sign-off power at C0's workload (``runs/move-signoff-1.rst``), an estimate:
-   layout 4c's sign-off had not ended at this commit (release 1.2's C0: 91.38 mW, SRAMs 77.72 mW). The static drop is in
+   91.70 mW (SRAMs 77.71 mW, standard cells 13.98 mW). The static drop is in
    `Power`_.
 Building the views
    ``make c0-views`` writes them into ``build/c0/views``, ``make

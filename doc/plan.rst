@@ -1793,7 +1793,7 @@ or less at sign-off, with the workload run at C0's period (``workload = "test=wo
 +period_ns=0.909"`` in ``signoff/tme_c0.toml``), the specification's 6 and
 0.5 mW per SRAM, and SLVT only where slack needs it. A grid change on M8 and
 M9 would follow only from the IR map, with its via stacks checked against the
-signal route; none was needed (see `C0 as built`_: the figures of layout 4c's sign-off, which had not ended at this commit).
+signal route; none was needed (see `C0 as built`_: 91.70 mW, 2.74%).
 
 Hold margins
 ~~~~~~~~~~~~
@@ -1861,7 +1861,7 @@ figures, from the project's checks and C0's whole sign-off
 (``runs/move-signoff-1.rst``): 84,909 cells, 19,531 of them SLVT (23.0%),
 13,436.0 um2 of standard cells, insertion delay 333.7 ps and skew 68.7 ps at
 SS with the SRAM pins, setup +25.8 ps at SS at 909 ps on the flow's extraction
-(``make c0-measure``), and a whole sign-off that had not ended at this commit.
+(``make c0-measure``), and SIGNOFF PASS tme_c0 with setup +33.8 ps at 909 ps and hold +11.5 ps, and, as estimates (see `Timing budgets`_), 91.70 mW (the SRAMs 77.71 mW of it) and an IR drop of 2.74% on VDD and 2.68% on VSS.
 
 Cell count by unit
 ------------------

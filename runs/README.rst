@@ -370,12 +370,12 @@ routing count is the sign-off routing check's. Area is standard cells only.
      - c0-route-4.rst
    * - move C0, layout 4c
      - 9c178ac (SLVT swap back)
-     - GDS; whole sign-off not ended at this commit
+     - GDS, whole sign-off: SIGNOFF PASS (28 checks)
      - 25.8
      - 0
      - 11.7
      - 0
-     - -
+     - 0
      - 13,436
      - c0-route-4.rst, move-signoff-1.rst
 

@@ -77,4 +77,18 @@ passes every item: setup +25.8 ps at SS at 909 ps (one endpoint under 42 ps) and
 at FF, insertion delay 333.7 ps and skew 68.7 ps at SS (248.2 and 46.1 at TT, 203.4 and 38.2 at FF), SLVT 19,531
 of 84,909 cells (23.0%), 13,436.0 um2 of standard cells; ``c0-equiv-routed`` EQUIVALENT; ``c0-scan-test`` 16 chains
 pass; ``c0-reset-sim`` passes on the RTL and the netlist; ``c0-vt-recover-fault`` PASS. Its whole sign-off,
-``make signoff-c0 SIGNOFF_FLAGS=--record``, started at 07:08 UTC, after B0's.
+``make signoff-c0 SIGNOFF_FLAGS=--record``, ran from 07:08 to 09:03 UTC, after B0's::
+
+  SIGNOFF PASS tme_c0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures: setup +33.8 ps and hold +11.5 ps at 909 ps, 91.70 mW (SRAMs 77.71 mW, standard cells 13.98 mW), IR 19.2 mV
+(2.74%) on VDD and 18.8 mV (2.68%) on VSS (``scripts/ir_report.py build/signoff-c0``), 66,587 cells after synthesis;
+mutants 28 of 30 and 18 of 20 (survivors 2, 17, 90 and 91); its rtl check left 100 of 51,003 compare points to
+random simulation. SRAM paths at SS: read access time up to 281.4 ps, setup time up to 133.8 ps. ``make
+c0-breakdown`` with its power table: hold repair 4,992 cells and 310.86 um2 (``breakdown-c0-move-1.txt``). Excerpt:
+``move-signoff-1-c0-excerpt.txt``. ``make views-check-c0`` was not run on layout 4c.
+
+The views of A0 and B0 (``make views-check A0_BUILD=build/flow``, beside C0's sign-off): 26 read back, each passes.
+
+``make c0-shortest-period`` on layout 4c with C0's sign-off parasitics was stopped after 30 minutes beside C0's
+sign-off, without a result; it was not run again.

@@ -36,19 +36,20 @@ tme_b0,synth_cells,64008
 tme_b0,timed_endpoints,69839
 tme_b0,wire_length_um,1.17884e+06
 tme_c0,bench_hdr_latency_excess_cycles,-1
+tme_c0,bench_move_traffic_pair_interval_cycles,4.965
 tme_c0,bench_pair_interval_cycles,4.338
 tme_c0,bench_spread_bin_pair_interval_cycles,4.616
 tme_c0,bench_spread_bin_settle_pairs,16
-tme_c0,cell_area_um2,13246
+tme_c0,cell_area_um2,13436
 tme_c0,core_area_um2,75528.7
 tme_c0,die_area_um2,77942.2
 tme_c0,excepted_endpoints,4
 tme_c0,exceptions,6
-tme_c0,hold_slack_ns,0.011613
+tme_c0,hold_slack_ns,0.011548
 tme_c0,max_delays_ns,10.909
 tme_c0,period_ns,0.909
-tme_c0,power_mw,91.3847
-tme_c0,setup_slack_ns,0.033795
-tme_c0,synth_cells,67797
+tme_c0,power_mw,91.6958
+tme_c0,setup_slack_ns,0.033836
+tme_c0,synth_cells,66587
 tme_c0,timed_endpoints,69839
-tme_c0,wire_length_um,1.24377e+06
+tme_c0,wire_length_um,1.23778e+06

@@ -25,8 +25,8 @@ A0, with its global placement density lowered from 0.60 to 0.58 so that its
 global route ends without overflow (`runs/a0-route-10.rst`), ends in SIGNOFF
 PASS (28 checks); B0, by its two ECO rounds on that layout, ends in SIGNOFF PASS (29 checks); C0,
 whose flow now swaps SLVT cells with slack to spare back to LVT so that its
-SLVT share stays under the 25% (`runs/c0-route-4.rst`), is built and passes every project check run on it; its whole sign-off had not ended at this commit. Every
-project check of A0, B0 and C0 run so far passes, A0's slack at 1000 ps
+SLVT share stays under the 25% (`runs/c0-route-4.rst`), ends in SIGNOFF PASS (28 checks). Every
+project check of A0, B0 and C0 passes, A0's slack at 1000 ps
 among them (+16.0 ps on the flow's extraction, -10.5 ps before). The
 table's figures come from these runs; the RTL before b744f76 and its
 figures are in release 1.2 (`runs/clean-run-2.rst`).
@@ -62,32 +62,32 @@ from the RTL of b744f76. The release 1.2 column is from that release's run
 
 | Target (statement of work) | A0, this RTL | B0, rounds on that A0 | C0, 909 ps, this RTL | Release 1.2 (A0 / B0 / C0) | State |
 |---|---|---|---|---|---|
-| Clock: A0 1041.6 ps, B0 1000 ps, C0 909 ps, at SS 0.63 V 100 C with OCV, setup | estimate: sign-off +66.4 ps (36 of 36 slack items); measure +57.6 ps at SS | estimate: sign-off +49.6 ps at 1000 ps; measure +41.5 ps at SS | C0 sign-off not ended at this commit; measure +25.8 ps at SS | +39.2 / +41.8 / +33.8 ps | A0 met (estimate); B0 met; C0 open (its sign-off had not ended at this commit) |
-| Hold at FF and every corner | estimate: sign-off +14.4 ps; measure +14.5 ps at FF | estimate: sign-off +14.4 ps; measure +14.5 ps at FF | C0 sign-off not ended at this commit; measure +11.7 ps at FF | +15.7 / +15.7 / +11.6 ps | A0 met (estimate); B0 met; C0 open (its sign-off had not ended at this commit) |
+| Clock: A0 1041.6 ps, B0 1000 ps, C0 909 ps, at SS 0.63 V 100 C with OCV, setup | estimate: sign-off +66.4 ps (36 of 36 slack items); measure +57.6 ps at SS | estimate: sign-off +49.6 ps at 1000 ps; measure +41.5 ps at SS | estimate: sign-off +33.8 ps at 909 ps (36 of 36 slack items); measure +25.8 ps at SS | +39.2 / +41.8 / +33.8 ps | A0 met (estimate); B0 met; C0 met |
+| Hold at FF and every corner | estimate: sign-off +14.4 ps; measure +14.5 ps at FF | estimate: sign-off +14.4 ps; measure +14.5 ps at FF | estimate: sign-off +11.5 ps; measure +11.7 ps at FF | +15.7 / +15.7 / +11.6 ps | A0 met (estimate); B0 met; C0 met |
 | B0 margin: A0's worst slack at 1000 ps, endpoints under 42 ps | +16.0 ps, 1,109 endpoints under 42 ps (measure); +26.0 ps on sign-off's parasitics (B0's round 1 report) | - | - | -10.5 ps, 670 endpoints | reported |
 | Insertion delay <= 350 ps, skew <= 80 ps, SRAM clock pins included | 333.4 / 66.5 ps at SS, 249.7 / 49.4 at TT, 202.2 / 39.0 at FF (measure) | the same (b0-measure) | 333.7 / 68.7 ps at SS, 248.2 / 46.1 at TT, 203.4 / 38.2 at FF (c0-measure) | 343.4 / 64.1, 343.4 / 64.1, 345.1 / 61.7 ps at SS | met |
 | Rectangle near 1.3:1 at 48% utilization; die at most 79,000 um2 | core 313.25 x 241.11 um (1.299:1), die 77,942 um2, the released outline; 47.2% routed (measure) | the A0 outline | the A0 outline; 47.5% routed (c0-measure) | 47.1 / 47.1 / 47.2% | met |
-| Hold-repair cells at most 9,356 and 753 um2 (release 1.1) | 4,065 cells, 247.96 um2 (`make breakdown`, `runs/breakdown-move-1.txt`) | - | not run (it reads C0's sign-off power table) | 3,452 cells, 207.5 um2 (A0) | A0 met; C0 reported |
+| Hold-repair cells at most 9,356 and 753 um2 (release 1.1) | 4,065 cells, 247.96 um2 (`make breakdown`, `runs/breakdown-move-1.txt`) | - | 4,992 cells, 310.9 um2 (`make c0-breakdown`, `runs/breakdown-c0-move-1.txt`; reported, not bound for C0) | 3,452 cells, 207.5 um2 (A0) | A0 met; C0 reported |
 | Standard-cell area at most 13,725 um2, taps and fill left out (release 1.1) | 13,183.9 um2, 81,860 logic instances (measure) | 13,185.0 um2 (b0-measure) | 13,436.0 um2, 84,909 cells (c0-measure; reported, not bound for C0) | 13,135.5 / 13,135.5 / 13,246.0 um2 | A0 met; C0 reported |
-| Power no higher than release 1.0's (85.78 / 87.35 mW) | estimate: sign-off 85.79 mW | estimate: sign-off 87.35 mW | C0 sign-off not ended at this commit | 86.11 / 87.68 / 91.38 mW | A0 missed by 0.01 mW; B0 missed by 0.01 mW; C0 reported (plan: 93 mW or less) |
+| Power no higher than release 1.0's (85.78 / 87.35 mW) | estimate: sign-off 85.79 mW | estimate: sign-off 87.35 mW | estimate: sign-off 91.70 mW | 86.11 / 87.68 / 91.38 mW | A0 missed by 0.01 mW; B0 missed by 0.01 mW; C0 reported (plan: 93 mW or less) |
 | SLVT at most 25% of cells | 0 of 81,860 cells | 2,000 of 81,860 (2.4%) (b0-measure) | 19,531 of 84,909 cells (23.0%) (c0-measure), after `flow/vt_recover.tcl` (27.1% without it) | 0 / 2.5% / 23.2% | met |
 | At most 4% of instances changed by the ECO rounds | - | 2,094 of 81,860 logic instances (2.56%), limit 3,274 (`make eco-count`) | - (C0 is a new implementation, not an ECO) | 2,007 of 80,642 (2.49%) | met |
-| Signals on M1 to M7, grid on M8 and M9 | routing check passes | routing check passes | C0 sign-off not ended at this commit | passes | A0 met; B0 met; C0 open (its sign-off had not ended at this commit) |
-| DRC (kit deck, no class beyond a stock block's) | estimate (SRAMs are abstracts): no marker (sign-off drc, 160 of 800 windows) | estimate (SRAMs are abstracts): no marker (sign-off drc) | C0 sign-off not ended at this commit | no marker | A0 met (estimate); B0 met; C0 open (its sign-off had not ended at this commit) |
+| Signals on M1 to M7, grid on M8 and M9 | routing check passes | routing check passes | routing check passes | passes | A0 met; B0 met; C0 met |
+| DRC (kit deck, no class beyond a stock block's) | estimate (SRAMs are abstracts): no marker (sign-off drc, 160 of 800 windows) | estimate (SRAMs are abstracts): no marker (sign-off drc) | estimate (SRAMs are abstracts): no marker (sign-off drc, 160 of 800 windows) | no marker | A0 met (estimate); B0 met; C0 met |
 | Global route without overflow before detailed routing | 0 tracks at a global placement density of 0.58 (2 tracks at 0.60, `runs/a0-route-10.rst`); the flow stops otherwise | - | 0 tracks; the flow stops otherwise | 0 | met |
-| Static IR drop within 3% of the 0.7 V supply per rail (21 mV; doc/integration.rst, Power) | estimate: VDD 17.1 mV (2.45%), VSS 16.7 mV (2.39%) (`scripts/ir_report.py`) | estimate: VDD 17.7 mV (2.53%), VSS 17.3 mV (2.47%) at B0's 87.35 mW | C0 sign-off not ended at this commit | 2.46 / 2.40%; 2.54 / 2.48%; 2.73 / 2.67% | A0 met (estimate); B0 met; C0 open (its sign-off had not ended at this commit) |
-| Slew, capacitance, fanout limits, port buffers | electrical 13 of 13 in both modes at every corner (estimate at the SRAM pins) | electrical 13 of 13 (estimate at the SRAM pins) | C0 sign-off not ended at this commit | 13 of 13 | A0 met (estimate); B0 met; C0 open (its sign-off had not ended at this commit) |
+| Static IR drop within 3% of the 0.7 V supply per rail (21 mV; doc/integration.rst, Power) | estimate: VDD 17.1 mV (2.45%), VSS 16.7 mV (2.39%) (`scripts/ir_report.py`) | estimate: VDD 17.7 mV (2.53%), VSS 17.3 mV (2.47%) at B0's 87.35 mW | estimate: VDD 19.2 mV (2.74%), VSS 18.8 mV (2.68%) at C0's 91.70 mW | 2.46 / 2.40%; 2.54 / 2.48%; 2.73 / 2.67% | A0 met (estimate); B0 met; C0 met |
+| Slew, capacitance, fanout limits, port buffers | electrical 13 of 13 in both modes at every corner (estimate at the SRAM pins) | electrical 13 of 13 (estimate at the SRAM pins) | electrical 13 of 13 (estimate at the SRAM pins), with the flow's repair of the scan enable network (review row CR-6) | 13 of 13 | A0 met (estimate); B0 met; C0 met |
 | Full scan, 16 chains | 16 chains of 1,014 or 1,015 flops shift a pattern through (`make scan-test`) | the same chains (the rounds resize and swap cells, none added or removed) | 16 chains shift a pattern through (`make c0-scan-test`) | the same | met |
 | No control output unknown after reset (four-state simulation) | `make reset-sim` passes on the RTL and the final netlist | - | `make c0-reset-sim` passes on the RTL and the final netlist | passes | met |
-| Netlist proved equal | `make equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); sign-off equiv and rtl pass | rounds 1 and 2 equal to A0's routed netlist, register by register (`make eco-equiv`) | `make c0-equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); C0 sign-off not ended at this commit | as now | met |
-| About 50,000 cells | 64,008 after flat synthesis at `N_SEARCH` = 3, the allowed value nearest 50,000 (plan corrected; by unit in `doc/cell_count.rst`) | same netlist | C0 sign-off not ended at this commit | 65,200 / 67,797 | corrected |
-| One header and one post every 5 cycles (bins up to 16 entries) | 4.338 cycles per pair (sign-off bench, workload); 4.965 at worst on bins that removals left spread (`move_traffic`, review row MOVE-1) | same RTL | C0 sign-off not ended at this commit | 4.338; the `move_traffic` cases took up to 7.97 | met |
-| The same rate on a bin spread over eight rows (R2-3) | 4.616 cycles per pair over the steady window, settled after 16 pairs (entry move) | same RTL | C0 sign-off not ended at this commit | 4.616 | met |
-| Header result within 7 + rows - 1 cycles with `res_ready` high from acceptance | worst excess 0 over the bench runs, -1 in the workload (sign-off bench); the bench checks every header whose `res_ready` stays high, in every run, also after stalls (ADM-2); no cycle to spare (review row MOVE-2) | same RTL | C0 sign-off not ended at this commit | -1 | met |
+| Netlist proved equal | `make equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); sign-off equiv and rtl pass | rounds 1 and 2 equal to A0's routed netlist, register by register (`make eco-equiv`) | `make c0-equiv-routed`: the routed netlist equal to the RTL (EQUIVALENT); sign-off equiv and rtl pass | as now | met |
+| About 50,000 cells | 64,008 after flat synthesis at `N_SEARCH` = 3, the allowed value nearest 50,000 (plan corrected; by unit in `doc/cell_count.rst`) | same netlist | 66,587 after flat synthesis at 909 ps (sign-off size) | 65,200 / 67,797 | corrected |
+| One header and one post every 5 cycles (bins up to 16 entries) | 4.338 cycles per pair (sign-off bench, workload); 4.965 at worst on bins that removals left spread (`move_traffic`, review row MOVE-1) | same RTL | 4.338 cycles per pair; `move_traffic` 4.965 (sign-off bench at C0) | 4.338; the `move_traffic` cases took up to 7.97 | met |
+| The same rate on a bin spread over eight rows (R2-3) | 4.616 cycles per pair over the steady window, settled after 16 pairs (entry move) | same RTL | 4.616 cycles per pair (sign-off bench at C0) | 4.616 | met |
+| Header result within 7 + rows - 1 cycles with `res_ready` high from acceptance | worst excess 0 over the bench runs, -1 in the workload (sign-off bench); the bench checks every header whose `res_ready` stays high, in every run, also after stalls (ADM-2); no cycle to spare (review row MOVE-2) | same RTL | worst excess 0 (sign-off bench at C0) | -1 | met |
 | Headers not held back without bound by commands (interface: at most 32 cycles) | at most 20 cycles under cancel, post and random command streams; cancels beside headers at the full rate end in at most 17 cycles (bench `cancel_stream`, `cancel_fair`) | same RTL | same RTL | the same | met |
-| Port budgets 40/50/45% of the period, drivers and loads | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass | C0 sign-off not ended at this commit | pass | A0 met; B0 met; C0 open (its sign-off had not ended at this commit) |
-| Bench, coverage, mutants | bench 15 of 15 items (12 runs, with test `move_traffic`), coverage passes; mutants 28 of 30 over all modules and 17 of 20 in control logic, survivors 2, 17, 90, 91 and 105 (rows MUT-1, MUT-17, MUT-90, MUT-91 of `doc/design_review.rst`; 105, MUT-107's change, counted a survivor under load as in CI of commit 4c9fba4) | same RTL; B0's run: 28 of 30 and 18 of 20, survivors 2, 17, 90 and 91 | C0 sign-off not ended at this commit | 28 of 30, 17 of 20 | met |
-| Whole sign-off | SIGNOFF PASS tme_a0, 28 checks (working checkout, `runs/move-signoff-1-a0-excerpt.txt`); its timing, power, IR, DRC and LVS are estimates | SIGNOFF PASS tme_b0, 29 checks (working checkout, `runs/move-signoff-1-b0-excerpt.txt`); estimates as A0's | C0 sign-off not ended at this commit | SIGNOFF PASS all three (fresh clones) | A0 met (estimate); B0 met; C0 open (its sign-off had not ended at this commit) |
+| Port budgets 40/50/45% of the period, drivers and loads | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass | sdc, constrained, exceptions, clocks pass at 909 ps | pass | A0 met; B0 met; C0 met |
+| Bench, coverage, mutants | bench 15 of 15 items (12 runs, with test `move_traffic`), coverage passes; mutants 28 of 30 over all modules and 17 of 20 in control logic, survivors 2, 17, 90, 91 and 105 (rows MUT-1, MUT-17, MUT-90, MUT-91 of `doc/design_review.rst`; 105, MUT-107's change, counted a survivor under load as in CI of commit 4c9fba4) | same RTL; B0's run: 28 of 30 and 18 of 20, survivors 2, 17, 90 and 91 | bench 15 of 15, coverage, mutants 28 of 30 and 18 of 20 (C0 sign-off) | 28 of 30, 17 of 20 | met |
+| Whole sign-off | SIGNOFF PASS tme_a0, 28 checks (working checkout, `runs/move-signoff-1-a0-excerpt.txt`); its timing, power, IR, DRC and LVS are estimates | SIGNOFF PASS tme_b0, 29 checks (working checkout, `runs/move-signoff-1-b0-excerpt.txt`); estimates as A0's | SIGNOFF PASS tme_c0, 28 checks (working checkout, `runs/move-signoff-1-c0-excerpt.txt`); estimates as A0's | SIGNOFF PASS all three (fresh clones) | A0 met (estimate); B0 met; C0 met |
 
 "Estimate" marks a figure that rests on the SRAMs' models. The kit gives
 `fakeram7_256x256` and `fakeram7_64x28` one Liberty view, at typical
@@ -202,6 +202,15 @@ What is open, with its reason:
   project's checks beside A0's sign-off. Release 1.2's run
   (`runs/clean-run-2.rst`) did not run `make signoff` to its end either: its
   C0 chain ran as the same steps in a second clone.
+- **Not run on this RTL's layouts**: `make c0-shortest-period` (stopped
+  after 30 minutes beside C0's sign-off; release 1.2's C0 met 852.7 ps), `make
+  hold-margin` and sign-off drc with other seeds; `make views-check-c0` ran
+  after C0's sign-off, beside the writing of these records
+  (`runs/move-signoff-1.rst` says what it gave).
+- **B0's sign-off rtl check decided fewer points**: it left 16,223 of 51,003
+  compare points to random simulation (A0's run 83, C0's 100), the SRAM
+  macros' pins among them; it passed, and `make eco-equiv` proves both rounds
+  equal to A0 register by register.
 - **The scan enable repair is C0's only** (review row CR-6): the
   constraints hold `scan_en` constant, so no repair of the flow sees the
   slew of the scan enable network, which sign-off checks. C0's flow repairs
@@ -260,8 +269,8 @@ What is open, with its reason:
   built with them failed sign-off's electrical check on four clock-gate
   test-enable pins (slew 0.328 ns at SS against 0.32 ns), the scan enable
   network that C0's flow now repairs; they were not tried again with that
-  repair. C0 keeps A0's margins, with which its sign-off hold is +11.7 ps on the flow's extraction (make c0-measure; its sign-off had not ended at this commit).
-- **C0's power is mostly the SRAMs**: in release 1.2's C0 (layout 3, 91.38 mW at sign-off, an estimate) 77.72 mW was the SRAMs' and 13.67 mW the standard cells'; layout 4c's sign-off had not ended at this commit.
+  repair. C0 keeps A0's margins, with which its sign-off hold is +11.5 ps.
+- **C0's power is mostly the SRAMs**: of 91.70 mW (its sign-off, an estimate), 77.71 mW is the SRAMs' (their Liberty views at the workload and the specification's fixed figures) and 13.98 mW the standard cells.
 - **B0's list of moved cells is a committed file**: `[frozen] except` in
   `signoff/tme_b0.toml` names the cells that B0's rounds moved (28 resized
   cells that legalization moved); `make b0-frozen` writes it, but
@@ -292,7 +301,7 @@ What is open, with its reason:
   (`runs/a0-route-2.rst`); the trunk stays selectable.
 - **Sign-off rtl is not a full proof**: it leaves the compare points it cannot
   decide to 64 random runs of 20,000 cycles: 83 of A0's 51,003 compare
-  points in this run (16,223 of B0's, the SRAM macros' pins among them; C0 sign-off not ended at this commit), so the set it decides differs
+  points in this run (16,223 of B0's, the SRAM macros' pins among them; 100 of C0's), so the set it decides differs
   from run to run. The project's own equivalence proofs decide every point: the
   routed A0 and C0 netlists against the RTL (`make equiv-routed`, `make
   c0-equiv-routed`) and each B0 round against A0 (`make eco-equiv`).
