@@ -86,7 +86,7 @@ Figures: setup +33.8 ps and hold +11.5 ps at 909 ps, 91.70 mW (SRAMs 77.71 mW, s
 mutants 28 of 30 and 18 of 20 (survivors 2, 17, 90 and 91); its rtl check left 100 of 51,003 compare points to
 random simulation. SRAM paths at SS: read access time up to 281.4 ps, setup time up to 133.8 ps. ``make
 c0-breakdown`` with its power table: hold repair 4,992 cells and 310.86 um2 (``breakdown-c0-move-1.txt``). Excerpt:
-``move-signoff-1-c0-excerpt.txt``. ``make views-check-c0`` was not run on layout 4c.
+``move-signoff-1-c0-excerpt.txt``. ``make views-check-c0`` after the sign-off: 13 views read back, each passes.
 
 The views of A0 and B0 (``make views-check A0_BUILD=build/flow``, beside C0's sign-off): 26 read back, each passes.
 

@@ -204,9 +204,9 @@ What is open, with its reason:
   C0 chain ran as the same steps in a second clone.
 - **Not run on this RTL's layouts**: `make c0-shortest-period` (stopped
   after 30 minutes beside C0's sign-off; release 1.2's C0 met 852.7 ps), `make
-  hold-margin` and sign-off drc with other seeds; `make views-check-c0` ran
-  after C0's sign-off, beside the writing of these records
-  (`runs/move-signoff-1.rst` says what it gave).
+  hold-margin` and sign-off drc with other seeds. The views of all three
+  were read back (`make views-check`, `make views-check-c0`: 26 and 13
+  views pass).
 - **B0's sign-off rtl check decided fewer points**: it left 16,223 of 51,003
   compare points to random simulation (A0's run 83, C0's 100), the SRAM
   macros' pins among them; it passed, and `make eco-equiv` proves both rounds
